@@ -1,0 +1,700 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# cir_model.py   Bit-exact reference model of the CIR tracker
+# ------------------------------------------------------------------------------
+
+import itertools
+from dataclasses import dataclass, field
+
+import numpy as np
+
+# ------------------------------------------------------------------------------
+# Constants
+# ------------------------------------------------------------------------------
+
+SEGMENT        = 832
+SWEEPS         = 5
+LAG_LIMIT      = 48
+WAIT_LIMIT     = 256
+HISTORY        = 4096
+SEGMENT_CYCLES = 8890
+RESET_STAGES   = 2
+STEP_RESET     = 10
+STEP_LOW       = 6
+STEP_HIGH      = 14
+
+SWEEP_LOW  = 832
+SWEEP_HIGH = 847
+
+SAMPLE_BITS  = 10
+TAP_BITS     = 16
+PARTIAL_BITS = 24
+ERROR_BITS   = 12
+GRADIENT_BITS = 26
+
+# Register offsets
+CTRL        = 0x00
+STEP        = 0x04
+STATUS      = 0x08
+SEGMENTS    = 0x0C
+SKIPPED     = 0x10
+ABORTED     = 0x14
+SWEEP_MAX   = 0x18
+LATENCY     = 0x1C
+LATENCY_MAX = 0x20
+CONFIG      = 0x24
+
+# STATUS bits
+BUSY          = 0
+CLEAR_PENDING = 1
+SKIP          = 2
+ABORT         = 3
+LENGTH_ERR    = 4
+PAIR_ERR      = 5
+FIELD_ERR     = 6
+STICKY_MASK   = 0x7C
+
+
+# ------------------------------------------------------------------------------
+# Arithmetic
+# ------------------------------------------------------------------------------
+
+def limits(bits):
+    return -(1 << (bits - 1)), (1 << (bits - 1)) - 1
+
+
+def saturate(value, bits):
+    low, high = limits(bits)
+    if isinstance(value, np.ndarray):
+        return np.clip(value, low, high)
+    return max(low, min(high, value))
+
+
+def round_shift(value, shift):
+    """Round half up of value / 2^shift; >> floors for negative values too."""
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def level(code):
+    return 2 * code - 7
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def level_matrix(window, taps):
+    """Row n, column k holds L[n - k]; window[i] is L[i - taps + 1]."""
+    rows = np.arange(SEGMENT)[:, None]
+    columns = np.arange(taps)[None, :]
+    return np.asarray(window, dtype=np.int64)[taps - 1 + rows - columns]
+
+
+def prediction_sweeps(taps, samples, matrix, lanes):
+    """Five prediction sweeps with saturation after each, then the error."""
+    partial = np.zeros(SEGMENT, dtype=np.int64)
+    for sweep in range(SWEEPS):
+        group = slice(lanes * sweep, lanes * (sweep + 1))
+        products = matrix[:, group] @ taps[group]
+        partial = saturate(partial + products, PARTIAL_BITS)
+    errors = saturate((256 * samples - partial + 128) >> 8, ERROR_BITS)
+    return partial, errors
+
+
+def gradients(matrix, errors):
+    accumulators = matrix.T @ errors
+    low, high = limits(GRADIENT_BITS)
+    assert accumulators.min() >= low and accumulators.max() <= high
+    return accumulators
+
+
+def updated_taps(taps, accumulators, step):
+    return saturate(taps + round_shift(accumulators, step), TAP_BITS)
+
+
+def segment_update(taps, samples, window, step, cleared, lanes):
+    """One segment of block LMS. Returns new taps and the internal sums."""
+    count = SWEEPS * lanes
+    taps = np.zeros(count, dtype=np.int64) if cleared else np.asarray(taps, dtype=np.int64)
+    samples = np.asarray(samples, dtype=np.int64)
+    matrix = level_matrix(window, count)
+    partial, errors = prediction_sweeps(taps, samples, matrix, lanes)
+    accumulators = gradients(matrix, errors)
+    return updated_taps(taps, accumulators, step), partial, errors, accumulators
+
+
+def beats_of(taps):
+    """Four taps a beat, lowest tap in bits 15:0."""
+    words = []
+    for base in range(0, len(taps), 4):
+        word = 0
+        for offset in range(4):
+            word |= (int(taps[base + offset]) & 0xFFFF) << (16 * offset)
+        words.append(word)
+    return words
+
+
+# ------------------------------------------------------------------------------
+# Port stimulus
+# ------------------------------------------------------------------------------
+
+@dataclass
+class SampleBeat:
+    data: int
+    seg: bool = False
+    field: bool = False
+
+
+@dataclass
+class DecisionBeat:
+    code: int
+    seg: bool = False
+    field: bool = False
+
+
+@dataclass
+class Action:
+    cycle: int
+    kind: str
+    address: int = 0
+    data: int = 0
+    strobe: int = 0xF
+
+
+@dataclass
+class Stimulus:
+    samples: dict = field(default_factory=dict)
+    decisions: dict = field(default_factory=dict)
+    actions: list = field(default_factory=list)
+
+    def core_resets(self):
+        return [(a.cycle, a.cycle + a.data) for a in self.actions if a.kind == "core_reset"]
+
+    def axi_resets(self):
+        return [(a.cycle, a.cycle + a.data) for a in self.actions if a.kind == "axi_reset"]
+
+
+# ------------------------------------------------------------------------------
+# Capture
+# ------------------------------------------------------------------------------
+
+@dataclass
+class Segment:
+    ordinal: int
+    armed: int
+    field: bool
+    previous: object = None
+    samples: list = field(default_factory=list)
+    codes: list = field(default_factory=list)
+    dec_field: bool = False
+    paired: int = None
+    lag: int = None
+    completed: int = None
+    discarded: bool = False
+
+    def window(self, taps):
+        """Levels of decisions -(taps-1) to 831, invalid history as level 0."""
+        history = [0] * (taps - 1)
+        if self.previous is not None:
+            tail = [level(code) for code in self.previous.codes[-(taps - 1):]]
+            history[len(history) - len(tail):] = tail
+        return history + [level(code) for code in self.codes]
+
+
+class Capture:
+    """Pairing, length and field checks on the two valid-only streams."""
+
+    def __init__(self, stimulus):
+        self.stimulus = stimulus
+        self.segments = []
+        self.errors = []
+        self.completions = []
+        self.resets = []
+        self.run()
+
+    def resync(self, cycle, kind):
+        self.errors.append((cycle, kind))
+        for segment in (self.sample_segment, self.decision_segment, self.awaiting):
+            if segment is not None and segment.completed is None:
+                segment.discarded = True
+        self.sample_segment = None
+        self.decision_segment = None
+        self.awaiting = None
+        self.chain = None
+        self.dropping = True
+
+    def wipe(self):
+        for segment in (self.sample_segment, self.decision_segment, self.awaiting):
+            if segment is not None and segment.completed is None:
+                segment.discarded = True
+        self.sample_segment = None
+        self.decision_segment = None
+        self.awaiting = None
+        self.chain = None
+        self.dropping = True
+
+    def run(self):
+        self.sample_segment = None
+        self.decision_segment = None
+        self.awaiting = None
+        self.chain = None
+        self.dropping = True
+
+        dropped = set()
+        assertions = {}
+        for start, end in self.stimulus.core_resets():
+            assertions[start] = end
+            dropped.update(range(start + 1, end + RESET_STAGES))
+        cycles = sorted(set(self.stimulus.samples) | set(self.stimulus.decisions) | set(assertions))
+
+        for cycle in cycles:
+            if cycle in assertions:
+                self.resets.append(cycle)
+                self.wipe()
+            if cycle in dropped:
+                continue
+            self.step(cycle, self.stimulus.samples.get(cycle), self.stimulus.decisions.get(cycle))
+
+    def arm(self, cycle, beat):
+        segment = Segment(len(self.segments), cycle, beat.field, previous=self.chain)
+        self.segments.append(segment)
+        self.sample_segment = segment
+        self.awaiting = segment
+        self.dropping = False
+
+    def step(self, cycle, sample, decision):
+        # Sample flag arms a segment
+        if sample is not None and sample.seg:
+            current = self.sample_segment
+            if self.dropping or current is None:
+                self.arm(cycle, sample)
+            elif self.awaiting is not None and self.awaiting is current:
+                self.resync(cycle, PAIR_ERR)
+                self.errors.append((cycle, LENGTH_ERR))
+                self.arm(cycle, sample)
+            elif len(current.samples) < SEGMENT:
+                self.resync(cycle, LENGTH_ERR)
+                self.arm(cycle, sample)
+            else:
+                self.arm(cycle, sample)
+
+        # Decision beat
+        if decision is not None and not self.dropping:
+            if decision.seg:
+                if self.awaiting is None:
+                    self.resync(cycle, PAIR_ERR)
+                elif self.decision_segment is not None and len(self.decision_segment.codes) < SEGMENT:
+                    self.resync(cycle, LENGTH_ERR)
+                elif decision.field != self.awaiting.field:
+                    self.resync(cycle, FIELD_ERR)
+                else:
+                    segment = self.awaiting
+                    segment.paired = cycle
+                    segment.lag = len(segment.samples)
+                    segment.codes.append(decision.code)
+                    segment.dec_field = decision.field
+                    self.decision_segment = segment
+                    self.awaiting = None
+                    self.chain = segment
+            else:
+                current = self.decision_segment
+                if current is not None:
+                    if len(current.codes) == SEGMENT:
+                        self.resync(cycle, LENGTH_ERR)
+                    else:
+                        current.codes.append(decision.code)
+
+        # Sample data
+        if sample is not None and not self.dropping:
+            current = self.sample_segment
+            if current is not None:
+                if sample.seg and current.armed == cycle:
+                    current.samples.append(sample.data)
+                elif len(current.samples) == SEGMENT:
+                    self.resync(cycle, LENGTH_ERR)
+                else:
+                    current.samples.append(sample.data)
+                if self.awaiting is current and len(current.samples) > LAG_LIMIT:
+                    self.resync(cycle, PAIR_ERR)
+
+        # Completion
+        for segment in (self.sample_segment, self.decision_segment):
+            if (segment is not None and segment.completed is None
+                    and len(segment.samples) == SEGMENT and len(segment.codes) == SEGMENT):
+                segment.completed = cycle
+                self.completions.append(segment)
+
+
+# ------------------------------------------------------------------------------
+# Schedule
+# ------------------------------------------------------------------------------
+
+@dataclass
+class Timing:
+    """Ranges of what the specification leaves to the implementation."""
+    occupancy: tuple = (8350, 8588)
+    start_delay: tuple = (0, 40)
+    axi_delay: tuple = (0, 40)
+    flag_delay: tuple = (0, 20)
+    jitter: tuple = (0, 80)
+    tail: tuple = (1, 100)
+    abort_early: int = 7000
+    first_beat: tuple = (4200, 5500)
+    margin: int = 300
+    occupancy_margin: int = 150
+
+    def corners(self):
+        """Every corner of the ranges widened by the margin."""
+        margin = self.margin
+        occupancy_margin = self.occupancy_margin
+        ranges = {
+            "occupancy":   (self.occupancy[0] - occupancy_margin, self.occupancy[1] + occupancy_margin),
+            "start_delay": self.start_delay,
+            "axi_delay":   (self.axi_delay[0], self.axi_delay[1] + margin),
+            "flag_delay":  (self.flag_delay[0], self.flag_delay[1] + margin),
+            "jitter":      self.jitter,
+            "tail":        (self.tail[0], self.tail[1] + margin),
+            "abort":       (-self.abort_early - margin, margin),
+            "first_beat":  (self.first_beat[0] - margin, self.first_beat[1] + margin),
+            "stall_loose": (False, True),
+        }
+        names = list(ranges)
+        for values in itertools.product(*(ranges[name] for name in names)):
+            yield dict(zip(names, values))
+
+
+@dataclass
+class Outcome:
+    segment: int
+    kind: str
+    cleared: bool = False
+    step: int = STEP_RESET
+
+
+class Schedule:
+    """Segment-level schedule for one corner of the timing ranges."""
+
+    def __init__(self, capture, stimulus, corner, lanes):
+        self.capture = capture
+        self.stimulus = stimulus
+        self.corner = corner
+        self.lanes = lanes
+        self.changes = []
+        self.outcomes = []
+        self.run()
+
+    def record(self, time, name, value):
+        self.changes.append((time, name, value))
+
+    def value(self, time, name, default=0):
+        result = default
+        for when, what, value in self.changes:
+            if what == name and when <= time:
+                result = value
+        return result
+
+    def ready_lows(self):
+        lows = [(a.cycle, a.cycle + a.data) for a in self.stimulus.actions if a.kind == "ready_low"]
+        return sorted(lows)
+
+    def jitter_active(self, time):
+        active = False
+        for action in sorted(self.stimulus.actions, key=lambda a: a.cycle):
+            if action.kind == "ready_random" and action.cycle <= time:
+                active = bool(action.data)
+        return active
+
+    def overwrite_time(self, segment):
+        """Cycle at which capture rewrites the oldest entry that the segment reads."""
+        first = self.stimulus.decisions_index[segment.paired]
+        oldest = first - (SWEEPS * self.lanes - 1) if segment.previous is not None else first
+        target = oldest + HISTORY
+        order = self.stimulus.decision_order
+        if target >= len(order):
+            return 1 << 40
+        return order[target]
+
+    def run(self):
+        corner = self.corner
+        events = []
+        for segment in self.capture.completions:
+            events.append((segment.completed, 2, "complete", segment))
+        for start in self.capture.resets:
+            events.append((start, 0, "core_reset", None))
+        for cycle, kind in self.capture.errors:
+            events.append((cycle + corner["flag_delay"], 1, "flag", kind))
+        for action in self.stimulus.actions:
+            if action.kind == "axi_reset":
+                events.append((action.cycle + 4, 0, "axi_reset", action))
+            elif action.kind in ("write", "write_error", "read_write"):
+                events.append((action.cycle + corner["axi_delay"], 1, "write", action))
+        events.sort(key=lambda event: (event[0], event[1]))
+
+        self.enable = 0
+        self.step = STEP_RESET
+        self.clear = False
+        self.counts = {"segments": 0, "skipped": 0, "aborted": 0}
+        self.flags = 0
+        self.running = None
+        self.record(0, "step", STEP_RESET)
+        self.record(0, "enable", 0)
+
+        pending = list(events)
+        while pending:
+            time, _, kind, item = pending.pop(0)
+            self.finish_until(time)
+            if kind == "complete":
+                self.complete(time, item)
+            elif kind == "core_reset":
+                self.core_reset(time)
+            elif kind == "axi_reset":
+                self.enable = 0
+                self.step = STEP_RESET
+                self.record(time, "enable", 0)
+                self.record(time, "step", STEP_RESET)
+            elif kind == "flag":
+                self.set_flag(time, item)
+            elif kind == "write":
+                self.write(time, item)
+        self.finish_until(1 << 40)
+
+    def set_flag(self, time, bit):
+        self.flags |= 1 << bit
+        self.record(time, "flags", self.flags)
+
+    def count(self, time, name):
+        self.counts[name] = (self.counts[name] + 1) & 0xFFFF
+        self.record(time, name, self.counts[name])
+
+    def set_clear(self, time, value):
+        self.clear = value
+        self.record(time, "clear", int(value))
+
+    def write(self, time, action):
+        if action.kind == "write_error":
+            return
+        address = action.address & 0xFC
+        data = action.data
+        if address == CTRL and action.strobe & 1:
+            self.enable = data & 1
+            self.record(time, "enable", self.enable)
+            if data & 2:
+                self.set_clear(time, True)
+        elif address == STEP and action.strobe & 1:
+            assert STEP_LOW <= (data & 0xF) <= STEP_HIGH
+            self.step = data & 0xF
+            self.record(time, "step", self.step)
+        elif address == STATUS and action.strobe & 1:
+            self.flags &= ~(data & STICKY_MASK)
+            self.record(time, "flags", self.flags)
+        elif address == SWEEP_MAX:
+            self.record(time, "sweep_cleared", time)
+
+    def core_reset(self, time):
+        if self.running is not None:
+            segment, start, end, outcome = self.running
+            self.record(start, "sweeping", (start, min(time, start + SWEEPS * 2 * SWEEP_LOW)))
+            self.changes.remove((start, "sweeping", self.sweeping))
+            first_beat = start + self.corner["first_beat"]
+            outcome.kind = "truncated" if first_beat < time else "abandoned"
+            self.record(time, "busy", 0)
+            self.running = None
+        self.waiting = None
+        self.flags = 0
+        self.record(time, "flags", 0)
+        for name in self.counts:
+            self.counts[name] = 0
+            self.record(time, name, 0)
+        self.record(time, "sweep_cleared", time)
+        self.set_clear(time, True)
+
+    def occupancy_end(self, segment, start):
+        corner = self.corner
+        end = start + corner["occupancy"]
+        if self.jitter_active(start) or self.jitter_active(end):
+            end += corner["jitter"]
+        stalled = False
+        for low_start, low_end in self.ready_lows():
+            if low_start < end and low_end > start:
+                stalled = True
+                if corner["stall_loose"]:
+                    end += low_end - max(low_start, start)
+                else:
+                    end = max(end, low_end + 1)
+        aborted = False
+        abort_time = self.overwrite_time(segment) + corner["abort"]
+        if end > abort_time:
+            low_end = max((e for s, e in self.ready_lows() if s < abort_time), default=abort_time)
+            end = max(low_end, abort_time) + corner["tail"]
+            aborted = True
+        return end, aborted, stalled, abort_time
+
+    def start(self, time, segment):
+        outcome = Outcome(segment.ordinal, "processed", self.clear, self.step)
+        self.outcomes.append(outcome)
+        self.set_clear(time, False)
+        end, aborted, stalled, abort_time = self.occupancy_end(segment, time)
+        if aborted:
+            outcome.kind = "aborted"
+            self.abort_at = abort_time
+        self.running = (segment, time, end, outcome)
+        self.record(time, "busy", 1)
+        self.sweeping = (time, time + SWEEPS * 2 * SWEEP_LOW)
+        self.record(time, "sweeping", self.sweeping)
+        if stalled or self.jitter_active(time):
+            self.record(time, "stalled", end)
+
+    def finish_until(self, time):
+        while self.running is not None and self.running[2] <= time:
+            segment, start, end, outcome = self.running
+            self.running = None
+            self.record(end, "busy", 0)
+            if outcome.kind == "aborted":
+                self.count(self.abort_at, "aborted")
+                self.set_flag(self.abort_at, ABORT)
+            else:
+                self.count(end, "segments")
+            waiting = getattr(self, "waiting", None)
+            if waiting is not None:
+                self.waiting = None
+                completed = waiting.completed
+                begin = end + self.corner["start_delay"]
+                if begin > completed + WAIT_LIMIT:
+                    self.skip(completed + WAIT_LIMIT, waiting)
+                else:
+                    self.start(begin, waiting)
+        waiting = getattr(self, "waiting", None)
+        if waiting is not None and self.running is not None and waiting.completed + WAIT_LIMIT <= time:
+            self.waiting = None
+            self.skip(waiting.completed + WAIT_LIMIT, waiting)
+
+    def skip(self, time, segment):
+        self.outcomes.append(Outcome(segment.ordinal, "skipped"))
+        self.count(time, "skipped")
+        self.set_flag(time, SKIP)
+
+    def complete(self, time, segment):
+        if segment.field:
+            self.set_clear(time, True)
+        if not self.enable:
+            self.outcomes.append(Outcome(segment.ordinal, "ignored"))
+            return
+        if self.running is None:
+            self.start(time + self.corner["start_delay"], segment)
+        else:
+            assert getattr(self, "waiting", None) is None, "two segments waiting"
+            self.waiting = segment
+
+    def snapshot(self, time):
+        """Register values expected at a read that starts at time."""
+        busy = self.value(time, "busy")
+        flags = self.value(time, "flags")
+        status = busy | (self.value(time, "clear") << CLEAR_PENDING) | flags
+        cleared = self.value(time, "sweep_cleared", 0)
+        seen = unsure = False
+        for when, what, value in self.changes:
+            if what == "sweeping":
+                low = max(cleared, value[0] + SWEEP_LOW)
+                high = min(time, value[1])
+                seen |= high - low >= SWEEP_HIGH + 60 or (low == value[0] + SWEEP_LOW and high >= low + 80)
+                unsure |= high >= low - 60
+        stalled = any(what == "stalled" and when <= time and value > cleared
+                      for when, what, value in self.changes)
+        if seen:
+            sweep_class = 2 if stalled else 1
+        else:
+            sweep_class = 3 if unsure else 0
+        return (self.value(time, "segments"), self.value(time, "skipped"), self.value(time, "aborted"),
+                status, self.value(time, "enable"), self.value(time, "step", STEP_RESET), sweep_class)
+
+
+# ------------------------------------------------------------------------------
+# Run
+# ------------------------------------------------------------------------------
+
+@dataclass
+class Packet:
+    segment: int
+    completion: int
+    kind: str
+    cleared: bool
+    step: int
+    beats: list
+    old_beats: list = None
+
+
+class RunModel:
+    """Capture, schedule over every timing corner, and the estimates."""
+
+    SNAPSHOT_SPAN = 200
+
+    def __init__(self, stimulus, lanes, timing, snapshots=()):
+        self.stimulus = stimulus
+        self.lanes = lanes
+        self.taps = SWEEPS * lanes
+        self.timing = timing
+        order = sorted(stimulus.decisions)
+        stimulus.decision_order = order
+        stimulus.decisions_index = {cycle: index for index, cycle in enumerate(order)}
+        self.capture = Capture(stimulus)
+        self.problems = []
+        self.notes = []
+        self.schedule_all(snapshots)
+        self.estimate()
+
+    def schedule_all(self, snapshots):
+        signatures = {}
+        self.snapshots = []
+        snapshot_values = {time: set() for time in snapshots}
+        reference = None
+        for corner in self.timing.corners():
+            schedule = Schedule(self.capture, self.stimulus, corner, self.lanes)
+            signature = tuple(sorted((o.segment, o.kind, o.cleared, o.step) for o in schedule.outcomes))
+            signatures.setdefault(signature, corner)
+            if reference is None:
+                reference = schedule
+            for time in snapshots:
+                for moment in (time, time + self.SNAPSHOT_SPAN):
+                    snapshot_values[time].add(schedule.snapshot(moment))
+        if len(signatures) > 1:
+            variants = list(signatures.items())
+            self.problems.append("schedule depends on timing within the margin:\n" + "\n".join(
+                f"  {corner} -> {[s for s in signature]}" for signature, corner in variants[:2]))
+        self.outcomes = sorted(reference.outcomes, key=lambda outcome: outcome.segment)
+        for time in snapshots:
+            values = snapshot_values[time]
+            if len(values) > 1:
+                self.notes.append(f"snapshot at {time} dropped, not decided: {sorted(values)}")
+            else:
+                self.snapshots.append((time, values.pop()))
+
+    def estimate(self):
+        taps = None
+        by_ordinal = {segment.ordinal: segment for segment in self.capture.segments}
+        self.packets = []
+        for outcome in self.outcomes:
+            if outcome.kind in ("skipped", "ignored"):
+                continue
+            segment = by_ordinal[outcome.segment]
+            if not outcome.cleared and taps is None:
+                self.problems.append(f"segment {segment.ordinal} depends on an unknown tap store")
+                continue
+            new, _, _, _ = segment_update(taps, segment.samples, segment.window(self.taps),
+                                          outcome.step, outcome.cleared, self.lanes)
+            old = np.zeros(self.taps, dtype=np.int64) if outcome.cleared else np.asarray(taps)
+            completion = self.capture.completions.index(segment)
+            if outcome.kind == "processed":
+                self.packets.append(Packet(segment.ordinal, completion, "normal", outcome.cleared,
+                                           outcome.step, beats_of(new)))
+                taps = new
+            elif outcome.kind == "aborted":
+                self.packets.append(Packet(segment.ordinal, completion, "aborted", outcome.cleared,
+                                           outcome.step, beats_of(new), beats_of(old)))
+                taps = None
+            elif outcome.kind == "truncated":
+                self.packets.append(Packet(segment.ordinal, completion, "truncated", outcome.cleared,
+                                           outcome.step, beats_of(new)))
+                taps = None
+            else:
+                taps = None

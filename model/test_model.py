@@ -1,0 +1,185 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# test_model.py   Directed checks of the reference model
+# ------------------------------------------------------------------------------
+
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import cir_model as model
+from cir_model import Capture, DecisionBeat, SampleBeat, Stimulus
+
+# ------------------------------------------------------------------------------
+# Rounding and saturation
+# ------------------------------------------------------------------------------
+
+
+def test_round_half_up_at_exactly_half():
+    assert model.round_shift(3, 1) == 2
+    assert model.round_shift(-3, 1) == -1
+    assert model.round_shift(96, 6) == 2
+    assert model.round_shift(-96, 6) == -1
+    assert model.round_shift(95, 6) == 1
+    assert model.round_shift(-97, 6) == -2
+
+
+def test_error_rounds_half_up():
+    samples = np.zeros(model.SEGMENT, dtype=np.int64)
+    matrix = np.zeros((model.SEGMENT, 5), dtype=np.int64)
+    matrix[:, 0] = 1
+
+    # y - P/256 of -0.5, +0.5, just under -0.5, just over +0.5 and -1.5
+    for partial, expected in ((128, 0), (-128, 1), (129, -1), (-129, 1), (384, -1)):
+        taps = np.array([partial, 0, 0, 0, 0], dtype=np.int64)
+        _, errors = model.prediction_sweeps(taps, samples, matrix, 1)
+        assert errors[0] == expected, (partial, errors[0])
+
+
+def test_saturation_at_each_width():
+    assert model.saturate(512, 10) == 511
+    assert model.saturate(-513, 10) == -512
+    assert model.saturate(2048, 12) == 2047
+    assert model.saturate(-2049, 12) == -2048
+    assert model.saturate(32768, 16) == 32767
+    assert model.saturate(-32769, 16) == -32768
+    assert model.saturate(1 << 23, 24) == (1 << 23) - 1
+    assert model.saturate(-(1 << 23) - 1, 24) == -(1 << 23)
+
+    # Update saturates at 16 bits in both directions
+    taps = np.array([32767, -32768, 100], dtype=np.int64)
+    accumulators = np.array([64, -64, 96], dtype=np.int64)
+    assert list(model.updated_taps(taps, accumulators, 6)) == [32767, -32768, 102]
+
+    # Error saturates at 12 bits in both directions
+    matrix = np.full((model.SEGMENT, 5), 7, dtype=np.int64)
+    taps = np.full(5, -32768, dtype=np.int64)
+    samples = np.full(model.SEGMENT, 511, dtype=np.int64)
+    partial, errors = model.prediction_sweeps(taps, samples, matrix, 1)
+    assert partial[0] == 5 * 7 * -32768
+    assert errors[0] == 2047
+    taps = np.full(5, 32767, dtype=np.int64)
+    partial, errors = model.prediction_sweeps(taps, -samples - 1, matrix, 1)
+    assert errors[0] == -2048
+
+
+def test_partial_sum_saturates_after_each_sweep():
+    lanes = 32
+    count = 5 * lanes
+    taps = np.zeros(count, dtype=np.int64)
+    taps[0:32] = 32767
+    taps[32:64] = 32767
+    taps[64:96] = -32768
+    taps[96:128] = -32768
+    taps[128:155] = 32767
+    taps[155] = 14070
+    window = [7] * (count - 1 + model.SEGMENT)
+    matrix = model.level_matrix(window, count)
+    samples = np.zeros(model.SEGMENT, dtype=np.int64)
+
+    # 7,339,808 twice saturates at 8,388,607; then -7,340,032 twice and +6,291,453
+    partial, errors = model.prediction_sweeps(taps, samples, matrix, lanes)
+    assert partial[0] == -4
+    assert errors[0] == 0
+
+    # Saturating only at the end would give 6,291,005 and a saturated error
+    assert int((matrix[0] @ taps)) == 6291005
+
+
+# ------------------------------------------------------------------------------
+# Segment update and history
+# ------------------------------------------------------------------------------
+
+
+def test_cleared_segment_gives_correlation():
+    lanes = 32
+    count = 5 * lanes
+    window = [0] * (count - 1) + [7] * model.SEGMENT
+    samples = [1] * model.SEGMENT
+    new, partial, errors, accumulators = model.segment_update(None, samples, window, 6, True, lanes)
+    assert all(errors == 1)
+    assert accumulators[0] == 7 * 832
+    assert accumulators[1] == 7 * 831
+    assert new[0] == 91
+    assert new[1] == 91
+    assert new[159] == model.round_shift(7 * (832 - 159), 6) == 74
+
+
+def test_history_valid_rule():
+    first = model.Segment(0, 0, False)
+    first.codes = [7] * model.SEGMENT
+    second = model.Segment(1, 0, False, previous=first)
+    second.codes = [0] * model.SEGMENT
+    alone = model.Segment(2, 0, False)
+    alone.codes = [0] * model.SEGMENT
+
+    window = second.window(160)
+    assert window[:159] == [7] * 159
+    assert window[159:] == [-7] * 832
+    window = alone.window(160)
+    assert window[:159] == [0] * 159
+
+
+def stream_of(lag, decision_seg_at=None):
+    stimulus = Stimulus()
+    for index in range(model.SEGMENT):
+        stimulus.samples[10 * index] = SampleBeat(index % 512, seg=(index == 0))
+        seg = index == 0 if decision_seg_at is None else index == decision_seg_at
+        stimulus.decisions[10 * (index + lag)] = DecisionBeat(index % 8, seg=seg)
+    return stimulus
+
+
+def test_pairing_window_edges():
+    capture = Capture(stream_of(48))
+    assert capture.errors == []
+    assert capture.segments[0].lag == 48
+    assert capture.completions == [capture.segments[0]]
+
+    capture = Capture(stream_of(49))
+    assert capture.errors == [(480, model.PAIR_ERR)]
+    assert capture.completions == []
+
+    capture = Capture(stream_of(0))
+    assert capture.segments[0].lag == 0
+    assert capture.completions[0].completed == 8310
+
+
+def test_second_sample_flag_before_pairing():
+    stimulus = stream_of(40)
+    for index in range(30):
+        stimulus.samples[10 * index] = SampleBeat(index, seg=(index == 0))
+    stimulus.samples[300] = SampleBeat(0, seg=True)
+    capture = Capture(stimulus)
+    assert (300, model.PAIR_ERR) in capture.errors
+    assert (300, model.LENGTH_ERR) in capture.errors
+    assert capture.segments[1].armed == 300
+
+
+def test_core_reset_drops_until_next_sample_flag():
+    stimulus = stream_of(20)
+    stimulus.actions.append(model.Action(100, "core_reset", data=50))
+    capture = Capture(stimulus)
+    assert capture.resets == [100]
+    assert capture.completions == []
+    assert capture.errors == []
+
+
+# ------------------------------------------------------------------------------
+# Plain runner
+# ------------------------------------------------------------------------------
+
+if __name__ == "__main__":
+    passed = failed = 0
+    for name, function in sorted(globals().items()):
+        if name.startswith("test_") and callable(function):
+            try:
+                function()
+                passed += 1
+            except AssertionError as error:
+                failed += 1
+                print(f"FAIL {name}: {error}")
+    print(f"{passed} passed, {failed} failed")
+    sys.exit(1 if failed else 0)
