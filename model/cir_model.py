@@ -388,10 +388,11 @@ class Schedule:
         self.changes.append((time, name, value))
 
     def value(self, time, name, default=0):
-        result = default
+        """Latest value recorded at or before time; records can come out of order."""
+        latest, result = None, default
         for when, what, value in self.changes:
-            if what == name and when <= time:
-                result = value
+            if what == name and when <= time and (latest is None or when >= latest):
+                latest, result = when, value
         return result
 
     def ready_lows(self):
