@@ -1,0 +1,223 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl   Outline, macro rows, pins and placement blockages
+# ------------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set grid   [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Cells with scan are estimated at 500,000 to 535,000 um2 and the seven macros
+# take 587,844 um2. At 46% utilization that is a core of 2.37 to 2.44 mm2, and
+# at 1.6:1 the lower end is 1,945 x 1,215 um. Sites and rows are rounded up.
+# Rows start at whole row heights from the die's corner, so the margins are
+# whole sites and rows, and the tracks below stay in step with the cells.
+set site_width   0.48
+set row_height   3.78
+set margin_x     [expr {20 * $site_width}]
+set margin_y     [expr {3 * $row_height}]
+set sites        [expr {int(ceil($::env(CORE_WIDTH) / $site_width))}]
+set rows         [expr {int(ceil($::env(CORE_HEIGHT) / $row_height))}]
+set core_width   [expr {$sites * $site_width}]
+set core_height  [expr {$rows * $row_height}]
+set core_llx     $margin_x
+set core_lly     $margin_y
+set core_urx     [expr {$core_llx + $core_width}]
+set core_ury     [expr {$core_lly + $core_height}]
+set die_urx      [expr {$core_urx + $margin_x}]
+set die_ury      [expr {$core_ury + $margin_y}]
+
+initialize_floorplan -site CoreSite \
+    -die_area  [list 0 0 $die_urx $die_ury] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+
+# The cells' pins sit on a 0.48 um grid across the rows and on 0.42 um along
+# them, which the kit's own layer pitches miss on Metal1 to Metal5. TopMetal1
+# keeps its own pitch, and TopMetal2 gets no tracks, so nothing is routed on it.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Two rows along the north and south edges. The macros' pins are on one long
+# edge, so the north row stays R0 and the south row is mirrored (MX), and both
+# face the centre band. Planned x positions are for a 1,945 um core and scale
+# with its width.
+set macro_plan {
+    u_dec0  RM_IHPSG13_1P_256x32_c2_bm_bist  north     0.0
+    u_err0  RM_IHPSG13_2P_512x32_c2_bm_bist  north   457.0
+    u_smp0  RM_IHPSG13_1P_512x32_c2_bm_bist  north  1183.0
+    u_dec1  RM_IHPSG13_1P_256x32_c2_bm_bist  south     0.0
+    u_err1  RM_IHPSG13_2P_512x32_c2_bm_bist  south   457.0
+    u_smp1  RM_IHPSG13_1P_512x32_c2_bm_bist  south  1183.0
+    u_tap   RM_IHPSG13_1P_256x16_c2_bm_bist  south  1640.0
+}
+set scale  [expr {$core_width / 1945.0}]
+
+set blocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend blocks $inst
+    }
+}
+if {[llength $blocks] != [llength $macro_plan] / 4} {
+    error "floorplan: [llength $blocks] macros in the netlist, [expr {[llength $macro_plan] / 4}] planned"
+}
+
+foreach {wrapper master row x_plan} $macro_plan {
+    set found {}
+    foreach inst $blocks {
+        if {[regexp "^${wrapper}\[./\]u_macro\$" [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1 || [[[lindex $found 0] getMaster] getName] ne $master} {
+        error "floorplan: no single $master found as $wrapper/u_macro"
+    }
+    set inst    [lindex $found 0]
+    set height  [expr {[[$inst getMaster] getHeight] / double($dbu)}]
+    set x       [expr {ceil(($core_llx + $x_plan * $scale) / $grid - 1e-6) * $grid}]
+    if {$row eq "north"} {
+        set y       [expr {floor(($core_ury - $height) / $grid + 1e-6) * $grid}]
+        set orient  R0
+    } else {
+        set y       $core_lly
+        set orient  MX
+    }
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+    set placed($wrapper) $inst
+}
+
+# Keep-out around each macro, wider at the pin edge for the pin escapes.
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+
+# ------------------------------------------------------------------------------
+# Channels
+# ------------------------------------------------------------------------------
+
+# Soft blockages keep global placement out of the channels between macros of
+# one row, so that their mouths stay free for the wires to the pins.
+foreach {west east} {u_dec0 u_err0  u_err0 u_smp0  u_dec1 u_err1  u_err1 u_smp1  u_smp1 u_tap} {
+    set left   [$placed($west) getBBox]
+    set right  [$placed($east) getBBox]
+    set y1     [expr {min([$left yMin], [$right yMin])}]
+    set y2     [expr {max([$left yMax], [$right yMax])}]
+    create_blockage -soft -region [list \
+        [expr {[$left xMax] / double($dbu)}] [expr {$y1 / double($dbu)}] \
+        [expr {[$right xMin] / double($dbu)}] [expr {$y2 / double($dbu)}]]
+}
+
+# ------------------------------------------------------------------------------
+# Pass-through corridor
+# ------------------------------------------------------------------------------
+
+# The 72-bit bus crosses from west to east at mid-height in a corridor of one
+# 0.42 um track per bit, about 30 um. The stage next to each edge is held
+# within reach of its pins, so the long hop between them takes the full cycle,
+# and the corridor between the stages is kept at low density for the wires.
+set middle          [expr {($core_lly + $core_ury) / 2.0}]
+set pitch           0.42
+set first           [expr {round(($middle - 35.5 * $pitch) / $pitch) * $pitch}]
+set corridor_low    [expr {$first - $pitch / 2}]
+set corridor_high   [expr {$corridor_low + $::env(PASS_CORRIDOR)}]
+set stage_reach     $::env(PASS_STAGE_REACH)
+set stage_height    90.0
+
+create_blockage -max_density 25 -region [list \
+    [expr {$core_llx + $stage_reach}] $corridor_low \
+    [expr {$core_urx - $stage_reach}] $corridor_high]
+
+proc buffered_ends {net side} {
+    set ends {}
+    foreach iterm [$net getITerms] {
+        set inst    [$iterm getInst]
+        set master  [[$inst getMaster] getName]
+        if {$side eq "load" && [$iterm isInputSignal] || $side eq "driver" && [$iterm isOutputSignal]} {
+            if {[regexp {^sg13g2_buf_} $master]} {
+                set pin   [expr {$side eq "load" ? "X" : "A"}]
+                lappend ends {*}[buffered_ends [[$inst findITerm $pin] getNet] $side]
+            } else {
+                lappend ends $inst
+            }
+        }
+    }
+    return $ends
+}
+
+set stage_box(west)  [list $core_llx [expr {$middle - $stage_height / 2}] \
+                           [expr {$core_llx + $stage_reach}] [expr {$middle + $stage_height / 2}]]
+set stage_box(east)  [list [expr {$core_urx - $stage_reach}] [expr {$middle - $stage_height / 2}] \
+                           $core_urx [expr {$middle + $stage_height / 2}]]
+foreach {side port direction} {west pt_in load  east pt_out driver} {
+    set region [odb::dbRegion_create $block pass_$side]
+    $region setRegionType INCLUSIVE
+    lassign $stage_box($side) x1 y1 x2 y2
+    odb::dbBox_create $region [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+                              [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+    set count 0
+    for {set bit 0} {$bit < 72} {incr bit} {
+        set ends [buffered_ends [[$block findBTerm "$port\[$bit\]"] getNet] $direction]
+        if {[llength $ends] != 1} {
+            error "floorplan: $port\[$bit\] reaches [llength $ends] cells, not one register"
+        }
+        $region addInst [lindex $ends 0]
+        incr count
+    }
+    puts "floorplan: $count pass-through registers held at the $side edge"
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Pass-through bits run from south to north on both edges, one track apart and
+# alternating between Metal3 and Metal5, so that each layer keeps a free track
+# between two pins.
+for {set bit 0} {$bit < 72} {incr bit} {
+    set y      [expr {$first + $bit * $pitch}]
+    set layer  [expr {$bit % 2 ? "Metal5" : "Metal3"}]
+    place_pin -pin_name "pt_in\[$bit\]"  -layer $layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name "pt_out\[$bit\]" -layer $layer -location [list $die_urx $y] -force_to_die_boundary
+}
+
+# Samples and decisions enter west of capture, the estimate leaves east of the
+# update unit, and the register file, clocks, resets and test ports use the
+# north pin gap east of S0.
+set gap_west  [expr {[[$placed(u_smp0) getBBox] xMax] / double($dbu) + 20}]
+set west   {}
+set east   {}
+set north  {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    switch -regexp -- $name {
+        {^pt_(in|out)\[}                                        {}
+        {^(smp|dec)_}                                           { lappend west $name }
+        {^est_}                                                 { lappend east $name }
+        {^(axi_|clk$|aclk$|rst_n$|aresetn$|scan_|test_mode$)}  { lappend north $name }
+        default  { error "floorplan: port $name has no edge" }
+    }
+}
+set_io_pin_constraint -pin_names $west \
+    -region left:[expr {$corridor_high + 20}]-[expr {$corridor_high + 140}]
+set_io_pin_constraint -pin_names $east \
+    -region right:[expr {$corridor_high + 20}]-[expr {$corridor_high + 240}]
+set_io_pin_constraint -pin_names $north \
+    -region top:$gap_west-[expr {$core_urx - 20}]
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, $sites sites, $rows rows"
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)

@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------------------
+# flow.mk   Layout stages, floorplan check and picture
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Settings by stage
+# ------------------------------------------------------------------------------
+
+# floorplan: the halo is given for the sides and the pin edge, the corridor
+# holds one 0.42 um track for each of the 72 pass-through bits, and the
+# utilization may stray from the plan by the span, in points
+CORE_WIDTH        ?= 1945
+CORE_HEIGHT       ?= 1215
+MACRO_PLACE_HALO  ?= 10 20
+MACRO_CHANNEL     ?= 40
+PASS_CORRIDOR     ?= 30.24
+PASS_STAGE_REACH  ?= 150
+UTILIZATION_PLAN  ?= 46
+UTILIZATION_SPAN  ?= 4
+
+# scan
+SCAN_CHAINS       ?= 8
+
+# placement
+PLACE_DENSITY     ?= 0.55
+GPL_TIMING_DRIVEN ?= 1
+SETUP_MARGIN      ?= 0.0
+
+# clock tree: the hold margin applies at the SRAM inputs alone
+CTS_CLUSTER_SIZE  ?= 8
+HOLD_SLACK_MARGIN ?= 0.1
+
+# routing
+MIN_ROUTING_LAYER ?= Metal2
+MAX_ROUTING_LAYER ?= TopMetal1
+
+FLOW_HOME ?= /opt/orfs/flow
+
+export TOP FLOW_HOME
+export TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIBS_SLOW SRAM_LIBS_FAST
+export CORE_WIDTH CORE_HEIGHT MACRO_PLACE_HALO MACRO_CHANNEL PASS_CORRIDOR PASS_STAGE_REACH
+export UTILIZATION_PLAN UTILIZATION_SPAN SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN
+export CTS_CLUSTER_SIZE HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+
+OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+FLOORPLAN_DIR  = $(BUILD)/floorplan
+SCAN_DIR       = $(BUILD)/scan
+PDN_DIR        = $(BUILD)/pdn
+PLACE_DIR      = $(BUILD)/place
+CTS_DIR        = $(BUILD)/cts
+ROUTE_DIR      = $(BUILD)/route
+ECO_DIR        = $(BUILD)/eco
+
+PLACE_DEF      = $(PLACE_DIR)/$(TOP).def
+PLACE_NETLIST  = $(PLACE_DIR)/$(TOP).v
+PICTURE        = doc/images/placed.png
+
+FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_PLACE_HALO) $(PASS_CORRIDOR) $(PASS_STAGE_REACH)
+PLACE_SETTINGS     = $(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SETUP_MARGIN)
+CTS_SETTINGS       = $(CTS_CLUSTER_SIZE) $(HOLD_SLACK_MARGIN)
+ROUTE_SETTINGS     = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+# $(call layout_stage,SCRIPT,DATABASE IN,FOLDER) runs one stage of the router
+# on the database of the stage before, or on the netlist where there is none.
+# Each stage leaves a database for the router and a DEF for the open tools.
+define layout_stage
+	@mkdir -p $(3)/reports
+	NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) DB_IN=$(2) \
+	    DB_OUT=$(3)/$(TOP).odb DEF_OUT=$(3)/$(TOP).def NETLIST_OUT=$(3)/$(TOP).v \
+	    REPORTS_DIR=$(3)/reports \
+	    $(PNR) $(1) > $(3)/stage.log 2>&1 \
+	    || { tail -n 30 $(3)/stage.log; exit 1; }
+endef
+
+$(FLOORPLAN_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC),$(FLOORPLAN_SETTINGS))
+
+$(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.md5 $(SYNTH_NETLIST)
+	$(call layout_stage,flow/floorplan.tcl,,$(FLOORPLAN_DIR))
+
+$(SCAN_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/scan.tcl,)
+
+$(SCAN_DIR)/$(TOP).odb: $(SCAN_DIR)/inputs.md5 $(FLOORPLAN_DIR)/$(TOP).odb
+	$(call layout_stage,flow/scan.tcl,$(FLOORPLAN_DIR)/$(TOP).odb,$(SCAN_DIR))
+
+$(PDN_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/pdn.tcl,)
+
+$(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.md5 $(SCAN_DIR)/$(TOP).odb
+	$(call layout_stage,flow/pdn.tcl,$(SCAN_DIR)/$(TOP).odb,$(PDN_DIR))
+
+$(PLACE_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/place.tcl flow/stitch.tcl,$(PLACE_SETTINGS))
+
+$(PLACE_DIR)/$(TOP).odb $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.md5 $(PDN_DIR)/$(TOP).odb
+	$(call layout_stage,flow/place.tcl,$(PDN_DIR)/$(TOP).odb,$(PLACE_DIR))
+	@cat $(PLACE_DIR)/reports/place_summary.txt
+
+$(CTS_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS))
+
+$(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.md5 $(PLACE_DIR)/$(TOP).odb
+	$(call layout_stage,flow/cts.tcl,$(PLACE_DIR)/$(TOP).odb,$(CTS_DIR))
+
+$(ROUTE_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/route.tcl,$(ROUTE_SETTINGS))
+
+$(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.md5 $(CTS_DIR)/$(TOP).odb
+	$(call layout_stage,flow/route.tcl,$(CTS_DIR)/$(TOP).odb,$(ROUTE_DIR))
+
+$(ECO_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/eco.tcl,$(ROUTE_SETTINGS))
+
+$(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.md5 $(ROUTE_DIR)/$(TOP).odb
+	$(call layout_stage,flow/eco.tcl,$(ROUTE_DIR)/$(TOP).odb,$(ECO_DIR))
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: floorplan place cts route eco check-floorplan check-floorplan-fails picture
+
+floorplan: $(PDN_DIR)/$(TOP).odb
+place: $(PLACE_DEF)
+cts: $(CTS_DIR)/$(TOP).odb
+route: $(ROUTE_DIR)/$(TOP).odb
+eco: $(ECO_DIR)/$(TOP).odb
+
+check-floorplan: $(PLACE_DEF)
+	CHECK_DEF=$(PLACE_DEF) $(OPENROAD) flow/check_floorplan.tcl
+
+# Passes only when the check rejects each planted fault.
+check-floorplan-fails: $(PLACE_DEF)
+	OPENROAD="$(OPENROAD)" flow/check_floorplan_fails.sh $(PLACE_DEF) $(BUILD)/check_floorplan_fails
+
+picture: $(PICTURE)
+
+$(PICTURE): $(PLACE_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl \
+	    > $(PLACE_DIR)/picture.log 2>&1 || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
