@@ -55,7 +55,7 @@
     "RM_IHPSG13_1P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
   "goal": {"figure": "bench_update_latency", "claimed": null},
   "lineage": {"kind": "own", "documents": ["An Integrated Multiprocessor for Matrix Algorithms (W. Marwood, University of Adelaide, 1994), sections 2.7.2 and 7.1"]}
 }

@@ -1,0 +1,100 @@
+# ------------------------------------------------------------------------------
+# Makefile   Build and checks of the CIR tracker
+# ------------------------------------------------------------------------------
+
+LANES   ?= 32
+THREADS ?= 8
+BUILD   ?= build
+
+TOP := cir_tracker
+
+export THREADS
+
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+
+ifndef RTL_FILES
+RTL_FILES := $(call design_key,files)
+endif
+ifndef MACROS
+MACROS := $(call design_key,macros)
+endif
+
+FUNC_SDC = constraints/func.sdc
+
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_HOME   = /opt/signoff
+
+# ------------------------------------------------------------------------------
+# Kit
+# ------------------------------------------------------------------------------
+
+PDK_ROOT  ?= /opt/pdk
+FLOW_HOME ?= /opt/orfs/flow
+KIT        = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM   = $(FLOW_HOME)/platforms/ihp-sg13g2
+
+# Standard cells come from the flow's platform and the SRAMs from the kit,
+# because sign-off reads exactly these views. The kit's own technology LEF
+# names its TopVia1 rule differently, and a DEF that uses it cannot be read
+# by sign-off.
+CELL_LIB_SLOW  = $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_FAST  = $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIBS_SLOW = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+SRAM_LIBS_FAST = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+TECH_LEF       = $(PLATFORM)/lef/sg13g2_tech.lef
+CELL_LEF       = $(PLATFORM)/lef/sg13g2_stdcell.lef
+SRAM_LEFS      = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+
+export PDK_ROOT
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+EQUIV_DIR     = $(BUILD)/equiv
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# $(call content_stamp,FILES,SETTINGS) in the recipe of a stamp file that
+# depends on FORCE. The stamp is rewritten only when the checksums of FILES or
+# the SETTINGS text change, so a stage behind it is redone by content and not
+# by file dates, also in a fresh checkout beside an older build folder.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ md5sum $(1) && echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm -f $@.next; else mv -f $@.next $@; fi
+endef
+
+FORCE:
+
+include tools/tools.mk
+include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+
+.PHONY: synth equiv equiv-synth early bench fourstate signoff
+
+synth: $(SYNTH_NETLIST)
+
+early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+signoff:
+	@echo "make signoff: the rebuild from a clean checkout and the sign-off run are not built yet" >&2
+	@exit 1
