@@ -17,7 +17,7 @@ run_one() {
         > "build/lanes/$lanes.log" 2>&1
 }
 
-mkdir -p build/lanes
+mkdir -p build/lanes "$(dirname "$out")"
 for pair in "24 28" "32 36" "40"; do
     for lanes in $pair; do
         run_one "$lanes" &

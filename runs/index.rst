@@ -1,0 +1,33 @@
+.. ----------------------------------------------------------------------------
+.. index.rst   Table of layout and verification runs
+.. ----------------------------------------------------------------------------
+
+========================
+CIR Tracker Run Register
+========================
+
+1 Runs
+======
+
+Every run that decided something is listed below, with the stage it reached.
+Slack is in ns at the slow corner (setup) and the fast corner (hold) in mode
+``func``, with 5% OCV and the specification's uncertainty. Clocks are ideal
+before the clock tree. Overflow is the placer's final density overflow. Area is
+the core area in mm2, and utilization counts cells and macros over the core.
+
+==========  =======  ==========  ========  =====  =====  ========  ====  ==============  ============================
+Run         Commit   Stage       WNS       TNS    Hold   Overflow  DRC   Area, util.     Record
+==========  =======  ==========  ========  =====  =====  ========  ====  ==============  ============================
+lanes-24    c0384a8  placement   +1.188    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
+lanes-28    c0384a8  placement   +1.177    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
+lanes-32    c0384a8  placement   +1.128    0      +0.085 0.098     n/a   2.368, 48.0%    `First placement`_
+lanes-36    c0384a8  placement   +1.165    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
+lanes-40    c0384a8  placement   +1.185    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
+==========  =======  ==========  ========  =====  =====  ========  ====  ==============  ============================
+
+Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
+each value of LANES in the same outline, so that only the LANES = 32 run is a
+candidate for the floorplan's utilization. Its figures are in ``lanes.csv``.
+
+.. _LANES selection: lanes_selection.rst
+.. _First placement: first_placement.rst
