@@ -15,19 +15,21 @@ Slack is in ns at the slow corner (setup) and the fast corner (hold) in mode
 before the clock tree. Overflow is the placer's final density overflow. Area is
 the core area in mm2, and utilization counts cells and macros over the core.
 
-==========  =======  ==========  ========  =====  =====  ========  ====  ==============  ============================
-Run         Commit   Stage       WNS       TNS    Hold   Overflow  DRC   Area, util.     Record
-==========  =======  ==========  ========  =====  =====  ========  ====  ==============  ============================
-lanes-24    c0384a8  placement   +1.188    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
-lanes-28    c0384a8  placement   +1.177    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
-lanes-32    c0384a8  placement   +1.128    0      +0.085 0.098     n/a   2.368, 48.0%    `First placement`_
-lanes-36    c0384a8  placement   +1.165    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
-lanes-40    c0384a8  placement   +1.185    0      n/a    n/a       n/a   2.368, n/a      `LANES selection`_
-==========  =======  ==========  ========  =====  =====  ========  ====  ==============  ============================
+==========  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
+Run         Commit   Stage       WNS      TNS    Hold     Overflow  DRC   Area, util.    Record
+==========  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
+lanes-24    c0384a8  placement   +1.188   0      +0.061   0.095     n/a   2.368, 44.4%   `LANES selection`_
+lanes-28    c0384a8  placement   +1.177   0      -0.031   0.098     n/a   2.368, 46.2%   `LANES selection`_
+lanes-32    c0384a8  placement   +1.128   0      +0.085   0.098     n/a   2.368, 48.0%   `First placement`_
+lanes-36    c0384a8  placement   +1.165   0      +0.040   0.099     n/a   2.368, 49.9%   `LANES selection`_
+lanes-40    c0384a8  placement   +1.185   0      +0.090   0.100     n/a   2.368, 51.8%   `LANES selection`_
+==========  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
-each value of LANES in the same outline, so that only the LANES = 32 run is a
-candidate for the floorplan's utilization. Its figures are in ``lanes.csv``.
+each value of LANES in the same outline, so only the LANES = 32 run speaks for
+the floorplan's utilization. The hold miss of lanes-28 (-0.031 ns, ideal
+clocks, before hold repair after the tree) was not followed up, because
+LANES = 28 was not chosen. The counts are in ``lanes.csv``.
 
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
