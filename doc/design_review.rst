@@ -28,28 +28,28 @@ testbench, and the port assertions are active in all of them.
 +------+------------------------------------+----------+------------------------------------+----------------+
 | ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by     |
 +======+====================================+==========+====================================+================+
-| R1   | After a core reset the first       | High     | A decision older than the first    | workload,      |
-|      | window reads decision history that |          | one captured since the last core   | resets         |
-|      | was never written, so all taps of  |          | reset or resynchronization counts  |                |
-|      | the first update are unknown.      |          | as level 0. A valid bit travels    |                |
-|      |                                    |          | with each decision through both    |                |
+| R1   | After a core reset the first       | High     | A decision older than the first    | cleared (first |
+|      | window reads decision history that |          | one captured since the last core   | segment after  |
+|      | was never written, so all taps of  |          | reset or resynchronization counts  | reset, no X in |
+|      | the first update are unknown.      |          | as level 0. A valid bit travels    | ``est_data``), |
+|      |                                    |          | with each decision through both    | pairing        |
 |      |                                    |          | chains and the model.              |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
-| R2   | A core reset released between      | High     | Segments are paired by order. A    | pairing,       |
-|      | ``smp_seg`` and ``dec_seg`` of one |          | ``dec_seg`` is accepted only 0 to  | resets         |
+| R2   | A core reset released between      | High     | Segments are paired by order. A    | pairing        |
+|      | ``smp_seg`` and ``dec_seg`` of one |          | ``dec_seg`` is accepted only 0 to  |                |
 |      | segment pairs samples and          |          | 48 samples after ``smp_seg``, and  |                |
 |      | decisions one segment apart for    |          | any pairing or length error        |                |
 |      | good.                              |          | discards the pair and              |                |
 |      |                                    |          | resynchronizes both streams.       |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R3   | With ``est_ready`` low for about   | High     | A segment that cannot start within | stall_7k,      |
-|      | 7,000 cycles the next segment      |          | W = 256 cycles is skipped and      | stall_30k,     |
-|      | starts after capture has begun to  |          | counted. A running segment is      | cleared        |
-|      | overwrite its samples, and about   |          | aborted and counted before its     |                |
-|      | 28,000 cycles overwrite decisions  |          | decisions are overwritten. A       |                |
-|      | still in use.                      |          | field-sync clear is held as a      |                |
-|      |                                    |          | request until a started segment    |                |
-|      |                                    |          | consumes it.                       |                |
+|      | 7,000 cycles the next segment      |          | 256 cycles of its last decision is | stall_30k      |
+|      | starts after capture has begun to  |          | skipped and counted. A running     |                |
+|      | overwrite its samples, and about   |          | segment is aborted and counted     |                |
+|      | 28,000 cycles overwrite decisions  |          | before its decisions are           |                |
+|      | still in use.                      |          | overwritten. A field-sync clear is |                |
+|      |                                    |          | held as a request until a started  |                |
+|      |                                    |          | segment consumes it.               |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R4   | An AXI reset asserted              | High     | Each reset is asserted and         | resets,        |
 |      | asynchronously while the core runs |          | released synchronously to its own  | registers      |
@@ -65,48 +65,52 @@ testbench, and the port assertions are active in all of them.
 |      | leaves the equalizer's beat count  |          | ``est_first``, and a core reset    |                |
 |      | wrong.                             |          | ends the packet in progress.       |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
-| R6   | After a lag step from 48 to 0      | Medium   | Sweeps are held to 847 cycles at   | workload (lag  |
-|      | symbols a sweep of 850 cycles      |          | LANES = 32 and 845 at LANES = 40,  | steps from 48  |
-|      | gives 8,899 cycles of update       |          | with a target of 840.              | to 0)          |
-|      | latency, although it meets the     |          |                                    |                |
-|      | 872-cycle limit.                   |          |                                    |                |
+| R6   | After a lag step from 48 to 0      | Medium   | The occupancy is held to the       | workload (lag  |
+|      | symbols a sweep of 850 cycles      |          | latency budget, which allows about | steps from 48  |
+|      | gives 8,899 cycles of update       |          | 843 cycles a sweep at LANES = 32.  | to 0, 8,502    |
+|      | latency, although it meets the     |          | The sweeps take 832 cycles, and    | cycles)        |
+|      | 872-cycle limit.                   |          | 837 with the turnaround.           |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R7   | Sharing one decision stream        | Medium   | Capture feeds the shadow chain     | workload       |
-|      | between the main and shadow chains |          | from a prefetch of its own, and    | (SWEEP_MAX)    |
-|      | lengthens each sweep by about      |          | both streams take part in the      |                |
+|      | between the main and shadow chains |          | from a prefetch of its own, and    | (SWEEP_MAX     |
+|      | lengthens each sweep by about      |          | both streams take part in the      | 837)           |
 |      | LANES cycles, to 8,858 cycles of   |          | decision bank arbitration.         |                |
 |      | latency at LANES = 40.             |          |                                    |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R8   | With a deeper tree and broadcast,  | Medium   | The boundary before the first      | every          |
 |      | the last prediction sweep's read   |          | gradient sweep has a turnaround of | testbench run  |
-|      | of P[830] and the first gradient   |          | at least a + b cycles, once a      | (port          |
-|      | sweep's read of e[0] meet on port  |          | segment.                           | assertions)    |
+|      | of P[830] and the first gradient   |          | a + b = 5 cycles, once a segment.  | (port          |
+|      | sweep's read of e[0] meet on port  |          |                                    | assertions)    |
 |      | A of E0.                           |          |                                    |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
-| R9   | The 5% derate also lengthens the   | Medium   | The stage budget is 7.2 ns, and    | placement run  |
-|      | data path, so a stage has about    |          | the lane product uses a fast adder | in runs/       |
-|      | 7.2 ns, and a ripple-carry 7h      |          | or a carry-save form.              |                |
-|      | product of 6.9 ns has no margin.   |          |                                    |                |
+| R9   | The 5% derate also lengthens the   | Medium   | The stage budget is 7.2 ns, and    | run lanes-32   |
+|      | data path, so a stage has about    |          | the lane product uses one adder    | (commit        |
+|      | 7.2 ns, and a ripple-carry 7h      |          | and a one's complement sign.       | c0384a8, WNS   |
+|      | product of 6.9 ns has no margin.   |          |                                    | +1.128 ns).    |
+|      |                                    |          |                                    | Routed timing  |
+|      |                                    |          |                                    | not yet run.   |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R10  | The outside divider puts every     | Medium   | The constraints give ``aclk`` a    | sign-off run,  |
 |      | ``aclk`` edge up to 0.39 ns after  |          | source latency of 0.14 ns early    | both modes,    |
 |      | its ``clk`` edge, so a crossing    |          | and 0.45 ns late against ``clk``,  | both corners   |
-|      | closed with no offset fails hold.  |          | and the crossings are closed       | (next step)    |
+|      | closed with no offset fails hold.  |          | and the crossings are closed       | (not yet run)  |
 |      |                                    |          | against it.                        |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R11  | At LANES = 32 the block may reach  | Medium   | The ceiling stays, because         | LANES          |
 |      | 31,500 to 35,000 cells as placed,  |          | synthesis settings alone move the  | selection      |
 |      | which the 62,000-cell ceiling      |          | count by half. The size report     | record in      |
 |      | would not flag.                    |          | compares the placed count with     | runs/          |
-|      |                                    |          | 31,000, and LANES is set to the    |                |
+|      |                                    |          | 31,000, and LANES is set to the    | (lanes.csv)    |
 |      |                                    |          | value that comes nearest.          |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R12  | E0 ends at 1,142.49 um and S0      | Low      | S0 and S1 start at 1,183 um and T  | floorplan      |
 |      | started at 1,182 um, a channel of  |          | at 1,640 um.                       | check in CI    |
-|      | 39.51 um against the 40 um rule.   |          |                                    |                |
+|      | 39.51 um against the 40 um rule.   |          |                                    | (narrowest     |
+|      |                                    |          |                                    | 40.47 um)      |
 +------+------------------------------------+----------+------------------------------------+----------------+
 
 One point was noted and not counted as a fault. Port registers behind ungated
 clock branches may sit up to about 0.36 ns from a mean clock arrival set mostly
 by gated registers. That is within the allowed skew at port registers, so it is
-watched in the clock-tree runs rather than changed in the plan.
+to be watched on each clock tree rather than changed in the plan. The clock
+tree has only had trial runs so far.

@@ -13,16 +13,22 @@ The CIR tracker (``cir_tracker``) is a flat hard block in IHP SG13G2 with a
 115 MHz core clock. It sits between the sample and decision sources on its
 west side and the equalizer on its east side, and it carries the 72-bit bus
 from the mobile frame decoder to the memory controller across it in two
-``clk`` cycles. Its outline is a rectangle at 1.6:1 with the long side
-east-west. The current estimate of the core is 1,945 x 1,216 um to
-1,976 x 1,235 um, and the outline is fixed at RTL freeze. Its ports and
-registers are specified in the *CIR Tracker Interface*.
+``clk`` cycles. Its ports and registers are specified in the *CIR Tracker
+Interface*.
+
+The outline is a rectangle with the long side east-west. The current layout
+has a die of 1,964.64 x 1,239.84 um around a core of 1,945.44 x 1,217.16 um
+(1.598:1). This is still the plan's estimate. The outline is fixed at RTL
+freeze from the placed cell count. At 46% utilization the cells placed so far
+would need a core of about 1,980 x 1,237 um (*CIR Tracker Specification*,
+section 7.6).
 
 2 Hand-off views
 ================
 
-The views handed to chip integration are listed below. None of them has been
-built yet, because the RTL is still being written.
+The views handed to chip integration are listed below. The layout flow has
+reached placement, and the clock tree and routing have only had trial runs,
+so none of the views has been built for hand-off yet.
 
 +------------+----------------------------------------------------+----------------+
 | View       | Content                                            | Status         |
@@ -42,7 +48,8 @@ built yet, because the RTL is still being written.
 +------------+----------------------------------------------------+----------------+
 | SPEF       | Parasitics extracted from the routed block         | Not yet built  |
 +------------+----------------------------------------------------+----------------+
-| SDC        | Constraints of the block in modes func and shift   | Not yet built  |
+| SDC        | Constraints of the block in modes func and shift   | Written, not   |
+|            |                                                    | yet packaged   |
 +------------+----------------------------------------------------+----------------+
 
 At the fast corner the SRAM timing comes from the kit's only fast data, which
@@ -54,49 +61,62 @@ is at -55 C, while the standard cells are at -40 C.
 Pins are placed by interface on the edges listed below. The block uses no
 layer above TopMetal1.
 
-+--------+----------------------------------------------------------+
-| Edge   | Ports                                                    |
-+========+==========================================================+
-| West   | ``smp_*``, ``dec_*``, ``pt_in``                          |
-+--------+----------------------------------------------------------+
-| East   | ``est_*``, ``pt_out``                                    |
-+--------+----------------------------------------------------------+
-| North  | ``axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``,    |
-|        | ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    |
-+--------+----------------------------------------------------------+
-| South  | None                                                     |
-+--------+----------------------------------------------------------+
++--------+----------------------------------------------------------+-----------------+
+| Edge   | Ports                                                    | Layer           |
++========+==========================================================+=================+
+| West   | ``smp_*``, ``dec_*``, ``pt_in``                          | Metal3, and     |
+|        |                                                          | Metal5 for odd  |
+|        |                                                          | ``pt_in`` bits  |
++--------+----------------------------------------------------------+-----------------+
+| East   | ``est_*``, ``pt_out``                                    | Metal3, and     |
+|        |                                                          | Metal5 for odd  |
+|        |                                                          | ``pt_out`` bits |
++--------+----------------------------------------------------------+-----------------+
+| North  | ``axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``,    | Metal2          |
+|        | ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    |                 |
++--------+----------------------------------------------------------+-----------------+
+| South  | None                                                     |                 |
++--------+----------------------------------------------------------+-----------------+
 
-The pass-through pins follow one rule, which the floorplan keeps. ``pt_in[0]``
-is at the south end of the pass-through group on the west edge, and the bits
-rise northward to ``pt_in[71]`` at its north end. ``pt_out`` is in the same
-order on the east edge. The group sits at mid-height, in line with the
-corridor that carries the bus across the block. The neighbours should place
-their matching pins in the same order, so that no bit crosses another at
-either edge. The pin layer and pitch are set when the pins are placed and will
-be given by the LEF.
+The pass-through pins follow one rule, which the floorplan keeps and its
+check in CI confirms. ``pt_in[0]`` is at the south end of the pass-through
+group on the west edge, and the bits rise northward one 0.42 um track apart to
+``pt_in[71]`` at its north end. Even bits are on Metal3 and odd bits on
+Metal5. ``pt_out`` is in the same order on the east edge. The group is
+centred on the core's mid-height, in line with the 30.24 um corridor that
+carries the bus across the block. In the current layout bit b lies at
+y = 604.80 + 0.42 b um from the die's south edge on both sides. The neighbours
+should place their matching pins in the same order, so that no bit crosses
+another at either edge.
+
+The sample and decision pins lie 20 to 140 um north of the pass-through group,
+and the estimate pins 20 to 240 um north of it. The north pins lie in the gap
+east of the sample memory S0, between x = 1,629.6 um and x = 1,934.9 um from
+the die's west edge in the current layout. The exact position of every pin
+follows the outline and is final at RTL freeze.
 
 4 Clocks
 ========
 
-The block has two clock pins and no asynchronous clocks. Their requirements in
-mode func are listed below.
+The block has two clock pins and no asynchronous clocks. Their requirements
+are listed below.
 
-+----------+------------+------------------------------------------------------------+
-| Pin      | Mode func  | Requirement                                                |
-+==========+============+============================================================+
-| ``clk``  | 8.695 ns   | Core clock of 115 MHz.                                     |
-+----------+------------+------------------------------------------------------------+
-| ``aclk`` | 17.39 ns   | ``clk`` divided by two in a flip-flop on ``clk``. Each     |
-|          |            | rising edge of ``aclk`` must reach its pin 0.14 to 0.45 ns |
-|          |            | after the rising edge of ``clk`` that made it reaches the  |
-|          |            | ``clk`` pin.                                               |
-+----------+------------+------------------------------------------------------------+
++----------+------------+------------+------------------------------------------------+
+| Pin      | Mode func  | Mode shift | Requirement                                    |
++==========+============+============+================================================+
+| ``clk``  | 8.695 ns   | 40 ns      | Core clock of 115 MHz in mode func.            |
++----------+------------+------------+------------------------------------------------+
+| ``aclk`` | 17.39 ns   | 40 ns      | In mode func, ``clk`` divided by two in a      |
+|          |            |            | flip-flop on ``clk``. In both modes each       |
+|          |            |            | rising edge of ``aclk`` must reach its pin     |
+|          |            |            | 0.14 to 0.45 ns after the rising edge of       |
+|          |            |            | ``clk`` that it follows reaches the ``clk``    |
+|          |            |            | pin.                                           |
++----------+------------+------------+------------------------------------------------+
 
 The block closes its crossings between the two domains against that window.
 An ``aclk`` that arrives outside it, or that is made in any other way than by
-dividing ``clk``, breaks timing between the domains. In mode shift both pins
-take a 40 ns clock.
+dividing ``clk``, breaks timing between the domains.
 
 5 Resets
 ========
@@ -111,23 +131,28 @@ seen end. An aborted segment still sends a complete packet.
 6 Power
 =======
 
-The supply pins of the block are on TopMetal1, on straps that run north-south.
-TopMetal2 belongs to the chip, and the block places nothing on it. The chip's
-TopMetal2 grid of 75.6 um pitch runs east-west across the block and connects
-to the TopMetal1 straps where it crosses them.
+The supply pins of the block, VDD and VSS, are TopMetal1 straps of 3.2 um that
+run north-south over the whole height of the die. VDD and VSS alternate 37.8 um
+apart, so each net has a strap every 75.6 um. In the current layout the VDD
+straps are centred at x = 28.5 + 75.6 k um from the die's west edge and the
+VSS straps 37.8 um east of each. TopMetal2 belongs to the chip, and the block
+places nothing on it. The chip's TopMetal2 grid of 75.6 um pitch runs
+east-west across the block and connects to the TopMetal1 straps where it
+crosses them.
 
 The static IR drop budget is shared between the levels, because their drops
 add. The block's share is 3% per rail, analyzed with the supply fed at those
 crossings. The chip grid's own drop down to the crossings is not part of it and
-must be held within the chip's share.
+must be held within the chip's share. The block's IR drop has not been
+analyzed yet.
 
 7 Open items
 ============
 
 The following is not yet built or not yet fixed.
 
-* Every hand-off view of section 2.
-* The final outline, which is fixed at RTL freeze.
-* The pin layers, pin pitch and the exact position of each pin group.
-* The TopMetal1 strap pitch and the supply pin names.
-* The phase relation of the two clocks in mode shift.
+* Every hand-off view of section 2, which follows the clock tree, routing and
+  sign-off of the block. None of these has been done beyond trial runs.
+* The final outline, which is fixed at RTL freeze, and with it the exact
+  position of every pin group and supply strap.
+* The block's IR drop and its timing after routing.

@@ -91,11 +91,37 @@ between the pin and its register, after the 0.26 ns setup uncertainty.
 +----------------------+----------------+---------+-----------+-----------+------------+
 
 The minimum delay is 0 ns on all budgeted ports, with a hold uncertainty of
-0.05 ns. Inputs are driven by ``sg13g2_buf_4`` and outputs load 20 fF. The
-sample, decision, estimate and pass-through ports go straight into or come
-straight out of registers. The AXI4-Lite budgets are against ``aclk``, whose
-relation to ``clk`` is given in the *CIR Tracker Specification*, section 6.1.
-Clocks, resets and the test ports carry no delay budget in mode func.
+0.05 ns. Every input is driven by ``sg13g2_buf_4`` and every port, clocks
+included, carries a load of 20 fF. The sample, decision, estimate and
+pass-through ports go straight into or come straight out of registers. The
+AXI4-Lite budgets are against ``aclk``, whose relation to ``clk`` is given in
+the *CIR Tracker Specification*, section 6.1.
+
+The ports without a budget in a mode are constrained as listed below.
+``test_mode`` and ``scan_en`` are held by case analysis, at 0 in mode func and
+at 1 in mode shift. Each maximum delay is counted without clock latency, and
+none of these ports has a hold check.
+
++-------------+--------+-------------+--------------------------------------------+
+| Port        | Mode   | Maximum     | Reason                                     |
+|             |        | delay (ns)  |                                            |
++=============+========+=============+============================================+
+| ``rst_n``   | func   | 8.695       | Asynchronous. It reaches only the first    |
+|             |        |             | stage of the core reset synchronizer,      |
+|             |        |             | which may sample it in any cycle.          |
++-------------+--------+-------------+--------------------------------------------+
+| ``aresetn`` | func   | 17.39       | The same for the AXI reset synchronizer.   |
++-------------+--------+-------------+--------------------------------------------+
+| ``scan_in`` | func   | 8.695       | Carries no data with ``scan_en`` low, so   |
+|             |        |             | no flip-flop loads it.                     |
++-------------+--------+-------------+--------------------------------------------+
+| ``scan_out``| func   | 8.695       | Carries no data, and nothing outside       |
+|             |        |             | samples it in this mode.                   |
++-------------+--------+-------------+--------------------------------------------+
+| ``rst_n``,  | shift  | 40.0        | In test mode each drives its domain's      |
+| ``aresetn`` |        |             | reset pins straight from the port, and the |
+|             |        |             | tester holds it still while it shifts.     |
++-------------+--------+-------------+--------------------------------------------+
 
 3 Sample and decision streams
 =============================
@@ -109,9 +135,10 @@ Segments are paired by order. ``smp_seg`` arms a segment. The decision lag is
 the number of sample beats of the armed segment received in cycles before the
 ``dec_seg`` beat, so a ``dec_seg`` in the same cycle as ``smp_seg`` has lag 0.
 The pair is accepted if the lag is 0 to 48. A segment is complete when its
-832nd sample and its 832nd decision have been captured, and a field-sync
-segment (``smp_field`` and ``dec_field`` both set) sets a clear request when it
-completes.
+832nd sample and its 832nd decision have been captured, and the core sees the
+completion two cycles after the cycle in which its decision 831 is on the
+ports. A field-sync segment (``smp_field`` and ``dec_field`` both set) sets a
+clear request when it completes, whatever the value of ENABLE.
 
 The errors below each discard the pair being captured, set their sticky flag
 in STATUS and resynchronize the streams.
@@ -119,25 +146,32 @@ in STATUS and resynchronize the streams.
 +-------------+----------------------------------------------------------------+
 | Flag        | Condition                                                      |
 +=============+================================================================+
-| PAIR_ERR    | A ``dec_seg`` with no armed segment, a lag over 48 (no         |
-|             | ``dec_seg`` by the cycle of the 49th sample beat), or a second |
-|             | ``smp_seg`` before the pair's ``dec_seg``.                     |
+| PAIR_ERR    | A ``dec_seg`` when the segment whose samples are being         |
+|             | captured already has its ``dec_seg`` and no ``smp_seg`` comes  |
+|             | in the same cycle, a lag over 48 (no ``dec_seg`` by the cycle  |
+|             | of the 49th sample beat), or a second ``smp_seg`` before the   |
+|             | pair's ``dec_seg``.                                            |
 +-------------+----------------------------------------------------------------+
 | LENGTH_ERR  | A sample or decision stream of a segment with other than 832   |
-|             | beats, that is a seg flag before beat 832 (short) or a beat    |
-|             | 832 without a seg flag (long). A second ``smp_seg`` before the |
-|             | pair's ``dec_seg`` also sets it.                               |
+|             | beats, that is a seg flag before beat 832 (short) or an 833rd  |
+|             | beat without a seg flag (long). A second ``smp_seg`` before    |
+|             | the pair's ``dec_seg`` also sets it, together with PAIR_ERR.   |
 +-------------+----------------------------------------------------------------+
 | FIELD_ERR   | ``smp_field`` and ``dec_field`` of one pair disagree.          |
 +-------------+----------------------------------------------------------------+
 
 After an error both streams drop beats until the next ``smp_seg``, which arms
 a new segment. The ``smp_seg`` that ends a short segment, or that comes a
-second time before ``dec_seg``, arms the next segment at once. A completed
-segment is never discarded, so a length error on its successor discards only
-the successor. The history restarts with decision 0 of the next accepted
-segment, and the first window after it counts the missing decisions as
-level 0. Each condition sets its own flag, and one event can set more than one.
+second time before ``dec_seg``, arms the next segment at once. While capture
+drops beats, after a core reset or a discard and before the next ``smp_seg``,
+a ``dec_seg`` is dropped without a flag. A completed segment is never
+discarded. An 833rd decision therefore sets LENGTH_ERR, the completed segment
+stands, and only its successor is discarded. The history restarts with
+decision 0 of the next accepted segment, and the first window after it counts
+the missing decisions as level 0.
+
+All events of one cycle are judged against the capture state before that
+cycle. Each condition sets its own flag, and one cycle can set more than one.
 
 The timing guarantees of the *CIR Tracker Specification*, section 7, assume
 the nominal symbol rate. A burst of beats within a segment is accepted, but
@@ -170,11 +204,15 @@ the gradient sweeps. Skipped and ignored segments send nothing.
 
 While ``est_ready`` is low, the update unit stalls, then the drain chain, and
 the sequencer holds the next sweep boundary. A long stall makes a waiting
-segment skip, and a stall of about 28,000 to 33,000 cycles aborts the running
-segment (*CIR Tracker Specification*, sections 7.3 and 7.4). An aborted
-segment still completes its packet, with ``est_first`` and ``est_last``. Its
-taps that were not updated are sent with the values that the segment read, and
-nothing at the port marks the packet as aborted.
+segment skip, and a stall that holds the running segment until capture nears
+its oldest decisions aborts it. At the nominal rate that takes about 28,000
+cycles of ``est_ready`` low from the segment's first beat. The abort rules are
+given in the *CIR Tracker Specification*, section 10.3. An aborted segment
+still completes its packet, with ``est_first`` and ``est_last``. Taps whose
+update began before the abort are updated, and the others are sent with the
+values that the segment read. The beats can therefore switch once from
+updated taps to old ones, at any tap. Nothing at the port marks the packet as
+aborted.
 
 A core reset inside a packet drops ``est_valid`` at once, so that packet ends
 without ``est_last``. The next packet starts with ``est_first``, and the
@@ -195,21 +233,30 @@ chains.
 The register port is an AXI4-Lite slave with 8-bit byte addresses and 32-bit
 data on ``aclk``. Address bits 1:0 and the prot signals are ignored.
 
-* AW and W are accepted independently, in either order or together. The slave
-  holds whichever came first until it has the other, and the write takes
-  effect in the cycle in which the later of the two is accepted. That cycle is
-  the one in which the write counts as accepted.
-* B follows in a later cycle. A new write is not accepted until the B
-  handshake is complete, so at most one write is outstanding.
-* R follows AR by at least one cycle, and at most one read is outstanding.
-  Reads and writes are independent and can be accepted in the same cycle.
-* A read returns the value that the register holds in the cycle in which its
-  address is accepted.
-* A write changes only the byte lanes whose strobe is set. CLEAR and the
-  write-one-to-clear bits act only when ``wstrb[0]`` is set.
-* A read of an unmapped offset returns 0 with SLVERR, and a write to one is
-  ignored with SLVERR. A write to a read-only register is ignored with OKAY,
-  except that a write to a WC register clears it.
+* ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high only while
+  the AXI domain is out of reset, the core is out of reset as sampled by one
+  ``aclk`` flip-flop, and the handshake state allows. ``axi_awready`` is low
+  while an accepted address waits for its data or a write response is
+  pending, ``axi_wready`` likewise for data, and ``axi_arready`` while a read
+  response is pending.
+* AW and W are accepted independently, in either order or together, and the
+  slave holds whichever came first until it has the other. The write lands at
+  the ``aclk`` edge after the later of the two handshakes. The register update,
+  ``axi_bvalid`` and any command pulse appear at that edge.
+* At most one write is outstanding, and successive writes land at least three
+  ``aclk`` cycles apart.
+* ``axi_rvalid`` rises at the edge that accepts AR, so R follows AR by one
+  cycle, and at most one read is outstanding. Reads and writes are independent
+  and can be accepted in the same cycle.
+* A read returns the register as it stands at the edge that accepts its
+  address. A read accepted at or before the edge at which a write lands
+  therefore returns the old value.
+* Every register bit lies in byte 0. ENABLE, CLEAR, STEP and the
+  write-one-to-clear bits act only when ``wstrb[0]`` is set. SWEEP_MAX and
+  LATENCY_MAX are cleared by any write, whatever its data and strobes.
+* A read of an unmapped offset (0x28 to 0xFC) returns 0 with SLVERR, and a
+  write to one is ignored with SLVERR. A write to a read-only register is
+  ignored with OKAY.
 
 7 Registers
 ===========
@@ -272,7 +319,8 @@ CTRL holds the enable and the clear command.
 +--------+----------------+---------+--------+-----------------------------------------------+
 | 1      | CLEAR          | W1S     | 0      | Writing 1 sets the clear request (section 8). |
 +--------+----------------+---------+--------+-----------------------------------------------+
-| 0      | ENABLE         | RW      | 0      | Lets completed segments start.                |
+| 0      | ENABLE         | RW      | 0      | A segment that completes while ENABLE is 1 is |
+|        |                |         |        | processed (section 8).                        |
 +--------+----------------+---------+--------+-----------------------------------------------+
 
 7.2 STEP (0x04)
@@ -288,7 +336,8 @@ STEP holds the step exponent m of the tap update.
 | 3:0    | M              | RW      | 10     | Step exponent m, 6 to 14, sampled at each     |
 |        |                |         |        | segment start. A write with ``wstrb[0]`` set  |
 |        |                |         |        | and ``wdata[3:0]`` outside 6 to 14 is         |
-|        |                |         |        | answered SLVERR and changes nothing.          |
+|        |                |         |        | answered SLVERR and changes nothing. The      |
+|        |                |         |        | range check reads ``wdata[3:0]`` only.        |
 +--------+----------------+---------+--------+-----------------------------------------------+
 
 7.3 STATUS (0x08)
@@ -315,7 +364,8 @@ STATUS shows the state of the tracker and holds the sticky error flags.
 |        |                |         |        | start. A core reset sets it.                  |
 +--------+----------------+---------+--------+-----------------------------------------------+
 | 0      | BUSY           | RO      | 0      | A segment is running, from its start to the   |
-|        |                |         |        | acceptance of its last estimate beat.         |
+|        |                |         |        | cycle after its last estimate beat is         |
+|        |                |         |        | accepted.                                     |
 +--------+----------------+---------+--------+-----------------------------------------------+
 
 7.4 SEGMENTS (0x0C)
@@ -370,7 +420,8 @@ SWEEP_MAX records the longest sweep.
 +--------+----------------+---------+--------+-----------------------------------------------+
 | 15:0   | CYCLES         | WC      | 0      | Longest sweep since the last clear, in        |
 |        |                |         |        | ``clk`` cycles from one sweep boundary to the |
-|        |                |         |        | next, turnaround and stalls included.         |
+|        |                |         |        | next, turnaround and stalls included. A sweep |
+|        |                |         |        | cut by an abort is not counted.               |
 +--------+----------------+---------+--------+-----------------------------------------------+
 
 7.8 LATENCY (0x1C)
@@ -424,9 +475,10 @@ CONFIG gives the size that the block was built with.
 =========================
 
 A command from the register file (CLEAR, a write-one-to-clear, a maximum
-clear) reaches the core as a pulse one ``aclk`` cycle long, and the core acts
-on it once. The outcome wherever two requests meet on one register or one
-resource is listed below. Where the core acts, a cycle in the table is a
+clear) reaches the core as a pulse one ``aclk`` cycle long from the edge at
+which its write lands. The core acts on it once, at the ``clk`` edge halfway
+through the pulse. The outcome wherever two requests meet on one register or
+one resource is listed below. Where the core acts, a cycle in the table is a
 ``clk`` cycle.
 
 +------------------------------------+--------------------------------------------+
@@ -435,16 +487,14 @@ resource is listed below. Where the core acts, a cycle in the table is a
 | A read and a write of one register | The read returns the value before the      |
 | accepted in one ``aclk`` cycle     | write.                                     |
 +------------------------------------+--------------------------------------------+
+| A read accepted after a write to   | A read accepted at or before the edge at   |
+| any register                       | which the write lands returns the value    |
+|                                    | before it. A read accepted at any later    |
+|                                    | edge returns the value after it, the       |
+|                                    | effect of a command in the core included.  |
++------------------------------------+--------------------------------------------+
 | A read of a register that an event | The read returns the value before the      |
 | changes in the same cycle          | event.                                     |
-+------------------------------------+--------------------------------------------+
-| A read after a write of CTRL or    | From the next ``aclk`` cycle on, the read  |
-| STEP                               | returns the new value.                     |
-+------------------------------------+--------------------------------------------+
-| A read after a CLEAR,              | A read accepted two or more ``aclk``       |
-| write-one-to-clear or maximum      | cycles after the write returns the new     |
-| clear                              | value. A read accepted in the next cycle   |
-|                                    | can return either value.                   |
 +------------------------------------+--------------------------------------------+
 | A sticky event and its             | The flag stays set.                        |
 | write-one-to-clear in one cycle    |                                            |
@@ -457,9 +507,9 @@ resource is listed below. Where the core acts, a cycle in the table is a
 |                                    | Further CLEARs before that start have no   |
 |                                    | further effect.                            |
 +------------------------------------+--------------------------------------------+
-| CLEAR in the cycle in which a      | The starting segment takes the request as  |
-| segment starts                     | it stood before that cycle, and the new    |
-|                                    | request stays pending for the next start.  |
+| CLEAR, or the completion of a      | The starting segment takes the request as  |
+| field-sync segment, in the cycle   | it stood before that cycle, and the new    |
+| in which a segment starts          | request stays pending for the next start.  |
 +------------------------------------+--------------------------------------------+
 | STEP written while a segment runs  | The running segment keeps the m that it    |
 |                                    | sampled at its start. The new value is     |
@@ -470,16 +520,19 @@ resource is listed below. Where the core acts, a cycle in the table is a
 +------------------------------------+--------------------------------------------+
 | ENABLE cleared while a segment     | The segment finishes, sends its packet and |
 | runs                               | is counted. Segments that complete while   |
-|                                    | ENABLE is clear are ignored and not        |
-|                                    | counted.                                   |
+|                                    | ENABLE is 0 are ignored and not counted.   |
 +------------------------------------+--------------------------------------------+
-| ENABLE cleared while a segment     | The waiting segment does not start. It is  |
-| waits                              | skipped and counted when its wait bound    |
-|                                    | runs out, unless ENABLE is set again       |
-|                                    | first.                                     |
+| ENABLE cleared while a segment     | The waiting segment was accepted when it   |
+| waits                              | completed. It starts when the tracker is   |
+|                                    | idle, or it is skipped if it cannot start  |
+|                                    | within 256 cycles of its decision 831.     |
 +------------------------------------+--------------------------------------------+
-| ENABLE changed in the cycle in     | The completion sees the value before the   |
-| which a segment completes          | change.                                    |
+| ENABLE changed in the cycle in     | The completion takes the value before the  |
+| which the core sees a segment      | change. ENABLE is sampled only then.       |
+| complete                           |                                            |
++------------------------------------+--------------------------------------------+
+| A field-sync segment completes     | The segment is ignored, and it sets the    |
+| while ENABLE is 0                  | clear request.                             |
 +------------------------------------+--------------------------------------------+
 
 9 Memory ports
@@ -487,45 +540,51 @@ resource is listed below. Where the core acts, a cycle in the table is a
 
 Each SRAM port, who uses it, and why two accesses never meet on it or which one
 wins, are listed below. None of this is visible at the block's ports, but all
-testbench runs assert that no single port gets a read and a write in one cycle
-and that the two ports of E0 or E1 never address one word in one cycle.
+testbench runs assert that no single-port macro gets a read and a write in one
+cycle, that port A of E0 and E1 never gets two reads in one cycle and that the
+two ports of E0 or E1 never address one word in one cycle.
 
 +------------+--------------------------+----------------------+--------------------------------------+
 | Port       | Reads                    | Writes               | Why accesses cannot meet, or what    |
 |            |                          |                      | wins                                 |
 +============+==========================+======================+======================================+
-| S0, S1     | Root, samples of the     | Capture, samples of  | Never both in one cycle. Capture     |
-|            | running segment in its   | its segment          | writes a bank only after the last    |
-|            | last prediction sweep    |                      | segment that reads it has ended its  |
-|            |                          |                      | prediction sweeps (Specification,    |
-|            |                          |                      | section 7.4).                        |
+| S0, S1     | Capture, samples of the  | Capture, samples of  | The write wins, and a read that      |
+|            | running segment for the  | its segment          | meets it is dropped. At the nominal  |
+|            | root in its last         |                      | rate capture writes a bank only      |
+|            | prediction sweep         |                      | after the segment that reads it has  |
+|            |                          |                      | ended its prediction sweeps          |
+|            |                          |                      | (Specification, section 7.4).        |
+|            |                          |                      | Earlier, the running segment is      |
+|            |                          |                      | aborted.                             |
 +------------+--------------------------+----------------------+--------------------------------------+
-| D0, D1     | Main chain feed and      | Capture, one word    | The write wins. A read that loses is |
-|            | shadow chain feed        | each eight decisions | retried in the next cycle while its  |
-|            |                          |                      | stream runs on from its prefetch     |
-|            |                          |                      | buffer of at least four words, so    |
-|            |                          |                      | neither stream nor capture waits.    |
-|            |                          |                      | The order of the two reads on one    |
-|            |                          |                      | bank is free.                        |
+| D0, D1     | Capture, main chain feed | Capture, one word    | The write wins. Of two reads on one  |
+|            | and shadow chain feed    | each eight decisions | bank the shadow feed's goes first. A |
+|            |                          |                      | read that loses is retried in the    |
+|            |                          |                      | next cycle while its stream runs on  |
+|            |                          |                      | from its prefetch buffer of four     |
+|            |                          |                      | words, so neither stream nor capture |
+|            |                          |                      | waits.                               |
 +------------+--------------------------+----------------------+--------------------------------------+
 | E0, E1     | Root, P[n] in prediction | None                 | One read a cycle. Within a sweep the |
 | port A     | sweeps 1 to 4.           |                      | symbols alternate between E0 and E1, |
-|            | Broadcast, e[n] in       |                      | and the turnaround of at least a + b |
-|            | gradient sweeps 0 to 4.  |                      | cycles before gradient sweep 0 keeps |
-|            |                          |                      | the last P read and the first e read |
-|            |                          |                      | apart.                               |
+|            | Broadcast, e[n] in       |                      | and the turnaround of 5 cycles       |
+|            | gradient sweeps 0 to 4.  |                      | before gradient sweep 0 keeps the    |
+|            |                          |                      | last P read and the first e read     |
+|            |                          |                      | apart (Specification, section 4.2).  |
 +------------+--------------------------+----------------------+--------------------------------------+
 | E0, E1     | None                     | Root, P[n] in        | It does not address the word that    |
 | port B     |                          | prediction sweeps 0  | port A reads in the same cycle,      |
-|            |                          | to 4, then e[n] over | because within a sweep the read of a |
-|            |                          | it in sweep 4        | symbol leads its write by at least   |
+|            |                          | to 3, then e[n] in   | because within a sweep the read of a |
+|            |                          | sweep 4              | symbol leads its write by at least   |
 |            |                          |                      | one symbol.                          |
 +------------+--------------------------+----------------------+--------------------------------------+
-| T          | Update unit, taps for    | Update unit, new     | One unit issues every access, one a  |
-|            | the chain, old taps for  | taps                 | cycle. Segments never overlap, so    |
-|            | the update and stored    |                      | the tap loads of a segment cannot    |
-|            | taps at an abort         |                      | meet the updates of the previous     |
-|            |                          |                      | one.                                 |
+| T          | Update unit, taps for    | Update unit, new     | One unit issues every access. Taps   |
+|            | the chain and old taps   | taps                 | start on alternate cycles, with the  |
+|            | for the update           |                      | read 4 cycles and the write 7 cycles |
+|            |                          |                      | after the start. Chain loads run     |
+|            |                          |                      | only in prediction sweeps, and       |
+|            |                          |                      | updates only after them. Segments    |
+|            |                          |                      | never overlap.                       |
 +------------+--------------------------+----------------------+--------------------------------------+
 
 10 Resets
@@ -552,9 +611,13 @@ The outcome of each reset alone and of both together is listed below.
 | Running segment      | Abandoned and not      | Completes, sends its   | Abandoned          |
 |                      | counted                | packet and is counted  |                    |
 +----------------------+------------------------+------------------------+--------------------+
-| Waiting segment      | Dropped and not        | Does not start,        | Dropped            |
-|                      | counted                | skipped when its wait  |                    |
-|                      |                        | bound runs out         |                    |
+| Waiting segment      | Dropped and not        | Starts as usual, as it | Dropped            |
+|                      | counted                | was accepted at its    |                    |
+|                      |                        | completion             |                    |
++----------------------+------------------------+------------------------+--------------------+
+| Segments that        | Processed as usual     | Ignored until ENABLE   | Ignored until      |
+| complete after the   |                        | is set again           | ENABLE is set      |
+| reset                |                        |                        | again              |
 +----------------------+------------------------+------------------------+--------------------+
 | Estimate packet      | ``est_valid`` falls at | Continues              | As for ``rst_n``   |
 |                      | once, with no          |                        |                    |
@@ -575,7 +638,8 @@ The outcome of each reset alone and of both together is listed below.
 | Pass-through         | Runs on                | Runs on                | Runs on            |
 +----------------------+------------------------+------------------------+--------------------+
 | AXI ready signals    | Low while the core is  | Low while the AXI      | Low until both     |
-|                      | in reset               | domain is in reset     | have left reset    |
+|                      | in reset, as seen at   | domain is in reset     | have left reset    |
+|                      | ``aclk`` edges         |                        |                    |
 +----------------------+------------------------+------------------------+--------------------+
 | Pending AXI response | Delivered              | Dropped                | Dropped            |
 +----------------------+------------------------+------------------------+--------------------+
@@ -594,5 +658,8 @@ The first transfers after a reset are accepted as follows.
 * The first stream beat that can be captured after a core reset is the one
   sampled at the second rising edge of ``clk`` after the first one at which
   ``rst_n`` is sampled high. If it carries ``smp_seg``, it arms a segment.
-* An AXI4-Lite access presented in the first ``aclk`` cycle that begins after
-  both domains have left reset is accepted at the end of that cycle.
+* The AXI ready signals rise in the ``aclk`` cycle after the first ``aclk``
+  edge at which the AXI domain has left reset and the core is seen out of
+  reset. The flip-flop that samples the core reset on ``aclk`` has no reset, so
+  it sees the true core state also in the first cycle after an AXI reset. An
+  access presented in that cycle is accepted at its end.

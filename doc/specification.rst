@@ -17,9 +17,10 @@ decoder's 3-bit tentative decisions, runs a block LMS over a window of
 TAPS = 5 x LANES real taps, and sends the updated estimate to the equalizer
 once a segment.
 
-LANES is 32 as planned. It can be any multiple of 4 from 24 to 40 and is set
-once, after trial synthesis, to the value that brings the placed block nearest
-31,000 standard cells. It sets the window length, not the throughput.
+LANES is 32. The RTL accepts any multiple of 4 from 24 to 40, and the value was
+chosen by synthesizing and placing the block at each of them and keeping the
+one whose placed count comes nearest 31,000 standard cells (LANES selection
+record in runs/). LANES sets the window length, not the throughput.
 
 The block is hardened flat in IHP SG13G2 with a 115 MHz core clock and seven
 SRAM macros. A 72-bit bus from the mobile frame decoder to the memory
@@ -32,7 +33,9 @@ that belong to it.
 Symbols arrive about every 10.69 core cycles, so a segment lasts about 8,890
 cycles. Capture writes the samples and decisions to SRAM as they arrive. A
 segment is complete when its 832nd sample and its 832nd decision have been
-captured. It then starts at once if ENABLE is set and the tracker is idle.
+captured. If ENABLE is set at that moment, the segment starts as soon as the
+tracker is idle, at the earliest 4 cycles after its decision 831 was on the
+ports.
 
 The tracker makes ten sweeps over a started segment, five prediction sweeps
 and then five gradient sweeps, each streaming the 832 symbols through the lanes
@@ -40,7 +43,8 @@ at one symbol a cycle. The prediction sweeps form the error of each symbol
 against the current estimate, and the gradient sweeps accumulate error times
 decision for each tap. Each tap is then updated with a step of 2^-m and sent on
 the estimate stream, four taps a beat. One segment is updated in each segment
-time.
+time. At LANES = 32, with ``est_ready`` high and the tracker idle, the last
+beat leaves 8,440 cycles after the segment's decision 831.
 
 After a field-sync segment, a CLEAR command or a core reset, the next segment
 that starts runs with all taps read as zero. Its errors then equal its
@@ -58,45 +62,55 @@ below.
 | Capture           | ``capture``        | Registers both streams at the west edge, pairs their | S0, S1, D0, D1 |
 |                   |                    | segments, checks the segment and field-sync flags,   |                |
 |                   |                    | packs two samples or eight decisions a word and      |                |
-|                   |                    | writes them. Feeds the main and shadow decision      |                |
-|                   |                    | chains and the samples to the root. Tells the        |                |
-|                   |                    | sequencer when a segment is complete.                |                |
+|                   |                    | writes them. Reads the decisions for the main and    |                |
+|                   |                    | shadow chains through prefetch buffers of four words |                |
+|                   |                    | each, and the samples for the root. Reports          |                |
+|                   |                    | completed segments and asks for an abort before a    |                |
+|                   |                    | buffer still in use is overwritten.                  |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
-| Lane array        | ``lane_array``,    | LANES lanes. Each has a main and a shadow decision   | Flip-flops     |
-|                   | ``lane``           | stage, a tap or accumulator register, a multiplier   |                |
-|                   |                    | by the level and a chain register that loads taps    |                |
-|                   |                    | and drains accumulators.                             |                |
+| Lane array        | ``lane_array``,    | LANES lanes in eight groups. Each lane has a main    | Flip-flops     |
+|                   | ``lane``           | and a shadow decision stage, a multiplier by the     |                |
+|                   |                    | level with its product register, a tap or            |                |
+|                   |                    | accumulator register and a chain register that loads |                |
+|                   |                    | taps and drains accumulators.                        |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
-| Reduction tree    | ``reduction_tree`` | Four quadrant carry-save trees of LANES / 4 inputs,  | E0, E1         |
+| Reduction tree    | ``reduction_tree`` | Four quadrant carry-save trees of LANES / 4 products,| E0, E1         |
 |                   |                    | each ending in a register, and the root, which adds  |                |
 |                   |                    | the quadrant sums to the old partial sum, saturates  |                |
-|                   |                    | and writes back. The root forms the error in the     |                |
-|                   |                    | last prediction sweep.                               |                |
+|                   |                    | and writes back. A stage after the root forms the    |                |
+|                   |                    | error in the last prediction sweep.                  |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
-| Broadcast         | ``broadcast``      | Sends the error from the root to every lane through  | Flip-flops     |
-|                   |                    | balanced register stages (root, quadrant, lane       |                |
-|                   |                    | group).                                              |                |
+| Broadcast         | ``broadcast``      | Sends the error and the lane controls from the root  | Flip-flops     |
+|                   |                    | to every lane through three register stages (root,   |                |
+|                   |                    | quadrant, group of about LANES / 8 lanes).           |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
 | Tap store and     | ``tap_update``     | Loads taps into the chain, takes drained             | T              |
 | update            |                    | accumulators, updates and writes taps, and packs the |                |
 |                   |                    | estimate stream.                                     |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
-| Sequencer         | ``sequencer``      | Starts segments, runs the sweeps back to back, swaps | Flip-flops     |
-|                   |                    | the lane registers at sweep boundaries and keeps the |                |
-|                   |                    | core-domain counters and flags.                      |                |
+| Sequencer         | ``sequencer``      | Starts or skips segments, runs the sweeps back to    | Flip-flops     |
+|                   |                    | back, issues the lane controls and keeps the         |                |
+|                   |                    | core-domain counters and flags. It acts on the       |                |
+|                   |                    | rising edge of each command from the register file.  |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
 | Registers         | ``axi_regs``       | AXI4-Lite slave and register file on ``aclk``.       | Flip-flops     |
 +-------------------+--------------------+------------------------------------------------------+----------------+
 | Pass-through      | ``pass_through``   | Two register stages of the 72-bit bus. They share    | 144 flip-flops |
-|                   |                    | only the clock with the tracker and have no reset.   |                |
+|                   |                    | only the clock with the tracker and have no reset    |                |
+|                   |                    | and no clock gate.                                   |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
 | Wrappers          | ``sram_*``,        | One per macro type, the clock gate around            | None           |
 |                   | ``clock_gate``,    | ``sg13g2_slgcp_1`` and the two-flip-flop reset       |                |
 |                   | ``reset_sync``     | synchronizer.                                        |                |
 +-------------------+--------------------+------------------------------------------------------+----------------+
 
-Each lane multiplies by the level with a shift-add of h, 3h, 5h or 7h followed
-by the sign, because the level is odd and at most 7.
+The multiplier serves both kinds of sweep. It takes the tap in prediction
+sweeps and the broadcast error in gradient sweeps, and it forms x, 2x + x,
+4x + x or 8x - x, because the level is odd and at most 7. The sign is applied
+as a one's complement, and the missing 1 is added where the product is summed,
+as one more row of the quadrant tree or as the carry into the accumulator.
+This saves a carry chain in every lane. Decisions reach the lanes as a valid
+bit, a sign and ``(|L| - 1) / 2``, which spares the lanes a decoder.
 
 3 Number formats
 ================
@@ -131,7 +145,9 @@ toward minus infinity, as an arithmetic right shift does.
 
 The error is y - P/256 rounded half up. The accumulator cannot overflow,
 because 832 x 2,048 x 7 needs 25 bits with the sign. The step m is the value of
-STEP when the segment starts.
+STEP when the segment starts. The drain chain carries only bits 25 to 5 of
+each accumulator, because with m of at least 6 the five low bits cannot change
+the rounded step.
 
 The decision index n - k counts from symbol 0 of the segment. A negative index
 reaches the previous decisions in the stream, which are the last ones of the
@@ -156,8 +172,8 @@ through the lanes at one symbol a cycle.
 * In prediction sweep p (0 to 4) lane j holds tap k = LANES x p + j and forms
   h[k] x L[n - k] for symbol n. The tree sums the LANES products, and the root
   adds the sum to P[n] and writes it back. Sweep 0 starts from zero.
-* In the last prediction sweep the root also forms e[n] and writes it over
-  P[n].
+* In the last prediction sweep the error stage also forms e[n] and writes it
+  over P[n].
 * In gradient sweep g (0 to 4) the error is broadcast to all lanes, and lane j
   accumulates A += e[n] x L[n - k] for k = LANES x g + j.
 
@@ -171,37 +187,72 @@ a chain of output registers while the next inner product forms follows the
 practice described in *An Integrated Multiprocessor for Matrix Algorithms*
 (W. Marwood, University of Adelaide, 1994), sections 2.7.2 and 7.1.
 
-The boundary between the last prediction sweep and the first gradient sweep is
-the exception. The last prediction sweep reads P[n] on port A of E0 and E1
-a cycles after the symbol enters the lanes (the tree depth), and the first
-gradient sweep reads e[n] on the same port b cycles before the symbol reaches
-the lanes (the broadcast depth). That boundary therefore has a turnaround of at
-least a + b cycles, so that port A serves one read a cycle.
+4.2 Pipeline depths and turnaround
+----------------------------------
 
-4.2 Update and estimate
+The lanes register their products, the quadrant trees register their sums and
+the root registers the new partial sum. A symbol's sum is therefore complete
+three register stages after the lanes, and its error one stage later. The
+root's read of the old partial sum P[n] is issued to E0 or E1 in the cycle in
+which the lanes form the products of symbol n (a = 0), so that the read data
+arrives with the quadrant sums. The broadcast has three register stages (root,
+quadrant, group of lanes). With the macro read and the register at its pins,
+the read of e[n] leads the lanes by b = 5 cycles.
+
+Both reads use port A. At the boundary from the last prediction sweep to the
+first gradient sweep, the last P reads and the first e reads would meet on
+that port unless a + b cycles separate them. That boundary therefore has a
+turnaround of 5 cycles. Sweep 4 lasts 837 cycles, and every other sweep lasts
+832.
+
+4.3 Update and estimate
 -----------------------
 
-The update unit takes each drained accumulator, reads the old tap, and writes
-the new one, which is two tap store accesses a tap. It sends the estimate in
-TAPS / 4 beats in tap order. The beats of the first four tap groups leave during
-the following gradient sweeps, so only the last group is updated and sent after
-the final sweep.
+The accumulators of each gradient sweep drain through the chain during the
+next sweep, and those of the last one during the flush. The update unit starts
+a tap every other cycle. It reads the old tap 4 cycles after the start and
+writes the new one 7 cycles after it, and the store accesses of successive
+taps never meet. Tap loads for the next prediction sweep use the store only during
+prediction sweeps, when no update runs.
 
-4.3 Schedule figures
+The estimate leaves in TAPS / 4 beats in tap order. The beats of the first
+four tap groups leave during gradient sweeps 1 to 4, and those of the last
+group during the flush. At most two beats can be formed and not yet accepted.
+Beyond that the update unit stalls, then the drain chain, and the sequencer
+holds the next sweep boundary.
+
+4.4 Schedule figures
 --------------------
 
-The cycle counts below are design targets until the RTL is measured. The start
-loads the first LANES taps into the chain, and the flush updates the last group
-at two store accesses a tap and sends the last beat.
+The schedule is counted from the following cycles.
 
-=========================================  ============  ============
-Term (target)                              LANES = 32    LANES = 40
-=========================================  ============  ============
-Start, segment complete to first sweep     38            46
-Sweep, 832 symbols and turnaround          840           840
-Ten sweeps                                 8,400         8,400
-Flush, end of last sweep to last beat      76            92
-=========================================  ============  ============
+* D is the cycle in which the segment's decision 831 is on the ports with
+  ``dec_valid``.
+* S is the segment's start, the first cycle in which BUSY is high for it. S is
+  at least D + 4, and at least 3 cycles after the previous segment's L.
+* L is the cycle in which the segment's last estimate beat is accepted.
+
+The start loads the first LANES taps into the chain and ends at the sweep 0
+boundary. The flush runs from the end of the last sweep to L. The occupancy O
+is L - S. The measured figures are listed below, in cycles.
+
+=======  ================  ===========  =======  =======  ==============  ===========
+LANES    S to sweep 0      Ten sweeps   Flush    O        L - D at S =    First beat
+                                                          D + 4           after S
+=======  ================  ===========  =======  =======  ==============  ===========
+24       27                8,325        60       8,412    8,416           5,044
+28       31                8,325        68       8,424    8,428           5,048
+32       35                8,325        76       8,436    8,440           5,052
+36       39                8,325        84       8,448    8,452           5,056
+40       43                8,325        92       8,460    8,464           5,060
+=======  ================  ===========  =======  =======  ==============  ===========
+
+The start takes LANES + 3 cycles, the flush 2 x LANES + 12 and O is
+3 x LANES + 8,340. The ten sweeps are nine of 832 cycles and one of 837. The
+figures were measured at commit d9bed7f by simulating the sustained workload
+with ``est_ready`` high at each LANES, from cases that the reference model
+generated for that LANES. At LANES = 32 that run is the testbench's sustained
+run (section 7.7).
 
 5 Memories
 ==========
@@ -214,10 +265,10 @@ below.
 +-------------+---------------------------------+-----------------+------------------------------------------------------+
 | Instance    | Macro                           | Size (um)       | Use and mapping                                      |
 +=============+=================================+=================+======================================================+
-| u_smp0 (S0) | RM_IHPSG13_1P_512x32_c2_bm_bist | 416.64 x 191.34 | Samples of even segments. Word n / 2 holds sample n  |
-|             |                                 |                 | in bits 9:0 and sample n + 1 in bits 25:16.          |
+| u_smp0 (S0) | RM_IHPSG13_1P_512x32_c2_bm_bist | 416.64 x 191.34 | Samples of one segment in two. Word n / 2 holds      |
+|             |                                 |                 | sample n in bits 9:0 and sample n + 1 in bits 25:16. |
 +-------------+---------------------------------+-----------------+------------------------------------------------------+
-| u_smp1 (S1) | RM_IHPSG13_1P_512x32_c2_bm_bist | 416.64 x 191.34 | Samples of odd segments, mapped as in S0.            |
+| u_smp1 (S1) | RM_IHPSG13_1P_512x32_c2_bm_bist | 416.64 x 191.34 | Samples of the other segments, mapped as in S0.      |
 +-------------+---------------------------------+-----------------+------------------------------------------------------+
 | u_dec0 (D0) | RM_IHPSG13_1P_256x32_c2_bm_bist | 416.64 x 118.78 | Decision history of 4,096 entries, circular over D0  |
 |             |                                 |                 | and D1. Word w = i / 8 of the running index i lies   |
@@ -234,14 +285,23 @@ below.
 | u_tap (T)   | RM_IHPSG13_1P_256x16_c2_bm_bist | 236.80 x 118.78 | Tap k at address k, for k from 0 to TAPS - 1.        |
 +-------------+---------------------------------+-----------------+------------------------------------------------------+
 
+Capture writes the decisions of each accepted segment from the word after the
+last completed segment, so a discarded pair leaves no gap in the history.
+Since 832 is a multiple of 8, every segment starts on a word boundary, and each
+word is either wholly history or wholly the segment's own. The valid bit is
+therefore kept per word and is still exact to the decision. When LANES / 4 is
+odd (LANES = 28 or 36), some windows start at decision 4 of a word. Capture then
+skips the first four decisions of that word, and the main stream stops after
+the fourth decision of its last word.
+
 Each macro's read data is registered in the cycle in which it appears, with no
 logic in front of the register. At the slow corner the clock-to-output of the
 512-word macros is 6.4 to 6.6 ns, and about 5.2 ns for the 256-word ones, which
-leaves little of the period (section 7.5). The tap store is not
-reset. Its content is unknown after power-up, which is harmless because a core
-reset makes the next segment run cleared. Who reads and writes each port, and
-what happens when two accesses could meet, is given in the *CIR Tracker
-Interface*, section 9.
+leaves little of the period (section 7.5). The tap store is not reset. Its
+content is unknown after power-up, which is harmless because a core reset makes
+the next segment run cleared. Who reads and writes each port, and what happens
+when two accesses could meet, is given in the *CIR Tracker Interface*,
+section 9.
 
 6 Clocks, resets and test
 =========================
@@ -264,7 +324,8 @@ follow every other rising edge of ``clk`` by the divider's clock-to-output,
 which the constraints model as a source latency of 0.14 ns (early) to 0.45 ns
 (late) against ``clk``. Paths between the domains are closed as ordinary
 synchronous paths against that latency, and no synchronizers are used between
-them.
+them. In mode shift both clocks run at 40 ns, and ``aclk`` keeps the same
+latency against ``clk``.
 
 A command from ``aclk`` to ``clk`` (CLEAR, a write-one-to-clear, a maximum
 clear) is a pulse one ``aclk`` cycle long. The core sees it for two ``clk``
@@ -284,25 +345,39 @@ the other domain's cycle. The synchronized reset drives the asynchronous reset
 pins of the domain's flip-flops. In test mode the synchronizer is bypassed and
 the reset is driven from its port.
 
-All flip-flops have a reset except the 144 of the pass-through and the two of
-each reset synchronizer, whose reset pins are tied inactive. A core reset
-therefore leaves the neighbours' bus running. The other flip-flops carry a
-reset because each SG13G2 flip-flop has a reset pin, and one left unused costs
-a tie cell.
+Every flip-flop has a reset except the following 149.
+
+* The 144 of the pass-through, so that a core reset leaves the neighbours' bus
+  running.
+* The two stages of each reset synchronizer, which sample the reset as data.
+* The one in the register file that samples the synchronized core reset on
+  ``aclk``. It must keep sampling while the AXI domain is in reset, so that an
+  access in the first ``aclk`` cycle after an AXI reset sees the true core
+  state.
+
+The other flip-flops carry a reset because each SG13G2 flip-flop has a reset
+pin, and one left unused costs a tie cell.
 
 6.3 Scan and clock gating
 -------------------------
 
-Full scan covers all flip-flops, the pass-through included, on 8 chains.
-The chains are stitched by placement after the first global placement and
-never mix the two clocks. In test mode the SRAM enables are forced off, so
-scan cannot write a macro.
+Full scan covers every flip-flop, the pass-through and the reset synchronizers
+included. After the floorplan each flip-flop is replaced by the scan
+flip-flop ``sg13g2_sdfrbpq_1``, which has the same pins. After the first
+global placement the flip-flops are stitched into 8 chains by location. Each
+clock gets chains in proportion to its flip-flops, and no chain mixes the two
+clocks. A chain that would end on the first stage of a reset synchronizer
+starts with it instead. At the placement of run lanes-32 (commit c0384a8,
+LANES = 32) the 4,651 flip-flops form 7 chains of 654 or 655 on ``clk`` and
+one of 70 on ``aclk``. In
+test mode the SRAM enables are forced off, so scan cannot write a macro.
 
-Clock gating is used throughout through ``clock_gate``, a wrapper around
-``sg13g2_slgcp_1`` whose test enable is ``scan_en``. Registers are gated by
-function: tap and accumulator registers outside their sweeps, chain registers
-when idle and the capture packing between symbols. The pass-through is not
-gated.
+Clock gating uses ``clock_gate``, a wrapper around ``sg13g2_slgcp_1`` whose
+test enable is ``scan_en``. The RTL places 34 gates. Each of the eight lane
+groups has four, for the decision chain, the shadow chain, the tap or
+accumulator register and the drain chain. Capture has two, for the sample and
+the decision packing. The pass-through, the tree, the update unit and the
+register file are not gated.
 
 6.4 Timing modes
 ----------------
@@ -318,68 +393,59 @@ shift       ``clk`` and ``aclk`` both 40 ns       test_mode = 1, scan_en = 1
 
 Both modes use a setup uncertainty of 0.26 ns and a hold uncertainty of
 0.05 ns. Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and
-hold at the slow and fast corners.
+hold at the slow and fast corners. The port budgets and the timing exceptions
+at the reset and scan ports, each with its reason, are given in the *CIR
+Tracker Interface*, section 2.
 
 7 Budgets
 =========
 
-7.1 Occupancy and update latency
---------------------------------
+7.1 Update latency
+------------------
 
-The update latency runs from the cycle in which a segment's last decision is
-on the ports to the cycle in which its last estimate beat is accepted, with
-``est_ready`` held high. The occupancy O is that latency for a segment that
-starts as soon as it completes, and it is the time for which the segment holds
-the tracker. From the targets of section 4.3 the bound is as follows.
+The update latency of a segment is L - D, with the cycles of section 4.4. It
+is the wait before the start plus the occupancy, (S - D) + O. S - D is at
+least 4, and the wait bound of section 10.2 keeps it at most W = 256. The
+latency of any processed segment is therefore at most W + O, and it is O + 4
+when the segment finds the tracker idle.
 
-=======================================  ============  ============
-Term (target)                            LANES = 32    LANES = 40
-=======================================  ============  ============
-Start                                    38            46
-Ten sweeps                               8,400         8,400
-Flush                                    76            92
-Occupancy O, against 8,800               8,514         8,538
-=======================================  ============  ============
-
-7.2 Sweep ceiling
------------------
+7.2 Lag step
+------------
 
 The decision lag can change by up to 48 symbols from one segment to the next.
 At 10.69 cycles a symbol that is 513 cycles, so after a step from 48 to 0 two
-segments complete only 8,890 - 513 = 8,377 cycles apart. The second one waits
-O - 8,377 cycles for the first, and its latency is
+segments complete only 8,890 - 513 = 8,377 cycles apart. If the first one
+starts at D1 + 4, the second one starts 3 cycles after the first one's last
+beat, which gives
 
 ::
 
-    (O - 8,377) + O = 2 O - 8,377  <=  8,800    gives    O <= 8,588
+    S2 - D2  =  (4 + O + 3) - 8,377  =  O - 8,370
+    L2 - D2  =  2 O - 8,370
 
-With O = start + 10 x sweep + flush this limits a sweep to
+At LANES = 32 the second segment starts 66 cycles after its decision 831, and
+its latency is 8,502 cycles, which the sustained run measures (section 7.7).
 
-::
+7.3 Wait bound and sweep ceiling
+--------------------------------
 
-    LANES = 32:   (8,588 - 38 - 76) / 10 = 847.4    so at most 847 cycles
-    LANES = 40:   (8,588 - 46 - 92) / 10 = 845.0    so at most 845 cycles
+W = 256 and the occupancy must meet the three conditions below. The margins
+are against the measured O of section 4.4.
 
-The latency limit therefore binds before the 872-cycle sweep limit. The target
-is 840 cycles.
+========================================  ===========  ===============  ===============
+Condition                                 O at most    Margin at        Margin at
+                                                       LANES = 32       LANES = 40
+========================================  ===========  ===============  ===============
+W + O <= 8,800, any processed segment     8,544        108              84
+2 O - 8,370 <= 8,800, after a lag step    8,585        149              125
+O - 8,370 <= W, no skip at a lag step     8,626        190              166
+========================================  ===========  ===============  ===============
 
-7.3 Wait bound
---------------
-
-A segment that completes while another is running waits for it. If it cannot
-start within W cycles of its completion it is skipped and counted. W is 256
-cycles, chosen to meet two conditions.
-
-* W must exceed O - 8,377, the wait that a lag step causes with
-  ``est_ready`` high, so that no segment is skipped in normal operation. At the
-  targets this wait is 137 cycles (LANES = 32) or 161 cycles (LANES = 40).
-* W + O must stay within 8,800, so that any segment that is processed meets
-  the latency limit whatever stall came before it. With W = 256 this holds for
-  O up to 8,544.
-
-The second condition is the tighter one. It allows a sweep of at most 843
-cycles at LANES = 32 and 840 at LANES = 40, so the 840-cycle target has no
-margin at LANES = 40.
+The first condition binds. With O = 3 x LANES + 15 plus the ten sweeps, it
+leaves the ten sweeps 8,433 cycles at LANES = 32 and 8,409 at LANES = 40, an
+average of 843 or 840 cycles a sweep. They take 8,325 cycles, and the longest
+sweep is 837 cycles. The latency limit therefore binds well before the
+872-cycle sweep limit.
 
 7.4 Buffer protection
 ---------------------
@@ -387,21 +453,23 @@ margin at LANES = 40.
 Capture writes each segment's samples into the bank that the last completed
 segment does not use, and a discarded pair leaves that choice unchanged. The
 next segment to write a segment's bank is the one after its successor, whose
-first sample comes at least 832 - 48 = 784 symbols (8,377 cycles) after the
-segment completes. A started segment reads its samples only during its
-prediction sweeps, which end within W + start + 5 sweeps, at most 256 + 46 + 5
-x 847 = 4,537 cycles after completion. No estimate beat leaves during
-prediction sweeps, so a stall cannot lengthen them. This margin rests on the
-nominal symbol rate. Segments that arrive faster on average are outside this
-specification.
+first sample comes at least 832 - 48 = 784 symbols (8,377 cycles) after D. A
+started segment reads its samples only in its last prediction sweep, which
+ends by S + LANES + 4,163. That is at most D + 4,451 at LANES = 32 and
+D + 4,459 at LANES = 40. No estimate beat leaves during prediction sweeps, so
+a stall cannot lengthen them. This margin rests on the nominal symbol rate.
+Input that is faster on average can reach the running segment's bank first,
+and the segment is then aborted (section 10.3).
 
-The decision history holds 4,096 entries. A segment needs its 832
-decisions and the TAPS - 1 before them, so after it completes, capture can
-write 4,096 - 832 - (TAPS - 1) = 3,105 more decisions (at LANES = 32), about
-33,200 cycles, before it would overwrite one still needed. A running segment
-that is stalled that long is aborted first (section 10.3). Depending on where
-in the segment the stall begins, that takes about 28,000 to 33,000 cycles of
-``est_ready`` low. The exact abort point is set by the RTL.
+The decision history holds 4,096 decisions in 512 words. A running segment
+needs its own 104 words and the ceil(5 x LANES / 8) words before them. After D,
+capture has written 3,264 - 8 x ceil(5 x LANES / 8) more decisions when it
+completes the word just below the oldest of these, which is 3,104 at
+LANES = 32 and 3,064 at LANES = 40. At the nominal rate that is about 33,200
+and 32,700 cycles after D. The segment is aborted at that point if it still
+has decisions to fetch (section 10.3). A stall that holds the segment from its
+first beat on must therefore last about 28,000 cycles to abort it. In the
+stall_30k run of the testbench the abort comes 33,170 cycles after D.
 
 7.5 Stage budget
 ----------------
@@ -418,27 +486,34 @@ So about 7.2 ns of logic and wire remain, because the 5% derate lengthens the
 data path and the launching clock-to-output as well. A read of E0 or E1 uses
 1.05 x 6.6 = 6.93 ns of the 8.015 ns, which leaves about 1.1 ns of wire, so
 its register is placed at the macro pins. The paths that set the design are
-planned as follows.
+built as follows.
 
 =====================  ==============================================================
-Path                   Plan
+Path                   Implementation
 =====================  ==============================================================
-SRAM read              6.6 ns clock-to-output, then a register at the macro pins
-Lane product           Shift-add of the 16-bit tap, with a fast adder for 3h, 5h and
-                       7h, registered in the lane
-Quadrant tree          Carry-save to two rows, then a prefix adder, registered
+SRAM read              Clock-to-output, then a register at the macro pins
+Lane product           Shift and one adder for x, 3x, 5x or 7x, one's complement
+                       sign, registered in the lane
+Quadrant tree          Carry-save to two rows, then one adder, registered
 Root                   Four quadrant sums and the old partial sum, saturate,
                        register, then write
 Error                  Subtract, round and saturate in a stage of its own
 Gradient               Product of the broadcast error, then a 26-bit accumulate
-Pass-through           3.7 ns in, a full cycle across, 3.7 ns out
+Pass-through           Input register at the west edge, a full cycle across,
+                       output register at the east edge
 Estimate, streams      Outputs from registers, inputs into registers
 =====================  ==============================================================
+
+At the placement of run lanes-32 (commit c0384a8) the worst setup slack in
+mode func at the slow corner is +1.128 ns, with ideal clocks and parasitics
+estimated from placement. The worst paths run from a lane's product into a
+quadrant sum, and from the reads of S0 and E0 into their registers. Timing after the clock tree and routing
+has not been signed off.
 
 7.6 Outline
 -----------
 
-The first size estimate at LANES = 32 is 29,000 to 34,000 cells as placed,
+The first size estimate at LANES = 32 was 29,000 to 34,000 cells as placed,
 with scan, or 500,000 to 535,000 um2 of cells. The seven macros take
 587,844 um2. At the 46% starting utilization, which is low because the center
 is wire-bound, the core is
@@ -448,19 +523,38 @@ is wire-bound, the core is
     (500,000 + 587,844) / 0.46 = 2.36 mm2     1,945 x 1,216 um at 1.6:1
     (535,000 + 587,844) / 0.46 = 2.44 mm2     1,976 x 1,235 um at 1.6:1
 
-The positions in section 8 are for the smaller outline and scale with it. The
-final outline is fixed at RTL freeze from the first placed count and then joins
-the specification's limits.
+The floorplan uses the smaller outline, rounded up to whole sites and rows, a
+core of 1,945.44 x 1,217.16 um (1.598:1). At the placement of run lanes-32
+(commit c0384a8) the block has 31,409 cells, and cells and macros take
+1,129,232 um2, which is 47.7% of the core. The cells therefore take about
+541,400 um2, a little above the estimate. The floorplan check allows 4 points around 46%. The outline stays
+at this estimate until RTL freeze, when it is fixed from the placed count and
+joins the limits. At 46% the area placed in run lanes-32 would need a core of
+about 1,981 x 1,238 um.
 
 7.7 Measured figures
 --------------------
 
 The sustained testbench run reads SWEEP_MAX over AXI and measures the update
-latency at the ports over all segments, including lag steps from 48 to 0
-symbols. It prints the longest sweep as ``FIGURE sweep_cycles``, the largest
-latency as ``FIGURE update_latency`` and the number of segments without an
-update as ``FIGURE missed_updates``. The limits are 872 cycles, 8,800 cycles
-and 0, and the design aims at the tighter ceilings of sections 7.2 and 7.3.
+latency at the ports over eight segments, including two lag steps from 48 to
+0 symbols. It prints the longest sweep as ``FIGURE sweep_cycles``, the largest
+latency as ``FIGURE update_latency`` and the number of completed segments
+without an update as ``FIGURE missed_updates``. Its results are listed below.
+
+=====================  ==========  =============  ==========  ================================
+Figure                 Limit       Design         Measured    Run
+                                   ceiling
+=====================  ==========  =============  ==========  ================================
+sweep_cycles           872         843 average    837         Sustained run (workload),
+                                   (section 7.3)              commit d9bed7f, LANES = 32
+update_latency         8,800       8,692          8,502       Same run
+missed_updates         0           0              0           Same run
+=====================  ==========  =============  ==========  ================================
+
+The largest latency is that of the segment after a lag step, 2 O - 8,370
+(section 7.2). The same run at the other LANES, with cases generated for each,
+gives 837 cycles, 0 missed updates and 2 O - 8,370 as the largest latency.
+The design ceiling of the latency is W + O (section 7.1).
 
 8 Floorplan
 ===========
@@ -468,98 +562,115 @@ and 0, and the design aims at the tighter ceilings of sections 7.2 and 7.3.
 8.1 Outline and pins
 --------------------
 
-The outline is a rectangle at 1.6:1 with the long side east-west. Pins are
-placed by interface on three edges as listed below, and the south edge has
+The outline is a rectangle at 1.6:1 with the long side east-west. The core is
+1,945.44 x 1,217.16 um inside a die of 1,964.64 x 1,239.84 um, with margins of
+9.6 um (20 sites) east and west and 11.34 um (3 rows) north and south. Pins
+are placed by interface on three edges as listed below, and the south edge has
 none.
 
-======  ==================================================  =====
-Edge    Ports                                               Pins
-======  ==================================================  =====
-West    Samples, decisions, ``pt_in``                       91
-East    Estimate, ``pt_out``                                140
-North   AXI4-Lite, clocks, resets, test                     126
-======  ==================================================  =====
+======  ==================================================  =====  ===============
+Edge    Ports                                               Pins   Layers
+======  ==================================================  =====  ===============
+West    Samples, decisions, ``pt_in``                       91     Metal3, Metal5
+East    Estimate, ``pt_out``                                140    Metal3, Metal5
+North   AXI4-Lite, clocks, resets, test                     126    Metal2
+======  ==================================================  =====  ===============
 
-The north pins stand in the 345 um gap east of S0 (section 8.2), about 2.7 um
-per pin. The ``pt_in`` and ``pt_out`` groups sit at mid-height, in line with
-the corridor of section 8.4, in the bit order given in the *CIR Tracker
-Integration Notes*, section 3.
+The sample and decision pins lie 20 to 140 um north of the pass-through
+corridor, and the estimate pins 20 to 240 um north of it. The north pins fill
+the gap east of S0, from 20 um east of S0 to 20 um short of the east core
+edge. The ``pt_in`` and ``pt_out`` pins sit in line with the corridor of
+section 8.4, in the order given in the *CIR Tracker Integration Notes*,
+section 3.
 
 8.2 Macros and channels
 -----------------------
 
 The macros stand in two rows along the north and south edges, with their pin
 edges facing the center band. North-row macros are placed R0, because their
-pins are on the bottom edge, and south-row macros MX. The x ranges below are
-measured from the west core edge.
+pins are on the bottom edge, and south-row macros MX. The planned positions
+are for a 1,945 um core. They are scaled with the core width and rounded up to
+the manufacturing grid, which gives the placed ranges below, measured from the
+west core edge.
 
 ======  ===========  ======================  ============
 Row     Instance     x range (um)            Orientation
 ======  ===========  ======================  ============
 North   D0           0 to 416.64             R0
-North   E0           457 to 1,142.49         R0
-North   S0           1,183 to 1,599.64       R0
-North   (pin gap)    1,600 to 1,945
+North   E0           457.11 to 1,142.60      R0
+North   S0           1,183.27 to 1,599.91    R0
+North   (pin gap)    1,599.91 to 1,945.44
 South   D1           0 to 416.64             MX
-South   E1           457 to 1,142.49         MX
-South   S1           1,183 to 1,599.64       MX
-South   T            1,640 to 1,876.80       MX
+South   E1           457.11 to 1,142.60      MX
+South   S1           1,183.27 to 1,599.91    MX
+South   T            1,640.38 to 1,877.18    MX
 ======  ===========  ======================  ============
 
+Each macro has a keep-out of 10 um at its sides and 20 um at its pin edge.
 Channels between macros must be at least 40 um and carry soft placement
 blockages. The channels that result are listed below.
 
 ====================  ==========
 Channel               Width (um)
 ====================  ==========
-D0 to E0, D1 to E1    40.36
-E0 to S0, E1 to S1    40.51
-S1 to T               40.36
-T to the east edge    68
+D0 to E0, D1 to E1    40.47
+E0 to S0, E1 to S1    40.68
+S1 to T               40.47
+T to the east edge    68.27
 ====================  ==========
 
-The center band between the rows is about 776 um high at the E0 and E1
-columns.
+The floorplan check in CI measures the narrowest channel as 40.47 um. The
+center band between the rows is 777.62 um high at the E0 and E1 columns.
 
 8.3 Logic placement
 -------------------
 
-The lane array fills the center band around the tree root at x = 800 um. Its
-four quadrants hold LANES / 4 lanes each. The lanes run in a U that opens east,
-so lane 0 and lane LANES - 1 both end next to the tap store. Capture sits at the
-west end between D0 and D1, and the decision stream runs east through two
-register stages to lane 0. The update unit, the estimate output and the
-register file sit in the east part of the band, under the north pin gap.
+Timing-driven global placement puts the logic in the center band at a target
+density of 55%. Only the pass-through stages are held in regions
+(section 8.4). The plan placed the lanes in a U that opens east around the
+tree root at x = 800 um, with capture at the west end and the update unit,
+estimate output and register file in the east part of the band. The flow does
+not impose that order, and the placement of run lanes-32 met timing without
+it. The decision stream runs from capture to lane 0 through two register
+stages.
 
 8.4 Pass-through corridor
 -------------------------
 
-The pass-through crosses the center at mid-height in a 30 um corridor on
-Metal5 and Metal3, with a partial placement blockage. The 72 wires take 36
-tracks of 0.42 um on each layer, about 15 um. Stage 1 sits within 150 um of
-the west pins and stage 2 within 150 um of the east pins, so the long hop of
-about 1,650 um has a full cycle. The tree and broadcast cross the corridor on
-the vertical layers.
+The pass-through crosses the center at mid-height in a corridor of 30.24 um,
+one 0.42 um track for each of the 72 bits. Between the two stages the corridor
+carries a placement blockage of at most 25% density. Each stage's 72
+flip-flops are held in a region 150 um deep and 90 um high at its own edge,
+so the long hop of about 1,650 um has a full cycle. The pins alternate between
+Metal3 and Metal5, so each layer keeps a free track between two pins.
 
 8.5 Power grid
 --------------
 
-The grid uses Metal1 rails and TopMetal1 straps, and the block's supply pins are
-on TopMetal1. The TopMetal1 straps run north-south in that layer's preferred
-direction. Each SRAM gets Metal5 straps across its Metal4 supply pins. TopMetal2
-belongs to the chip. The static IR drop limit is 3% per rail, analyzed with the
-supply fed at the points where a chip TopMetal2 grid of 75.6 um pitch would
-cross the TopMetal1 straps.
+The grid uses Metal1 rails of 0.44 um under the rows and TopMetal1 straps of
+3.2 um that run north-south, and the block's supply pins (VDD, VSS) are these
+straps. VDD and VSS straps alternate 37.8 um apart, which gives each net a
+strap every 75.6 um, the pitch of the chip's TopMetal2 grid. The first VDD strap is
+centred 18.9 um from the west core edge. Each SRAM gets Metal5 straps of 2 um every
+10 um across its Metal4 supply pins, joined to the TopMetal1 straps. The
+macros' array and periphery supplies both connect to VDD. TopMetal2 belongs to
+the chip. The static IR drop limit is 3% per rail, to be analyzed with the
+supply fed at the points where the chip's TopMetal2 grid crosses the TopMetal1
+straps. The IR drop has not been analyzed yet.
 
 9 Clock tree
 ============
 
-``clk`` and ``aclk`` enter in the north pin gap. Both trees are built from one
-plan, and their insertion delays are matched at the registers on each side of
-the crossing between the domains. Port budgets count from the mean clock
-arrival at the port registers. Port registers behind ungated branches may sit
-up to about 0.36 ns from a mean set mostly by gated registers, so their skew is
-checked in each clock-tree run.
+``clk`` and ``aclk`` enter in the north pin gap. Both trees are to be built
+from one plan, with their insertion delays matched at the registers on each
+side of the crossing between the domains. Port budgets count from the mean
+clock arrival at the port registers. Port registers behind ungated branches
+may sit up to about 0.36 ns from a mean set mostly by gated registers, so
+their skew is to be checked on each clock tree. The flow's clock tree stage
+builds leaf clusters of at most 8 sinks, the kit's fanout limit, and repairs
+hold at the SRAM inputs with 0.1 ns of extra hold uncertainty at their clock
+pins. It has only had trial runs so far, and no clock tree, routing or
+sign-off result is reported here.
 
 10 Exceptional cases
 ====================
@@ -576,11 +687,16 @@ Tracker Interface*, section 3.
 10.2 Waiting and skipped segments
 ---------------------------------
 
-Segments never overlap. A segment that completes while another runs waits,
-and it is skipped and counted in SKIPPED, with STATUS.SKIP set, if it cannot
-start within W = 256 cycles of its completion. A skipped segment does not
-consume the clear request, and its decisions stay in the history. A segment
-that completes while ENABLE is clear is ignored and not counted.
+A segment is accepted for processing if ENABLE is 1 in the cycle in which
+capture reports it complete, which is D + 2. ENABLE is not sampled again, so
+an accepted segment starts or is skipped whatever ENABLE does later. A
+segment that completes while ENABLE is 0 is ignored and not counted.
+
+Segments never overlap. An accepted segment starts as soon as the tracker is
+idle, provided that its start S is at most D + 256. A segment that cannot
+start by then is skipped at that point and counted in SKIPPED, with
+STATUS.SKIP set. A skipped segment does not consume the clear request, and its
+decisions stay in the history.
 
 10.3 Stalls and aborts
 ----------------------
@@ -589,27 +705,42 @@ When ``est_ready`` is low, the update unit stalls, then the drain chain, and
 the sequencer holds the next sweep boundary. A stall of a few hundred cycles
 makes the next segment wait, and a longer one has it skipped (section 10.2).
 
-A running segment is aborted before capture overwrites a decision that it
-still needs (section 7.4). It is counted in ABORTED, with STATUS.ABORT set, and
-not in SEGMENTS, and its latency is not measured. The remaining sweeps are
-cancelled and the accumulators not yet drained are discarded. The estimate
-packet is still completed. Taps whose accumulator had not reached the update
-unit are sent with the value that the segment read for them, which is zero in
-a cleared segment, and the tap store keeps the values that were sent.
+A running segment is aborted when capture is about to overwrite something that
+it still needs. There are two causes.
+
+* Capture writes the decision word just below the segment's oldest window
+  word, base - ceil(5 x LANES / 8) - 1 (mod 512), where base is the word of
+  the segment's decision 0. This is watched only while the segment still has
+  decisions to fetch, until about 30 cycles before its last sweep ends.
+* Capture writes into the running segment's sample bank before the segment's
+  last prediction sweep has read it. The write goes ahead, and the segment is
+  aborted. Only input faster than the nominal rate can cause this.
+
+ABORTED and STATUS.ABORT count in the abort cycle. The remaining sweeps are
+cancelled, and the sweep that the abort cuts is not counted in SWEEP_MAX. A tap
+whose update began before the abort cycle is updated as usual. The other taps
+go through the update with A = 0 and the value that the segment read, which is
+zero in a cleared segment. They are sent and written back, and the tap store
+holds exactly what was sent. The packet is completed with ``est_first`` and
+``est_last``. An aborted segment is counted in neither SEGMENTS nor LATENCY.
 
 10.4 Commands and resets
 ------------------------
 
-ENABLE cleared lets the running segment finish. STEP takes effect at the next
-segment start, and CLEAR at the next segment that starts. A field-sync segment
-that starts runs cleared itself. If it is skipped, its clear request passes to
-the next segment that starts.
+ENABLE cleared lets the running segment and an accepted waiting one finish.
+STEP is sampled at each start, and a clear request is consumed by the next
+segment that starts. A field-sync segment sets the clear request when it
+completes, also while ENABLE is 0. A request set in the cycle of a start stays
+pending for the next start. A field-sync segment that starts therefore runs
+cleared itself, and if it is skipped or ignored, its request passes to the
+next segment that starts.
 
 A core reset alone drops the stream beats until capture pairs a new segment,
 ends any estimate packet in progress, sets a clear request and restarts the
 core-domain counters and flags at zero. The register file keeps its values and
 the pass-through runs on. An AXI reset alone returns the registers to their
-defaults with ENABLE clear, so a running segment completes and no new one
-starts. No port accepts a transfer while the logic behind it is in reset. The
-outcome at the ports, for each reset alone and for both together, is given in
-the *CIR Tracker Interface*, section 10.
+defaults with ENABLE clear. The running segment and an accepted waiting one
+complete, and segments that complete afterwards are ignored. No port accepts a
+transfer while the logic behind it is in reset. The outcome at the ports of
+each command collision, and of each reset alone and both together, is given in
+the *CIR Tracker Interface*, sections 8 and 10.
