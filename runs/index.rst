@@ -23,6 +23,7 @@ lanes-28    c0384a8  placement   +1.177   0      -0.031   0.098     n/a   2.368,
 lanes-32    c0384a8  placement   +1.128   0      +0.085   0.098     n/a   2.368, 48.0%   `First placement`_
 lanes-36    c0384a8  placement   +1.165   0      +0.040   0.099     n/a   2.368, 49.9%   `LANES selection`_
 lanes-40    c0384a8  placement   +1.185   0      +0.090   0.100     n/a   2.368, 51.8%   `LANES selection`_
+trial-rt    c875a2b  routed      +1.464   0      -0.462   0.098     0     2.368, 48.8%   `Trial route`_
 ==========  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
@@ -31,5 +32,11 @@ the floorplan's utilization. The hold miss of lanes-28 (-0.031 ns, ideal
 clocks, before hold repair after the tree) was not followed up, because
 LANES = 28 was not chosen. The counts are in ``lanes.csv``.
 
+Run trial-rt is a clock tree and route of the lanes-32 placement, read by the
+sign-off command without a GDS. Its slack is the sign-off's over both modes and
+all corners with extracted parasitics, and its DRC column is the router's own
+check.
+
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
+.. _Trial route: trial_route.rst

@@ -46,6 +46,23 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]",
+          "axi_awprot", "axi_arprot", "axi_wstrb[1]", "axi_wstrb[2]",
+          "axi_wstrb[3]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]",
+          "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]",
+          "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
+          "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]",
+          "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]",
+          "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]",
+          "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are word aligned, AXI protection is ignored, and every writable field lies in bits 6:0 of byte 0"
+
+# ------------------------------------------------------------------------------
 # Scan and crossings
 # ------------------------------------------------------------------------------
 
