@@ -17,6 +17,7 @@ SWEEPS         = 5
 LAG_LIMIT      = 48
 WAIT_LIMIT     = 256
 HISTORY        = 4096
+HISTORY_WORDS  = HISTORY // 8
 SEGMENT_CYCLES = 8890
 RESET_STAGES   = 2
 STEP_RESET     = 10
@@ -174,10 +175,20 @@ class Stimulus:
     def axi_resets(self):
         return [(a.cycle, a.cycle + a.data) for a in self.actions if a.kind == "axi_reset"]
 
+    def test_windows(self):
+        return [(a.cycle, a.cycle + a.data) for a in self.actions if a.kind == "test_mode"]
+
 
 # ------------------------------------------------------------------------------
 # Capture
 # ------------------------------------------------------------------------------
+
+# A sample or decision word is written to its bank within this many cycles of
+# the beat that completes it. Test-mode windows are judged over that span.
+WRITE_SPAN = 60
+
+UNDECIDED = "undecided"
+
 
 @dataclass
 class Segment:
@@ -192,6 +203,9 @@ class Segment:
     lag: int = None
     completed: int = None
     discarded: bool = False
+    bank: int = 0
+    stored: list = None
+    base: int = 0
 
     def window(self, taps):
         """Levels of decisions -(taps-1) to 831, invalid history as level 0."""
@@ -203,7 +217,16 @@ class Segment:
 
 
 class Capture:
-    """Pairing, length and field checks on the two valid-only streams."""
+    """Pairing, length and field checks on the two valid-only streams.
+
+    Every beat of a cycle is judged against the state before that cycle. Stores
+    that are not errors themselves count, so a segment can complete in a cycle
+    that also has an error. Any error discards every segment still being
+    captured, and the smp_seg of that cycle arms a new segment only when the
+    cycle has no error besides the one its own arrival causes (short segment or
+    second smp_seg). A dec_seg in that cycle then pairs with the new segment
+    and takes the history as it stood before the cycle.
+    """
 
     def __init__(self, stimulus):
         self.stimulus = stimulus
@@ -211,35 +234,32 @@ class Capture:
         self.errors = []
         self.completions = []
         self.resets = []
+        self.problems = []
+        self.word_writes = []
+        self.windows = stimulus.test_windows()
         self.run()
 
-    def resync(self, cycle, kind):
-        self.errors.append((cycle, kind))
+    def clear_state(self):
         for segment in (self.sample_segment, self.decision_segment, self.awaiting):
             if segment is not None and segment.completed is None:
                 segment.discarded = True
         self.sample_segment = None
         self.decision_segment = None
         self.awaiting = None
-        self.chain = None
-        self.dropping = True
+        self.history = None
 
     def wipe(self):
-        for segment in (self.sample_segment, self.decision_segment, self.awaiting):
-            if segment is not None and segment.completed is None:
-                segment.discarded = True
-        self.sample_segment = None
-        self.decision_segment = None
-        self.awaiting = None
-        self.chain = None
-        self.dropping = True
+        self.clear_state()
+        self.banks = [{}, {}]
+        self.next_bank = 0
+        self.completed_bank = 1
+        self.next_word = 0
 
     def run(self):
         self.sample_segment = None
         self.decision_segment = None
         self.awaiting = None
-        self.chain = None
-        self.dropping = True
+        self.wipe()
 
         dropped = set()
         assertions = {}
@@ -256,74 +276,143 @@ class Capture:
                 continue
             self.step(cycle, self.stimulus.samples.get(cycle), self.stimulus.decisions.get(cycle))
 
-    def arm(self, cycle, beat):
-        segment = Segment(len(self.segments), cycle, beat.field, previous=self.chain)
-        self.segments.append(segment)
-        self.sample_segment = segment
-        self.awaiting = segment
-        self.dropping = False
-
     def step(self, cycle, sample, decision):
-        # Sample flag arms a segment
-        if sample is not None and sample.seg:
-            current = self.sample_segment
-            if self.dropping or current is None:
-                self.arm(cycle, sample)
-            elif self.awaiting is not None and self.awaiting is current:
-                self.resync(cycle, PAIR_ERR)
-                self.errors.append((cycle, LENGTH_ERR))
-                self.arm(cycle, sample)
-            elif len(current.samples) < SEGMENT:
-                self.resync(cycle, LENGTH_ERR)
-                self.arm(cycle, sample)
-            else:
-                self.arm(cycle, sample)
+        current = self.sample_segment
+        waiting = self.awaiting
+        paired = self.decision_segment
+        history = self.history
+        flags = []
+        other = False
+        sample_seg = sample is not None and sample.seg
+        sample_store = decision_store = accept = False
+
+        # Sample beat
+        if sample is not None and current is not None:
+            if sample_seg and waiting is current:
+                flags += [PAIR_ERR, LENGTH_ERR]
+            elif sample_seg and len(current.samples) < SEGMENT:
+                flags.append(LENGTH_ERR)
+            elif not sample_seg and len(current.samples) == SEGMENT:
+                flags.append(LENGTH_ERR)
+                other = True
+            elif not sample_seg:
+                sample_store = True
 
         # Decision beat
-        if decision is not None and not self.dropping:
-            if decision.seg:
-                if self.awaiting is None:
-                    self.resync(cycle, PAIR_ERR)
-                elif self.decision_segment is not None and len(self.decision_segment.codes) < SEGMENT:
-                    self.resync(cycle, LENGTH_ERR)
-                elif decision.field != self.awaiting.field:
-                    self.resync(cycle, FIELD_ERR)
+        if decision is not None and decision.seg:
+            if sample_seg or waiting is not None:
+                field = sample.field if sample_seg else waiting.field
+                if paired is not None and len(paired.codes) < SEGMENT:
+                    flags.append(LENGTH_ERR)
+                    other = True
+                elif decision.field != field:
+                    flags.append(FIELD_ERR)
+                    other = True
                 else:
-                    segment = self.awaiting
-                    segment.paired = cycle
-                    segment.lag = len(segment.samples)
-                    segment.codes.append(decision.code)
-                    segment.dec_field = decision.field
-                    self.decision_segment = segment
-                    self.awaiting = None
-                    self.chain = segment
+                    accept = True
+            elif current is not None:
+                flags.append(PAIR_ERR)
+                other = True
+        elif decision is not None and paired is not None:
+            if len(paired.codes) == SEGMENT:
+                flags.append(LENGTH_ERR)
+                other = True
             else:
-                current = self.decision_segment
-                if current is not None:
-                    if len(current.codes) == SEGMENT:
-                        self.resync(cycle, LENGTH_ERR)
-                    else:
-                        current.codes.append(decision.code)
+                decision_store = True
 
-        # Sample data
-        if sample is not None and not self.dropping:
-            current = self.sample_segment
-            if current is not None:
-                if sample.seg and current.armed == cycle:
-                    current.samples.append(sample.data)
-                elif len(current.samples) == SEGMENT:
-                    self.resync(cycle, LENGTH_ERR)
-                else:
-                    current.samples.append(sample.data)
-                if self.awaiting is current and len(current.samples) > LAG_LIMIT:
-                    self.resync(cycle, PAIR_ERR)
+        # Lag limit
+        if waiting is not None and sample_store and not accept and len(waiting.samples) + 1 > LAG_LIMIT:
+            flags.append(PAIR_ERR)
+            other = True
 
-        # Completion
-        for segment in (self.sample_segment, self.decision_segment):
-            if (segment is not None and segment.completed is None
-                    and len(segment.samples) == SEGMENT and len(segment.codes) == SEGMENT):
-                segment.completed = cycle
-                self.completions.append(segment)
+        # Test mode must not meet a decision write
+        if (decision_store or accept) and self.write_meets_window(cycle)[0]:
+            self.problems.append(f"decision at cycle {cycle} may be written in test mode")
+
+        # Stores and completion
+        if sample_store:
+            self.store_sample(cycle, current, sample.data)
+        if decision_store:
+            paired.codes.append(decision.code)
+            index = len(paired.codes) - 1
+            if index % 8 == 7:
+                self.word_writes.append((cycle, (paired.base + index // 8) % HISTORY_WORDS))
+        for segment in {id(s): s for s in (current, paired) if s is not None}.values():
+            if (segment.completed is None and len(segment.samples) == SEGMENT
+                    and len(segment.codes) == SEGMENT):
+                self.complete(cycle, segment)
+
+        # Errors discard every pair still being captured
+        if flags:
+            for kind in sorted(set(flags)):
+                self.errors.append((cycle, kind))
+            self.clear_state()
+            self.next_bank = 1 - self.completed_bank
+
+        # A sample flag arms, and a decision flag of the same cycle pairs with it
+        if sample_seg and not other:
+            current = self.arm(cycle, sample)
+        if accept and not other:
+            target = current if sample_seg else waiting
+            target.paired = cycle
+            target.lag = len(target.samples) - int(sample_seg or sample_store)
+            target.codes.append(decision.code)
+            target.dec_field = decision.field
+            target.previous = history
+            target.base = self.next_word
+            self.decision_segment = target
+            self.awaiting = None
+
+    def arm(self, cycle, beat):
+        segment = Segment(len(self.segments), cycle, beat.field, bank=self.next_bank)
+        self.segments.append(segment)
+        self.next_bank = 1 - segment.bank
+        self.sample_segment = segment
+        self.awaiting = segment
+        self.store_sample(cycle, segment, beat.data)
+        return segment
+
+    def store_sample(self, cycle, segment, data):
+        segment.samples.append(data)
+        index = len(segment.samples) - 1
+        if index % 2 == 0:
+            return
+        word = index // 2
+        value = (segment.samples[index - 1], data)
+        bank = self.banks[segment.bank]
+        touched, covered = self.write_meets_window(cycle)
+        if not touched:
+            bank[word] = value
+        elif not covered and bank.get(word) != value:
+            bank[word] = UNDECIDED
+
+    def write_meets_window(self, cycle):
+        """Whether a write after a beat at cycle may fall in test mode, and whether it must."""
+        first, last = cycle + 1, cycle + WRITE_SPAN
+        touched = any(start <= last and end > first for start, end in self.windows)
+        covered = any(start <= first and end > last for start, end in self.windows)
+        return touched, covered
+
+    def overwrite_time(self, segment, lanes):
+        """Port cycle of the decision that completes the word just below the segment's oldest window word."""
+        target = (segment.base - (SWEEPS * lanes + 7) // 8 - 1) % HISTORY_WORDS
+        for cycle, word in self.word_writes:
+            if cycle > segment.completed and word == target:
+                return cycle
+        return 1 << 40
+
+    def complete(self, cycle, segment):
+        segment.completed = cycle
+        self.completions.append(segment)
+        self.history = segment
+        self.next_word = (segment.base + SEGMENT // 8) % HISTORY_WORDS
+        self.completed_bank = segment.bank
+        bank = self.banks[segment.bank]
+        stored = []
+        for word in range(SEGMENT // 2):
+            value = bank.get(word, UNDECIDED)
+            stored += [None, None] if value == UNDECIDED else list(value)
+        segment.stored = stored
 
 
 # ------------------------------------------------------------------------------
@@ -339,7 +428,8 @@ class Timing:
     flag_delay: tuple = (0, 20)
     jitter: tuple = (0, 80)
     tail: tuple = (1, 100)
-    abort_early: int = 7000
+    abort_early: int = 0
+    last_hold: tuple = (0, 0)
     first_beat: tuple = (4200, 5500)
     margin: int = 300
     occupancy_margin: int = 150
@@ -356,6 +446,7 @@ class Timing:
             "jitter":      self.jitter,
             "tail":        (self.tail[0], self.tail[1] + margin),
             "abort":       (-self.abort_early - margin, margin),
+            "last_hold":   (self.last_hold[0] - margin, self.last_hold[1] + margin),
             "first_beat":  (self.first_beat[0] - margin, self.first_beat[1] + margin),
             "stall_loose": (False, True),
         }
@@ -382,6 +473,7 @@ class Schedule:
         self.lanes = lanes
         self.changes = []
         self.outcomes = []
+        self.spans = []
         self.run()
 
     def record(self, time, name, value):
@@ -395,6 +487,19 @@ class Schedule:
                 latest, result = when, value
         return result
 
+    def flags_at(self, time):
+        """Sticky flags replayed in time order, since a skip can be recorded after a later event.
+
+        A flag set in the cycle of its write-one-to-clear stays set.
+        """
+        order = {"flag_clear": 0, "flag_set": 1}
+        events = sorted((when, order[what], value) for when, what, value in self.changes
+                        if what in order and when <= time)
+        flags = 0
+        for _, kind, mask in events:
+            flags = flags | mask if kind else flags & ~mask
+        return flags
+
     def ready_lows(self):
         lows = [(a.cycle, a.cycle + a.data) for a in self.stimulus.actions if a.kind == "ready_low"]
         return sorted(lows)
@@ -407,14 +512,7 @@ class Schedule:
         return active
 
     def overwrite_time(self, segment):
-        """Cycle at which capture rewrites the oldest entry that the segment reads."""
-        first = self.stimulus.decisions_index[segment.paired]
-        oldest = first - (SWEEPS * self.lanes - 1) if segment.previous is not None else first
-        target = oldest + HISTORY
-        order = self.stimulus.decision_order
-        if target >= len(order):
-            return 1 << 40
-        return order[target]
+        return self.capture.overwrite_time(segment, self.lanes)
 
     def run(self):
         corner = self.corner
@@ -462,7 +560,7 @@ class Schedule:
 
     def set_flag(self, time, bit):
         self.flags |= 1 << bit
-        self.record(time, "flags", self.flags)
+        self.record(time, "flag_set", 1 << bit)
 
     def count(self, time, name):
         self.counts[name] = (self.counts[name] + 1) & 0xFFFF
@@ -488,7 +586,7 @@ class Schedule:
             self.record(time, "step", self.step)
         elif address == STATUS and action.strobe & 1:
             self.flags &= ~(data & STICKY_MASK)
-            self.record(time, "flags", self.flags)
+            self.record(time, "flag_clear", data & STICKY_MASK)
         elif address == SWEEP_MAX:
             self.record(time, "sweep_cleared", time)
 
@@ -500,10 +598,11 @@ class Schedule:
             first_beat = start + self.corner["first_beat"]
             outcome.kind = "truncated" if first_beat < time else "abandoned"
             self.record(time, "busy", 0)
+            self.spans[-1][1] = time
             self.running = None
         self.waiting = None
         self.flags = 0
-        self.record(time, "flags", 0)
+        self.record(time, "flag_clear", STICKY_MASK)
         for name in self.counts:
             self.counts[name] = 0
             self.record(time, name, 0)
@@ -521,15 +620,32 @@ class Schedule:
                 stalled = True
                 if corner["stall_loose"]:
                     end += low_end - max(low_start, start)
+                elif low_start < self.last_hold(start) < low_end:
+                    end = max(end, low_end + SWEEP_LOW + 2 * self.lanes + 12)
                 else:
                     end = max(end, low_end + 1)
         aborted = False
         abort_time = self.overwrite_time(segment) + corner["abort"]
-        if end > abort_time:
+        if end > abort_time and self.held_before_last_sweep(start):
             low_end = max((e for s, e in self.ready_lows() if s < abort_time), default=abort_time)
             end = max(low_end, abort_time) + corner["tail"]
             aborted = True
         return end, aborted, stalled, abort_time
+
+    def last_hold(self, start):
+        """Last cycle at which a stall still holds the boundary into the last sweep.
+
+        That is the end of the drain during sweep 8. A stall that begins later
+        lets the last sweep run, so the segment fetches no more decisions and
+        is never aborted. A stall that holds the boundary leaves at least the
+        last sweep and the flush to run after it.
+        """
+        drained = (self.lanes + 3) + 8 * SWEEP_LOW + 5 + (2 * self.lanes + 12)
+        return start + drained + self.corner["last_hold"]
+
+    def held_before_last_sweep(self, start):
+        cutoff = self.last_hold(start)
+        return any(low_start < cutoff < low_end for low_start, low_end in self.ready_lows())
 
     def start(self, time, segment):
         outcome = Outcome(segment.ordinal, "processed", self.clear, self.step)
@@ -540,6 +656,7 @@ class Schedule:
             outcome.kind = "aborted"
             self.abort_at = abort_time
         self.running = (segment, time, end, outcome)
+        self.spans.append([time, end])
         self.record(time, "busy", 1)
         self.sweeping = (time, time + SWEEPS * 2 * SWEEP_LOW)
         self.record(time, "sweeping", self.sweeping)
@@ -590,7 +707,7 @@ class Schedule:
     def snapshot(self, time):
         """Register values expected at a read that starts at time."""
         busy = self.value(time, "busy")
-        flags = self.value(time, "flags")
+        flags = self.flags_at(time)
         status = busy | (self.value(time, "clear") << CLEAR_PENDING) | flags
         cleared = self.value(time, "sweep_cleared", 0)
         seen = unsure = False
@@ -635,11 +752,8 @@ class RunModel:
         self.lanes = lanes
         self.taps = SWEEPS * lanes
         self.timing = timing
-        order = sorted(stimulus.decisions)
-        stimulus.decision_order = order
-        stimulus.decisions_index = {cycle: index for index, cycle in enumerate(order)}
         self.capture = Capture(stimulus)
-        self.problems = []
+        self.problems = list(self.capture.problems)
         self.notes = []
         self.schedule_all(snapshots)
         self.estimate()
@@ -655,6 +769,7 @@ class RunModel:
             signatures.setdefault(signature, corner)
             if reference is None:
                 reference = schedule
+            self.check_windows(schedule)
             for time in snapshots:
                 for moment in (time, time + self.SNAPSHOT_SPAN):
                     snapshot_values[time].add(schedule.snapshot(moment))
@@ -670,6 +785,16 @@ class RunModel:
             else:
                 self.snapshots.append((time, values.pop()))
 
+    def check_windows(self, schedule):
+        """Test mode blocks every SRAM, so no segment may run inside a window."""
+        margin = 100
+        for start, end in self.capture.windows:
+            for begin, finish in schedule.spans:
+                if start < finish + margin and end > begin - margin:
+                    problem = f"test-mode window at {start} meets a segment running from {begin}"
+                    if problem not in self.problems:
+                        self.problems.append(problem)
+
     def estimate(self):
         taps = None
         by_ordinal = {segment.ordinal: segment for segment in self.capture.segments}
@@ -681,7 +806,10 @@ class RunModel:
             if not outcome.cleared and taps is None:
                 self.problems.append(f"segment {segment.ordinal} depends on an unknown tap store")
                 continue
-            new, _, _, _ = segment_update(taps, segment.samples, segment.window(self.taps),
+            if None in segment.stored:
+                self.problems.append(f"segment {segment.ordinal} reads sample words that test mode leaves undecided")
+                continue
+            new, _, _, _ = segment_update(taps, segment.stored, segment.window(self.taps),
                                           outcome.step, outcome.cleared, self.lanes)
             old = np.zeros(self.taps, dtype=np.int64) if outcome.cleared else np.asarray(taps)
             completion = self.capture.completions.index(segment)

@@ -29,6 +29,7 @@ ACTION_CODES = {
     "snapshot":     0x09,
     "read_write":   0x0A,
     "inflight":     0x0B,
+    "test_mode":    0x0C,
     "end":          0x0F,
 }
 
@@ -57,6 +58,7 @@ class Builder:
         self.levels = list(model.level(self.rng.integers(0, 8, 200)))
         self.segment_count = 0
         self.sample_starts = []
+        self.sample_lists = []
         self.snapshots = []
 
     def cycle(self, tick):
@@ -75,8 +77,9 @@ class Builder:
         return samples
 
     def segment(self, lag=24, end_lag=None, burst_at=None, field=False, dec_field=None, length=None,
-                codes=None, samples=None, drop_sample_flag=False, decisions=True):
+                codes=None, samples=None, drop_sample_flag=False, decisions=True, decision_length=None):
         length = model.SEGMENT if length is None else length
+        decision_length = length if decision_length is None else decision_length
         end_lag = lag if end_lag is None else end_lag
         dec_field = field if dec_field is None else dec_field
         codes = list(self.rng.integers(0, 8, length)) if codes is None else list(codes)
@@ -84,6 +87,7 @@ class Builder:
         self.segment_count += 1
         start = self.tick
         self.sample_starts.append(self.cycle(start))
+        self.sample_lists.append(samples)
 
         for index in range(length):
             first = index == 0
@@ -91,7 +95,7 @@ class Builder:
             self.stimulus.samples[self.cycle(start + index)] = beat
 
         if decisions:
-            for index in range(length):
+            for index in range(decision_length):
                 if burst_at is not None:
                     current = lag if index < burst_at else end_lag
                 else:
@@ -110,6 +114,21 @@ class Builder:
 
     def next_sample_cycle(self):
         return self.cycle(self.tick)
+
+    def fragment(self, count):
+        """A sample flag and count - 1 more samples, with no decisions."""
+        start = self.cycle(self.tick)
+        for index in range(count):
+            data = int(self.rng.integers(-300, 300))
+            self.stimulus.samples[self.cycle(self.tick + index)] = SampleBeat(data, seg=index == 0)
+        self.tick += count
+        return start
+
+    def extra_decision(self, cycle):
+        """A decision beat with no flag, after every decision placed so far."""
+        assert cycle > self.last_decision and cycle not in self.stimulus.decisions
+        self.stimulus.decisions[cycle] = DecisionBeat(int(self.rng.integers(0, 8)))
+        self.last_decision = cycle
 
     def lone_decision_flag(self, cycle):
         assert cycle > self.last_decision and cycle not in self.stimulus.decisions
@@ -196,7 +215,40 @@ def run_pairing(lanes):
     build.segment(lag=10)
     build.segment(lag=10, field=True, dec_field=False)
     build.segment(lag=10)
+
+    # Second sample flag in the cycle of a decision flag, which pairs at lag 0
+    # with the history as it stood before that cycle
+    build.segment(lag=4)
+    build.fragment(20)
+    flag_checks(build, build.segment(lag=0))
+
+    # Second sample flag alone, so the next pair has no history
+    build.fragment(20)
+    flag_checks(build, build.segment(lag=10))
+
+    # Short segment whose successor's decision flag comes while its decisions
+    # are short, so nothing is armed until the next sample flag
+    build.segment(lag=10, length=800, decision_length=780)
+    flag_checks(build, build.segment(lag=0))
+    build.segment(lag=10)
+
+    # Second sample flag in the cycle of decision 833, so nothing is armed and
+    # the next sample flag, 400 samples on, arms without a flag
+    build.segment(lag=10)
+    build.fragment(20)
+    build.extra_decision(build.next_sample_cycle())
+    dropped = build.segment(lag=10, length=400, decisions=False)
+    flag_checks(build, dropped)
+    build.action(dropped + 2500, "write", STATUS, model.STICKY_MASK)
+    build.snapshot(build.segment(lag=10) + 1500)
     return build, Timing(), None, 300
+
+
+def flag_checks(build, cycle):
+    """Sticky flags cleared ahead of an error case and read on both sides of it."""
+    build.action(cycle - 4000, "write", STATUS, model.STICKY_MASK)
+    build.snapshot(cycle - 2500)
+    build.snapshot(cycle + 1500)
 
 
 def run_stall_short(lanes):
@@ -219,13 +271,28 @@ def run_stall_long(lanes):
     build.segment(lag=30)
     build.segment(lag=30)
     completed = build.completion(lag=30)
+    build.action(completed - 4000, "write", CTRL, 3)
     build.action(completed + 4800, "ready_low", data=30000)
+    build.action(completed + 47000, "write", STATUS, 1 << model.SKIP | 1 << model.ABORT)
+    build.snapshot(completed + 48500)
     build.segment(lag=30)
     build.segment(lag=30)
     build.segment(lag=30, field=True)
     build.segment(lag=30)
     build.segment(lag=30)
     build.segment(lag=30)
+
+    # A stall that ends 550 cycles before the abort point, so the abort cuts a sweep
+    build.segment(lag=30)
+    completed = build.completion(lag=30)
+    for _ in range(3):
+        build.segment(lag=30)
+    build.segment(lag=30, field=True)
+    build.segment(lag=30)
+    capture = model.Capture(build.stimulus)
+    cut = next(s for s in capture.completions if s.completed == completed)
+    release = capture.overwrite_time(cut, lanes) - 550
+    build.action(completed + 4800, "ready_low", data=release - completed - 4800)
     return build, Timing(), None, 450
 
 
@@ -257,10 +324,44 @@ def run_resets(lanes):
     build.action(axi_at + 40, "write", STEP, 12)
     build.action(axi_at + 40, "read", CTRL, 0)
     completed = build.completion(lag=20)
-    build.segment(lag=20)
     build.action(completed + 2000, "write", CTRL, 1)
+
+    # Maximum registers cleared while idle read 0 until the next sweep and segment end
+    build.action(completed + 3000, "write", SWEEP_MAX, 0)
+    build.action(completed + 3100, "write", LATENCY_MAX, 0)
+    build.snapshot(completed + 3500)
+
+    # Test mode while idle, in a gap of the decisions, blocks some sample writes
+    test_mode_segment(build, build.sample_lists[-2])
     build.segment(lag=20)
     return build, Timing(), None, 300
+
+
+def test_mode_segment(build, old):
+    """A segment whose middle samples arrive in test mode, with the bank's old words at the edges.
+
+    The segment writes the bank that old was written to. Its decisions lag by
+    0 up to decision 399 and by 48 after it, and test mode is raised inside
+    that gap. Words whose write may or may not fall in test mode take the old
+    values, so the estimate does not depend on the write latency.
+    """
+    start = build.tick
+    codes = list(build.rng.integers(0, 8, model.SEGMENT))
+    samples = build.channel(codes)
+    low = build.cycle(start + 399) + model.WRITE_SPAN + 10
+    high = build.cycle(start + 448) - 10
+    blocked = 0
+    for word in range(model.SEGMENT // 2):
+        beat = build.cycle(start + 2 * word + 1)
+        first, last = beat + 1, beat + model.WRITE_SPAN
+        if low <= first and last < high:
+            blocked += 1
+            assert (samples[2 * word], samples[2 * word + 1]) != (old[2 * word], old[2 * word + 1])
+        elif first < high and last >= low:
+            samples[2 * word:2 * word + 2] = old[2 * word:2 * word + 2]
+    assert blocked >= 8
+    build.action(low, "test_mode", data=high - low)
+    build.segment(lag=0, end_lag=48, burst_at=400, codes=codes, samples=samples)
 
 
 def run_passthrough(lanes):
@@ -437,6 +538,10 @@ def generate(name, lanes, folder):
     end = end_of_run(build)
     snapshots = place_snapshots(build, end)
     result = RunModel(stimulus, lanes, timing, snapshots)
+    kept = {time for time, _ in result.snapshots}
+    for time in build.snapshots:
+        if time not in kept:
+            result.problems.append(f"requested snapshot at {time} is not decided")
     if result.problems:
         raise SystemExit(f"{name}: refused\n" + "\n".join(result.problems))
 

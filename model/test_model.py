@@ -158,6 +158,98 @@ def test_second_sample_flag_before_pairing():
     assert capture.segments[1].armed == 300
 
 
+def two_segments(gap, second_lag=0, first_lag=2, first_decisions=model.SEGMENT):
+    """A paired segment, a sample fragment of gap beats and a second segment."""
+    stimulus = Stimulus()
+    for index in range(model.SEGMENT):
+        stimulus.samples[10 * index] = SampleBeat(index % 512, seg=(index == 0))
+    for index in range(first_decisions):
+        stimulus.decisions[10 * (index + first_lag)] = DecisionBeat(index % 8, seg=(index == 0))
+    base = 10 * model.SEGMENT
+    for index in range(gap):
+        stimulus.samples[base + 10 * index] = SampleBeat(1, seg=(index == 0))
+    base += 10 * gap
+    for index in range(model.SEGMENT):
+        stimulus.samples[base + 10 * index] = SampleBeat(2, seg=(index == 0))
+        stimulus.decisions[base + 10 * (index + second_lag)] = DecisionBeat(3, seg=(index == 0))
+    return stimulus, base
+
+
+def test_pairing_in_the_cycle_of_a_second_sample_flag_keeps_history():
+    stimulus, base = two_segments(20)
+    capture = Capture(stimulus)
+    assert sorted(capture.errors) == [(base, model.LENGTH_ERR), (base, model.PAIR_ERR)]
+    first, fragment, second = capture.segments
+    assert fragment.discarded and second.lag == 0
+    assert second.previous is first
+    assert capture.completions == [first, second]
+
+
+def test_pairing_after_a_second_sample_flag_has_no_history():
+    stimulus, base = two_segments(20, second_lag=5)
+    capture = Capture(stimulus)
+    assert capture.segments[2].previous is None
+    assert capture.completions[1] is capture.segments[2]
+
+
+def test_decision_flag_against_short_decisions_arms_nothing():
+    stimulus, base = two_segments(0, first_decisions=800)
+    for index in range(800, model.SEGMENT):
+        del stimulus.samples[10 * index]
+    stimulus.samples = {(cycle if cycle < base else cycle - 320): beat
+                        for cycle, beat in stimulus.samples.items()}
+    stimulus.decisions = {(cycle if cycle < base else cycle - 320): beat
+                          for cycle, beat in stimulus.decisions.items()}
+    capture = Capture(stimulus)
+    assert capture.errors == [(base - 320, model.LENGTH_ERR)]
+    assert len(capture.segments) == 1
+    assert capture.completions == []
+
+
+def test_extra_decision_in_the_cycle_of_a_second_sample_flag_arms_nothing():
+    stimulus, base = two_segments(20)
+    stimulus.decisions[base] = DecisionBeat(5)
+    capture = Capture(stimulus)
+    assert sorted(capture.errors) == [(base, model.LENGTH_ERR), (base, model.PAIR_ERR)]
+    assert len(capture.segments) == 2
+    assert capture.completions == [capture.segments[0]]
+
+
+def test_segment_completes_in_a_cycle_with_an_error():
+    stimulus, base = two_segments(19, second_lag=5, first_lag=20)
+    capture = Capture(stimulus)
+    assert 10 * (model.SEGMENT - 1 + 20) == base
+    assert capture.segments[0].completed == base
+    assert (base, model.PAIR_ERR) in capture.errors
+
+
+def test_lag_and_length_errors_in_one_cycle_set_both_flags():
+    stimulus, base = two_segments(60)
+    del stimulus.decisions[base]
+    stimulus.decisions[10 * model.SEGMENT + 480] = DecisionBeat(1)
+    capture = Capture(stimulus)
+    assert sorted(capture.errors)[:2] == [(10 * model.SEGMENT + 480, model.LENGTH_ERR),
+                                          (10 * model.SEGMENT + 480, model.PAIR_ERR)]
+
+
+def test_test_mode_keeps_old_sample_words():
+    stimulus = Stimulus()
+    for segment in range(3):
+        base = 10 * model.SEGMENT * segment
+        for index in range(model.SEGMENT):
+            stimulus.samples[base + 10 * index] = SampleBeat(segment, seg=(index == 0))
+            stimulus.decisions[base + 10 * index] = DecisionBeat(0, seg=(index == 0))
+    base = 20 * model.SEGMENT
+    stimulus.actions.append(model.Action(base + 2000, "test_mode", data=500))
+    capture = Capture(stimulus)
+    stored = capture.completions[2].stored
+    assert stored[:194] == [2] * 194
+    assert stored[194:200] == [None] * 6
+    assert stored[200:244] == [0] * 44
+    assert stored[244:250] == [None] * 6
+    assert stored[250:] == [2] * (model.SEGMENT - 250)
+
+
 def test_core_reset_drops_until_next_sample_flag():
     stimulus = stream_of(20)
     stimulus.actions.append(model.Action(100, "core_reset", data=50))
