@@ -30,8 +30,8 @@ testbench, and the port assertions are active in all of them.
 +======+====================================+==========+====================================+================+
 | R1   | After a core reset the first       | High     | A decision older than the first    | cleared (first |
 |      | window reads decision history that |          | one captured since the last core   | segment after  |
-|      | was never written, so all taps of  |          | reset or resynchronization counts  | reset, no X in |
-|      | the first update are unknown.      |          | as level 0. A valid bit travels    | ``est_data``), |
+|      | was never written, so all taps of  |          | reset or capture error counts as   | reset, no X in |
+|      | the first update are unknown.      |          | level 0. A valid bit travels       | ``est_data``), |
 |      |                                    |          | with each decision through both    | pairing        |
 |      |                                    |          | chains and the model.              |                |
 +------+------------------------------------+----------+------------------------------------+----------------+

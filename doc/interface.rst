@@ -58,7 +58,7 @@ Port             Dir   Width  Clock  Description
 ``axi_rdata``    out   32     aclk   Read data
 ``axi_rresp``    out   2      aclk   Read response, OKAY (00) or SLVERR (10)
 ``scan_en``      in    1             Scan shift enable, also the test enable of every clock gate
-``test_mode``    in    1             Bypasses the reset synchronizers and forces the SRAM enables off
+``test_mode``    in    1             Bypasses the reset synchronizers and forces the SRAM enables off (section 11)
 ``scan_in``      in    8             Scan chain inputs
 ``scan_out``     out   8             Scan chain outputs. Tied low in the RTL until the chains are stitched.
 ===============  ====  =====  =====  ===========
@@ -131,51 +131,101 @@ come in any cycle, back to back, and each beat is taken unless a rule below
 drops it. ``smp_seg`` and ``dec_seg`` mark symbol 0 of a segment, and
 ``smp_field`` and ``dec_field`` mark symbol 0 of a field-sync segment.
 
-Segments are paired by order. ``smp_seg`` arms a segment. The decision lag is
-the number of sample beats of the armed segment received in cycles before the
-``dec_seg`` beat, so a ``dec_seg`` in the same cycle as ``smp_seg`` has lag 0.
-The pair is accepted if the lag is 0 to 48. A segment is complete when its
-832nd sample and its 832nd decision have been captured, and the core sees the
-completion two cycles after the cycle in which its decision 831 is on the
-ports. A field-sync segment (``smp_field`` and ``dec_field`` both set) sets a
-clear request when it completes, whatever the value of ENABLE.
+3.1 Pairing
+-----------
 
-The errors below each discard the pair being captured, set their sticky flag
-in STATUS and resynchronize the streams.
+Segments are paired by order. An ``smp_seg`` arms a segment, which then waits
+for its ``dec_seg``. The decision lag is the number of sample beats of the
+armed segment received in cycles before the ``dec_seg`` beat, so a ``dec_seg``
+in the same cycle as ``smp_seg`` has lag 0. The pair is accepted if the lag is
+0 to 48. Because of the lag, the next segment is normally armed while the last
+decisions of the previous one still arrive.
 
-+-------------+----------------------------------------------------------------+
-| Flag        | Condition                                                      |
-+=============+================================================================+
-| PAIR_ERR    | A ``dec_seg`` when the segment whose samples are being         |
-|             | captured already has its ``dec_seg`` and no ``smp_seg`` comes  |
-|             | in the same cycle, a lag over 48 (no ``dec_seg`` by the cycle  |
-|             | of the 49th sample beat), or a second ``smp_seg`` before the   |
-|             | pair's ``dec_seg``.                                            |
-+-------------+----------------------------------------------------------------+
-| LENGTH_ERR  | A sample or decision stream of a segment with other than 832   |
-|             | beats, that is a seg flag before beat 832 (short) or an 833rd  |
-|             | beat without a seg flag (long). A second ``smp_seg`` before    |
-|             | the pair's ``dec_seg`` also sets it, together with PAIR_ERR.   |
-+-------------+----------------------------------------------------------------+
-| FIELD_ERR   | ``smp_field`` and ``dec_field`` of one pair disagree.          |
-+-------------+----------------------------------------------------------------+
-
-After an error both streams drop beats until the next ``smp_seg``, which arms
-a new segment. The ``smp_seg`` that ends a short segment, or that comes a
-second time before ``dec_seg``, arms the next segment at once. While capture
-drops beats, after a core reset or a discard and before the next ``smp_seg``,
-a ``dec_seg`` is dropped without a flag. A completed segment is never
-discarded. An 833rd decision therefore sets LENGTH_ERR, the completed segment
-stands, and only its successor is discarded. The history restarts with
-decision 0 of the next accepted segment, and the first window after it counts
-the missing decisions as level 0.
-
-All events of one cycle are judged against the capture state before that
-cycle. Each condition sets its own flag, and one cycle can set more than one.
+A segment is complete when its 832nd sample and its 832nd decision have been
+captured. The core sees the completion two cycles after the cycle in which its
+decision 831 is on the ports, or its sample 831 if that comes later. A
+field-sync segment (``smp_field`` and ``dec_field`` both set) sets a clear
+request when it completes, whatever the value of ENABLE.
 
 The timing guarantees of the *CIR Tracker Specification*, section 7, assume
 the nominal symbol rate. A burst of beats within a segment is accepted, but
 segments that arrive faster on average are outside those guarantees.
+
+3.2 Errors
+----------
+
+Capture reports errors in three sticky flags of STATUS (PAIR_ERR, LENGTH_ERR
+and FIELD_ERR). All beats of one cycle are judged against the capture state
+before that cycle. In the rules below, the sample segment is the last segment
+armed and the decision segment is the last segment paired, each until an error
+discards it. A segment waits from its ``smp_seg`` until its ``dec_seg``.
+
+Each beat is judged as listed below, and the first condition that holds for
+it applies. A ``dec_seg`` finds a segment armed when an ``smp_seg`` comes in
+the same cycle or the sample segment waits.
+
++------------------------+------------------------------------------+-------------------------+
+| Beat                   | Condition before the cycle               | Outcome                 |
++========================+==========================================+=========================+
+| ``smp_seg``            | The sample segment waits                 | PAIR_ERR and LENGTH_ERR |
++                        +------------------------------------------+-------------------------+
+|                        | The sample segment has fewer than 832    | LENGTH_ERR              |
+|                        | samples                                  |                         |
++                        +------------------------------------------+-------------------------+
+|                        | Otherwise                                | Arms a new segment      |
+|                        |                                          | (rule 4)                |
++------------------------+------------------------------------------+-------------------------+
+| Sample without         | The sample segment has 832 samples       | LENGTH_ERR              |
+| ``smp_seg``            |                                          |                         |
++                        +------------------------------------------+-------------------------+
+|                        | There is a sample segment                | Stored                  |
++                        +------------------------------------------+-------------------------+
+|                        | There is no sample segment               | Dropped                 |
++------------------------+------------------------------------------+-------------------------+
+| ``dec_seg`` with a     | The decision segment has fewer than 832  | LENGTH_ERR              |
+| segment armed          | decisions                                |                         |
++                        +------------------------------------------+-------------------------+
+|                        | ``dec_field`` differs from the           | FIELD_ERR               |
+|                        | ``smp_field`` of the armed segment       |                         |
++                        +------------------------------------------+-------------------------+
+|                        | Otherwise                                | Pairs with the armed    |
+|                        |                                          | segment                 |
++------------------------+------------------------------------------+-------------------------+
+| ``dec_seg`` with no    | There is a sample segment                | PAIR_ERR                |
+| segment armed          |                                          |                         |
++                        +------------------------------------------+-------------------------+
+|                        | There is no sample segment               | Dropped without a flag  |
++------------------------+------------------------------------------+-------------------------+
+| Decision without       | The decision segment has 832 decisions   | LENGTH_ERR              |
+| ``dec_seg``            |                                          |                         |
++                        +------------------------------------------+-------------------------+
+|                        | There is a decision segment              | Stored                  |
++                        +------------------------------------------+-------------------------+
+|                        | There is no decision segment             | Dropped                 |
++------------------------+------------------------------------------+-------------------------+
+
+The cycle as a whole then follows the rules below, in this order.
+
+1. Lag. The 49th sample of a waiting segment, counting the one that carries
+   ``smp_seg`` as the first, sets PAIR_ERR unless a ``dec_seg`` pairs with
+   that segment in the same cycle.
+2. Completion. The stores of the cycle count. A segment whose 832nd sample or
+   832nd decision is stored in the cycle completes, and its last word is
+   written, even if the same cycle discards the pair after it.
+3. Errors. Any error discards every pair that is not complete and invalidates
+   the decision history. Each condition sets its own flag, and one cycle can
+   set more than one. A completed segment is never discarded, so an 833rd
+   decision sets LENGTH_ERR while its segment stands.
+4. Arming. The ``smp_seg`` of the cycle arms a new segment only if the cycle
+   has no error besides the one that this ``smp_seg`` causes itself (a short
+   segment or a second ``smp_seg``). Otherwise nothing is armed, and the
+   beats of both streams are dropped until the next ``smp_seg``.
+5. History. When an ``smp_seg`` arms a segment in the cycle of its own
+   error, a ``dec_seg`` in that cycle pairs with the new segment at lag 0.
+   That segment keeps the decision history as it stood before the
+   cycle, because the decision stream itself has no error. After any other
+   error the history restarts with decision 0 of the next accepted segment,
+   which counts every decision before it as level 0.
 
 4 Estimate stream
 =================
@@ -440,8 +490,10 @@ LATENCY records the update latency of the last updated segment.
 
 The update latency is the cycle number of the cycle in which the segment's
 last estimate beat is accepted (``est_valid``, ``est_ready`` and ``est_last``
-high), less the cycle number of the cycle in which its decision 831 is on the
-ports with ``dec_valid`` high. Aborted segments are not measured.
+high), less the cycle number of the cycle in which the segment completes at
+the ports. That is the cycle of its decision 831 with ``dec_valid`` high, or of
+its sample 831 if the decisions ran ahead of the samples. Aborted segments are
+not measured.
 
 7.9 LATENCY_MAX (0x20)
 ----------------------
@@ -525,7 +577,7 @@ one resource is listed below. Where the core acts, a cycle in the table is a
 | ENABLE cleared while a segment     | The waiting segment was accepted when it   |
 | waits                              | completed. It starts when the tracker is   |
 |                                    | idle, or it is skipped if it cannot start  |
-|                                    | within 256 cycles of its decision 831.     |
+|                                    | within 256 cycles of its completion.       |
 +------------------------------------+--------------------------------------------+
 | ENABLE changed in the cycle in     | The completion takes the value before the  |
 | which the core sees a segment      | change. ENABLE is sampled only then.       |
@@ -663,3 +715,21 @@ The first transfers after a reset are accepted as follows.
   reset. The flip-flop that samples the core reset on ``aclk`` has no reset, so
   it sees the true core state also in the first cycle after an AXI reset. An
   access presented in that cycle is accepted at its end.
+
+11 Test mode
+============
+
+While ``test_mode`` is high the reset synchronizers are bypassed and the
+enables of all seven SRAMs are forced off, whatever the level of ``scan_en``.
+With ``scan_en`` low the flip-flops keep their function.
+
+``test_mode`` must be raised only while the tracker is idle and both streams
+are quiet. The outcome of raising it while a segment is captured or processed
+is not defined, because the macros can then be neither read nor written.
+Capture still pairs and checks the streams as usual. A word whose write
+reaches its macro while ``test_mode`` is high is lost, and the macro keeps its
+old content. The write of a word reaches the macro in
+the second cycle after the beat that completes it (*CIR Tracker
+Specification*, section 5). A segment whose samples arrive in test mode
+therefore still completes. Once ``test_mode`` is low again, it is processed
+with the old content of its bank in place of those samples.

@@ -152,10 +152,11 @@ the rounded step.
 The decision index n - k counts from symbol 0 of the segment. A negative index
 reaches the previous decisions in the stream, which are the last ones of the
 previous paired segment. A decision older than the first one captured since
-the last core reset or resynchronization counts as level 0, so its products are
+the last core reset or capture error counts as level 0, so its products are
 zero. A valid bit travels with each decision through both chains for this.
 Decisions of skipped segments stay in the history, while those of a discarded
-pair do not.
+pair do not. A segment paired in the cycle of the error itself keeps the
+history as it stood before that cycle (*CIR Tracker Interface*, section 3.2).
 
 In a cleared segment all taps are read as zero in all ten sweeps and in the
 update, so e[n] = y[n] and h'[k] = sat16(floor((A[k] + 2^(m-1)) / 2^m)).
@@ -226,8 +227,9 @@ holds the next sweep boundary.
 
 The schedule is counted from the following cycles.
 
-* D is the cycle in which the segment's decision 831 is on the ports with
-  ``dec_valid``.
+* D is the cycle in which the segment completes at the ports, that of its
+  decision 831 with ``dec_valid``, or of its sample 831 if the decisions ran
+  ahead of the samples.
 * S is the segment's start, the first cycle in which BUSY is high for it. S is
   at least D + 4, and at least 3 cycles after the previous segment's L.
 * L is the cycle in which the segment's last estimate beat is accepted.
@@ -284,6 +286,19 @@ below.
 +-------------+---------------------------------+-----------------+------------------------------------------------------+
 | u_tap (T)   | RM_IHPSG13_1P_256x16_c2_bm_bist | 236.80 x 118.78 | Tap k at address k, for k from 0 to TAPS - 1.        |
 +-------------+---------------------------------+-----------------+------------------------------------------------------+
+
+Segments take S0 and S1 in turn, in the order in which capture arms them.
+The first segment armed after a core reset uses S0. After a discard, the next
+segment armed takes the bank that the last completed segment does not use, or
+S0 if no segment has completed since the core reset.
+
+Capture writes a word as soon as its last beat is packed. When the beat that
+completes a word (the second sample of a sample word, or the eighth decision
+of a decision word) is on the ports in cycle t, the write reaches the macro
+port in cycle t + 2, and the macro stores the word at the clock edge that ends
+that cycle. The beat is registered at the west edge at the end of cycle t, and
+the write is registered at the end of cycle t + 1. A write is never delayed,
+because it wins its bank over any read.
 
 Capture writes the decisions of each accepted segment from the word after the
 last completed segment, so a discarded pair leaves no gap in the history.
@@ -369,8 +384,10 @@ clock gets chains in proportion to its flip-flops, and no chain mixes the two
 clocks. A chain that would end on the first stage of a reset synchronizer
 starts with it instead. At the placement of run lanes-32 (commit c0384a8,
 LANES = 32) the 4,651 flip-flops form 7 chains of 654 or 655 on ``clk`` and
-one of 70 on ``aclk``. In
-test mode the SRAM enables are forced off, so scan cannot write a macro.
+one of 70 on ``aclk``. In test mode the SRAM enables are forced off, so scan
+cannot write a macro. This also holds with ``scan_en`` low, so ``test_mode``
+is raised only while the tracker is idle (*CIR Tracker Interface*,
+section 11).
 
 Clock gating uses ``clock_gate``, a wrapper around ``sg13g2_slgcp_1`` whose
 test enable is ``scan_en``. The RTL places 34 gates. Each of the eight lane
@@ -450,13 +467,13 @@ sweep is 837 cycles. The latency limit therefore binds well before the
 7.4 Buffer protection
 ---------------------
 
-Capture writes each segment's samples into the bank that the last completed
-segment does not use, and a discarded pair leaves that choice unchanged. The
-next segment to write a segment's bank is the one after its successor, whose
-first sample comes at least 832 - 48 = 784 symbols (8,377 cycles) after D. A
-started segment reads its samples only in its last prediction sweep, which
-ends by S + LANES + 4,163. That is at most D + 4,451 at LANES = 32 and
-D + 4,459 at LANES = 40. No estimate beat leaves during prediction sweeps, so
+Capture alternates the sample banks by segment, and after a discard it avoids
+the last completed segment's bank (section 5). The next segment to write a
+completed segment's bank is therefore at the earliest the one after its
+successor, whose first sample comes at least 832 - 48 = 784 symbols (8,377
+cycles) after D. A started segment reads its samples only in its last
+prediction sweep, which ends by S + LANES + 4,163. That is at most D + 4,451
+at LANES = 32 and D + 4,459 at LANES = 40. No estimate beat leaves during prediction sweeps, so
 a stall cannot lengthen them. This margin rests on the nominal symbol rate.
 Input that is faster on average can reach the running segment's bank first,
 and the segment is then aborted (section 10.3).
@@ -678,11 +695,12 @@ sign-off result is reported here.
 10.1 Pairing and length errors
 ------------------------------
 
-A pairing, length or field-flag error discards the pair being captured, sets
-its sticky flag and resynchronizes both streams. A completed segment is never
-discarded. The first window after a resynchronization has no history and
-counts the missing decisions as level 0. The rules are given in the *CIR
-Tracker Interface*, section 3.
+A pairing, length or field-flag error discards every pair that is not yet
+complete, sets its sticky flag and resynchronizes both streams. A completed
+segment is never discarded. The next accepted segment counts the decisions
+before its decision 0 as level 0, unless it was paired in the cycle of the
+error itself. The rules for the events of one cycle are given in the *CIR
+Tracker Interface*, section 3.2.
 
 10.2 Waiting and skipped segments
 ---------------------------------
