@@ -241,7 +241,27 @@ def run_pairing(lanes):
     flag_checks(build, dropped)
     build.action(dropped + 2500, "write", STATUS, model.STICKY_MASK)
     build.snapshot(build.segment(lag=10) + 1500)
+
+    # Decision 831 in the cycle of the successor's second sample flag. The
+    # segment completes and is processed although the same cycle discards its
+    # successor, so that decision must still be stored.
+    lag = 20
+    build.segment(lag=lag)
+    last_decision = build.last_decision
+    build.fragment(lag - 1)
+    second_flag = build.segment(lag=10)
+    collision_checks(build, last_decision, second_flag)
+    flag_checks(build, second_flag)
     return build, Timing(), None, 300
+
+
+def collision_checks(build, last_decision, second_flag):
+    """Fails if the completion and the discard no longer share one cycle."""
+    assert last_decision == second_flag, (last_decision, second_flag)
+    capture = model.Capture(build.stimulus)
+    completed = [segment for segment in capture.completions if segment.completed == second_flag]
+    assert len(completed) == 1 and not completed[0].discarded, second_flag
+    assert (second_flag, model.PAIR_ERR) in capture.errors, second_flag
 
 
 def flag_checks(build, cycle):
