@@ -250,18 +250,46 @@ def run_pairing(lanes):
     last_decision = build.last_decision
     build.fragment(lag - 1)
     second_flag = build.segment(lag=10)
-    collision_checks(build, last_decision, second_flag)
+    collision_checks(build, last_decision, second_flag, model.PAIR_ERR)
     flag_checks(build, second_flag)
+
+    # Decisions that run ahead, so that sample 831 completes the segment in
+    # the cycle of a stray decision flag, then of decision 833. The segment
+    # is processed, so its last sample word must still be stored.
+    ahead_collision(build, build.lone_decision_flag, model.PAIR_ERR)
+    ahead_collision(build, build.extra_decision, model.LENGTH_ERR)
+    build.segment(lag=10)
     return build, Timing(), None, 300
 
 
-def collision_checks(build, last_decision, second_flag):
+def ahead_collision(build, stray, kind):
+    """A segment whose decision 831 leads sample 831, which meets a stray decision beat."""
+    build.segment(lag=20, end_lag=-8)
+    last_sample = build.cycle(build.tick - 1)
+    assert build.last_decision < last_sample, (build.last_decision, last_sample)
+    stray(last_sample)
+    collision_checks(build, last_sample, build.last_decision, kind)
+    word_checks(build, last_sample)
+    flag_checks(build, last_sample)
+    build.segment(lag=10)
+
+
+def collision_checks(build, completing, error, kind):
     """Fails if the completion and the discard no longer share one cycle."""
-    assert last_decision == second_flag, (last_decision, second_flag)
+    assert completing == error, (completing, error)
     capture = model.Capture(build.stimulus)
-    completed = [segment for segment in capture.completions if segment.completed == second_flag]
-    assert len(completed) == 1 and not completed[0].discarded, second_flag
-    assert (second_flag, model.PAIR_ERR) in capture.errors, second_flag
+    completed = [segment for segment in capture.completions if segment.completed == error]
+    assert len(completed) == 1 and not completed[0].discarded, error
+    assert (error, kind) in capture.errors, error
+
+
+def word_checks(build, completed):
+    """Fails if a lost store of the last sample word would leave the same word in the bank."""
+    capture = model.Capture(build.stimulus)
+    segment = next(s for s in capture.completions if s.completed == completed)
+    earlier = [s for s in capture.segments[:segment.ordinal]
+               if s.bank == segment.bank and len(s.samples) >= model.SEGMENT]
+    assert earlier and earlier[-1].samples[-2:] != segment.samples[-2:], completed
 
 
 def flag_checks(build, cycle):

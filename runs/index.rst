@@ -40,3 +40,12 @@ check.
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
 .. _Trial route: trial_route.rst
+
+2 Verification runs
+===================
+
+The mutant runs of the testbench at two seeds, with the directed cases that a
+capture fault called for and every survivor with its reason, are recorded in
+`Mutant runs`_.
+
+.. _Mutant runs: mutants.rst

@@ -28,7 +28,7 @@ Each figure names the run that made it.
 | Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | bench, commit aae0359 |
 | Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 | bench, commit aae0359 |
 | Missed updates in the sustained run | 0 | 0 | bench, commit aae0359 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | mutants, seed 1, commit a90c6ad |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1); 28 of 30, 17 of 20 (seed 2) | mutants, commit a959fd6 with the pairing cases of runs/mutants.rst |
 | Setup and hold after routing, both modes | 0 | +1.464 ns, -0.462 ns (output ports) | trial-rt, commit c875a2b |
 | Static IR drop | 3% per rail | 0.11% | trial-rt, commit c875a2b |
 | DRC, LVS | clean | not run (no GDS yet) | |
