@@ -49,7 +49,18 @@ The report lines are as follows.
     1.177  u_err0.u_macro                      ->  u_tree.e0_q[0]
     1.193  u_err1.u_macro                      ->  u_tree.e1_q[14]
 
-3 Not checked
+3 Placement at the landing commit
+=================================
+
+The capture fixes and assertion changes after the first placement moved the
+placed design a little. ``make place`` in a fresh clone at commit e2f9f44
+(run place-ci, eight threads, as CI runs it) gave 31,444 cells (3,007 buffers,
+1,018 ties, 4,651 scan flip-flops), setup WNS +1.182 ns with TNS 0, hold
++0.043 ns with ideal clocks, a final density overflow of 0.099 and 48.0%
+utilization by the placer's count (47.7% by the floorplan check's), with the
+8 scan chains passing the floorplan check.
+
+4 Not checked
 =============
 
 Clock tree, routing, extraction and the sign-off timing of both modes have

@@ -24,6 +24,7 @@ lanes-32    c0384a8  placement   +1.128   0      +0.085   0.098     n/a   2.368,
 lanes-36    c0384a8  placement   +1.165   0      +0.040   0.099     n/a   2.368, 49.9%   `LANES selection`_
 lanes-40    c0384a8  placement   +1.185   0      +0.090   0.100     n/a   2.368, 51.8%   `LANES selection`_
 trial-rt    c875a2b  routed      +1.464   0      -0.462   0.098     0     2.368, 48.8%   `Trial route`_
+place-ci    e2f9f44  placement   +1.182   0      +0.043   0.099     n/a   2.368, 48.0%   `First placement`_
 ==========  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places

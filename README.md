@@ -21,20 +21,21 @@ Each figure names the run that made it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, placed, mode func | WNS no worse than -0.43 ns (5% of 8.695 ns) | +1.128 ns | lanes-32, commit c0384a8 |
-| Hold, fast corner, placed (ideal clocks) | 0 | +0.085 ns | lanes-32, commit c0384a8 |
-| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 31,409 | lanes-32, commit c0384a8 |
-| Utilization at placement | 46% starting | 47.7% | lanes-32, commit c0384a8 |
-| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | bench, commit aae0359 |
-| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 | bench, commit aae0359 |
-| Missed updates in the sustained run | 0 | 0 | bench, commit aae0359 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1); 28 of 30, 17 of 20 (seed 2) | mutants, commit a959fd6 with the pairing cases of runs/mutants.rst |
+| Setup, slow corner with OCV, placed, mode func | WNS no worse than -0.43 ns (5% of 8.695 ns) | +1.182 ns | place-ci, commit e2f9f44 |
+| Hold, fast corner, placed (ideal clocks) | 0 | +0.043 ns | place-ci, commit e2f9f44 |
+| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 31,444 (31,409 at selection) | place-ci; lanes-32, commit c0384a8 |
+| Utilization at placement | 46% starting | 47.7% | place-ci, commit e2f9f44 |
+| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | bench, commit e2f9f44 |
+| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 | bench, commit e2f9f44 |
+| Missed updates in the sustained run | 0 | 0 | bench, commit e2f9f44 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1); 28 of 30, 17 of 20 (seed 2) | mutants, commit e2f9f44 (seed 1, in CI) and runs/mutants.rst (seed 2) |
 | Setup and hold after routing, both modes | 0 | +1.464 ns, -0.462 ns (output ports) | trial-rt, commit c875a2b |
 | Static IR drop | 3% per rail | 0.11% | trial-rt, commit c875a2b |
 | DRC, LVS | clean | not run (no GDS yet) | |
 
-Runs lanes-32 and trial-rt are recorded in [runs/](runs/index.rst); the bench
-figures come from `signoff run signoff/cir_tracker.toml --only lock,design,bench`.
+The runs are recorded in [runs/](runs/index.rst); the bench figures come from
+`signoff run signoff/cir_tracker.toml --only lock,design,bench`, and place-ci
+is `make place` in a fresh clone, as CI runs it.
 
 ## Status
 
