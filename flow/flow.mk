@@ -124,7 +124,7 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.md5 $(ROUTE_DIR)/$(TOP).odb
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan place cts route eco check-floorplan check-floorplan-fails picture
+.PHONY: floorplan place cts route eco check-floorplan check-floorplan-fails check-flow-fails picture
 
 floorplan: $(PDN_DIR)/$(TOP).odb
 place: $(PLACE_DEF)
@@ -138,6 +138,10 @@ check-floorplan: $(PLACE_DEF)
 # Passes only when the check rejects each planted fault.
 check-floorplan-fails: $(PLACE_DEF)
 	OPENROAD="$(OPENROAD)" flow/check_floorplan_fails.sh $(PLACE_DEF) $(BUILD)/check_floorplan_fails
+
+# Passes only when the flow through placement stops on each planted fault.
+check-flow-fails: $(PLACE_DEF)
+	PNR="$(PNR)" flow/flow_gates_fails.sh $(BUILD) $(BUILD)/check_flow_fails
 
 picture: $(PICTURE)
 

@@ -83,7 +83,8 @@ simulation and equivalence run through the tools listed in
 | `scripts/lanes_sweep.sh` | Cell counts of synthesis and placement for LANES 24 to 40 |
 
 `build/` holds every result and is never committed. `.ci/run` runs the test
-command, the four-state run, the flow through placement with its checks,
+command, the four-state run, the flow through placement with its gates (each seen to stop on a planted
+fault),
 equivalence and the early sign-off.
 
 ## Documents
