@@ -77,15 +77,18 @@ simulation and equivalence run through the tools listed in
 | `make equiv` | Proves the placed scan netlist equal to the RTL |
 | `make early` | Early sign-off of the constraints on the placed layout |
 | `make check-floorplan` | Holds the placed layout to the floorplan and scan targets |
+| `make check-flow-fails` | Runs the flow on planted faults, which it must stop on |
 | `make fourstate` | Four-state run in which no control output may be unknown after reset |
 | `make cts route` | Clock tree and routing (not yet signed off) |
 | `python3 model/gen_cases.py` | Regenerates the test cases in tests/cases from the reference model |
 | `scripts/lanes_sweep.sh` | Cell counts of synthesis and placement for LANES 24 to 40 |
 
 `build/` holds every result and is never committed. `.ci/run` runs the test
-command, the four-state run, the flow through placement with its gates (each seen to stop on a planted
-fault),
-equivalence and the early sign-off.
+command, the four-state run, the flow through placement with its gates,
+equivalence of the placed netlist, the early sign-off and the floorplan check.
+The gates and the floorplan check are each also run on planted faults
+(`make check-flow-fails`, `make check-floorplan-fails`) and must stop on
+them.
 
 ## Documents
 
