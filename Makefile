@@ -86,6 +86,7 @@ include flow/flow.mk
 # ------------------------------------------------------------------------------
 
 .PHONY: synth equiv equiv-synth early bench fourstate signoff
+.PHONY: check-scan check-scan-fails scan-shift scan-shift-fails
 
 synth: $(SYNTH_NETLIST)
 
@@ -94,6 +95,31 @@ early: $(PLACE_DEF)
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+SCAN_DEF     ?= $(PLACE_DEF)
+SCAN_NETLIST ?= $(PLACE_NETLIST)
+
+check-scan: $(SCAN_DEF)
+	CHECK_DEF=$(SCAN_DEF) $(OPENROAD) flow/check_scan.tcl
+
+# Passes only when the check rejects each planted fault.
+check-scan-fails: $(SCAN_DEF)
+	OPENROAD="$(OPENROAD)" flow/check_scan_fails.sh $(SCAN_DEF) $(BUILD)/check_scan_fails
+
+scan-shift: $(SCAN_NETLIST)
+	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/scan_shift
+
+# Passes only when the broken netlist copies fail.
+scan-shift-fails: $(SCAN_NETLIST)
+	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift_fails.sh $(SCAN_NETLIST) $(BUILD)/scan_shift_fails
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
 
 signoff:
 	@echo "make signoff: the rebuild from a clean checkout and the sign-off run are not built yet" >&2
