@@ -86,7 +86,7 @@ include flow/flow.mk
 # ------------------------------------------------------------------------------
 
 .PHONY: synth equiv equiv-synth early bench fourstate signoff
-.PHONY: check-scan check-scan-fails scan-shift scan-shift-fails
+.PHONY: check-scan check-scan-fails scan-shift scan-shift-fails paths
 
 synth: $(SYNTH_NETLIST)
 
@@ -116,6 +116,25 @@ scan-shift: $(SCAN_NETLIST)
 # Passes only when the broken netlist copies fail.
 scan-shift-fails: $(SCAN_NETLIST)
 	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift_fails.sh $(SCAN_NETLIST) $(BUILD)/scan_shift_fails
+
+# ------------------------------------------------------------------------------
+# Post-route paths
+# ------------------------------------------------------------------------------
+
+# PATHS_SPEF may name sign-off's extracted parasitics; without it the report
+# extracts its own.
+PATHS_DEF    ?= $(ROUTE_DIR)/$(TOP).def
+PATHS_SPEF   ?=
+PATHS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
+PATHS_DIR     = $(BUILD)/paths
+PATHS_REPORT  = runs/post_route_paths.rst
+
+paths: $(PATHS_DEF)
+	@rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
+	PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_DIR=$(PATHS_DIR) SDC_FILE=$(FUNC_SDC) \
+	    $(OPENROAD) flow/path_report.tcl > $(PATHS_DIR)/paths.log 2>&1 \
+	    || { tail -n 20 $(PATHS_DIR)/paths.log; exit 1; }
+	python3 flow/path_report.py --dir $(PATHS_DIR) --commit $(PATHS_COMMIT) --output $(PATHS_REPORT)
 
 # ------------------------------------------------------------------------------
 # Sign-off
