@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # -----------------------------------------------------------------------------
-# fourstate.sh   Four-state reset simulation with poppy
+# fourstate.sh   Four-state reset and review runs with poppy
 # -----------------------------------------------------------------------------
 #
 # Usage: tools/fourstate.sh [PROJECT_DIR]
@@ -29,11 +29,13 @@ sram_models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 [ -d "$sram_models" ] || fail "no SRAM models in $sram_models"
 
 mkdir -p "$work"
+design_list=$work/design.f
 file_list=$work/files.f
+review_list=$work/review.f
 
-# RTL in design order, then the kit's functional SRAM models, the cell
-# models of tb/cells and the bench.
-python3 - "$project" "$sram_models" > "$file_list" << 'EOF' || fail "cannot build the file list"
+# RTL in design order, then the kit's functional SRAM models and the cell
+# models of tb/cells. Each simulation adds its bench.
+python3 - "$project" "$sram_models" > "$design_list" << 'EOF' || fail "cannot build the file list"
 import json
 import pathlib
 import sys
@@ -47,15 +49,17 @@ files += [sram / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
           sram / "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 files += [sram / (macro + ".v") for macro in design["macros"]]
 files += sorted((project / "tb" / "cells").glob("*.v"))
-files += [project / "tb" / "fourstate_tb.sv"]
+benches = [project / "tb" / "fourstate_tb.sv", project / "tb" / "cir_tracker_tb.sv"]
 
-missing = [str(path) for path in files if not path.is_file()]
+missing = [str(path) for path in files + benches if not path.is_file()]
 if missing:
     sys.exit("missing: " + " ".join(missing))
 print("-DFUNCTIONAL")
 for path in files:
     print(path)
 EOF
+{ cat "$design_list"; echo "$project/tb/fourstate_tb.sv"; } > "$file_list"
+{ cat "$design_list"; echo "$project/tb/cir_tracker_tb.sv"; } > "$review_list"
 
 # -----------------------------------------------------------------------------
 # Simulation
@@ -82,4 +86,27 @@ read -r passed _ failed _ <<< "$summary"
 [ "$failed" -eq 0 ] || fail "$summary"
 [ "$passed" -gt 0 ] || fail "no cycle was checked"
 
-echo "fourstate: PASS ($summary)"
+echo "fourstate: reset check passed ($summary)"
+
+# -----------------------------------------------------------------------------
+# Review run of the top-level bench
+# -----------------------------------------------------------------------------
+
+# Unwritten SRAM words read as X in four states. The review run aborts two
+# cleared segments and then checks the next estimate, so a tap word that an
+# abort leaves unwritten shows up as unknown est_data bits.
+review_log=$work/review.log
+echo "fourstate: review run, log $review_log"
+
+status=0
+(cd "$project" && poppy sim -f "$review_list" --top cir_tracker_tb --seed "$seed" \
+    --timescale 1ns/1ps --threads 4 --build-threads 4 +test=review +period_ns=8.695) \
+    > "$review_log" 2>&1 || status=$?
+grep -E '^(BENCH|run )' "$review_log" | tail -n 12
+
+verdict=$(grep -E '^BENCH (PASS|FAIL)' "$review_log" | tail -n 1 || true)
+[ "$verdict" = "BENCH PASS" ] || fail "review run: ${verdict:-no verdict} (simulator exit $status)"
+grep -q '^BENCH FAIL' "$review_log" && fail "review run reported a failure before its verdict"
+[ "$status" -eq 0 ] || fail "review run: simulator exit $status"
+
+echo "fourstate: PASS ($summary, review run BENCH PASS)"
