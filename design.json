@@ -43,7 +43,8 @@
       "+test=stall_30k",
       "+test=resets",
       "+test=passthrough",
-      "+test=registers"
+      "+test=registers",
+      "+test=review"
     ]
   },
   "spec": "doc/specification.rst",

@@ -114,3 +114,61 @@ clock branches may sit up to about 0.36 ns from a mean clock arrival set mostly
 by gated registers. That is within the allowed skew at port registers, so it is
 to be watched on each clock tree rather than changed in the plan. The clock
 tree has only had trial runs so far.
+
+3 Further cases
+===============
+
+Five further cases of capture errors, field syncs and aborts were worked
+through the plan and the requirements. All five held for the plan. The
+specification had closed two of them already (R16 and R17), and the rules for
+the other three were stated or completed then. The findings are listed below.
+The review run of the top-level testbench covers all five, and the four-state
+run (``make fourstate``) repeats it with every unwritten memory word unknown.
+
++------+------------------------------------+----------+------------------------------------+----------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by     |
++======+====================================+==========+====================================+================+
+| R13  | A field-sync segment runs cleared  | High     | The history rule is applied once   | review (error  |
+|      | when the next decision, 11 cycles  |          | for each segment, when it          | 11 cycles      |
+|      | after its decision 831, lacks      |          | completes, and holds for all ten   | after a        |
+|      | ``dec_seg``. A level-0 rule judged |          | sweeps. A later capture error      | field-sync     |
+|      | at read time then zeroes its whole |          | discards only pairs that are not   | segment, and   |
+|      | history, or only the later tap     |          | complete.                          | in gradient    |
+|      | groups if the error comes in       |          |                                    | sweep 2 of     |
+|      | gradient sweep 2, and a wrong      |          |                                    | another)       |
+|      | estimate is sent as valid.         |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R14  | A clear request set by             | Medium   | Only a completed field-sync        | review (lag    |
+|      | ``smp_field`` is taken by the      |          | segment sets the request. A pair   | 48, a lag step |
+|      | segment before, whose last         |          | discarded before it completes sets | to 0 with the  |
+|      | decisions come up to 513 cycles    |          | none, because its flags were never | segment before |
+|      | later. One set by ``dec_field`` is |          | confirmed and the training symbols | waiting 62     |
+|      | taken when that segment waits to   |          | lie in that segment.               | cycles, and a  |
+|      | start after a lag step. The        |          |                                    | discarded      |
+|      | field-sync segment then runs with  |          |                                    | field-sync     |
+|      | old taps.                          |          |                                    | pair)          |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R15  | A cleared run that stalls after    | High     | An aborted segment sends and       | review (from   |
+|      | power-up is aborted with only a    |          | writes back every tap, the rest    | power-up and   |
+|      | few taps written. The next         |          | with the value it read, which is   | after a field  |
+|      | segment finds no clear request     |          | zero when cleared. The abort does  | sync), and the |
+|      | and loads tap words that were      |          | not set the clear request again.   | four-state     |
+|      | never written, or after a field    |          |                                    | run            |
+|      | sync taps from before it.          |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R16  | A beat held with ``est_valid``     | Medium   | The pending beat is held until it  | review (ready  |
+|      | high until an abort is either      |          | is accepted, and the aborted       | held low from  |
+|      | withdrawn, which breaks the        |          | packet is completed with the       | beat 5 until   |
+|      | handshake, or left without the     |          | remaining taps, ``est_first`` and  | the abort),    |
+|      | later beats and ``est_last``, so   |          | ``est_last``.                      | stall_30k      |
+|      | the equalizer joins two packets.   |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R17  | A successor cut short at symbol    | High     | After a discard the next segment   | review         |
+|      | 100 is discarded, and banks        |          | armed takes the bank that the last | (replacement   |
+|      | chosen by segment parity put its   |          | completed segment does not use.    | 100 symbols    |
+|      | replacement into the bank that the |          |                                    | into a short   |
+|      | running segment reads in its last  |          |                                    | segment), port |
+|      | prediction sweep. About 218        |          |                                    | assertions     |
+|      | samples are overwritten and reads  |          |                                    |                |
+|      | meet writes on the single port.    |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+

@@ -154,9 +154,13 @@ reaches the previous decisions in the stream, which are the last ones of the
 previous paired segment. A decision older than the first one captured since
 the last core reset or capture error counts as level 0, so its products are
 zero. A valid bit travels with each decision through both chains for this.
-Decisions of skipped segments stay in the history, while those of a discarded
-pair do not. A segment paired in the cycle of the error itself keeps the
-history as it stood before that cycle (*CIR Tracker Interface*, section 3.2).
+The rule is applied once for each segment, as the history stands when the
+segment completes, and it holds for all ten sweeps. A capture error while the
+segment waits or runs discards only pairs that are not yet complete and
+changes none of its windows. Decisions of skipped segments stay in the
+history, while those of a discarded pair do not. A segment paired in the cycle
+of the error itself keeps the history as it stood before that cycle (*CIR
+Tracker Interface*, section 3.2).
 
 In a cleared segment all taps are read as zero in all ten sweeps and in the
 update, so e[n] = y[n] and h'[k] = sat16(floor((A[k] + 2^(m-1)) / 2^m)).
@@ -314,7 +318,8 @@ logic in front of the register. At the slow corner the clock-to-output of the
 512-word macros is 6.4 to 6.6 ns, and about 5.2 ns for the 256-word ones, which
 leaves little of the period (section 7.5). The tap store is not reset. Its
 content is unknown after power-up, which is harmless because a core reset makes
-the next segment run cleared. Who reads and writes each port, and what happens
+the next segment run cleared, and a cleared segment writes every tap, also when
+it is aborted (section 10.3). Who reads and writes each port, and what happens
 when two accesses could meet, is given in the *CIR Tracker Interface*,
 section 9.
 
@@ -741,6 +746,9 @@ go through the update with A = 0 and the value that the segment read, which is
 zero in a cleared segment. They are sent and written back, and the tap store
 holds exactly what was sent. The packet is completed with ``est_first`` and
 ``est_last``. An aborted segment is counted in neither SEGMENTS nor LATENCY.
+The abort does not set the clear request again. The next segment that starts
+uses the taps that were sent, so after an aborted cleared run the store holds
+no tap from before the clear and no word that was never written.
 
 10.4 Commands and resets
 ------------------------
@@ -751,7 +759,16 @@ segment that starts. A field-sync segment sets the clear request when it
 completes, also while ENABLE is 0. A request set in the cycle of a start stays
 pending for the next start. A field-sync segment that starts therefore runs
 cleared itself, and if it is skipped or ignored, its request passes to the
-next segment that starts.
+next segment that starts. The field flags set nothing when they arrive,
+although ``smp_field`` can come up to 48 symbols before the last decision of
+the segment before and ``dec_field`` while that segment waits to start. That
+segment therefore never takes the request.
+
+A field-sync pair that is discarded before it completes sets no clear request.
+Its field flags were never confirmed, because a field-flag mismatch is itself
+a cause of discard. The training symbols that a cleared run correlates against
+also lie in the field-sync segment itself, and clearing its successor would
+correlate over data symbols instead.
 
 A core reset alone drops the stream beats until capture pairs a new segment,
 ends any estimate packet in progress, sets a clear request and restarts the

@@ -501,7 +501,8 @@ class Schedule:
         return flags
 
     def ready_lows(self):
-        lows = [(a.cycle, a.cycle + a.data) for a in self.stimulus.actions if a.kind == "ready_low"]
+        lows = [(a.cycle, a.cycle + a.data) for a in self.stimulus.actions
+                if a.kind in ("ready_low", "ready_hold")]
         return sorted(lows)
 
     def jitter_active(self, time):
@@ -731,6 +732,18 @@ class Schedule:
 # Run
 # ------------------------------------------------------------------------------
 
+# A stall aborts a segment only once the update unit waits on a formed beat,
+# so the packet switches from updated to old taps at tap 4 or later.
+ABORT_SWITCH_LOW = 4
+
+
+def store_after_abort(new, old):
+    """Tap store after an aborted packet, or None while it depends on the switch tap."""
+    if np.array_equal(new[ABORT_SWITCH_LOW:], old[ABORT_SWITCH_LOW:]):
+        return np.asarray(new)
+    return None
+
+
 @dataclass
 class Packet:
     segment: int
@@ -820,7 +833,7 @@ class RunModel:
             elif outcome.kind == "aborted":
                 self.packets.append(Packet(segment.ordinal, completion, "aborted", outcome.cleared,
                                            outcome.step, beats_of(new), beats_of(old)))
-                taps = None
+                taps = store_after_abort(new, old)
             elif outcome.kind == "truncated":
                 self.packets.append(Packet(segment.ordinal, completion, "truncated", outcome.cleared,
                                            outcome.step, beats_of(new)))

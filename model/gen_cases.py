@@ -30,6 +30,7 @@ ACTION_CODES = {
     "read_write":   0x0A,
     "inflight":     0x0B,
     "test_mode":    0x0C,
+    "ready_hold":   0x0D,
     "end":          0x0F,
 }
 
@@ -60,6 +61,7 @@ class Builder:
         self.sample_starts = []
         self.sample_lists = []
         self.snapshots = []
+        self.checks = []
 
     def cycle(self, tick):
         return ORIGIN + tick * model.SEGMENT_CYCLES // model.SEGMENT
@@ -77,7 +79,8 @@ class Builder:
         return samples
 
     def segment(self, lag=24, end_lag=None, burst_at=None, field=False, dec_field=None, length=None,
-                codes=None, samples=None, drop_sample_flag=False, decisions=True, decision_length=None):
+                codes=None, samples=None, drop_sample_flag=False, decisions=True, decision_length=None,
+                drop_decision_flag=False):
         length = model.SEGMENT if length is None else length
         decision_length = length if decision_length is None else decision_length
         end_lag = lag if end_lag is None else end_lag
@@ -102,11 +105,34 @@ class Builder:
                     current = lag + (end_lag - lag) * index // max(length - 1, 1)
                 cycle = max(self.cycle(start + index + current), self.last_decision + 1)
                 first = index == 0
-                self.stimulus.decisions[cycle] = DecisionBeat(int(codes[index]), seg=first,
+                self.stimulus.decisions[cycle] = DecisionBeat(int(codes[index]),
+                                                              seg=first and not drop_decision_flag,
                                                               field=first and dec_field)
                 self.last_decision = cycle
         self.tick += length
         return self.cycle(start)
+
+    def quiet(self, gains, history, lanes, step=14, tries=200):
+        """Codes and samples whose cleared update at this step is zero from tap 4 on.
+
+        The samples echo only the last few decisions, so the correlation with
+        every later lag rounds to zero. history says whether capture will see
+        the decisions before the segment.
+        """
+        taps = model.SWEEPS * lanes
+        for _ in range(tries):
+            codes = [int(code) for code in self.rng.integers(0, 8, model.SEGMENT)]
+            levels = self.levels + [model.level(code) for code in codes]
+            start = len(self.levels)
+            samples = [sum(gain * levels[start + index - delay] for delay, gain in enumerate(gains))
+                       for index in range(model.SEGMENT)]
+            before = self.levels[-(taps - 1):] if history else [0] * (taps - 1)
+            window = before + levels[start:]
+            new, _, _, _ = model.segment_update(None, samples, window, step, True, lanes)
+            if not new[model.ABORT_SWITCH_LOW:].any() and new[:model.ABORT_SWITCH_LOW].any():
+                self.levels = levels
+                return codes, samples
+        raise SystemExit("no quiet segment found")
 
     def completion(self, lag):
         """Completion of the segment built last, if the next one follows at once."""
@@ -469,6 +495,155 @@ def run_registers(lanes):
     return build, Timing(), None, 450
 
 
+# Echo gains of the segments that abort while cleared
+QUIET_GAINS = (2, -1, 1, 1)
+TURNAROUND = 5
+
+
+def gradient_sweep_2(completed, lanes):
+    """First cycle of gradient sweep 2 of a segment that starts 4 cycles after it completes."""
+    return completed + 4 + (lanes + 3) + 7 * model.SEGMENT + TURNAROUND
+
+
+def run_review(lanes):
+    build = Builder(9, lanes)
+    build.start(step=14)
+    named = {}
+
+    # Cleared first segment after reset, held until it aborts
+    codes, samples = build.quiet(QUIET_GAINS, False, lanes)
+    named["power_up"] = build.segment(lag=24, codes=codes, samples=samples)
+    for _ in range(5):
+        build.segment(lag=24)
+
+    # Field-sync segment with a valid history, and a missing decision flag
+    # just after its decision 831
+    named["field_history"] = build.segment(lag=24, field=True)
+    build.segment(lag=24, drop_decision_flag=True)
+    build.segment(lag=24)
+
+    # Segment with a valid history, and a short successor whose next sample
+    # flag comes in the middle of its gradient sweep 2
+    named["history_kept"] = build.segment(lag=24)
+    middle = gradient_sweep_2(build.completion(lag=24), lanes) + model.SEGMENT // 2
+    length = 1
+    while build.cycle(build.tick + length) < middle:
+        length += 1
+    build.segment(lag=24, length=length)
+    named["gradient_error"] = build.segment(lag=24)
+
+    # Field sync after a segment at lag 48, whose last decisions follow smp_field
+    named["before_field_48"] = build.segment(lag=48)
+    named["field_48"] = build.segment(lag=48, field=True)
+
+    # Lag step to 0, so the segment before the field sync waits while both
+    # field flags arrive
+    named["before_field_wait"] = build.segment(lag=48, end_lag=0)
+    named["field_wait"] = build.segment(lag=0, field=True)
+
+    # Field-sync segment discarded after pairing
+    named["field_discarded"] = build.segment(lag=24, field=True, length=600)
+    named["after_discard"] = build.segment(lag=24)
+
+    # Field-sync segment held after five beats until it aborts
+    codes, samples = build.quiet(QUIET_GAINS, True, lanes)
+    named["field_abort"] = build.segment(lag=24, field=True, codes=codes, samples=samples)
+    for _ in range(4):
+        build.segment(lag=24)
+
+    # Short successor of a running segment at lag 0, whose replacement must
+    # avoid the running segment's sample bank
+    build.segment(lag=0)
+    named["bank_reader"] = build.segment(lag=0)
+    named["bank_short"] = build.segment(lag=10, length=100)
+    named["bank_replacement"] = build.segment(lag=10)
+    build.segment(lag=10)
+
+    capture = model.Capture(build.stimulus)
+    armed = {segment.armed: segment for segment in capture.segments}
+    segments = {name: armed[cycle] for name, cycle in named.items()}
+
+    # Stalls and step changes around the two cleared aborts
+    power_up = segments["power_up"]
+    abort = capture.overwrite_time(power_up, lanes)
+    build.action(power_up.completed + 2000, "write", STEP, 10)
+    build.action(power_up.completed + 3000, "ready_low", data=abort + 600 - power_up.completed - 3000)
+    build.snapshot(abort + 1300)
+
+    field_abort = segments["field_abort"]
+    abort = capture.overwrite_time(field_abort, lanes)
+    build.action(field_abort.completed - 3000, "write", STEP, 14)
+    build.action(field_abort.completed + 2000, "write", STEP, 10)
+    build.action(field_abort.completed + 3000, "ready_hold", 5,
+                 abort + 600 - field_abort.completed - 3000)
+    build.snapshot(abort + 1300)
+
+    # Request state after the discarded field sync
+    build.snapshot(segments["after_discard"].armed + 3000)
+
+    build.checks.append(lambda result: review_checks(result, capture, segments, lanes))
+    timing = Timing(occupancy=(8350, 8588), start_delay=(0, 20), occupancy_margin=0)
+    note = ("the lag step from 48 to 0 before the second field sync leaves O - 8,377 cycles of wait "
+            "against W = 256, so the occupancy gets no margin, as in the sustained run")
+    return build, timing, note, 300
+
+
+def review_checks(result, capture, segments, lanes):
+    """Fails if the review run's cases no longer stand as described."""
+    outcome = {o.segment: o for o in result.outcomes}
+
+    def kind(name):
+        found = outcome.get(segments[name].ordinal)
+        return None if found is None else (found.kind, found.cleared)
+
+    def next_processed(name):
+        later = [o for o in result.outcomes if o.segment > segments[name].ordinal and o.kind == "processed"]
+        return (later[0].kind, later[0].cleared) if later else None
+
+    problems = []
+    expect = {
+        "power_up": ("aborted", True),
+        "field_history": ("processed", True),
+        "history_kept": ("processed", False),
+        "before_field_48": ("processed", False),
+        "field_48": ("processed", True),
+        "before_field_wait": ("processed", False),
+        "field_wait": ("processed", True),
+        "after_discard": ("processed", False),
+        "field_abort": ("aborted", True),
+        "bank_reader": ("processed", False),
+        "bank_replacement": ("processed", False),
+    }
+    for name, wanted in expect.items():
+        if kind(name) != wanted:
+            problems.append(f"{name} is {kind(name)}, the case needs {wanted}")
+    for name in ("power_up", "field_abort"):
+        if next_processed(name) != ("processed", False):
+            problems.append(f"the segment after {name} is {next_processed(name)}, not processed uncleared")
+
+    errors = [cycle for cycle, _ in capture.errors]
+    field_history = segments["field_history"]
+    if field_history.previous is None or not any(0 < c - field_history.completed < 20 for c in errors):
+        problems.append("field_history lacks its history or the error just after it")
+    kept = segments["history_kept"]
+    sweep_2 = gradient_sweep_2(kept.completed, lanes)
+    if kept.previous is None or not any(sweep_2 + 100 < c < sweep_2 + model.SEGMENT - 100 for c in errors):
+        problems.append("history_kept lacks its history or the error in gradient sweep 2")
+    if not segments["before_field_48"].completed - segments["field_48"].armed > 400:
+        problems.append("smp_field of field_48 does not lead the last decision before it")
+    waiting, field = segments["before_field_wait"], segments["field_wait"]
+    if not (0 < field.armed - waiting.completed < 30 and field.paired == field.armed):
+        problems.append("the field flags of field_wait do not follow the segment before it at once")
+    discarded = segments["field_discarded"]
+    if not (discarded.field and discarded.paired is not None and discarded.discarded):
+        problems.append("field_discarded is not a field sync discarded after pairing")
+    reader, short, replacement = (segments[name] for name in ("bank_reader", "bank_short", "bank_replacement"))
+    if not (short.bank != reader.bank and replacement.bank != reader.bank
+            and replacement.armed - reader.completed < 1200):
+        problems.append("bank_replacement does not take the bank that parity would give it")
+    return problems
+
+
 def saturating_pattern(lanes):
     """Decisions whose windows add two full groups, subtract two and add most of one."""
     taps = model.SWEEPS * lanes
@@ -493,6 +668,7 @@ RUNS = {
     "resets":      run_resets,
     "passthrough": run_passthrough,
     "registers":   run_registers,
+    "review":      run_review,
 }
 
 # ------------------------------------------------------------------------------
@@ -506,7 +682,7 @@ def busy_axi(stimulus):
     for action in stimulus.actions:
         if action.kind in ("core_reset", "axi_reset"):
             ranges.append((action.cycle - 400, action.cycle + action.data + 400))
-        elif action.kind not in ("ready_low", "ready_random"):
+        elif action.kind not in ("ready_low", "ready_hold", "ready_random"):
             ranges.append((action.cycle - 400, action.cycle + 400))
     return ranges
 
@@ -531,7 +707,7 @@ def place_snapshots(build, end):
 def end_of_run(build):
     stimulus = build.stimulus
     last_beat = max(max(stimulus.samples), max(stimulus.decisions))
-    last_action = max(action.cycle + action.data * (action.kind in ("ready_low", "core_reset"))
+    last_action = max(action.cycle + action.data * (action.kind in ("ready_low", "ready_hold", "core_reset"))
                       for action in stimulus.actions)
     return max(last_beat + 9600, last_action + 1500)
 
@@ -586,6 +762,8 @@ def generate(name, lanes, folder):
     end = end_of_run(build)
     snapshots = place_snapshots(build, end)
     result = RunModel(stimulus, lanes, timing, snapshots)
+    for check in build.checks:
+        result.problems += check(result)
     kept = {time for time, _ in result.snapshots}
     for time in build.snapshots:
         if time not in kept:

@@ -11,7 +11,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import cir_model as model
-from cir_model import Capture, DecisionBeat, SampleBeat, Stimulus
+from cir_model import Capture, DecisionBeat, SampleBeat, Stimulus, Timing
 
 # ------------------------------------------------------------------------------
 # Rounding and saturation
@@ -257,6 +257,56 @@ def test_core_reset_drops_until_next_sample_flag():
     assert capture.resets == [100]
     assert capture.completions == []
     assert capture.errors == []
+
+
+def test_completed_segment_keeps_history_after_a_later_error():
+    stimulus, base = two_segments(0, second_lag=5)
+    stimulus.decisions[base + 10 * (model.SEGMENT + 5)] = DecisionBeat(1)
+    stimulus.samples[base + 10 * model.SEGMENT] = SampleBeat(4, seg=True)
+    capture = Capture(stimulus)
+    first, second, third = capture.segments
+    assert (base + 10 * (model.SEGMENT + 5), model.LENGTH_ERR) in capture.errors
+    assert capture.completions == [first, second]
+    assert second.previous is first and not second.discarded
+    assert third.discarded
+
+
+def test_replacement_after_a_discard_avoids_the_completed_bank():
+    stimulus, base = two_segments(100, second_lag=5)
+    capture = Capture(stimulus)
+    first, short, replacement = capture.segments
+    assert short.discarded and short.bank != first.bank
+    assert replacement.bank != first.bank
+
+
+def field_schedule(gap):
+    """A field-sync pair after a completed segment, cut short after gap samples."""
+    stimulus, base = two_segments(gap, second_lag=5)
+    stimulus.samples[10 * model.SEGMENT] = SampleBeat(1, seg=True, field=True)
+    stimulus.decisions[10 * (model.SEGMENT + 5)] = DecisionBeat(3, seg=True, field=True)
+    for index in range(1, gap - 5):
+        stimulus.decisions[10 * (model.SEGMENT + 5 + index)] = DecisionBeat(3)
+    stimulus.actions.append(model.Action(0, "write", model.CTRL, 1))
+    capture = Capture(stimulus)
+    corner = next(Timing().corners())
+    return capture, model.Schedule(capture, stimulus, corner, 32)
+
+
+def test_discarded_field_pair_sets_no_clear_request():
+    capture, schedule = field_schedule(100)
+    field = capture.segments[1]
+    assert field.field and field.paired is not None and field.discarded
+    assert [(o.kind, o.cleared) for o in schedule.outcomes] == [("processed", False), ("processed", False)]
+    assert schedule.value(1 << 30, "clear") == 0
+
+
+def test_abort_store_is_known_only_where_the_switch_tap_does_not_matter():
+    old = np.zeros(160, dtype=np.int64)
+    new = old.copy()
+    new[:model.ABORT_SWITCH_LOW] = [3, -1, 2, 1]
+    assert list(model.store_after_abort(new, old)) == list(new)
+    new[model.ABORT_SWITCH_LOW] = 1
+    assert model.store_after_abort(new, old) is None
 
 
 # ------------------------------------------------------------------------------

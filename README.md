@@ -78,7 +78,7 @@ simulation and equivalence run through the tools listed in
 | `make early` | Early sign-off of the constraints on the placed layout |
 | `make check-floorplan` | Holds the placed layout to the floorplan and scan targets |
 | `make check-flow-fails` | Runs the flow on planted faults, which it must stop on |
-| `make fourstate` | Four-state run in which no control output may be unknown after reset |
+| `make fourstate` | Four-state runs: no control output unknown after reset, and the review run with unwritten memory words unknown |
 | `make cts route` | Clock tree and routing (not yet signed off) |
 | `python3 model/gen_cases.py` | Regenerates the test cases in tests/cases from the reference model |
 | `scripts/lanes_sweep.sh` | Cell counts of synthesis and placement for LANES 24 to 40 |
