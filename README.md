@@ -43,8 +43,13 @@ The block is not signed off. The RTL, the testbench and the layout flow are
 complete at full size; the design is placed at the slow corner with scan
 flip-flops and clock gates, stitched into 8 scan chains and proved equal to the
 RTL. A trial clock tree and route passed 19 of the sign-off checks, but no whole
-sign-off run has been made and no GDS has been written. The RTL is not frozen
-and the outline is still the specification's first estimate.
+sign-off run has been made and no GDS has been written.
+
+The RTL is frozen. The freeze takes rtl/ as it stands at commit 41e9f9f, its
+last change; the trial route and the five further cases of the design review
+(R13 to R17) called for no change to it. From here on an RTL change needs a
+reason from a report, a review or a failing test, and is listed in this
+section with that reason.
 
 What is open, with figures in [signoff/pending](signoff/pending):
 
