@@ -16,12 +16,10 @@ from the mobile frame decoder to the memory controller across it in two
 ``clk`` cycles. Its ports and registers are specified in the *CIR Tracker
 Interface*.
 
-The outline is a rectangle with the long side east-west. The current layout
-has a die of 1,964.64 x 1,239.84 um around a core of 1,945.44 x 1,217.16 um
-(1.598:1). This is still the plan's estimate. The outline is fixed at RTL
-freeze from the placed cell count. At 46% utilization the cells placed so far
-would need a core of about 1,980 x 1,237 um (*CIR Tracker Specification*,
-section 7.6).
+The outline is a rectangle with the long side east-west. The die is
+2,001.12 x 1,262.52 um (2,526,454 um2) around a core of 1,981.92 x 1,239.84 um
+(1.599:1). It was fixed at RTL freeze from the placed area at 46% utilization
+(*CIR Tracker Specification*, section 7.6).
 
 2 Hand-off views
 ================

@@ -535,24 +535,29 @@ has not been signed off.
 7.6 Outline
 -----------
 
-The first size estimate at LANES = 32 was 29,000 to 34,000 cells as placed,
-with scan, or 500,000 to 535,000 um2 of cells. The seven macros take
-587,844 um2. At the 46% starting utilization, which is low because the center
-is wire-bound, the core is
+The outline was fixed at RTL freeze from the placed area. At the placement of
+the frozen RTL (``make place`` at commit 1ec8141) the standard cells
+with scan take 541,366 um2 in 31,444 cells, which includes the scan
+flip-flops, the clock gates, the tie cells and the buffers of placement's
+repair, but not the clock tree. The seven macros take 587,844 um2. At the 46%
+starting utilization, which is low because the center is wire-bound, the core
+is
 
 ::
 
-    (500,000 + 587,844) / 0.46 = 2.36 mm2     1,945 x 1,216 um at 1.6:1
-    (535,000 + 587,844) / 0.46 = 2.44 mm2     1,976 x 1,235 um at 1.6:1
+    (541,366 + 587,844) / 0.46 = 2,454,804 um2
+    height = sqrt(2,454,804 / 1.6) = 1,238.65 um,   width = 1.6 x height = 1,981.84 um
 
-The floorplan uses the smaller outline, rounded up to whole sites and rows, a
-core of 1,945.44 x 1,217.16 um (1.598:1). At the placement of run lanes-32
-(commit c0384a8) the block has 31,409 cells, and cells and macros take
-1,129,232 um2, which is 47.7% of the core. The cells therefore take about
-541,400 um2, a little above the estimate. The floorplan check allows 4 points around 46%. The outline stays
-at this estimate until RTL freeze, when it is fixed from the placed count and
-joins the limits. At 46% the area placed in run lanes-32 would need a core of
-about 1,981 x 1,238 um.
+The width is rounded up to whole 0.48 um sites and the height to whole
+3.78 um rows, which gives a core of 1,981.92 x 1,239.84 um (4,129 sites by
+328 rows, 1.599:1, long side east-west) and 46.0% utilization. With the
+margins of section 8.1 the die is 2,001.12 x 1,262.52 um, or 2,526,454 um2.
+The sign-off configuration holds the die area to this figure as a goal. The
+floorplan check allows 4 points around 46%, to leave room for the clock tree
+and for repair after it.
+
+The earlier estimate of 500,000 to 535,000 um2 of cells had given a core of
+1,945.44 x 1,217.16 um, on which the placements before the freeze were made.
 
 7.7 Measured figures
 --------------------
@@ -584,8 +589,9 @@ The design ceiling of the latency is W + O (section 7.1).
 8.1 Outline and pins
 --------------------
 
-The outline is a rectangle at 1.6:1 with the long side east-west. The core is
-1,945.44 x 1,217.16 um inside a die of 1,964.64 x 1,239.84 um, with margins of
+The outline is a rectangle at 1.6:1 with the long side east-west, derived in
+section 7.6. The core is 1,981.92 x 1,239.84 um inside a die of
+2,001.12 x 1,262.52 um, with margins of
 9.6 um (20 sites) east and west and 11.34 um (3 rows) north and south. Pins
 are placed by interface on three edges as listed below, and the south edge has
 none.
@@ -619,13 +625,13 @@ west core edge.
 Row     Instance     x range (um)            Orientation
 ======  ===========  ======================  ============
 North   D0           0 to 416.64             R0
-North   E0           457.11 to 1,142.60      R0
-North   S0           1,183.27 to 1,599.91    R0
-North   (pin gap)    1,599.91 to 1,945.44
+North   E0           465.68 to 1,151.16      R0
+North   S0           1,205.46 to 1,622.10    R0
+North   (pin gap)    1,622.10 to 1,981.92
 South   D1           0 to 416.64             MX
-South   E1           457.11 to 1,142.60      MX
-South   S1           1,183.27 to 1,599.91    MX
-South   T            1,640.38 to 1,877.18    MX
+South   E1           465.68 to 1,151.16      MX
+South   S1           1,205.46 to 1,622.10    MX
+South   T            1,671.13 to 1,907.93    MX
 ======  ===========  ======================  ============
 
 Each macro has a keep-out of 10 um at its sides and 20 um at its pin edge.
@@ -635,14 +641,14 @@ blockages. The channels that result are listed below.
 ====================  ==========
 Channel               Width (um)
 ====================  ==========
-D0 to E0, D1 to E1    40.47
-E0 to S0, E1 to S1    40.68
-S1 to T               40.47
-T to the east edge    68.27
+D0 to E0, D1 to E1    49.04
+E0 to S0, E1 to S1    54.30
+S1 to T               49.03
+T to the east edge    73.99
 ====================  ==========
 
-The floorplan check in CI measures the narrowest channel as 40.47 um. The
-center band between the rows is 777.62 um high at the E0 and E1 columns.
+The floorplan check in CI measures the narrowest channel. The center band
+between the rows is 800.30 um high at the E0 and E1 columns.
 
 8.3 Logic placement
 -------------------

@@ -12,9 +12,8 @@ set grid   [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
 # Outline
 # ------------------------------------------------------------------------------
 
-# Cells with scan are estimated at 500,000 to 535,000 um2 and the seven macros
-# take 587,844 um2. At 46% utilization that is a core of 2.37 to 2.44 mm2, and
-# at 1.6:1 the lower end is 1,945 x 1,215 um. Sites and rows are rounded up.
+# The core comes from the placed area at RTL freeze, cells with scan and
+# macros at 46% utilization and 1.6:1. Sites and rows are rounded up.
 # Rows start at whole row heights from the die's corner, so the margins are
 # whole sites and rows, and the tracks below stay in step with the cells.
 set site_width   0.48

@@ -9,8 +9,8 @@
 # floorplan: the halo is given for the sides and the pin edge, the corridor
 # holds one 0.42 um track for each of the 72 pass-through bits, and the
 # utilization may stray from the plan by the span, in points
-CORE_WIDTH        ?= 1945
-CORE_HEIGHT       ?= 1215
+CORE_WIDTH        ?= 1981.92
+CORE_HEIGHT       ?= 1239.84
 MACRO_PLACE_HALO  ?= 10 20
 MACRO_CHANNEL     ?= 40
 PASS_CORRIDOR     ?= 30.24
