@@ -46,6 +46,12 @@ cp constraints/func.sdc "$sdc"
 echo 'set_false_path -to [get_ports no_such_port]' >> "$sdc"
 expect names_nothing 'reads with warnings' BUILD="$folder/names_nothing" FUNC_SDC="$sdc"
 
+# A constraint the reader stops on, which ends the stage
+sdc=$folder/stops.sdc
+cp constraints/func.sdc "$sdc"
+echo 'set_input_delay -no_such_option 1.0 [get_ports est_ready]' >> "$sdc"
+expect stops 'Error: stops.sdc' BUILD="$folder/stops" FUNC_SDC="$sdc"
+
 # The estimate outputs without their output delays
 sdc=$folder/unconstrained.sdc
 grep -v 'set_output_delay.*est_valid' constraints/func.sdc > "$sdc"
