@@ -11,6 +11,22 @@ EQUIV     = eqcheck
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
 # ------------------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------------------
+
+# The router estimates wires from its layer values alone unless it is given
+# the kit's extraction rules, and without them it rated the clk tree 0.25 ns
+# longer than extraction did. The layout stages from the clock tree on run
+# this setting first.
+PNR_STAGE_SETUP = set_extraction_rules_file $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+
+# The router's tree builder spends skew on timing unless a bound is given, and
+# clocked the SRAMs up to 0.5 ns ahead of the flip-flops without one.
+PNR_CTS_OPTIONS = -max_skew 0.1
+
+export PNR_STAGE_SETUP PNR_CTS_OPTIONS
+
+# ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
 
@@ -73,8 +89,11 @@ equiv-synth: $(SYNTH_NETLIST)
 	$(call equiv_run,$(EQUIV_DIR)/synth)
 
 # The scan chains drive scan_out, which the RTL ties low, so both sides lose
-# that port and scan_en is held low.
-equiv: $(PLACE_NETLIST) $(SYNTH_NETLIST)
-	$(call equiv_prepare,$(EQUIV_DIR)/place,tools/eqcheck_place.yaml,--remove-port scan_out)
-	tclsh tools/drop_outputs.tcl $(PLACE_NETLIST) $(EQUIV_DIR)/place/in/netlist.v $(TOP) scan_out
-	$(call equiv_run,$(EQUIV_DIR)/place)
+# that port and scan_en is held low. The final netlist is compared unless
+# EQUIV_NETLIST names another layout's.
+EQUIV_NETLIST ?= $(FINAL_NETLIST)
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	$(call equiv_prepare,$(EQUIV_DIR)/layout,tools/eqcheck_place.yaml,--remove-port scan_out)
+	tclsh tools/drop_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/layout/in/netlist.v $(TOP) scan_out
+	$(call equiv_run,$(EQUIV_DIR)/layout)
