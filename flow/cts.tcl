@@ -1,11 +1,18 @@
 # ------------------------------------------------------------------------------
-# cts.tcl   Clock trees, then setup and hold repair
+# cts.tcl   Clock trees, aclk delay, setup and hold repair
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 set reports  $::env(REPORTS_DIR)
 set block    [ord::get_db_block]
+
+# Settings of the tool's own, such as the source of its wire estimates, come
+# from the tool layer.
+if {[info exists ::env(PNR_STAGE_SETUP)]} {
+    eval $::env(PNR_STAGE_SETUP)
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -14,45 +21,61 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # ------------------------------------------------------------------------------
 
 # The kit's fanout limit of 8 binds the trees too, so leaf clusters hold at
-# most 8 sinks. A set distance between buffers only made the tree deeper here
-# (24 levels against 9), so the builder chooses it.
+# most 8 sinks. The tool layer adds a skew bound of the builder's own, without
+# which the SRAMs were clocked up to 0.5 ns early to lend their read paths time.
+set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 clock_tree_synthesis \
     -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
-    -sink_clustering_enable \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE)
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    {*}$tree_options
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# aclk against clk
+# ------------------------------------------------------------------------------
+
+# The aclk tree reaches 70 registers and is about 1 ns shorter than the clk
+# tree. Delay cells at its root hold it back until the registers on the two
+# sides of the crossing see the same insertion delay at the slow corner, so
+# that they keep the 0.14 to 0.45 ns that the constraints give at the ports.
+set clk_side  [boundary_registers clk aclk]
+set aclk_side [boundary_registers aclk clk]
+proc boundary_gap {corner} {
+    global clk_side aclk_side
+    expr {[mean [latencies $clk_side clk $corner]] - [mean [latencies $aclk_side aclk $corner]]}
+}
+
+set delay_cells {}
+set gap  [boundary_gap slow]
+set step 0.0
+while {$gap > $step / 2} {
+    set root [[$block findBTerm aclk] getNet]
+    set cell [insert_buffer -net [$root getName] -buffer_cell $::env(CLOCK_DELAY_CELL) \
+        -buffer_name aclk_delay -net_name aclk_delay]
+    lappend delay_cells $cell
+    estimate_parasitics -placement
+    set step [expr {$gap - [boundary_gap slow]}]
+    set gap  [expr {$gap - $step}]
+    if {$step <= 0} {
+        error "cts: a delay cell on the aclk root did not delay aclk"
+    }
+}
+set_dont_touch $delay_cells
+puts [format "cts: %d cells of %s on the aclk root, boundary gap %+.3f ns slow, %+.3f ns fast" \
+    [llength $delay_cells] $::env(CLOCK_DELAY_CELL) $gap [boundary_gap fast]]
 detailed_placement
-
-# Port budgets count from the mean arrival at the registers, which is known
-# only now, so the constraints are read again with the tree in place.
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
-unset_case_analysis [get_ports {scan_en test_mode}]
-
-report_clock_skew > $reports/cts_skew.rpt
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
+source [file join [file dirname [info script]] modes.tcl]
+source [file join [file dirname [info script]] margins.tcl]
 estimate_parasitics -placement
+
 repair_design
-
-# The SRAMs ask for more hold at their inputs than their views show, so their
-# clock pins carry extra hold uncertainty. The other registers keep the
-# constraints' 0.05 ns.
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        foreach iterm [$inst getITerms] {
-            if {[regexp {_CLK$} [[$iterm getMTerm] getName]]} {
-                set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SLACK_MARGIN)}] \
-                    [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-            }
-        }
-    }
-}
-
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold
 detailed_placement
@@ -63,15 +86,17 @@ global_connect
 # Reports
 # ------------------------------------------------------------------------------
 
-read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+foreach scene {slow fast shift_slow shift_fast} {
+    puts [format "cts: %-10s setup %7.3f  hold %7.3f" $scene \
+        [sta::worst_slack -max -scene $scene] [sta::worst_slack -min -scene $scene]]
+}
 report_tns -digits 3
-report_clock_skew
+write_clock_report $reports/clock_tree.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
 report_checks -path_delay max -group_path_count 20 -digits 3 > $reports/cts_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 3 > $reports/cts_hold.rpt
+report_checks -path_delay min -group_path_count 20 -digits 3 \
+    -scenes {slow fast shift_slow shift_fast} > $reports/cts_hold.rpt
 
 write_db $::env(DB_OUT)
 write_def $::env(DEF_OUT)

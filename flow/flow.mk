@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# flow.mk   Layout stages, floorplan check and picture
+# flow.mk   Layout stages, GDS merge, floorplan check and picture
 # ------------------------------------------------------------------------------
 
 # ------------------------------------------------------------------------------
@@ -26,9 +26,11 @@ PLACE_DENSITY     ?= 0.55
 GPL_TIMING_DRIVEN ?= 1
 SETUP_MARGIN      ?= 0.0
 
-# clock tree: the hold margin applies at the SRAM inputs alone
+# clock tree: the hold margin applies at the SRAM inputs alone, and the delay
+# cell holds back the aclk tree
 CTS_CLUSTER_SIZE  ?= 8
 HOLD_SLACK_MARGIN ?= 0.1
+CLOCK_DELAY_CELL  ?= sg13g2_buf_2
 
 # routing
 MIN_ROUTING_LAYER ?= Metal2
@@ -40,7 +42,7 @@ export TOP FLOW_HOME
 export TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIBS_SLOW SRAM_LIBS_FAST
 export CORE_WIDTH CORE_HEIGHT MACRO_PLACE_HALO MACRO_CHANNEL PASS_CORRIDOR PASS_STAGE_REACH
 export UTILIZATION_PLAN UTILIZATION_SPAN SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN
-export CTS_CLUSTER_SIZE HOLD_SLACK_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CTS_CLUSTER_SIZE HOLD_SLACK_MARGIN CLOCK_DELAY_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -55,22 +57,38 @@ PLACE_DIR      = $(BUILD)/place
 CTS_DIR        = $(BUILD)/cts
 ROUTE_DIR      = $(BUILD)/route
 ECO_DIR        = $(BUILD)/eco
+FINAL_DIR      = $(BUILD)/final
+GDS_DIR        = $(BUILD)/gds
 
 PLACE_DEF      = $(PLACE_DIR)/$(TOP).def
 PLACE_NETLIST  = $(PLACE_DIR)/$(TOP).v
 PICTURE        = doc/images/placed.png
 
+SHIFT_SDC      = constraints/shift.sdc
+
+FINAL_DEF      = $(FINAL_DIR)/$(TOP).def
+FINAL_NETLIST  = $(FINAL_DIR)/$(TOP).v
+GDS            = $(GDS_DIR)/$(TOP).gds
+
+# The cells' layout comes from the flow's platform and the SRAMs' from the
+# kit, as their LEF views do.
+CELL_GDS       = $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS       = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+LAYER_MAP      = $(PLATFORM)/sg13g2.map
+PYTHON_EXE    ?= python3
+
 FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_PLACE_HALO) $(PASS_CORRIDOR) $(PASS_STAGE_REACH)
 PLACE_SETTINGS     = $(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SETUP_MARGIN)
-CTS_SETTINGS       = $(CTS_CLUSTER_SIZE) $(HOLD_SLACK_MARGIN)
-ROUTE_SETTINGS     = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+CTS_SETTINGS       = $(CTS_CLUSTER_SIZE) $(HOLD_SLACK_MARGIN) $(CLOCK_DELAY_CELL) $(PNR_STAGE_SETUP) $(PNR_CTS_OPTIONS)
+ROUTE_SETTINGS     = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(PNR_STAGE_SETUP)
+TIMED_SCRIPTS      = flow/setup.tcl flow/modes.tcl flow/margins.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # $(call layout_stage,SCRIPT,DATABASE IN,FOLDER) runs one stage of the router
 # on the database of the stage before, or on the netlist where there is none.
 # Each stage leaves a database for the router and a DEF for the open tools.
 define layout_stage
 	@mkdir -p $(3)/reports
-	NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) DB_IN=$(2) \
+	NETLIST=$(SYNTH_NETLIST) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) DB_IN=$(2) \
 	    DB_OUT=$(3)/$(TOP).odb DEF_OUT=$(3)/$(TOP).def NETLIST_OUT=$(3)/$(TOP).v \
 	    REPORTS_DIR=$(3)/reports \
 	    $(PNR) $(1) > $(3)/stage.log 2>&1 \
@@ -103,34 +121,55 @@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.md5
 	@cat $(PLACE_DIR)/reports/place_summary.txt
 
 $(CTS_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/setup.tcl flow/cts.tcl,$(CTS_SETTINGS))
+	$(call content_stamp,$(TIMED_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl,$(CTS_SETTINGS))
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.md5 $(PLACE_DIR)/$(TOP).odb
 	$(call layout_stage,flow/cts.tcl,$(PLACE_DIR)/$(TOP).odb,$(CTS_DIR))
 
 $(ROUTE_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/setup.tcl flow/route.tcl,$(ROUTE_SETTINGS))
+	$(call content_stamp,$(TIMED_SCRIPTS) flow/route.tcl flow/antennas.tcl,$(ROUTE_SETTINGS))
 
 $(ROUTE_DIR)/$(TOP).odb: $(ROUTE_DIR)/inputs.md5 $(CTS_DIR)/$(TOP).odb
 	$(call layout_stage,flow/route.tcl,$(CTS_DIR)/$(TOP).odb,$(ROUTE_DIR))
 
 $(ECO_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/setup.tcl flow/eco.tcl,$(ROUTE_SETTINGS))
+	$(call content_stamp,$(TIMED_SCRIPTS) flow/eco.tcl flow/antennas.tcl,$(ROUTE_SETTINGS))
 
 $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.md5 $(ROUTE_DIR)/$(TOP).odb
 	$(call layout_stage,flow/eco.tcl,$(ROUTE_DIR)/$(TOP).odb,$(ECO_DIR))
+	@grep '^eco:' $(ECO_DIR)/stage.log
+
+$(FINAL_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/setup.tcl flow/modes.tcl flow/final.tcl flow/clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC),)
+
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.md5 $(ECO_DIR)/$(TOP).odb
+	$(call layout_stage,flow/final.tcl,$(ECO_DIR)/$(TOP).odb,$(FINAL_DIR))
+	@grep '^final:' $(FINAL_DIR)/stage.log
+
+$(GDS_DIR)/inputs.md5: FORCE
+	$(call content_stamp,flow/gds_merge.py,$(CELL_GDS) $(SRAM_GDS))
+
+# The merge stops on a master without a layout, so no GDS is left then.
+$(GDS): $(GDS_DIR)/inputs.md5 $(FINAL_DEF)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DEF) --top $(TOP) --map $(LAYER_MAP) \
+	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
+	    --out $@ > $(GDS_DIR)/merge.log 2>&1 || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
+	@grep '^gds_merge' $(GDS_DIR)/merge.log
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
-.PHONY: floorplan place cts route eco check-floorplan check-floorplan-fails check-flow-fails picture
+.PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-fails check-flow-fails picture
 
 floorplan: $(PDN_DIR)/$(TOP).odb
 place: $(PLACE_DEF)
 cts: $(CTS_DIR)/$(TOP).odb
 route: $(ROUTE_DIR)/$(TOP).odb
 eco: $(ECO_DIR)/$(TOP).odb
+final: $(FINAL_DEF)
+gds: $(GDS)
 
 check-floorplan: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) $(OPENROAD) flow/check_floorplan.tcl

@@ -14,7 +14,7 @@ related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/synth/cir_tracker.v"
-def   = "build/route/cir_tracker.def"
+def   = "build/final/cir_tracker.def"
 gds   = "build/gds/cir_tracker.gds"
 
 # ------------------------------------------------------------------------------

@@ -79,12 +79,17 @@ simulation and equivalence run through the tools listed in
 |---|---|
 | `make synth` | Synthesis at `LANES` (default 32) |
 | `make place` | Floorplan, scan swap, power grid, placement and scan stitching |
-| `make equiv` | Proves the placed scan netlist equal to the RTL |
 | `make early` | Early sign-off of the constraints on the placed layout |
 | `make check-floorplan` | Holds the placed layout to the floorplan and scan targets |
 | `make check-flow-fails` | Runs the flow on planted faults, which it must stop on |
 | `make fourstate` | Four-state runs: no control output unknown after reset, and the review run with unwritten memory words unknown |
-| `make cts route` | Clock tree and routing (not yet signed off) |
+| `make cts route eco final` | Clock trees, routing with antenna repair, routed repair, metal fill and the final views |
+| `make gds` | Merges the final layout with the cells' and SRAMs' GDS |
+| `make equiv` | Proves the final scan netlist equal to the RTL |
+| `make check-scan` | Traces the eight scan chains and the scan enable tree on the final layout |
+| `make scan-shift` | Shifts a pattern through every chain of the final netlist in the simulator |
+| `make paths` | Writes the post-route report of the worst reduction-tree and broadcast paths |
+| `make signoff` | Rebuilds the level to GDS, runs the whole sign-off and the project's own checks |
 | `python3 model/gen_cases.py` | Regenerates the test cases in tests/cases from the reference model |
 | `scripts/lanes_sweep.sh` | Cell counts of synthesis and placement for LANES 24 to 40 |
 
