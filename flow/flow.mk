@@ -63,6 +63,7 @@ GDS_DIR        = $(BUILD)/gds
 PLACE_DEF      = $(PLACE_DIR)/$(TOP).def
 PLACE_NETLIST  = $(PLACE_DIR)/$(TOP).v
 PICTURE        = doc/images/placed.png
+ROUTED_PICTURE = doc/images/routed.png
 
 SHIFT_SDC      = constraints/shift.sdc
 
@@ -162,6 +163,7 @@ $(GDS): $(GDS_DIR)/inputs.md5 $(FINAL_DEF)
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-fails check-flow-fails picture
+.PHONY: routed-picture
 
 floorplan: $(PDN_DIR)/$(TOP).odb
 place: $(PLACE_DEF)
@@ -188,3 +190,10 @@ $(PICTURE): $(PLACE_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl \
 	    > $(PLACE_DIR)/picture.log 2>&1 || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
+
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl \
+	    > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
