@@ -86,15 +86,15 @@ testbench, and the port assertions are active in all of them.
 | R9   | The 5% derate also lengthens the   | Medium   | The stage budget is 7.2 ns, and    | run lanes-32   |
 |      | data path, so a stage has about    |          | the lane product uses one adder    | (commit        |
 |      | 7.2 ns, and a ripple-carry 7h      |          | and a one's complement sign.       | c0384a8, WNS   |
-|      | product of 6.9 ns has no margin.   |          |                                    | +1.128 ns).    |
-|      |                                    |          |                                    | Routed timing  |
-|      |                                    |          |                                    | not yet run.   |
+|      | product of 6.9 ns has no margin.   |          |                                    | +1.128 ns),    |
+|      |                                    |          |                                    | run signoff-1  |
+|      |                                    |          |                                    | (+1.122 ns).   |
 +------+------------------------------------+----------+------------------------------------+----------------+
-| R10  | The outside divider puts every     | Medium   | The constraints give ``aclk`` a    | sign-off run,  |
+| R10  | The outside divider puts every     | Medium   | The constraints give ``aclk`` a    | run signoff-1, |
 |      | ``aclk`` edge up to 0.39 ns after  |          | source latency of 0.14 ns early    | both modes,    |
-|      | its ``clk`` edge, so a crossing    |          | and 0.45 ns late against ``clk``,  | both corners   |
-|      | closed with no offset fails hold.  |          | and the crossings are closed       | (not yet run)  |
-|      |                                    |          | against it.                        |                |
+|      | its ``clk`` edge, so a crossing    |          | and 0.45 ns late against ``clk``,  | every corner   |
+|      | closed with no offset fails hold.  |          | and the crossings are closed       | (hold          |
+|      |                                    |          | against it.                        | +0.042 ns)     |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R11  | At LANES = 32 the block may reach  | Medium   | The ceiling stays, because         | LANES          |
 |      | 31,500 to 35,000 cells as placed,  |          | synthesis settings alone move the  | selection      |
@@ -112,8 +112,8 @@ testbench, and the port assertions are active in all of them.
 One point was noted and not counted as a fault. Port registers behind ungated
 clock branches may sit up to about 0.36 ns from a mean clock arrival set mostly
 by gated registers. That is within the allowed skew at port registers, so it is
-to be watched on each clock tree rather than changed in the plan. The clock
-tree has only had trial runs so far.
+to be watched on each clock tree rather than changed in the plan. In run
+signoff-1 the port registers lie within 0.021 ns of the mean.
 
 3 Further cases
 ===============

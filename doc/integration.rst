@@ -24,15 +24,16 @@ The outline is a rectangle with the long side east-west. The die is
 2 Hand-off views
 ================
 
-The views handed to chip integration are listed below. The layout flow has
-reached placement, and the clock tree and routing have only had trial runs,
-so none of the views has been built for hand-off yet.
+The views handed to chip integration are listed below. The layout flow
+reaches the merged GDS, and the level has passed a whole sign-off run on it
+(run signoff-1, commit 673f4f5). The views are built under ``build/`` by
+make, and none has been packaged for hand-off yet.
 
 +------------+----------------------------------------------------+----------------+
 | View       | Content                                            | Status         |
 +============+====================================================+================+
-| GDS        | Full layout of the block, standard cells and SRAM  | Not yet built  |
-|            | macros merged, Metal1 to TopMetal1                 |                |
+| GDS        | Full layout of the block, standard cells and SRAM  | Built by       |
+|            | macros merged, Metal1 to TopMetal1                 | ``make gds``   |
 +------------+----------------------------------------------------+----------------+
 | LEF        | Abstract with the outline, the pins on their       | Not yet built  |
 |            | edges, the supply pins on TopMetal1 and            |                |
@@ -41,13 +42,14 @@ so none of the views has been built for hand-off yet.
 | Liberty    | Timing models at the slow corner (1.08 V, 125 C)   | Not yet built  |
 |            | and the fast corner (1.32 V, -40 C)                |                |
 +------------+----------------------------------------------------+----------------+
-| Netlist    | Routed Verilog netlist with the scan chains        | Not yet built  |
-|            | stitched                                           |                |
+| Netlist    | Routed Verilog netlist with the scan chains        | Built by       |
+|            | stitched                                           | ``make final`` |
 +------------+----------------------------------------------------+----------------+
-| SPEF       | Parasitics extracted from the routed block         | Not yet built  |
+| SPEF       | Parasitics extracted from the routed block         | Built by       |
+|            |                                                    | ``make final`` |
 +------------+----------------------------------------------------+----------------+
-| SDC        | Constraints of the block in modes func and shift   | Written, not   |
-|            |                                                    | yet packaged   |
+| SDC        | Constraints of the block in modes func and shift   | Built by       |
+|            |                                                    | ``make final`` |
 +------------+----------------------------------------------------+----------------+
 
 At the fast corner the SRAM timing comes from the kit's only fast data, which
@@ -82,16 +84,16 @@ group on the west edge, and the bits rise northward one 0.42 um track apart to
 ``pt_in[71]`` at its north end. Even bits are on Metal3 and odd bits on
 Metal5. ``pt_out`` is in the same order on the east edge. The group is
 centred on the core's mid-height, in line with the 30.24 um corridor that
-carries the bus across the block. In the current layout bit b lies at
-y = 604.80 + 0.42 b um from the die's south edge on both sides. The neighbours
+carries the bus across the block. Bit b lies at y = 616.14 + 0.42 b um from
+the die's south edge on both sides (pin centres). The neighbours
 should place their matching pins in the same order, so that no bit crosses
 another at either edge.
 
 The sample and decision pins lie 20 to 140 um north of the pass-through group,
 and the estimate pins 20 to 240 um north of it. The north pins lie in the gap
-east of the sample memory S0, between x = 1,629.6 um and x = 1,934.9 um from
-the die's west edge in the current layout. The exact position of every pin
-follows the outline and is final at RTL freeze.
+east of the sample memory S0, with their centres between x = 1,652.64 um and
+x = 1,971.36 um from the die's west edge. These positions hold for the
+outline fixed at RTL freeze (run signoff-1).
 
 4 Clocks
 ========
@@ -141,16 +143,16 @@ crosses them.
 The static IR drop budget is shared between the levels, because their drops
 add. The block's share is 3% per rail, analyzed with the supply fed at those
 crossings. The chip grid's own drop down to the crossings is not part of it and
-must be held within the chip's share. The block's IR drop has not been
-analyzed yet.
+must be held within the chip's share. In run signoff-1 the block's static
+drop is 0.08%, with each supply fed over all its TopMetal1 pin shapes rather
+than at the crossings alone.
 
 7 Open items
 ============
 
 The following is not yet built or not yet fixed.
 
-* Every hand-off view of section 2, which follows the clock tree, routing and
-  sign-off of the block. None of these has been done beyond trial runs.
-* The final outline, which is fixed at RTL freeze, and with it the exact
-  position of every pin group and supply strap.
-* The block's IR drop and its timing after routing.
+* The LEF abstract and the Liberty timing models of section 2, and the
+  packaging of all views for hand-off.
+* The static IR drop with the supply fed only at the crossings of the chip's
+  TopMetal2 grid.

@@ -529,8 +529,15 @@ Estimate, streams      Outputs from registers, inputs into registers
 At the placement of run lanes-32 (commit c0384a8) the worst setup slack in
 mode func at the slow corner is +1.128 ns, with ideal clocks and parasitics
 estimated from placement. The worst paths run from a lane's product into a
-quadrant sum, and from the reads of S0 and E0 into their registers. Timing after the clock tree and routing
-has not been signed off.
+quadrant sum, and from the reads of S0 and E0 into their registers.
+
+After the clock trees and routing (run signoff-1, commit 673f4f5), the worst
+setup slack is +1.122 ns, on the reads of E0 into their registers in the
+tree, where the macro's clock-to-output takes 6.9 ns of the 8.4 ns arrival.
+The worst broadcast paths, from the lane controls into the 26-bit
+accumulators, keep +1.189 ns. On both, wire RC is under 0.5% of the delay.
+The run record *Post-Route Reduction Tree and Broadcast Paths*, sections 2
+and 3, lists the ten worst paths of each unit with their cell and wire delay.
 
 7.6 Outline
 -----------
@@ -684,21 +691,44 @@ centred 18.9 um from the west core edge. Each SRAM gets Metal5 straps of 2 um ev
 macros' array and periphery supplies both connect to VDD. TopMetal2 belongs to
 the chip. The static IR drop limit is 3% per rail, to be analyzed with the
 supply fed at the points where the chip's TopMetal2 grid crosses the TopMetal1
-straps. The IR drop has not been analyzed yet.
+straps. In run signoff-1 the static drop is 0.08% (1.0 mV), with each
+supply fed over all its TopMetal1 pin shapes rather than at those crossings.
 
 9 Clock tree
 ============
 
-``clk`` and ``aclk`` enter in the north pin gap. Both trees are to be built
-from one plan, with their insertion delays matched at the registers on each
-side of the crossing between the domains. Port budgets count from the mean
-clock arrival at the port registers. Port registers behind ungated branches
-may sit up to about 0.36 ns from a mean set mostly by gated registers, so
-their skew is to be checked on each clock tree. The flow's clock tree stage
-builds leaf clusters of at most 8 sinks, the kit's fanout limit, and repairs
-hold at the SRAM inputs with 0.1 ns of extra hold uncertainty at their clock
-pins. It has only had trial runs so far, and no clock tree, routing or
-sign-off result is reported here.
+``clk`` and ``aclk`` enter in the north pin gap. The ``clk`` tree reaches
+4,581 flip-flops, the nine SRAM clock pins and the 34 clock gates, and the
+``aclk`` tree the 70 flip-flops of the register file. Every net of both trees
+drives at most 8 pins, the kit's fanout limit. The tree builder's skew is
+bounded to 0.1 ns, which keeps each SRAM clock pin within 0.072 ns before the
+mean of the ``clk`` flip-flops.
+
+The ``aclk`` tree is about 1 ns shorter than the ``clk`` tree, so delay cells
+are placed in series at its root until the registers on each side of the
+crossing see the same mean insertion delay at the slow corner. The boundary
+then keeps the 0.14 to 0.45 ns by which ``aclk`` follows ``clk`` at the
+ports. Port budgets count from the mean clock arrival at the port registers,
+so both constraint files are read again once the trees stand, and setup and
+hold are repaired in both modes with the output ports included.
+
+The figures of run signoff-1 are listed below.
+
+====================================  ==============================
+Figure                                Value
+====================================  ==============================
+Mean arrival, clk (slow, fast)        1.421 ns, 0.622 ns
+Mean arrival, aclk (slow, fast)       1.699 ns, 0.889 ns
+Skew                                  0.085 ns
+Port registers from the mean          0.021 ns
+Clock-pin slew, typical corner        62 ps
+Boundary, aclk after clk (slow)       0.18 to 0.49 ns
+Boundary, aclk after clk (fast)       0.13 to 0.44 ns
+====================================  ==============================
+
+The arrivals of ``aclk`` include its source latency. The figures of each tree
+and of the SRAM clock pins are given in the run record *Clock Trees*,
+section 3.
 
 10 Exceptional cases
 ====================

@@ -8,59 +8,70 @@ equalizer once a segment. The block has seven SRAM macros and about 31,000
 standard cells as placed, and a 72-bit pass-through bus crosses it from west
 to east.
 
-![Placed layout](doc/images/placed.png)
+![Routed layout](doc/images/routed.png)
 
-The picture shows the placed block at LANES = 32: decision, error and sample
-memories in two rows along the north and south edges, the tap store in the
-south-east corner, the lanes and tree in the centre band and the pass-through
-corridor at mid-height.
+The picture shows the routed block at LANES = 32 (run signoff-1): decision,
+error and sample memories in two rows along the north and south edges, the
+tap store in the south-east corner, the lanes and tree in the centre band and
+the pass-through corridor at mid-height. The placed layout is in
+[doc/images/placed.png](doc/images/placed.png).
 
 ## Targets and results
 
-Each figure names the run that made it.
+Each figure names the run that made it. Run signoff-1 is `make signoff` in a
+fresh clone of commit 673f4f5, a whole sign-off run in both modes at every
+corner on the routed layout and its merged GDS.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, slow corner with OCV, placed, mode func | WNS no worse than -0.43 ns (5% of 8.695 ns) | +1.182 ns | place-ci, commit e2f9f44 |
-| Hold, fast corner, placed (ideal clocks) | 0 | +0.043 ns | place-ci, commit e2f9f44 |
-| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 31,444 (31,409 at selection) | place-ci; lanes-32, commit c0384a8 |
-| Utilization at placement | 46% starting | 47.7% | place-ci, commit e2f9f44 |
-| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | bench, commit e2f9f44 |
-| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 | bench, commit e2f9f44 |
-| Missed updates in the sustained run | 0 | 0 | bench, commit e2f9f44 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1); 28 of 30, 17 of 20 (seed 2) | mutants, commit e2f9f44 (seed 1, in CI) and runs/mutants.rst (seed 2) |
-| Setup and hold after routing, both modes | 0 | +1.464 ns, -0.462 ns (output ports) | trial-rt, commit c875a2b |
-| Static IR drop | 3% per rail | 0.11% | trial-rt, commit c875a2b |
-| DRC, LVS | clean | not run (no GDS yet) | |
+| Setup, both modes, every corner, routed | 0 | +1.122 ns (func, slow) | signoff-1 |
+| Hold, both modes, every corner, routed | 0 | +0.042 ns (fast) | signoff-1 |
+| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 31,542 placed, 32,799 after the clock tree and repair | signoff-1 |
+| Utilization | 46% at the outline's derivation | 46.0% placed, 46.9% routed | signoff-1 |
+| Die area | 2,526,455 um2 (goal set at RTL freeze) | 2,526,454 um2 | signoff-1 |
+| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | signoff-1 |
+| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 | signoff-1 |
+| Missed updates in the sustained run | 0 | 0 | signoff-1 |
+| RTL coverage | 90% of lines and of branches | 100%, 99.0% | signoff-1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff-1 (seed 1); seed 2 in runs/mutants.rst |
+| Clock skew, port registers, clock-pin slew | 0.5 ns at port registers, 150 ps | 0.085 ns, 0.021 ns, 62 ps | signoff-1 |
+| Static IR drop | 3% per rail | 0.08% | signoff-1 |
+| DRC (extra rules included), LVS | clean | clean | signoff-1 |
+| Router violations, antenna | 0 | 0, 0 | signoff-1 |
+| Power (workload) | none | 33.6 mW | signoff-1 |
 
-The runs are recorded in [runs/](runs/index.rst); the bench figures come from
-`signoff run signoff/cir_tracker.toml --only lock,design,bench`, and place-ci
-is `make place` in a fresh clone, as CI runs it.
+The runs are recorded in [runs/](runs/index.rst), the whole run in
+[runs/first_pass.rst](runs/first_pass.rst), the clock trees in
+[runs/clock_tree.rst](runs/clock_tree.rst) and the worst reduction-tree and
+broadcast paths after routing in
+[runs/post_route_paths.rst](runs/post_route_paths.rst). The sign-off figures
+are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-The block is not signed off. The RTL, the testbench and the layout flow are
-complete at full size; the design is placed at the slow corner with scan
-flip-flops and clock gates, stitched into 8 scan chains and proved equal to the
-RTL. A trial clock tree and route passed 19 of the sign-off checks, but no whole
-sign-off run has been made and no GDS has been written.
+The block has been taken through the whole flow to a merged GDS, and a whole
+sign-off run on it (signoff-1) passed every check but the record, which
+failed only on its own pending row; the record has since been written and the
+row removed, so nothing is pending. That run was made in a clone
+without the locked limits beside it, so its lock check was not applicable.
 
 The RTL is frozen. The freeze takes rtl/ as it stands at commit 41e9f9f, its
-last change; the trial route and the five further cases of the design review
-(R13 to R17) called for no change to it. From here on an RTL change needs a
-reason from a report, a review or a failing test, and is listed in this
-section with that reason.
+last change; the trial route, the five further cases of the design review
+(R13 to R17) and the whole sign-off run called for no change to it. From here
+on an RTL change needs a reason from a report, a review or a failing test, and
+is listed in this section with that reason. The outline was fixed at the
+freeze from the placed area at 46% utilization and 1.6:1 (Specification,
+section 7.6).
 
-What is open, with figures in [signoff/pending](signoff/pending):
+Open or unchecked:
 
-- Output hold at the ports after the clock tree (-0.462 ns worst), because the
-  port budgets do not yet follow the tree and hold repair leaves the outputs
-  out.
-- One antenna violation on the clock net at TopMetal1 after routing.
-- DRC, LVS and the sign-off record, which need the GDS merge and a whole run.
-- Four mutants of the seeded draw survive, with no effect at the ports that the
-  specification defines (see [runs/mutants.rst](runs/mutants.rst)); the bar is met
-  with no margin on seed 1.
+- The kit's density rules are not part of the DRC run.
+- The static IR drop feeds each supply over all its TopMetal1 pin shapes, not
+  only where the chip's TopMetal2 grid crosses them.
+- The LEF abstract and Liberty views for chip integration are not written yet.
+- Five mutants survive, with no effect at the ports that the specification
+  defines (see [runs/mutants.rst](runs/mutants.rst)); the bar of 85% is met
+  with no margin at seed 1 (26 of 30).
 - Test mode raised while a segment runs has no defined outcome, and the
   specification requires the tracker to be idle then.
 
@@ -94,11 +105,16 @@ simulation and equivalence run through the tools listed in
 | `scripts/lanes_sweep.sh` | Cell counts of synthesis and placement for LANES 24 to 40 |
 
 `build/` holds every result and is never committed. `.ci/run` runs the test
-command, the four-state run, the flow through placement with its gates,
-equivalence of the placed netlist, the early sign-off and the floorplan check.
-The gates and the floorplan check are each also run on planted faults
-(`make check-flow-fails`, `make check-floorplan-fails`) and must stop on
-them.
+command, the four-state runs, the flow through placement with its gates, the
+early sign-off and the floorplan check, then the layout to its final views
+and the merged GDS, equivalence of the final netlist, the scan check and the
+scan shift simulation. The flow's gates, the floorplan check, the scan check
+and the scan shift simulation are each also run on planted faults (`make
+check-flow-fails`, `make check-floorplan-fails`, `make check-scan-fails`,
+`make scan-shift-fails`) and must catch them. CI takes about 13 minutes. The
+whole sign-off run is not part of CI: `make signoff` takes about 50 minutes
+on eight threads, most of it in DRC, and `make RECORD=1 signoff` also writes
+runs/signoff.csv.
 
 ## Documents
 
