@@ -2,9 +2,9 @@
 .. first_pass.rst   First whole sign-off run on a routed layout
 .. ----------------------------------------------------------------------------
 
-===============================
-First Whole Sign-off Run
-===============================
+============================
+First Whole Sign-off Runs
+============================
 
 1 Run
 =====
@@ -107,7 +107,7 @@ The run printed the notes below, which say what its checks left out.
 
 * DRC and LVS take the seven SRAMs as black boxes, checked at their pins
   and for spacing to their metal. Density rules were not checked, because the
-  configuration does not ask for them.
+  configuration does not ask for them (section 4).
 * The rtl check compared 11 of 15,436 points (``u_tree.root_sum[10]`` and
   others) over 20,000 random cycles instead of proving them. The equiv check
   and ``make equiv`` prove the final netlist equal to the RTL.
@@ -123,13 +123,56 @@ The run printed the notes below, which say what its checks left out.
   commit e2f9f44 with the review run added, and are listed in `Mutant runs`_
   with their reasons.
 
-4 Not checked
-=============
+4 Density rules
+===============
 
-The density rules were not run. The lock check was not applicable in the
-clone, and the record was written here, not compared. Both are run in the
-next whole run in the project's own folder, where the locked limits lie
-beside it.
+The configuration does not ask for the kit's density rules, so the whole run
+did not check them. They were run once on the same GDS as a probe, with the
+main rules and without the extra ones (``signoff run`` on a copy of the
+configuration with ``[decks] density = true``, ``--only drc``, 25 minutes). The
+layout fails ten density rules, listed below, so the metal fill of the final
+stage is not enough for the kit's minimum densities.
+
+==========  ==========================================  =======
+Rule        Requirement                                 Markers
+==========  ==========================================  =======
+AFil.g      Global Activ density at least 35%           1
+M1.j        Global Metal1 density at least 35%          1
+M2.j        Global Metal2 density at least 35%          1
+M3.j        Global Metal3 density at least 35%          1
+M4.j        Global Metal4 density at least 35%          1
+M5.j        Global Metal5 density at least 35%          1
+M1Fil.h     Metal1 and fill, 25% in any 800 um window   9
+M2Fil.h     Metal2 and fill, 25% in any 800 um window   13
+M3Fil.h     Metal3 and fill, 25% in any 800 um window   2
+TM2.c       Global TopMetal2 density at least 25%       1
+==========  ==========================================  =======
+
+TopMetal2 belongs to the chip, so TM2.c is for chip integration to meet. The
+others stay open for the block, and the density rules are to join the
+sign-off configuration once the fill meets them.
+
+5 Second whole run
+==================
+
+Run signoff-2 is ``make THREADS=8 signoff`` in the project's own folder at
+commit c26ae4a, which holds the record of signoff-1 and no pending row. Its
+final DEF has the same checksum as that of signoff-1. It ended as follows,
+after 54 minutes.
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 3123 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cir_tracker: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    make signoff: every step ran and passed its own bar
+
+The lock check compared the limits with the locked copy, and the record check
+found every figure within 2% of ``runs/signoff.csv``. The four checks that
+were not applicable have nothing to judge here: no frozen placement, no
+committed view to rebuild, no hardened block and no planted fault are
+configured. The density rules of section 4 are not part of this verdict.
 
 .. _Clock trees: clock_tree.rst
 .. _Mutant runs: mutants.rst

@@ -36,7 +36,7 @@ corner on the routed layout and its merged GDS.
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | signoff-1 (seed 1); seed 2 in runs/mutants.rst |
 | Clock skew, port registers, clock-pin slew | 0.5 ns at port registers, 150 ps | 0.085 ns, 0.021 ns, 62 ps | signoff-1 |
 | Static IR drop | 3% per rail | 0.08% | signoff-1 |
-| DRC (extra rules included), LVS | clean | clean | signoff-1 |
+| DRC (extra rules included, density rules not run), LVS | clean | clean | signoff-1 |
 | Router violations, antenna | 0 | 0, 0 | signoff-1 |
 | Power (workload) | none | 33.6 mW | signoff-1 |
 
@@ -49,11 +49,12 @@ are recorded in [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-The block has been taken through the whole flow to a merged GDS, and a whole
-sign-off run on it (signoff-1) passed every check but the record, which
-failed only on its own pending row; the record has since been written and the
-row removed, so nothing is pending. That run was made in a clone
-without the locked limits beside it, so its lock check was not applicable.
+The block is signed off: run signoff-2, `make signoff` in the project's
+folder at commit c26ae4a, ended with SIGNOFF PASS (30 checks passed, the lock
+and the record among them; frozen, rebuilt, levels and faults had nothing to
+judge). Its layout is the same as that of signoff-1, whose figures are given
+above. The density rules of the kit are not part of that verdict (see
+below).
 
 The RTL is frozen. The freeze takes rtl/ as it stands at commit 41e9f9f, its
 last change; the trial route, the five further cases of the design review
@@ -65,7 +66,11 @@ section 7.6).
 
 Open or unchecked:
 
-- The kit's density rules are not part of the DRC run.
+- The kit's density rules are not part of the sign-off configuration. Run
+  once as a probe on the signoff-1 GDS, they fail on the global densities of
+  Activ and Metal1 to Metal5 (35% minimum) and on the 800 um windows of Metal1
+  to Metal3, so the block's fill must grow before they join the configuration
+  ([runs/first_pass.rst](runs/first_pass.rst), section 4).
 - The static IR drop feeds each supply over all its TopMetal1 pin shapes, not
   only where the chip's TopMetal2 grid crosses them.
 - The LEF abstract and Liberty views for chip integration are not written yet.
