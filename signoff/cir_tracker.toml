@@ -83,13 +83,3 @@ scheme = "other"
 from   = ["rst_n", "aresetn"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives resets from the ports"
-
-# ------------------------------------------------------------------------------
-# Outline
-# ------------------------------------------------------------------------------
-
-# Fixed at RTL freeze: placed cells with scan and the macros at 46% of the
-# core, 1.6:1 (specification, section 7.6)
-[[goal]]
-figure = "die_area_um2"
-max    = 2526455

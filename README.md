@@ -84,7 +84,7 @@ Open or unchecked:
 
 The test command, which CI runs, is
 
-    signoff run signoff/cir_tracker.toml --only lock,design,bench,mutants
+    signoff run signoff/cir_tracker.toml --only lock,design,bench,mutants,coverage
 
 The `signoff` command is the project's sign-off and a tool the project needs;
 only SIGNOFF PASS from a whole run is signed off. Synthesis, layout,
