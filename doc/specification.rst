@@ -395,11 +395,64 @@ is raised only while the tracker is idle (*CIR Tracker Interface*,
 section 11).
 
 Clock gating uses ``clock_gate``, a wrapper around ``sg13g2_slgcp_1`` whose
-test enable is ``scan_en``. The RTL places 34 gates. Each of the eight lane
-groups has four, for the decision chain, the shadow chain, the tap or
-accumulator register and the drain chain. Capture has two, for the sample and
-the decision packing. The pass-through, the tree, the update unit and the
-register file are not gated.
+test enable is ``scan_en``. Every bank of registers that holds its value
+under an enable for most of a segment is clocked through a gate, and the
+registers that share an enable share one gate. Where a bank loads under
+several conditions, its gate opens on any of them and each register keeps its
+own choice behind it. The wrapper also holds the gate open while its domain is
+in reset. A two-state simulation that starts in reset sees no edge on the
+reset pins, and each bank then still takes its reset value at a clock edge.
+
+The RTL places 69 gates, 67 on ``clk`` and 2 on ``aclk``. They are listed
+below with the event that opens each one.
+
+==============  =====  =======================================================
+Unit            Gates  Banks and their enables
+==============  =====  =======================================================
+Lane array      32     Four in each lane group, on its lane controls: the
+                       decision chain with the product register, the shadow
+                       chain, the tap or accumulator register and the drain
+                       chain.
+Capture         20     Sample and decision packing, on a stored beat. Sample
+                       count, lag and bank, on a sample beat. Decision count,
+                       base and bank, on a decision beat. The next base and
+                       the completed segment, on a completion. The sample and
+                       decision write data, on a word write. The sample word
+                       for the root, on its read. Each of the four prefetch
+                       entries of each decision stream, on a write to it. The
+                       unpacked word of each stream, on a take. The read
+                       position of each stream, on a grant or a start.
+Sequencer       7      The waiting segment, on an accepted completion. The
+                       running segment, on a start. SEGMENTS and LATENCY, on
+                       a segment end. SKIPPED, on a skip. ABORTED, on an
+                       abort. SWEEP_MAX and LATENCY_MAX, each on a measurement
+                       or its clear.
+Reduction tree  2      The root sum, in prediction sweeps. The error register,
+                       in the last prediction sweep.
+Update unit     6      The chain load address and count, on a load read. The
+                       chain feed, when its tap arrives. The accumulator input
+                       and the step, each on its update stage. The tap write
+                       data and the estimate pack, on a tap write. The
+                       estimate beat, when the pack moves to the port.
+Register file   2      The write address and data, CTRL, STEP and the write
+                       response, on a write handshake or landing. The read
+                       data and response, on a read handshake.
+==============  =====  =======================================================
+
+The registers that load in every cycle are not gated. These are the
+pass-through, the stream input registers, the reset synchronizers, the
+flip-flop that samples the core reset on ``aclk``, the read data registers at
+the macro pins, the feed stages of both decision chains, the broadcast stages,
+the quadrant sums and symbol pipeline of the tree, the tick and lane control
+delay lines of the sequencer and its sweep and latency timers. The memory
+enables and addresses, the prefetch pointers and the handshake flags change
+with the accesses. The remaining banks with an enable of their own, such as
+the sweep state, the sample read count and the tap counters of the update
+unit, hold ten flip-flops or fewer. They are not gated, because the tree
+builder may leave so small a gate without a tree. The smallest gated bank is
+the sample packing register of 10 flip-flops, and the smallest of the others
+is the waiting segment of 11. At the placement of run gating-place, 3,475 of
+the 4,651 flip-flops (74.7%) are clocked through a gate.
 
 6.4 Timing modes
 ----------------

@@ -166,11 +166,52 @@ Number 25 is on the line that commit 41e9f9f changed. Stuck at 1 it stores
 every sample, while the directed cases of section 2 catch the opposite fault,
 a store that is lost.
 
-5 Not checked
+5 Gated RTL
+===========
+
+The check was run again at both seeds on the RTL that clocks every bank with
+an enable through a gate (run record *Clock Gating*), in runs gating-function
+and gating-mutants-2. The results are listed below.
+
+=========  ====  ======  ============  ==============  ======
+Check      Seed  Result  All modules   Control logic   Time
+=========  ====  ======  ============  ==============  ======
+mutants    1     PASS    26 of 30      19 of 20        307 s
+mutants    2     PASS    28 of 30      18 of 20        252 s
+=========  ====  ======  ============  ==============  ======
+
+The draw moved with the changed lines, and the survivors are renumbered. At
+seed 1, survivors 2, 16, 27 and 28 are the survivors 1, 3, 26 and 27 of
+section 3, at their new lines, and at seed 2 survivors 15, 26, 97 and 104 are
+the survivors 15, 25, 100 and 108 of section 4. Their reasons stand. The
+earlier control survivor 104 of seed 1 is no longer drawn, because its
+expression became the named enable ``dec_open``, and survivor 96 of seed 2 is
+no longer drawn either. The command set aside and redrew 26 draws at seed 1,
+and 19 over all modules and 109 in control logic at seed 2, by its own rule.
+One survivor is new, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - No.
+     - Place and change
+     - Reason
+   * - 91 (seed 1)
+     - ``clock_gate.sv:19``, ``~reset_n`` inverted in ``enable | ~reset_n``,
+       at the tap or accumulator gate of lane group 4
+     - The gate then stays open outside reset. In a cycle in which none of
+       its lane controls is set, the register loads its own value, because
+       the accumulator adds nothing without ``CTL_ACC_EN``. The mutant
+       changes when the register is clocked and never what it holds, so no
+       test can catch it. The command did not prove this in its time.
+
+6 Not checked
 =============
 
-The reasons in sections 3 and 4 rest on reading the RTL against the
-specification, not on a proof. Survivor 100 stays open until a run places an
-abort inside the drain of a gradient sweep. The mutant check was not run on the
-capture unit before the fix. Coverage, gate-level simulation and every layout
-and timing check were left out of these runs.
+The reasons in sections 3 to 5 rest on reading the RTL against the
+specification, not on a proof. Survivor 100 (97 on the gated RTL) stays open
+until a run places an abort inside the drain of a gradient sweep. The mutant
+check was not run on the capture unit before the fix. Coverage, gate-level
+simulation and every layout and timing check were left out of the runs of
+sections 1 to 4.
