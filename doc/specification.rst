@@ -783,6 +783,48 @@ The arrivals of ``aclk`` include its source latency. The figures of each tree
 and of the SRAM clock pins are given in the run record *Clock Trees*,
 section 3.
 
+9.1 Scan enable tree
+--------------------
+
+``scan_en`` enters in the north pin gap and drives the scan enable of every
+flip-flop and the test enable of every clock gate. It is distributed by a
+buffer tree that the placement stage builds after the last global placement
+and before any repair. The enables are cut by recursive bisection of their
+locations into the fewest clusters of at most 8, the kit's fanout limit, and
+a buffer is placed at the centroid of each cluster. The buffers of each level
+are clustered in the same way for the level above, up to a single buffer at
+the pin. Each buffer is then sized from ``sg13g2_buf_1`` up to
+``sg13g2_buf_16`` until the slew at its loads is under 0.3 ns by the
+placement's wire estimate. The buffers and nets of the tree are marked
+don't-touch, so the repairs of the later stages leave it as built.
+
+The depth is the number of buffers between the pin and an enable. With n
+enables and one buffer at the pin, a tree of fanout 8 needs ceil(log8(n))
+levels. The scan check on the final layout fails a tree deeper than
+ceil(log8(n)) + 1 levels, which is 6 for 4,097 to 32,768 enables.
+
+Both modes hold ``scan_en`` by case analysis, so no timed path runs through
+the tree. Its edge is reported on the routed layout in mode shift, one corner
+at a time, with ``scan_en`` given the 16 ns input budget of that mode. The
+figures of run scanen-route, with the parasitics that sign-off extracted for
+each corner, are listed below.
+
+====================================  ==============================
+Figure                                Value
+====================================  ==============================
+Enables                               4,685
+Buffers by level, from the pin        1, 2, 10, 74, 586
+Depth, largest fanout                 5, 8
+Delay from the pin (slow, fast)       1.851 ns, 0.769 ns
+Worst slew in the tree (slow, fast)   0.326 ns, 0.178 ns
+Setup slack at the enables (slow)     20.871 ns
+Hold slack at the enables (fast)      0.099 ns
+====================================  ==============================
+
+The slew limit of the enables in the kit's Liberty is 2.51 ns. The figures
+before the tree was built, and the effect on the clock trees, are given in the
+run record *Scan Enable Tree*.
+
 10 Exceptional cases
 ====================
 

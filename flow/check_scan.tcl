@@ -100,12 +100,15 @@ proc source_port {net {through_gates 0}} {
 
 # The layout comes as a DEF or as a Verilog netlist. A missing or unreadable
 # input ends the check with status 2.
-set settings {TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW SRAM_LIBS_SLOW SCAN_CHAINS}
+set settings {TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW SRAM_LIBS_SLOW SCAN_CHAINS SCAN_ENABLE_DEPTH}
 if {[catch {
     foreach name $settings {
         if {![info exists ::env($name)] || $::env($name) eq ""} {
             error "$name is not set"
         }
+    }
+    if {![string is integer -strict $::env(SCAN_ENABLE_DEPTH)] || $::env(SCAN_ENABLE_DEPTH) < 1} {
+        error "SCAN_ENABLE_DEPTH is not a positive whole number"
     }
     set def      [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : ""}]
     set netlist  [expr {[info exists ::env(CHECK_NETLIST)] ? $::env(CHECK_NETLIST) : ""}]
@@ -296,21 +299,25 @@ result chain_ends [expr {$synchronizers > 0 && ![llength $wrong_ends]}] \
 
 # Every scan enable and clock gate test enable hangs on a tree of repeaters
 # from scan_en. The kit's Liberty limits fanout to 8, also on this tree, and
-# antenna diodes do not count.
+# antenna diodes do not count. An enable's depth is the number of repeaters
+# between it and the pin.
 set fanout_limit 8
+set depth_bound  $::env(SCAN_ENABLE_DEPTH)
 set bterm [$block findBTerm scan_en]
 set tree {}
 if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
-    set tree [list [list [$bterm getNet] 0]]
+    set tree [list [list [$bterm getNet] 0 0]]
 }
 set enabled   {}
 set others    0
 set crowded   {}
 set inverted  {}
+set too_deep  {}
 set widest    0
+set deepest   0
 set repeaters 0
 for {set index 0} {$index < [llength $tree]} {incr index} {
-    lassign [lindex $tree $index] net inversions
+    lassign [lindex $tree $index] net inversions level
     set fanout 0
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -323,12 +330,16 @@ for {set index 0} {$index < [llength $tree]} {incr index} {
             incr repeaters
             if {[$output getNet] ne "NULL"} {
                 set step [expr {[[$output getMTerm] getName] eq "Y"}]
-                lappend tree [list [$output getNet] [expr {$inversions + $step}]]
+                lappend tree [list [$output getNet] [expr {$inversions + $step}] [expr {$level + 1}]]
             }
         } elseif {[[$iterm getMTerm] getName] eq "SCE"} {
             dict set enabled $inst 1
             if {$inversions % 2} {
                 lappend inverted [$inst getName]
+            }
+            set deepest [expr {max($deepest, $level)}]
+            if {$level > $depth_bound} {
+                lappend too_deep "[$inst getName] at $level"
             }
         } else {
             incr others
@@ -355,6 +366,8 @@ result scan_enable [expr {[llength $tree] > 0 && ![llength $missing] && ![llengt
     [concat $missing [lmap name $inverted { string cat "inverted at " $name }]]
 result scan_en_fanout [expr {[llength $tree] > 0 && ![llength $crowded]}] \
     "[llength $tree] nets in the scan_en tree, largest fanout $widest, limit $fanout_limit" $crowded
+result scan_en_depth [expr {[dict size $enabled] > 0 && ![llength $too_deep]}] \
+    "$deepest repeaters from scan_en to the farthest enable, bound $depth_bound" $too_deep
 
 # ------------------------------------------------------------------------------
 # Chain lengths

@@ -181,6 +181,23 @@ switch $::env(FAULT) {
         }
         puts "plant: $count scan enables hung on the scan_en port net"
     }
+    deep_enable {
+        set pin    [[lindex $registers 0] findITerm SCE]
+        set master [[ord::get_db] findMaster sg13g2_buf_1]
+        set net    [$pin getNet]
+        set count  [expr {$::env(SCAN_ENABLE_DEPTH) + 1}]
+        lassign [[$pin getInst] getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer [odb::dbInst_create $block $master "planted_enable_buffer_$index"]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $net
+            set net [odb::dbNet_create $block "planted_enable_$index"]
+            [$buffer findITerm X] connect $net
+        }
+        relink $pin $net
+        puts "plant: $count buffers in series before [[$pin getInst] getName]/SCE"
+    }
     default {
         error "plant: unknown fault $::env(FAULT)"
     }
@@ -209,7 +226,8 @@ expect() {
 expect clean "$good" 0 '^scan check: all passed'
 
 for fault in broken_link:chain_links other_clock:chain_clocks \
-             synchronizer_end:chain_ends unbuffered_enable:scan_en_fanout; do
+             synchronizer_end:chain_ends unbuffered_enable:scan_en_fanout \
+             deep_enable:scan_en_depth; do
     name=${fault%%:*}
     check=${fault#*:}
     if ! FAULT=$name DEF_IN=$good DEF_OUT=$folder/$name.def \

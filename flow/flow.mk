@@ -18,8 +18,10 @@ PASS_STAGE_REACH  ?= 150
 UTILIZATION_PLAN  ?= 46
 UTILIZATION_SPAN  ?= 4
 
-# scan
+# scan: the scan_en tree may be one level deeper than the ceil(log8(enables))
+# levels of a full tree of fanout 8, which gives 6 from 4,097 to 32,768 enables
 SCAN_CHAINS       ?= 8
+SCAN_ENABLE_DEPTH ?= 6
 
 # placement
 PLACE_DENSITY     ?= 0.55
@@ -41,7 +43,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export TOP FLOW_HOME
 export TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIBS_SLOW SRAM_LIBS_FAST
 export CORE_WIDTH CORE_HEIGHT MACRO_PLACE_HALO MACRO_CHANNEL PASS_CORRIDOR PASS_STAGE_REACH
-export UTILIZATION_PLAN UTILIZATION_SPAN SCAN_CHAINS PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN
+export UTILIZATION_PLAN UTILIZATION_SPAN SCAN_CHAINS SCAN_ENABLE_DEPTH PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN
 export CTS_CLUSTER_SIZE HOLD_SLACK_MARGIN CLOCK_DELAY_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -115,7 +117,7 @@ $(PDN_DIR)/$(TOP).odb: $(PDN_DIR)/inputs.md5 $(SCAN_DIR)/$(TOP).odb
 	$(call layout_stage,flow/pdn.tcl,$(SCAN_DIR)/$(TOP).odb,$(PDN_DIR))
 
 $(PLACE_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/setup.tcl flow/place.tcl flow/stitch.tcl,$(PLACE_SETTINGS))
+	$(call content_stamp,flow/setup.tcl flow/place.tcl flow/stitch.tcl flow/scan_enable.tcl,$(PLACE_SETTINGS))
 
 $(PLACE_DIR)/$(TOP).odb $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.md5 $(PDN_DIR)/$(TOP).odb
 	$(call layout_stage,flow/place.tcl,$(PDN_DIR)/$(TOP).odb,$(PLACE_DIR))
@@ -197,3 +199,21 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl \
 	    > $(FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }
+
+# The scan_en tree on the final layout in mode shift, one session a corner.
+# SCAN_ENABLE_SPEF_SLOW and _FAST may name sign-off's parasitics of each
+# corner in place of the final stage's own extraction.
+SCAN_ENABLE_DIR        = $(BUILD)/scan_enable
+SCAN_ENABLE_SPEF_SLOW ?= $(FINAL_DIR)/$(TOP).spef
+SCAN_ENABLE_SPEF_FAST ?= $(FINAL_DIR)/$(TOP).spef
+
+scan-enable-report: $(FINAL_DEF)
+	@rm -rf $(SCAN_ENABLE_DIR) && mkdir -p $(SCAN_ENABLE_DIR)
+	@for corner in slow fast; do \
+	    spef=$(SCAN_ENABLE_SPEF_SLOW); [ $$corner = fast ] && spef=$(SCAN_ENABLE_SPEF_FAST); \
+	    SCAN_ENABLE_CORNER=$$corner SCAN_ENABLE_DEF=$(FINAL_DEF) SCAN_ENABLE_SPEF=$$spef \
+	        SHIFT_SDC_FILE=$(SHIFT_SDC) SCAN_ENABLE_REPORT=$(SCAN_ENABLE_DIR)/$$corner.rpt \
+	        $(OPENROAD) flow/scan_enable_report.tcl > $(SCAN_ENABLE_DIR)/$$corner.log 2>&1 \
+	        || { tail -n 20 $(SCAN_ENABLE_DIR)/$$corner.log; exit 1; }; \
+	    cat $(SCAN_ENABLE_DIR)/$$corner.rpt; echo; \
+	done

@@ -30,6 +30,10 @@ if {$::env(GPL_TIMING_DRIVEN)} {
     global_placement -skip_initial_place -density $density
 }
 
+# The scan_en tree is built on the final global placement and before any
+# repair, which leaves its buffers and nets alone.
+source [file join [file dirname [info script]] scan_enable.tcl]
+
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
