@@ -740,12 +740,56 @@ The grid uses Metal1 rails of 0.44 um under the rows and TopMetal1 straps of
 straps. VDD and VSS straps alternate 37.8 um apart, which gives each net a
 strap every 75.6 um, the pitch of the chip's TopMetal2 grid. The first VDD strap is
 centred 18.9 um from the west core edge. Each SRAM gets Metal5 straps of 2 um every
-10 um across its Metal4 supply pins, joined to the TopMetal1 straps. The
-macros' array and periphery supplies both connect to VDD. TopMetal2 belongs to
-the chip. The static IR drop limit is 3% per rail, to be analyzed with the
-supply fed at the points where the chip's TopMetal2 grid crosses the TopMetal1
-straps. In run signoff-1 the static drop is 0.08% (1.0 mV), with each
-supply fed over all its TopMetal1 pin shapes rather than at those crossings.
+10 um across its Metal4 supply pins, joined to the TopMetal1 straps. The grid
+step also leaves a short TopMetal1 VDD strap in the channel east of D0, D1,
+E0, E1, S1 and T. The macros' array and periphery supplies both connect to
+VDD.
+
+TopMetal2 belongs to the chip, and the block draws nothing on it. The chip's
+TopMetal2 straps run east-west across the block. They are 10 um wide, and VDD
+and VSS alternate 37.8 um apart. The chip places the block so that the strap
+centres lie at the heights below, measured from the south die edge with k
+counting from 0.
+
+======  ===================  ======  ===========
+Net     Strap centre y (um)  Straps  Feed points
+======  ===================  ======  ===========
+VDD     26.46 + 75.6 k       17      456
+VSS     64.26 + 75.6 k       16      416
+======  ===================  ======  ===========
+
+The offset of 26.46 um (seven rows) centres the 33 straps on the die height,
+so the outermost VDD straps lie 26.46 um inside the south and north die edges
+and both ends of the block are fed alike. A width of 10 um, three times that of
+the TopMetal1 straps, lets each crossing take a full array of TopVia2 cuts
+across the 3.2 um strap. The 33 straps also cover 26% of the die, above the
+kit's minimum TopMetal2 density of 25%.
+
+The static IR drop limit is 3% per rail. It is analyzed with each supply fed
+only where a chip strap crosses a TopMetal1 strap of the same net, at one ideal
+point in the centre of each crossing. ``make power-sources`` derives these
+points from the final layout for the sign-off configuration, and it stops with
+an error when a net has no TopMetal1 strap or a crossing's centre is off the
+net's wires or also on another net's. The resistance of the chip grid and of
+its TopVia2 cuts belongs to the chip's share of the budget and is not part of
+the analysis.
+
+The drop in run ir-sources is listed below. It is taken at the typical corner
+with the power of the sustained workload (33.6 mW).
+
+======  ================  ==============  ==============================================
+Net     Drop              Worst at (um)   Location
+======  ================  ==============  ==============================================
+VDD     0.083% (1.00 mV)  1,979.0, 582.3  Output buffers of ``pt_out`` at the east core
+                                          edge, on the rail ends east of the last VDD
+                                          strap
+VSS     0.086% (1.03 mV)  566.2, 646.7    Repeaters of the pass-through hop along the
+                                          north edge of the corridor
+======  ================  ==============  ==============================================
+
+Nearly all of the drop lies in the Metal1 rails and the vias below the
+straps. With each supply fed over all its TopMetal1 pin shapes instead, the
+same layout drops 0.082% on VDD and 0.085% on VSS (run ir-pins).
 
 9 Clock tree
 ============

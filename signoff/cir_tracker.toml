@@ -2,7 +2,7 @@
 # cir_tracker.toml   Sign-off configuration of the CIR tracker
 # ------------------------------------------------------------------------------
 
-include  = "signoff/cir_tracker.limits.toml"
+include  = ["signoff/cir_tracker.limits.toml", "signoff/cir_tracker.power.toml"]
 design   = "design.json"
 patience = 2
 
