@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# final.tcl   Metal fill, hand-off views and final reports
+# final.tcl   Hand-off views and final reports
 # ------------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -7,29 +7,14 @@ source [file join [file dirname [info script]] modes.tcl]
 source [file join [file dirname [info script]] clock_tree.tcl]
 
 set reports  $::env(REPORTS_DIR)
-set block    [ord::get_db_block]
 set out      [file rootname $::env(DB_OUT)]
-
-# ------------------------------------------------------------------------------
-# Metal fill
-# ------------------------------------------------------------------------------
-
-# The fill rules cover TopMetal2 too, which belongs to the chip, so the fill
-# put there is taken out again.
-density_fill -rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
-set chip_layer 0
-foreach fill [$block getFills] {
-    if {[[$fill getTechLayer] getName] eq "TopMetal2"} {
-        odb::dbFill_destroy $fill
-        incr chip_layer
-    }
-}
-puts "final: [llength [$block getFills]] fill shapes, $chip_layer taken off TopMetal2"
 
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
 
+# Fill is drawn into the merged GDS (flow/fill.py), where the real shapes of
+# the cells and SRAMs set its keep-outs, so the database and the DEF carry none.
 # The netlist holds the logic alone, without fill cells and antenna diodes,
 # for simulation and equivalence. Each mode's constraints are written with the
 # tree's reference pins in place.

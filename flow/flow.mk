@@ -72,6 +72,7 @@ SHIFT_SDC      = constraints/shift.sdc
 FINAL_DEF      = $(FINAL_DIR)/$(TOP).def
 FINAL_NETLIST  = $(FINAL_DIR)/$(TOP).v
 GDS            = $(GDS_DIR)/$(TOP).gds
+MERGED_GDS     = $(GDS_DIR)/$(TOP).merged.gds
 
 # The cells' layout comes from the flow's platform and the SRAMs' from the
 # kit, as their LEF views do.
@@ -150,22 +151,27 @@ $(FINAL_DIR)/$(TOP).odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.md5
 	@grep '^final:' $(FINAL_DIR)/stage.log
 
 $(GDS_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/gds_merge.py,$(CELL_GDS) $(SRAM_GDS))
+	$(call content_stamp,flow/gds_merge.py flow/fill.py,$(CELL_GDS) $(SRAM_GDS))
 
-# The merge stops on a master without a layout, so no GDS is left then.
+# The merge stops on a master without a layout, so no GDS is left then. Fill
+# is drawn into the merged layout, and only the filled GDS takes the block's
+# name.
 $(GDS): $(GDS_DIR)/inputs.md5 $(FINAL_DEF)
 	@mkdir -p $(@D)
 	$(PYTHON_EXE) flow/gds_merge.py --def $(FINAL_DEF) --top $(TOP) --map $(LAYER_MAP) \
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
-	    --out $@ > $(GDS_DIR)/merge.log 2>&1 || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
+	    --out $(MERGED_GDS) > $(GDS_DIR)/merge.log 2>&1 || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
 	@grep '^gds_merge' $(GDS_DIR)/merge.log
+	$(PYTHON_EXE) flow/fill.py --gds $(MERGED_GDS) --top $(TOP) --out $@ \
+	    > $(GDS_DIR)/fill.log 2>&1 || { tail -n 20 $(GDS_DIR)/fill.log; exit 1; }
+	@grep '^fill' $(GDS_DIR)/fill.log
 
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
 
 .PHONY: floorplan place cts route eco final gds check-floorplan check-floorplan-fails check-flow-fails picture
-.PHONY: routed-picture
+.PHONY: routed-picture scan-enable-report
 
 floorplan: $(PDN_DIR)/$(TOP).odb
 place: $(PLACE_DEF)
