@@ -86,7 +86,7 @@ include flow/flow.mk
 # ------------------------------------------------------------------------------
 
 .PHONY: synth equiv equiv-synth early bench fourstate signoff
-.PHONY: check-scan check-scan-fails scan-shift scan-shift-fails paths
+.PHONY: check-scan check-scan-fails scan-shift scan-shift-fails gating-report paths
 
 synth: $(SYNTH_NETLIST)
 
@@ -117,48 +117,324 @@ scan-shift: $(SCAN_NETLIST)
 scan-shift-fails: $(SCAN_NETLIST)
 	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift_fails.sh $(SCAN_NETLIST) $(BUILD)/scan_shift_fails
 
+# Counts the flip-flops behind clock gates by unit, on the placed layout
+# unless GATING_DEF names another.
+GATING_DEF ?= $(PLACE_DEF)
+
+gating-report: $(GATING_DEF)
+	GATING_DEF=$(GATING_DEF) $(OPENROAD) flow/gating_report.tcl
+
 # ------------------------------------------------------------------------------
 # Post-route paths
 # ------------------------------------------------------------------------------
 
-# PATHS_SPEF may name sign-off's extracted parasitics; without it the report
-# extracts its own.
-PATHS_DEF    ?= $(FINAL_DEF)
-PATHS_SPEF   ?=
-PATHS_COMMIT ?= $(shell git describe --always --dirty --abbrev=7)
-PATHS_DIR     = $(BUILD)/paths
-PATHS_REPORT  = runs/post_route_paths.rst
+# PATHS_SPEF and PATHS_SPEF_FAST may name sign-off's extracted parasitics of
+# the slow and the fast corner; without them the report extracts its own.
+# PATHS_RUN names the layout's run in the run register.
+PATHS_DEF       ?= $(FINAL_DEF)
+PATHS_SPEF      ?=
+PATHS_SPEF_FAST ?= $(if $(PATHS_SPEF),$(wildcard $(dir $(PATHS_SPEF))fast*.spef))
+PATHS_RUN       ?=
+PATHS_COMMIT    ?= $(shell git describe --always --dirty --abbrev=7)
+PATHS_DIR        = $(BUILD)/paths
+PATHS_REPORT     = runs/post_route_paths.rst
+
+# $(call paths_session,CORNER,SPEF) times one corner in a session of its own.
+define paths_session
+	@mkdir -p $(PATHS_DIR)/$(1)
+	PATHS_CORNER=$(1) PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(2) PATHS_DIR=$(PATHS_DIR)/$(1) \
+	    SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/path_report.tcl > $(PATHS_DIR)/$(1)/paths.log 2>&1 \
+	    || { tail -n 20 $(PATHS_DIR)/$(1)/paths.log; exit 1; }
+endef
 
 paths: $(PATHS_DEF)
+	$(if $(PATHS_RUN),,$(error PATHS_RUN must name the layout's run in runs/index.rst))
+	$(if $(PATHS_SPEF),$(if $(filter 1,$(words $(PATHS_SPEF_FAST))),,\
+	    $(error PATHS_SPEF_FAST must name the fast corner's SPEF that goes with PATHS_SPEF)))
 	@rm -rf $(PATHS_DIR) && mkdir -p $(PATHS_DIR)
-	PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) PATHS_DIR=$(PATHS_DIR) SDC_FILE=$(FUNC_SDC) \
-	    $(OPENROAD) flow/path_report.tcl > $(PATHS_DIR)/paths.log 2>&1 \
-	    || { tail -n 20 $(PATHS_DIR)/paths.log; exit 1; }
-	python3 flow/path_report.py --dir $(PATHS_DIR) --commit $(PATHS_COMMIT) --output $(PATHS_REPORT)
+	$(call paths_session,slow,$(PATHS_SPEF))
+	$(call paths_session,fast,$(PATHS_SPEF_FAST))
+	python3 flow/path_report.py --dir $(PATHS_DIR) --run $(PATHS_RUN) --commit $(PATHS_COMMIT) \
+	    --output $(PATHS_REPORT)
+
+# Passes only when the report stops on a pattern that matches nothing and on
+# a group without a path. Both faults are planted in the first group, at the
+# slow corner.
+PATHS_FAULTS = "PATHS_TREE_FROM=u_tree.no_such_register*:matches no register" \
+               "PATHS_TREE_TO=u_tree.e0_q*:no setup path in group tree"
+
+.PHONY: paths-fails
+
+paths-fails: $(PATHS_DEF)
+	@rm -rf $(PATHS_DIR)-fails && mkdir -p $(PATHS_DIR)-fails
+	@for fault in $(PATHS_FAULTS); do \
+	    setting=$${fault%%:*}; expected=$${fault#*:}; \
+	    if env "$$setting" PATHS_CORNER=slow PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) \
+	        PATHS_DIR=$(PATHS_DIR)-fails SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/path_report.tcl \
+	        > $(PATHS_DIR)-fails/paths.log 2>&1; then \
+	        echo "paths-fails: the report passed with $$setting"; exit 1; \
+	    fi; \
+	    if ! grep -q "path_report: .*$$expected" $(PATHS_DIR)-fails/paths.log; then \
+	        echo "paths-fails: the report stopped for another reason with $$setting"; \
+	        tail -n 5 $(PATHS_DIR)-fails/paths.log; exit 1; \
+	    fi; \
+	    echo "paths-fails: $$setting stopped the report: $$expected"; \
+	done
+
+# ------------------------------------------------------------------------------
+# Supply feed points
+# ------------------------------------------------------------------------------
+
+.PHONY: power-sources power-sources-check power-sources-fails
+
+# The fragment is committed and read by the sign-off configuration. Both
+# targets read the final DEF as it stands and never rebuild it, so run them
+# after make final.
+POWER_SOURCES    = signoff/$(TOP).power.toml
+POWER_FAILS_DIR ?= $(BUILD)/power_sources_fails
+
+power-sources:
+	python3 flow/power_sources.py --def $(FINAL_DEF) --output $(POWER_SOURCES)
+
+# The committed fragment must equal the one that the final DEF gives now,
+# apart from the output path in its header.
+power-sources-check: $(FINAL_DEF)
+	@mkdir -p $(BUILD)/power_sources
+	python3 flow/power_sources.py --def $(FINAL_DEF) --output $(BUILD)/power_sources/$(TOP).power.toml
+	@diff -q -I '^#   --output ' $(BUILD)/power_sources/$(TOP).power.toml $(POWER_SOURCES) > /dev/null \
+	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the final layout's straps"; exit 1; }
+	@echo "power-sources-check: $(POWER_SOURCES) matches the final layout"
+
+# $(call power_fault,NAME,MESSAGE) passes when the generator rejects the DEF
+# NAME with MESSAGE.
+define power_fault
+	@if python3 flow/power_sources.py --def $(POWER_FAILS_DIR)/$(1).def \
+	        --output $(POWER_FAILS_DIR)/$(1).toml > $(POWER_FAILS_DIR)/$(1).log 2>&1; then \
+	    echo "UNEXPECTED   $(1): feed points were written"; exit 1; \
+	elif ! grep -q "$(2)" $(POWER_FAILS_DIR)/$(1).log; then \
+	    echo "UNEXPECTED   $(1): $$(cat $(POWER_FAILS_DIR)/$(1).log)"; exit 1; \
+	fi
+	@echo "as expected  $(1): $$(cat $(POWER_FAILS_DIR)/$(1).log)"
+endef
+
+# Planted faults: every TopMetal1 strap removed, the westmost VDD strap cut
+# short at y = 24 um inside the band of the first chip strap, and the westmost
+# VSS strap moved onto that VDD strap.
+power-sources-fails:
+	@test -s $(FINAL_DEF) || { echo "power-sources-fails: no $(FINAL_DEF)"; exit 1; }
+	@rm -rf $(POWER_FAILS_DIR) && mkdir -p $(POWER_FAILS_DIR)
+	grep -v ' TopMetal1 [0-9]* + SHAPE STRIPE ' $(FINAL_DEF) > $(POWER_FAILS_DIR)/no_straps.def
+	sed 's/( 28500 0 ) ( 28500 1262520 )/( 28500 0 ) ( 28500 24000 )/' $(FINAL_DEF) \
+	    > $(POWER_FAILS_DIR)/short_strap.def
+	sed 's/( 66300 0 ) ( 66300 1262520 )/( 28500 0 ) ( 28500 1262520 )/' $(FINAL_DEF) \
+	    > $(POWER_FAILS_DIR)/shorted_strap.def
+	$(call power_fault,no_straps,no TopMetal1 straps)
+	$(call power_fault,short_strap,is off the net's TopMetal1 wires)
+	$(call power_fault,shorted_strap,also lies on another net's TopMetal1 wires)
+
+# ------------------------------------------------------------------------------
+# Sustained run
+# ------------------------------------------------------------------------------
+
+.PHONY: sustained sustained-fails
+
+# The bench's runs, then the power check, which simulates the workload run
+# again on the final netlist in build/final, so run make final first.
+# SUSTAINED_BEFORE may name the output folder of an earlier run to compare
+# with, and SUSTAINED_BEFORE_LABEL then says what that run was.
+SUSTAINED_OUT           = $(BUILD)/signoff/sustained
+SUSTAINED_REPORT        = runs/sustained_run.rst
+SUSTAINED_RUN          ?= sustained-1
+SUSTAINED_COMMIT       ?= $(shell git describe --always --dirty --abbrev=7)
+SUSTAINED_BEFORE       ?=
+SUSTAINED_BEFORE_LABEL ?=
+
+sustained:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,power --out $(SUSTAINED_OUT) -j $(THREADS)
+	python3 scripts/sustained_report.py --dir $(SUSTAINED_OUT) --run $(SUSTAINED_RUN) \
+	    --commit $(SUSTAINED_COMMIT) --output $(SUSTAINED_REPORT) \
+	    $(if $(SUSTAINED_BEFORE),--before $(SUSTAINED_BEFORE) --before-label "$(SUSTAINED_BEFORE_LABEL)")
+
+SUSTAINED_FILES     = report.json bench/run.test=workload.log activity/run.log activity/activity.tcl
+SUSTAINED_FAILS_DIR = $(BUILD)/sustained/fails
+
+# $(call sustained_fault,NAME,MESSAGE) passes when the generator rejects the
+# copy NAME of the run with MESSAGE.
+define sustained_fault
+	@if python3 scripts/sustained_report.py --dir $(SUSTAINED_FAILS_DIR)/$(1) --run $(1) --commit none \
+	        --output $(SUSTAINED_FAILS_DIR)/$(1).rst > $(SUSTAINED_FAILS_DIR)/$(1).log 2>&1; then \
+	    echo "UNEXPECTED   $(1): the record was written"; exit 1; \
+	elif ! grep -q "$(2)" $(SUSTAINED_FAILS_DIR)/$(1).log; then \
+	    echo "UNEXPECTED   $(1): $$(cat $(SUSTAINED_FAILS_DIR)/$(1).log)"; exit 1; \
+	fi
+	@echo "as expected  $(1): $$(cat $(SUSTAINED_FAILS_DIR)/$(1).log)"
+endef
+
+# Planted faults on copies of the last make sustained: the workload log cut
+# in half, one FIGURE line removed, the activity file missing, and one sweep
+# of the netlist run changed. The unchanged copy must give a record.
+sustained-fails:
+	@test -s $(SUSTAINED_OUT)/report.json || { echo "sustained-fails: no run in $(SUSTAINED_OUT)"; exit 1; }
+	@rm -rf $(SUSTAINED_FAILS_DIR)
+	@for copy in intact truncated no_figure no_activity netlist_differs; do \
+	    mkdir -p $(SUSTAINED_FAILS_DIR)/$$copy/bench $(SUSTAINED_FAILS_DIR)/$$copy/activity; \
+	    for file in $(SUSTAINED_FILES); do \
+	        cp $(SUSTAINED_OUT)/$$file $(SUSTAINED_FAILS_DIR)/$$copy/$$file || exit 1; \
+	    done; \
+	done
+	python3 scripts/sustained_report.py --dir $(SUSTAINED_FAILS_DIR)/intact --run intact --commit none \
+	    --output $(SUSTAINED_FAILS_DIR)/intact.rst
+	log=$(SUSTAINED_FAILS_DIR)/truncated/bench/run.test=workload.log; \
+	    head -n $$(( $$(wc -l < $$log) / 2 )) $$log > $$log.cut && mv $$log.cut $$log
+	sed -i '/^FIGURE update_latency /d' $(SUSTAINED_FAILS_DIR)/no_figure/bench/run.test=workload.log
+	rm $(SUSTAINED_FAILS_DIR)/no_activity/activity/activity.tcl
+	sed -i '0,/^SWEEP segment 3 sweep 4 cycles [0-9]*/s//SWEEP segment 3 sweep 4 cycles 833/' \
+	    $(SUSTAINED_FAILS_DIR)/netlist_differs/activity/run.log
+	$(call sustained_fault,truncated,did not end with BENCH PASS)
+	$(call sustained_fault,no_figure,no FIGURE line for update_latency)
+	$(call sustained_fault,no_activity,no activity file)
+	$(call sustained_fault,netlist_differs,the netlist run logged other sweeps)
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+.PHONY: handoff views check-views check-views-fails
+
+HANDOFF_DIR      = $(BUILD)/handoff
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+HANDOFF_LEF      = $(HANDOFF_DIR)/$(TOP).lef
+HANDOFF_LIBS     = $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
+HANDOFF_SDC      = $(HANDOFF_WORK)/func.sdc
+HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.csv
+HANDOFF_COMMIT  ?= $(shell git describe --always --dirty)
+FINAL_SPEF       = $(FINAL_DIR)/$(TOP).spef
+FINAL_SDCS       = $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc
+
+# The final stage writes the parasitics and both modes' constraints beside
+# the DEF.
+$(FINAL_SPEF) $(FINAL_SDCS): $(FINAL_DEF)
+	@test -s $@ || { echo "handoff: $@ is missing, and make final writes it"; exit 1; }
+
+# The timing models are written from the mode's constraints without their
+# driving cells, which the models would otherwise count into every arc.
+$(HANDOFF_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	@{ echo "# $(FUNC_SDC) without its driving cells, written by make handoff"; \
+	   grep -v '^set_driving_cell ' $<; } > $@
+	@if grep -q 'set_driving_cell' $@; then echo "handoff: a driving cell is left in $@"; exit 1; fi
+
+$(HANDOFF_LEF): $(FINAL_DEF) flow/handoff_abstract.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb HANDOFF_LEF=$@ \
+	    $(PNR) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
+
+# One session a corner, with that corner's libraries alone.
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(HANDOFF_SDC) flow/handoff.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	DB_IN=$(FINAL_DIR)/$(TOP).odb SPEF_IN=$(FINAL_SPEF) SDC_FILE=$(HANDOFF_SDC) \
+	    HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
+	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
+
+HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
+                 $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).shift.sdc
+
+$(HANDOFF_DIR)/$(TOP).gds: $(GDS)
+$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
+$(HANDOFF_DIR)/$(TOP).spef: $(FINAL_SPEF)
+$(HANDOFF_DIR)/$(TOP).func.sdc: $(FINAL_DIR)/$(TOP).func.sdc
+$(HANDOFF_DIR)/$(TOP).shift.sdc: $(FINAL_DIR)/$(TOP).shift.sdc
+$(HANDOFF_COPIES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The kit's extraction rules hold a single corner, so one SPEF serves both.
+# The manifest is written on every call, because it names the commit.
+$(HANDOFF_MANIFEST): FORCE $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES)
+	python3 flow/handoff_manifest.py --output $@ --commit $(HANDOFF_COMMIT) \
+	    --view $(HANDOFF_DIR)/$(TOP).gds       gds     "all" \
+	    --view $(HANDOFF_LEF)                  lef     "all" \
+	    --view $(HANDOFF_DIR)/$(TOP)_slow.lib  liberty "slow 1.08 V 125 C" \
+	    --view $(HANDOFF_DIR)/$(TOP)_fast.lib  liberty "fast 1.32 V -40 C" \
+	    --view $(HANDOFF_DIR)/$(TOP).v         netlist "all" \
+	    --view $(HANDOFF_DIR)/$(TOP).spef      spef    "slow and fast, one rule set" \
+	    --view $(HANDOFF_DIR)/$(TOP).func.sdc  sdc     "mode func" \
+	    --view $(HANDOFF_DIR)/$(TOP).shift.sdc sdc     "mode shift"
+
+handoff: $(HANDOFF_MANIFEST)
+
+# The committed abstract and models are renewed from a hand-off build on
+# purpose only, and sign-off holds them equal to the ones just built.
+views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
+	@mkdir -p views
+	cp $^ views/
+
+# VIEWS_SIGNOFF names the sign-off run, with its slack check, whose port
+# slacks the models must give.
+VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
+STA           ?= sta -no_init -no_splash -threads $(THREADS) -exit
+VIEWS_CHECK    = python3 flow/check_views.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(FUNC_SDC) \
+                     --signoff $(VIEWS_SIGNOFF) --openroad "$(OPENROAD)" --sta "$(STA)"
+
+check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(FINAL_SPEF)
+	$(VIEWS_CHECK) --lef $(HANDOFF_LEF) --slow $(HANDOFF_DIR)/$(TOP)_slow.lib \
+	    --fast $(HANDOFF_DIR)/$(TOP)_fast.lib --work $(BUILD)/check_views
+
+# Passes only when the check rejects each planted fault.
+check-views-fails: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(FINAL_SPEF)
+	VIEWS_CHECK='$(VIEWS_CHECK)' flow/check_views_fails.sh $(HANDOFF_LEF) \
+	    $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(BUILD)/check_views_fails $(VIEWS_SIGNOFF)
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off configuration reads the level from build/, so this target runs
+# The sign-off configurations read the level from build/, so this target runs
 # with the default BUILD. RECORD=1 also writes runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
 
-# The level is rebuilt to GDS, then judged by a whole sign-off run and by the
-# project's own checks on the final layout. Every step runs, and the target
-# fails if any of them failed. Sign-off's exit status is 0 for SIGNOFF OPEN as
-# well, so its verdict line is repeated at the end.
-signoff: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF)
-	@failed=""; \
+# The kit's density rules run in a second configuration with the same limits
+# and settings. TopMetal2 belongs to the chip grid, so that run must end OPEN
+# with its global density (rule TM2.c) as the one open item.
+DENSITY_CONFIG = signoff/$(TOP)_density.toml
+DENSITY_OUT    = $(BUILD)/signoff/$(TOP)_density
+DENSITY_LOG    = $(BUILD)/signoff_density.log
+
+.PHONY: signoff-main signoff-density
+
+# Each run leaves its log and exit status, which the signoff target judges.
+# Under make -j both run at once, except with RECORD=1, where the density run
+# waits so that the two never write runs/signoff.csv together.
+signoff-main: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_MANIFEST)
+	@rm -f $(BUILD)/signoff.status
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    > $(BUILD)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+
+signoff-density: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_MANIFEST) $(if $(filter 1,$(RECORD)),signoff-main)
+	@rm -f $(BUILD)/signoff_density.status
+	signoff run $(DENSITY_CONFIG) --out $(DENSITY_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
+	    > $(DENSITY_LOG) 2>&1; echo $$? > $(BUILD)/signoff_density.status
+
+# The level is rebuilt to GDS and its hand-off views, then judged by both
+# sign-off runs and by the project's own checks on the final layout and views. Every step runs, and the target
+# fails if any of them failed. Sign-off's exit status is 0 for SIGNOFF OPEN as
+# well, so each verdict line is repeated at the end.
+signoff: signoff-main signoff-density
+	@failed=""; \
+	test "$$(cat $(BUILD)/signoff.status)" = 0 || failed="$$failed signoff"; \
 	grep -E '^(FAIL|ERROR) |^ +fail ' $(BUILD)/signoff.log; \
-	for check in check-floorplan check-scan scan-shift fourstate; do \
+	test "$$(cat $(BUILD)/signoff_density.status)" = 0 || failed="$$failed signoff-density"; \
+	grep -E '^(FAIL|ERROR|OPEN) |^ +fail |\[open: ' $(DENSITY_LOG); \
+	{ grep -q '^SIGNOFF OPEN ' $(DENSITY_LOG) && test "$$(grep -c '\[open: ' $(DENSITY_LOG))" = 1 \
+	    && grep -q 'rule/TM2\.c.*\[open: ' $(DENSITY_LOG); } || failed="$$failed density-open-items"; \
+	for check in power-sources-check check-views check-floorplan check-scan scan-shift fourstate; do \
 	    $(MAKE) --no-print-directory $$check SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST) \
 	        || failed="$$failed $$check"; \
 	done; \
 	grep -E '^SIGNOFF ' $(BUILD)/signoff.log || failed="$$failed signoff-verdict"; \
+	grep -E '^SIGNOFF ' $(DENSITY_LOG) || failed="$$failed density-verdict"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran and passed its own bar"
-

@@ -83,3 +83,15 @@ scheme = "other"
 from   = ["rst_n", "aresetn"]
 modes  = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives resets from the ports"
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/handoff/*.lib"
