@@ -172,3 +172,113 @@ run (``make fourstate``) repeats it with every unwritten memory word unknown.
 |      | samples are overwritten and reads  |          |                                    |                |
 |      | meet writes on the single port.    |          |                                    |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
+
+4 Clock gating change
+=====================
+
+After RTL freeze each register bank that holds under an enable was put behind a
+clock gate, which gives 69 gates in place of 34, and each gate is held open
+while the reset of its domain is asserted (*CIR Tracker Specification*, section
+6.3). The change was reviewed in the same way as the plan. Each case below was
+worked through the changed RTL cycle by cycle. It was then simulated in a
+comparison that drives the changed block and the RTL at freeze (commit fd41f92)
+with the same random traffic and compares all outputs and the core registers in
+each ``clk`` cycle.
+
+The traffic holds segments at the nominal rate and faster or slower, length,
+pairing and field-flag errors, decision lags of up to 52 samples, ``est_ready``
+low for up to about 12,000 cycles, reads and writes of all registers with
+random strobes and handshake delays, and ``rst_n`` and ``aresetn`` asserted
+alone or together at any point of the cycle. The changed RTL ran at nine seeds
+in the four-state simulator and at five seeds in the two-state simulator of the
+sign-off bench from a random start state. The synthesized and the final
+netlists ran at four and two seeds in the four-state simulator. Each run lasted
+3 million ``clk`` cycles, and no compared signal differed. With the
+decision-beat gate given ``dec_valid`` in place of its registered copy, which
+opens it one cycle early, the comparison failed within the first segment in
+both simulators. The comparison is not kept in the repository.
+
+The one fault found is listed below.
+
++------+------------------------------------+----------+------------------------------------+----------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by     |
++======+====================================+==========+====================================+================+
+| R18  | Section 9 of the specification     | Low      | Report both trees again on a       | Scan check of  |
+|      | says that the clk tree reaches 34  |          | layout of the changed RTL, or mark | each layout    |
+|      | clock gates, and section 9.1       |          | the figures as taken before the    | (enable        |
+|      | reports the scan enable tree for   |          | change. The depth limit of the     | depth).        |
+|      | 4,685 enables (run scanen-route).  |          | scan enable tree stays at 6        | Figures not    |
+|      | The changed RTL has 67 gates on    |          | levels, because ceil(log8(4,720))  | yet repeated.  |
+|      | clk and 4,720 scan enables (4,651  |          | is 5, as for 4,685.                |                |
+|      | flip-flops and 69 gates). Both     |          |                                    |                |
+|      | sets of figures come from layouts  |          |                                    |                |
+|      | of the RTL before the change, so   |          |                                    |                |
+|      | the trees of the changed block are |          |                                    |                |
+|      | not reported.                      |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+
+No fault was found in the function of the changed RTL. The cases worked and
+their outcomes are listed below. The names in the last column are runs of the
+top-level testbench, as in section 2.
+
++----------------------------+--------------------------------------------------------+----------------------+
+| Case                       | Outcome                                                | Covered by           |
++============================+========================================================+======================+
+| Enable and data from one   | Each gate opens on the condition under which its bank  | comparison,          |
+| event: the first and last  | loaded before, and its latch holds the enable through  | workload, review     |
+| beat of a burst, the 832nd | the rising edge at which the bank takes its data. The  |                      |
+| decision, an abort in the  | banks therefore load at the same edges. Only the root  |                      |
+| update unit, a field-sync  | sum and the error register, which loaded in each cycle |                      |
+| completion                 | before, now hold between loads, and each is read only  |                      |
+|                            | in the cycle after its load.                           |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| ``rst_n`` alone and        | The 67 gates on clk take the synchronized core reset   | resets, comparison   |
+| ``aresetn`` alone in       | and the 2 on aclk the synchronized AXI reset. A reset  |                      |
+| mid-traffic, and the first | ends just after a clock edge, so the latch takes the   |                      |
+| cycle after each           | plain enable in the next low phase, and the first edge |                      |
+|                            | out of reset loads as an ungated register would. At    |                      |
+|                            | the edge at which the reset ends, the banks are still  |                      |
+|                            | held by their reset pins.                              |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| An AXI write and a read    | The write gate opens on the handshake, so the address  | registers, resets,   |
+| presented in the first     | and data of an access accepted in the first cycle are  | comparison           |
+| aclk cycle after an AXI    | taken at its end. The read data register loads at the  |                      |
+| reset, and a read accepted | read handshake from the values before the landing edge |                      |
+| in the cycle in which a    | (*CIR Tracker Interface*, section 8).                  |                      |
+| write lands                |                                                        |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Scan shift and capture     | ``scan_en`` is the test enable of each gate, so all    | scan shift           |
+|                            | gated clocks run in shift. In capture each gate        | simulation of the    |
+|                            | follows its functional enable. With ``test_mode`` high | final netlist        |
+|                            | the reset term reads the reset port, which the tester  |                      |
+|                            | holds high, so it changes nothing.                     |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Clock-gating checks of     | Each is a single-cycle path between related clocks, as | sign-off timing      |
+| enables from the aclk      | the enable multiplexer was. The reset term adds the    | (clock-gating setup  |
+| domain (ENABLE into the    | output of the reset synchronizer, behind the tree to   | and hold at each     |
+| waiting-segment and skip   | the reset pins, to the enable path of each gate.       | GATE pin)            |
+| gates, the maximum         |                                                        |                      |
+| clears), from ports        |                                                        |                      |
+| (``est_ready``, the AXI    |                                                        |                      |
+| valid signals) and from    |                                                        |                      |
+| the reset synchronizer     |                                                        |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Arrays written per element | Each element has one writing block, which the language | comparison           |
+| from blocks on different   | allows. The two-state simulator warns of five of them  | (synthesized and     |
+| gated clocks               | and simulates them as written, and synthesis makes one | final netlists)      |
+| (``fifo_mem``,             | register per element. Equivalence takes its RTL        |                      |
+| ``unpack_word``,           | reference from the synthesis front end, so it cannot   |                      |
+| ``unpack_stop``,           | show that reading to be right. The comparison of both  |                      |
+| ``stream_word``,           | netlists with the RTL at freeze does.                  |                      |
+| ``stream_window``, and     |                                                        |                      |
+| ``stream_sweep`` likewise) |                                                        |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| A two-state simulation     | The reset term opens the gates, so each gated bank     | bench, comparison in |
+| that starts with a         | takes its reset value at a clock edge although its     | the two-state        |
+| synchronized reset already | reset pins see no edge. In silicon the reset pins hold | simulator            |
+| low                        | the banks, and the term changes nothing.               |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+
+Scan capture was worked through the RTL only, because the project runs no
+capture patterns. The power of the gated block and a simulation of the final
+netlist with its delays were not run.
