@@ -299,7 +299,7 @@ sustained-fails:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff views check-views check-views-fails
+.PHONY: handoff views check-views check-views-fails pin-table pin-table-check
 
 HANDOFF_DIR      = $(BUILD)/handoff
 HANDOFF_WORK     = $(HANDOFF_DIR)/work
@@ -387,6 +387,24 @@ check-views-fails: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(FINAL_SPEF)
 	VIEWS_CHECK='$(VIEWS_CHECK)' flow/check_views_fails.sh $(HANDOFF_LEF) \
 	    $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(BUILD)/check_views_fails $(VIEWS_SIGNOFF)
 
+# The pass-through pin order of the integration notes is read from the
+# committed abstract, so run it after make views.
+PIN_TABLE = doc/pass_through_pins.rst
+
+pin-table:
+	python3 flow/pin_table.py --lef views/$(TOP).lef --bits 72 --output $(PIN_TABLE)
+
+# The committed table must equal the one that the built abstract gives,
+# apart from the path in its first line.
+pin-table-check: $(HANDOFF_LEF)
+	@mkdir -p $(BUILD)/pin_table
+	python3 flow/pin_table.py --lef $(HANDOFF_LEF) --bits 72 --output $(BUILD)/pin_table/pass_through_pins.rst
+	@tail -n +2 $(BUILD)/pin_table/pass_through_pins.rst > $(BUILD)/pin_table/built.body
+	@tail -n +2 $(PIN_TABLE) > $(BUILD)/pin_table/committed.body
+	@cmp -s $(BUILD)/pin_table/built.body $(BUILD)/pin_table/committed.body \
+	    || { echo "pin-table-check: $(PIN_TABLE) differs from the built abstract's pins"; exit 1; }
+	@echo "pin-table-check: $(PIN_TABLE) matches the built abstract"
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
@@ -430,7 +448,7 @@ signoff: signoff-main signoff-density
 	grep -E '^(FAIL|ERROR|OPEN) |^ +fail |\[open: ' $(DENSITY_LOG); \
 	{ grep -q '^SIGNOFF OPEN ' $(DENSITY_LOG) && test "$$(grep -c '\[open: ' $(DENSITY_LOG))" = 1 \
 	    && grep -q 'rule/TM2\.c.*\[open: ' $(DENSITY_LOG); } || failed="$$failed density-open-items"; \
-	for check in power-sources-check check-views check-floorplan check-scan scan-shift fourstate; do \
+	for check in power-sources-check pin-table-check check-views check-floorplan check-scan scan-shift fourstate; do \
 	    $(MAKE) --no-print-directory $$check SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST) \
 	        || failed="$$failed $$check"; \
 	done; \

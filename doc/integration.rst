@@ -19,81 +19,193 @@ Interface*.
 The outline is a rectangle with the long side east-west. The die is
 2,001.12 x 1,262.52 um (2,526,454 um2) around a core of 1,981.92 x 1,239.84 um
 (1.599:1). It was fixed at RTL freeze from the placed area at 46% utilization
-(*CIR Tracker Specification*, section 7.6).
+(*CIR Tracker Specification*, section 7.6). The block draws on Metal1 to
+TopMetal1 and leaves TopMetal2 to the chip.
+
+The figures in these notes come from run int-1 unless another run is named.
+Run int-1 is a sign-off run on the routed layout of the clock-gated design
+(commit 4f7f580). It ran every check of sign-off except lock, design, bench,
+coverage, mutants, DRC, LVS, rebuilt and record. The hand-off views below
+were built from that same layout.
 
 2 Hand-off views
 ================
 
-The views handed to chip integration are listed below. The layout flow
-reaches the merged GDS, and the level has passed a whole sign-off run on it
-(run signoff-1, commit 673f4f5). The views are built under ``build/`` by
-make, and none has been packaged for hand-off yet.
+2.1 Views
+---------
 
-+------------+----------------------------------------------------+----------------+
-| View       | Content                                            | Status         |
-+============+====================================================+================+
-| GDS        | Full layout of the block, standard cells and SRAM  | Built by       |
-|            | macros merged, Metal1 to TopMetal1                 | ``make gds``   |
-+------------+----------------------------------------------------+----------------+
-| LEF        | Abstract with the outline, the pins on their       | Not yet built  |
-|            | edges, the supply pins on TopMetal1 and            |                |
-|            | obstructions from Metal1 to TopMetal1              |                |
-+------------+----------------------------------------------------+----------------+
-| Liberty    | Timing models at the slow corner (1.08 V, 125 C)   | Not yet built  |
-|            | and the fast corner (1.32 V, -40 C)                |                |
-+------------+----------------------------------------------------+----------------+
-| Netlist    | Routed Verilog netlist with the scan chains        | Built by       |
-|            | stitched                                           | ``make final`` |
-+------------+----------------------------------------------------+----------------+
-| SPEF       | Parasitics extracted from the routed block         | Built by       |
-|            |                                                    | ``make final`` |
-+------------+----------------------------------------------------+----------------+
-| SDC        | Constraints of the block in modes func and shift   | Built by       |
-|            |                                                    | ``make final`` |
-+------------+----------------------------------------------------+----------------+
+``make handoff`` builds the level as far as needed and writes the views below
+into ``build/handoff/``. The abstract and the two timing models are also
+committed in ``views/`` (``make views`` copies them there), and the rebuilt
+check of sign-off fails when a committed copy differs from the one just
+built. The GDS, netlist, parasitics and constraints are not committed and are
+rebuilt by ``make handoff``.
 
-At the fast corner the SRAM timing comes from the kit's only fast data, which
-is at -55 C, while the standard cells are at -40 C.
+==========  ===========================  ======================  =========
+View        File                         Corner or mode          Committed
+==========  ===========================  ======================  =========
+GDS         ``cir_tracker.gds``          All                     No
+LEF         ``cir_tracker.lef``          All                     Yes
+Liberty     ``cir_tracker_slow.lib``     Slow, 1.08 V, 125 C     Yes
+Liberty     ``cir_tracker_fast.lib``     Fast, 1.32 V, -40 C     Yes
+Netlist     ``cir_tracker.v``            All                     No
+SPEF        ``cir_tracker.spef``         Slow and fast           No
+SDC         ``cir_tracker.func.sdc``     Mode func               No
+SDC         ``cir_tracker.shift.sdc``    Mode shift              No
+Manifest    ``MANIFEST.csv``             All                     No
+==========  ===========================  ======================  =========
+
+The GDS is the routed layout merged with the GDS of the standard cells and
+SRAMs, with the fill of section 7 added. The netlist is the routed netlist
+with the clock trees, the scan chains and the ``scan_en`` tree. One SPEF
+serves both corners, because the kit's extraction rules hold a single corner.
+The manifest lists each view with its corner, its SHA-256 checksum and the
+commit that it was built at.
+
+2.2 Abstract
+------------
+
+The abstract has the size of the die and its origin at the south-west corner.
+It holds 359 pins. Of the 357 signal pins, 169 are inputs and 188 outputs, and
+each is a single rectangle on the die edge, 0.2 um wide and 0.72 um deep.
+126 signal pins are on Metal2 (north edge), 159 on Metal3 and 72 on Metal5
+(west and east edges). The supply pins VDD and VSS are on TopMetal1
+(section 6). Metal1 to TopMetal1 are obstructed over the whole die, so the
+chip crosses the block on TopMetal2 only.
+
+2.3 Timing models
+-----------------
+
+Each model is written at its corner from the routed layout, the SPEF of the
+final stage and the constraints of mode func, with the standard-cell and SRAM
+libraries of that corner alone. The driving cells are left out of the
+constraints, so that the chip's drivers are added once. Inputs carry
+setup and hold arcs, and outputs carry clock-to-output arcs, all counted from
+the ``clk`` or ``aclk`` pin with the block's clock trees inside the arcs. At
+the fast corner the SRAM timing comes from the kit's only fast data, which is
+at -55 C, while the standard cells are at -40 C.
+
+The models have the following limits.
+
+* They cover mode func only. Scan shift at the chip is timed on the netlist
+  with the SPEF and the constraints of mode shift.
+* ``scan_out`` carries clock-to-output arcs from the last flip-flop of each
+  chain (``aclk`` for ``scan_out[7]``, ``clk`` for the others). The block's
+  constraints bound that wire only by a maximum delay of 8.695 ns in mode
+  func, so the arcs bind tighter than the block's constraints.
+* ``rst_n``, ``aresetn`` and ``scan_in``, which the constraints bound by a
+  maximum delay without a hold check (*CIR Tracker Interface*, section 2),
+  appear as setup arcs to ``clk`` or ``aclk``.
+* ``scan_en`` and ``test_mode`` have no arcs, because mode func holds them
+  at 0.
+* The area attribute (2,305,926 um2) is that of the placed cells. The area of
+  the die is given by the abstract.
+* The models and the SPEF rest on the extraction of the final stage. Sign-off
+  extracts again at each corner, and over the 31,917 nets of run int-1 its
+  resistance is on average 5.9 times that of the final stage and its
+  capacitance 8% lower, before its corner scaling (1.12 slow, 0.88 fast). The
+  models can therefore be optimistic by about 0.1 ns on the long west input
+  wires (section 2.4).
+
+2.4 Checks of the views
+-----------------------
+
+``make check-views`` holds the abstract and the models to the final layout
+and to the port slacks of a sign-off run. The abstract is read against the
+final DEF for its outline, the name, direction and use of each pin, the layer
+and position of each signal pin, the supply pin shapes and the obstructions.
+For the models, a top level that instantiates the block is timed with each
+model under the constraints of mode func, and the slack of each budgeted
+port is compared with sign-off's at the same corner. The bound is 0.174 ns,
+2% of the ``clk`` period. An output fails when its difference exceeds the
+bound either way. An input fails only when the model reads higher than
+sign-off by more than the bound, because sign-off's figure for an input is
+the worst path at some register and need not be the port's worst path.
+
+The check against run int-1 passed all items, with the following lines.
+
+::
+
+    PASS lef_outline        2001.12 x 1262.52 um, die 2001.12 x 1262.52 um from (0, 0)
+    PASS lef_pins           359 pins in the LEF, 359 in the DEF, 357 of them signals
+    PASS lef_pin_shapes     signal pin layers and places equal to the DEF (126 on Metal2, 159 on Metal3, 72 on Metal5)
+    PASS lef_supply         VDD, VSS on TopMetal1 as in the DEF
+    PASS lef_obstructions   Metal1 to TopMetal1 blocked over the whole die, nothing above
+         slow setup 277 ports compared, largest difference +0.119 ns at smp_valid (3.363 against 3.245)
+         slow hold  294 ports compared, largest difference -0.200 ns at axi_araddr[5] (1.456 against 1.655)
+    PASS timing_slow        port slacks within 0.174 ns of sign-off's slow_1p08V_125C in mode func (inputs no more than that above)
+         fast setup 277 ports compared, largest difference -0.053 ns at axi_araddr[3] (7.188 against 7.240)
+         fast hold  293 ports compared, largest difference -0.051 ns at axi_araddr[5] (0.406 against 0.457)
+    PASS timing_fast        port slacks within 0.174 ns of sign-off's fast_1p32V_m40C in mode func (inputs no more than that above)
+
+The differences of run int-1 are summarized below, as the model's slack less
+sign-off's.
+
+===========  ======  ================================  ==============================
+Ports        Corner  Range (ns)                        Largest above sign-off
+===========  ======  ================================  ==============================
+Outputs      Slow    -0.036 to +0.040                  +0.040
+Outputs      Fast    -0.029 to +0.014                  +0.014
+Inputs       Slow    -0.200 to +0.119                  +0.119 (``smp_valid``, setup)
+Inputs       Fast    -0.053 to +0.039                  +0.039 (``smp_data[6]``, hold)
+===========  ======  ================================  ==============================
+
+The inputs that read highest at the slow corner are the sample inputs, whose
+wires run far from the west edge, and they differ by the extraction of
+section 2.3. Sign-off gives a figure only for a port whose path is the
+worst at its register, so some inputs were timed in the models alone (20 for
+setup at both corners, 3 for hold at the slow and 4 at the fast corner). The
+38 unread AXI input bits have no path in either.
+
+``make check-views-fails`` plants a pin moved by one track in the abstract,
+the arcs of ``est_data[3]`` scaled by 1.25 in the slow model, a fast model
+cut in half, a missing sign-off run, a sign-off slack that is not a number and
+a missing abstract. The check rejected each of them on run int-1 and passed
+the unchanged views.
 
 3 Pins
 ======
 
-Pins are placed by interface on the edges listed below. The block uses no
-layer above TopMetal1.
+3.1 Edges
+---------
 
-+--------+----------------------------------------------------------+-----------------+
-| Edge   | Ports                                                    | Layer           |
-+========+==========================================================+=================+
-| West   | ``smp_*``, ``dec_*``, ``pt_in``                          | Metal3, and     |
-|        |                                                          | Metal5 for odd  |
-|        |                                                          | ``pt_in`` bits  |
-+--------+----------------------------------------------------------+-----------------+
-| East   | ``est_*``, ``pt_out``                                    | Metal3, and     |
-|        |                                                          | Metal5 for odd  |
-|        |                                                          | ``pt_out`` bits |
-+--------+----------------------------------------------------------+-----------------+
-| North  | ``axi_*``, ``clk``, ``aclk``, ``rst_n``, ``aresetn``,    | Metal2          |
-|        | ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``    |                 |
-+--------+----------------------------------------------------------+-----------------+
-| South  | None                                                     |                 |
-+--------+----------------------------------------------------------+-----------------+
+Pins are placed by interface on three edges, as listed below from the
+abstract. Positions are pin centres in um from the south-west corner of the
+die, y on the west and east edges and x on the north edge.
+
+======  =====================================  =====  ===============  ====================
+Edge    Ports                                  Pins   Layer            Centres (um)
+======  =====================================  =====  ===============  ====================
+West    ``smp_*``, ``dec_*``                   19     Metal3           y 764.82 to 785.82
+West    ``pt_in``                              72     Metal3, Metal5   y 616.14 to 645.96
+East    ``est_*``                              68     Metal3           y 666.54 to 802.62
+East    ``pt_out``                             72     Metal3, Metal5   y 616.14 to 645.96
+North   ``axi_*``, ``clk``, ``aclk``,          126    Metal2           x 1,652.64 to
+        ``rst_n``, ``aresetn``, ``scan_en``,                           1,971.36
+        ``test_mode``, ``scan_in``,
+        ``scan_out``
+South   None                                   0
+======  =====================================  =====  ===============  ====================
+
+The north pins lie in the gap east of the sample memory S0.
+
+3.2 Pass-through order
+----------------------
 
 The pass-through pins follow one rule, which the floorplan keeps and its
-check in CI confirms. ``pt_in[0]`` is at the south end of the pass-through
-group on the west edge, and the bits rise northward one 0.42 um track apart to
-``pt_in[71]`` at its north end. Even bits are on Metal3 and odd bits on
-Metal5. ``pt_out`` is in the same order on the east edge. The group is
-centred on the core's mid-height, in line with the 30.24 um corridor that
-carries the bus across the block. Bit b lies at y = 616.14 + 0.42 b um from
-the die's south edge on both sides (pin centres). The neighbours
+check in CI confirms. ``pt_in[0]`` is at the south end of the group on the
+west edge, and the bits rise northward one 0.42 um track apart to
+``pt_in[71]`` at the north end. Even bits are on Metal3 and odd bits on
+Metal5. ``pt_out`` is in the same order on the east edge, at the same
+heights. Bit b lies at y = 616.14 + 0.42 b um on both edges, in line with the
+30.24 um corridor that carries the bus across the block. The neighbours
 should place their matching pins in the same order, so that no bit crosses
 another at either edge.
 
-The sample and decision pins lie 20 to 140 um north of the pass-through group,
-and the estimate pins 20 to 240 um north of it. The north pins lie in the gap
-east of the sample memory S0, with their centres between x = 1,652.64 um and
-x = 1,971.36 um from the die's west edge. These positions hold for the
-outline fixed at RTL freeze (run signoff-1).
+Every bit is listed below, as ``make pin-table`` reads it from the committed
+abstract.
+
+.. include:: pass_through_pins.rst
 
 4 Clocks
 ========
@@ -114,45 +226,200 @@ are listed below.
 |          |            |            | pin.                                           |
 +----------+------------+------------+------------------------------------------------+
 
-The block closes its crossings between the two domains against that window.
-An ``aclk`` that arrives outside it, or that is made in any other way than by
-dividing ``clk``, breaks timing between the domains.
+The constraints model the window as a source latency of ``aclk``, 0.14 ns
+early and 0.45 ns late, and the paths between the domains are closed as
+synchronous paths against it. An ``aclk`` that arrives outside the window, or
+that is made in any other way than by dividing ``clk``, breaks timing between
+the domains.
 
-5 Resets
-========
+Inside the block the window is kept by delay cells at the root of the
+``aclk`` tree, 8 in this layout. They are added until the mean insertion delay
+of the 30 ``aclk`` registers that exchange data with ``clk`` equals that of
+the 128 ``clk`` registers on the other side, at the slow corner only. The
+arrivals at these boundary registers, from the clock report of the final
+stage with its extracted wires, are listed below.
+
+======  ==============  ===============  ==========  =====================
+Corner  clk mean (ns)   aclk mean (ns)   Difference  aclk after clk (ns)
+======  ==============  ===============  ==========  =====================
+Slow    1.549           1.578            +0.029      0.169 to 0.479
+Fast    0.685           0.674            -0.011      0.129 to 0.439
+======  ==============  ===============  ==========  =====================
+
+At sign-off in run int-1 the mean arrival over all flip-flops is 1.628 ns for
+``clk`` and 1.876 ns for ``aclk`` at the slow corner, and 0.696 ns and
+0.970 ns at the fast corner, where the ``aclk`` figures include the 0.295 ns
+midpoint of its source latency. The port registers lie within 0.031 ns of the
+mean of their clock, against a limit of 0.5 ns, and the worst clock-pin slew
+is 64 ps at the typical corner.
+
+5 Resets and test
+=================
+
+5.1 Resets
+----------
 
 ``rst_n`` and ``aresetn`` are active low and can be asserted and released at
-any time and in either order. Each is synchronized inside the block to its own
-clock, and in test mode each drives its domain directly. A core reset never
-disturbs the pass-through bus. A core reset inside an estimate packet ends it
-without ``est_last``, so the equalizer must discard a packet that it has not
-seen end. An aborted segment still sends a complete packet.
+any time and in either order. Each passes through a synchronizer of two
+flip-flops on its own clock, and in test mode each drives the reset pins of
+its domain directly from the port. The constraints bound the wire from
+``rst_n`` to its synchronizer to 8.695 ns and that from ``aresetn`` to
+17.39 ns, with no hold check. A core reset never disturbs the pass-through
+bus. A core reset inside an estimate packet ends it without ``est_last``, so
+the equalizer must discard a packet that it has not seen end. The outcome of
+each reset is given in the *CIR Tracker Interface*, section 10.
+
+5.2 Test mode and scan
+----------------------
+
+The test ports are listed below.
+
+=============  ====  =====  =========================================================
+Port           Dir   Width  Function
+=============  ====  =====  =========================================================
+``test_mode``  in    1      Bypasses the reset synchronizers and forces the enables
+                            of the seven SRAMs off
+``scan_en``    in    1      Shift enable of all flip-flops and test enable of all
+                            clock gates
+``scan_in``    in    8      Chain inputs
+``scan_out``   out   8      Chain outputs
+=============  ====  =====  =========================================================
+
+``test_mode`` must be raised only while the tracker is idle and both streams
+are quiet (*CIR Tracker Interface*, section 11). Scan shifts at 25 MHz, with
+``clk`` and ``aclk`` both at 40 ns and ``aclk`` in the same window after
+``clk`` as in mode func. The port budgets of mode shift are given in the
+*CIR Tracker Interface*, section 2. The 4,651 flip-flops form 8 chains, and
+chain i runs from ``scan_in[i]`` to ``scan_out[i]`` with no inversion. No
+chain mixes the two clocks. The chains of the final layout are listed below.
+
+=====  =========  ======
+Chain  Clock      Length
+=====  =========  ======
+0      ``clk``    654
+1      ``clk``    654
+2      ``clk``    655
+3      ``clk``    654
+4      ``clk``    655
+5      ``clk``    654
+6      ``clk``    655
+7      ``aclk``   70
+=====  =========  ======
+
+``scan_en`` reaches 4,720 enables, the 4,651 flip-flops and the 69 clock
+gates (67 on ``clk``, 2 on ``aclk``), through a balanced tree of 677 buffers.
+The tree is 5 buffers deep and no buffer drives more than 8 pins. The clock
+gates wrap ``sg13g2_slgcp_1``, and ``scan_en`` holds all gates open while
+it shifts.
+
+These figures come from ``make check-scan`` on the final layout of run int-1,
+which passed all items. The scan shift simulation of the routed netlist
+(``make scan-shift``) shifted 719 bits through each chain at 40 ns and
+returned all bits, with none wrong or unknown. In run int-1 mode shift has
++18.979 ns of setup slack at the slow corner and +0.049 ns of hold slack at
+the fast corner.
 
 6 Power
 =======
 
 The supply pins of the block, VDD and VSS, are TopMetal1 straps of 3.2 um that
-run north-south over the whole height of the die. VDD and VSS alternate 37.8 um
-apart, so each net has a strap every 75.6 um. In the current layout the VDD
-straps are centred at x = 28.5 + 75.6 k um from the die's west edge and the
-VSS straps 37.8 um east of each. TopMetal2 belongs to the chip, and the block
-places nothing on it. The chip's TopMetal2 grid of 75.6 um pitch runs
-east-west across the block and connects to the TopMetal1 straps where it
-crosses them.
+run north-south. VDD and VSS alternate 37.8 um apart, so each net has a strap
+at a pitch of 75.6 um. The full-height VDD straps are centred at x = 28.5 + 75.6 k um
+from the west die edge and the VSS straps 37.8 um east of each. Short VDD
+straps stand in the channels beside the SRAMs. The abstract holds 84 shapes of
+VDD and 78 of VSS.
 
-The static IR drop budget is shared between the levels, because their drops
-add. The block's share is 3% per rail, analyzed with the supply fed at those
-crossings. The chip grid's own drop down to the crossings is not part of it and
-must be held within the chip's share. In run signoff-1 the block's static
-drop is 0.08%, with each supply fed over all its TopMetal1 pin shapes rather
-than at the crossings alone.
+The chip's TopMetal2 grid runs east-west across the block and feeds it where
+it crosses a TopMetal1 strap of the same net. The chip must place the block
+so that its straps lie at the heights below, measured from the south die edge
+with k counting from 0.
 
-7 Open items
+======  =========  ===================  ======  ===========
+Net     Width      Strap centre y (um)  Straps  Feed points
+======  =========  ===================  ======  ===========
+VDD     10 um      26.46 + 75.6 k       17      456
+VSS     10 um      64.26 + 75.6 k       16      416
+======  =========  ===================  ======  ===========
+
+The TopVia2 cuts at the crossings belong to the chip. The static IR drop
+budget is shared between the levels, because their drops add. The block's
+share is 3% per rail, analyzed with one ideal feed point at the centre of
+each crossing. The drop of the chip grid down to the crossings is not part
+of it and must be held within the chip's share.
+
+The static drop of run int-1 is listed below. It is taken at the typical
+corner (1.2 V) with the power of the sustained workload, 29.4 mW.
+
+======  ================  ======================  =========================================
+Net     Worst drop        Worst at (um)           Average drop
+======  ================  ======================  =========================================
+VDD     0.077% (0.92 mV)  1,990.5, 680.2          0.118 mV
+VSS     0.081% (0.97 mV)  695.1, 608.8            0.116 mV
+======  ================  ======================  =========================================
+
+The worst VDD point lies at the output buffer of ``pt_out[52]`` at the east
+core edge, and the worst VSS point at a repeater of the pass-through hop just
+south of its corridor.
+
+7 Fill and density
+==================
+
+The block is delivered filled. The fill is added to the merged GDS only, so
+the DEF and the database hold none. It is drawn in rectangles that keep the
+kit's spacings to all other shapes of their layer, and it leaves TopMetal2
+to the chip. Where each layer is filled is listed below, with the fill's
+share of the die in the layout of run int-1 and the global density of each
+layer, drawn shapes and fill together, as the kit's density rules measured it
+in run signoff-3. GatPoly, which is not filled, has 24.18% against a minimum
+of 15%, and no 800 um window of any layer falls below its bound.
+
+==========  ==============================  ================  ===========
+Layer       Filled                          Fill of the die   Density
+==========  ==============================  ================  ===========
+Activ       Outside every cell and SRAM     4.88%             36.23%
+Metal1      Outside the SRAMs               25.11%            48.72%
+Metal2      Outside the SRAMs               28.26%            41.15%
+Metal3      Outside the SRAMs               26.94%            41.92%
+Metal4      Outside the SRAMs               30.23%            45.20%
+Metal5      Everywhere                      37.22%            49.80%
+TopMetal1   Everywhere                      34.72%            43.52%
+TopMetal2   Not filled                      0%                0.00%
+==========  ==============================  ================  ===========
+
+Sign-off runs the kit's density rules in a second configuration with the same
+limits. The global TopMetal2 density (rule TM2.c, at least 25%) stays open for
+the block, because the block draws nothing on TopMetal2. The chip's straps of
+section 6 cover 26% of the die.
+
+8 Open items
 ============
 
-The following is not yet built or not yet fixed.
+The following items remain open at hand-off, each with its reason.
 
-* The LEF abstract and the Liberty timing models of section 2, and the
-  packaging of all views for hand-off.
-* The static IR drop with the supply fed only at the crossings of the chip's
-  TopMetal2 grid.
+* The global TopMetal2 density (TM2.c) is met only with the chip's grid over
+  the block, because TopMetal2 belongs to the chip.
+* The timing models and the SPEF rest on the final stage's extraction, which
+  gives less wire resistance than sign-off's. The models can be up to about
+  0.1 ns optimistic at the slow corner on the long west input wires, so the
+  chip should keep that margin at the sample and decision inputs.
+* The ``aclk`` delay cells are matched at the slow corner only. The fast
+  corner follows within 0.011 ns in this layout, but nothing holds it there.
+* Hold is thin at the fast corner. In run int-1 the worst hold slack is
+  +0.049 ns at the output ``axi_rdata[22]`` and +0.062 ns from ``pt_in[18]``
+  to its register, so the chip's skew and uncertainty at these ports must
+  stay small.
+* The IR drop is static, at the typical corner and the workload's average
+  power, with ideal feed points. The slow corner, dynamic drop, the
+  resistance of the chip grid and current density were not analyzed.
+* Test mode has a defined outcome only while the tracker is idle.
+* Five mutants of the testbench survive at seed 1. Each changes nothing at
+  the ports that the specification defines, which rests on reading the RTL
+  and not on a proof (*Testbench Mutant Runs*).
+* ``scan_en`` is held constant in both modes, so no timing check covers its
+  tree. It was last timed separately in run scanen-route, on an earlier
+  layout.
+* Run int-1 did not include the testbench, coverage, mutant, DRC, LVS or
+  rebuilt checks, and its goals check stopped for want of the testbench's
+  figures, so it gives no sign-off verdict for this layout.
+* The pin table of section 3.2 is regenerated by ``make pin-table`` after
+  ``make views``, and no check holds it equal to the committed abstract.
