@@ -203,13 +203,13 @@ The one fault found is listed below.
 +------+------------------------------------+----------+------------------------------------+----------------+
 | ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by     |
 +======+====================================+==========+====================================+================+
-| R18  | Section 9 of the specification     | Low      | Report both trees again on a       | Scan check of  |
-|      | says that the clk tree reaches 34  |          | layout of the changed RTL, or mark | each layout    |
-|      | clock gates, and section 9.1       |          | the figures as taken before the    | (enable        |
-|      | reports the scan enable tree for   |          | change. The depth limit of the     | depth).        |
-|      | 4,685 enables (run scanen-route).  |          | scan enable tree stays at 6        | Figures not    |
-|      | The changed RTL has 67 gates on    |          | levels, because ceil(log8(4,720))  | yet repeated.  |
-|      | clk and 4,720 scan enables (4,651  |          | is 5, as for 4,685.                |                |
+| R18  | Section 9 of the specification     | Low      | Both trees are reported again on   | Scan check of  |
+|      | says that the clk tree reaches 34  |          | the layout of the changed RTL (run | each layout    |
+|      | clock gates, and section 9.1       |          | signoff-3). The depth limit of the | (enable        |
+|      | reports the scan enable tree for   |          | scan enable tree stays at 6        | depth).        |
+|      | 4,685 enables (run scanen-route).  |          | levels, because ceil(log8(4,720))  | Sections 9 and |
+|      | The changed RTL has 67 gates on    |          | is 5, as for 4,685.                | 9.1 give run   |
+|      | clk and 4,720 scan enables (4,651  |          |                                    | signoff-3.     |
 |      | flip-flops and 69 gates). Both     |          |                                    |                |
 |      | sets of figures come from layouts  |          |                                    |                |
 |      | of the RTL before the change, so   |          |                                    |                |

@@ -584,13 +584,16 @@ mode func at the slow corner is +1.128 ns, with ideal clocks and parasitics
 estimated from placement. The worst paths run from a lane's product into a
 quadrant sum, and from the reads of S0 and E0 into their registers.
 
-After the clock trees and routing (run signoff-1, commit 673f4f5), the worst
-setup slack is +1.122 ns, on the reads of E0 into their registers in the
-tree, where the macro's clock-to-output takes 6.9 ns of the 8.4 ns arrival.
-The worst broadcast paths, from the lane controls into the 26-bit
-accumulators, keep +1.189 ns. On both, wire RC is under 0.5% of the delay.
-The run record *Post-Route Reduction Tree and Broadcast Paths*, sections 2
-and 3, lists the ten worst paths of each unit with their cell and wire delay.
+After the clock trees and routing of the clock-gated RTL (run signoff-3,
+commit 4f7f580), the worst setup slack is +1.164 ns, on the reads of E0 into
+their registers in the tree, where the macro's clock-to-output takes 6.9 ns
+of the 8.6 ns arrival. The reduction tree keeps +1.181 ns (a lane's product
+into a quadrant sum), the control broadcast +1.229 ns (a lane control into
+the 26-bit accumulators) and the data broadcast +1.731 ns (the broadcast
+error into a lane's product). Wire delay is at most 0.05 ns on any of these
+paths. The run record *Post-Route Reduction Tree and Broadcast Paths*,
+sections 2 to 5, lists the ten worst paths of each group with their cell and
+wire delay.
 
 7.6 Outline
 -----------
@@ -624,16 +627,19 @@ The earlier estimate of 500,000 to 535,000 um2 of cells had given a core of
 
 The sustained testbench run reads SWEEP_MAX over AXI and measures the update
 latency at the ports over eight segments, including two lag steps from 48 to
-0 symbols. It prints the longest sweep as ``FIGURE sweep_cycles``, the largest
-latency as ``FIGURE update_latency`` and the number of completed segments
-without an update as ``FIGURE missed_updates``. Its results are listed below.
+0 symbols. It clears SWEEP_MAX after each reading that is not zero, so that
+every sweep is logged with its length. It prints the longest sweep as
+``FIGURE sweep_cycles``, the largest latency as ``FIGURE update_latency`` and
+the number of completed segments without an update as ``FIGURE
+missed_updates``. Its results are listed below, and every sweep and segment
+of run signoff-3 is in the run record *Sustained Workload Run*.
 
 =====================  ==========  =============  ==========  ================================
 Figure                 Limit       Design         Measured    Run
                                    ceiling
 =====================  ==========  =============  ==========  ================================
-sweep_cycles           872         843 average    837         Sustained run (workload),
-                                   (section 7.3)              commit d9bed7f, LANES = 32
+sweep_cycles           872         843 average    837         Sustained run (workload)
+                                   (section 7.3)              of signoff-3, commit 4f7f580
 update_latency         8,800       8,692          8,502       Same run
 missed_updates         0           0              0           Same run
 =====================  ==========  =============  ==========  ================================
@@ -791,15 +797,71 @@ Nearly all of the drop lies in the Metal1 rails and the vias below the
 straps. With each supply fed over all its TopMetal1 pin shapes instead, the
 same layout drops 0.082% on VDD and 0.085% on VSS (run ir-pins).
 
+8.6 Fill and density
+--------------------
+
+The chip's fill does not enter a hardened block whose abstract covers its
+area, so the block is delivered filled to the kit's density rules on every
+layer that it owns. Fill is drawn into the merged GDS, on the fill datatype
+(22) of Activ and Metal1 to TopMetal1, in a cell placed once in the block's top
+cell. The database and the DEF carry no fill, so neither the router's check
+nor parasitic extraction sees it. The kit's DRC deck checks its spacing.
+
+Each layer is filled with the largest rectangle first, and the smaller ones
+go into the space that remains. The sizes and spaces are listed below, in um.
+
+=========  ===============================  =========  ============  ========  ============
+Layer      Rectangles                       To shapes  Between fill  Die edge  Kept out of
+=========  ===============================  =========  ============  ========  ============
+Activ      4.8 x 4.8, 2.4 x 2.4, 1.2 x 1.2  1.5        0.6           1.5       Cells, SRAMs
+Metal1     4.8 x 2.4, 2.4 x 2.4, 1.2 x 1.2  0.45       0.6           1.0       SRAMs
+Metal2     4.8 x 4.8, 2.4 x 2.4, 1.2 x 1.2  0.6        0.6           1.0       SRAMs
+Metal3     4.8 x 4.8, 2.4 x 2.4, 1.2 x 1.2  0.6        0.6           1.0       SRAMs
+Metal4     4.8 x 4.8, 2.4 x 2.4, 1.2 x 1.2  0.6        0.6           1.0       SRAMs
+Metal5     4.8 x 4.8, 2.4 x 2.4, 1.2 x 1.2  0.6        0.6           1.0
+TopMetal1  8 x 8, 5 x 5                     3.2        3.2           3.2
+=========  ===============================  =========  ============  ========  ============
+
+No device layer may be added over a cell, so Activ fill lies only in the core
+margins and in the halos around the SRAMs. Inside the rows, Activ comes from
+the cells themselves, fill cells included. Metal1 fill lies
+between the rails of the rows, mostly over fill cells. Metal1 to Metal4 keep
+out of the SRAMs, whose own wiring fills those layers.
+
+The global densities that the density rules of sign-off measured in run
+signoff-3, on the layout of the clock-gated RTL, are listed below with the
+kit's bounds.
+
+==========  =======  =======  =======
+Layer       Minimum  Maximum  Density
+==========  =======  =======  =======
+Activ       35%      55%      36.23%
+GatPoly     15%               24.18%
+Metal1      35%      60%      48.72%
+Metal2      35%      60%      41.15%
+Metal3      35%      60%      41.92%
+Metal4      35%      60%      45.20%
+Metal5      35%      60%      49.80%
+TopMetal1   25%      70%      43.52%
+TopMetal2   25%      70%      0.00%
+==========  =======  =======  =======
+
+Every 800 um window of Activ lies between 25% and 65%, and every one of
+Metal1 to Metal5 between 25% and 75%. The chip's TopMetal2 straps of
+section 8.5 bring that layer's density, so its global rule (TM2.c) is the one
+rule that stays open for the block. It is listed as pending in the sign-off
+configuration that adds the density rules.
+
 9 Clock tree
 ============
 
 ``clk`` and ``aclk`` enter in the north pin gap. The ``clk`` tree reaches
-4,581 flip-flops, the nine SRAM clock pins and the 34 clock gates, and the
-``aclk`` tree the 70 flip-flops of the register file. Every net of both trees
-drives at most 8 pins, the kit's fanout limit. The tree builder's skew is
-bounded to 0.1 ns, which keeps each SRAM clock pin within 0.072 ns before the
-mean of the ``clk`` flip-flops.
+4,581 flip-flops and the nine SRAM clock pins, 3,420 of the flip-flops through
+67 clock gates, and the ``aclk`` tree the 70 flip-flops of the register file,
+55 of them through 2 gates. Every net of both trees drives at most 8 pins, the
+kit's fanout limit. The tree builder's skew is bounded to 0.1 ns, which keeps
+each SRAM clock pin within 0.076 ns before the mean of the ``clk``
+flip-flops.
 
 The ``aclk`` tree is about 1 ns shorter than the ``clk`` tree, so delay cells
 are placed in series at its root until the registers on each side of the
@@ -809,17 +871,18 @@ ports. Port budgets count from the mean clock arrival at the port registers,
 so both constraint files are read again once the trees stand, and setup and
 hold are repaired in both modes with the output ports included.
 
-The figures of run signoff-1 are listed below.
+The figures of run signoff-3 are listed below. The boundary figures come from
+the clock report of the final stage of that layout.
 
 ====================================  ==============================
 Figure                                Value
 ====================================  ==============================
-Mean arrival, clk (slow, fast)        1.421 ns, 0.622 ns
-Mean arrival, aclk (slow, fast)       1.699 ns, 0.889 ns
+Mean arrival, clk (slow, fast)        1.628 ns, 0.696 ns
+Mean arrival, aclk (slow, fast)       1.876 ns, 0.970 ns
 Skew                                  0.085 ns
-Port registers from the mean          0.021 ns
-Clock-pin slew, typical corner        62 ps
-Boundary, aclk after clk (slow)       0.18 to 0.49 ns
+Port registers from the mean          0.031 ns
+Clock-pin slew, typical corner        64 ps
+Boundary, aclk after clk (slow)       0.17 to 0.48 ns
 Boundary, aclk after clk (fast)       0.13 to 0.44 ns
 ====================================  ==============================
 
@@ -850,21 +913,24 @@ ceil(log8(n)) + 1 levels, which is 6 for 4,097 to 32,768 enables.
 Both modes hold ``scan_en`` by case analysis, so no timed path runs through
 the tree. Its edge is reported on the routed layout in mode shift, one corner
 at a time, with ``scan_en`` given the 16 ns input budget of that mode. The
-figures of run scanen-route, with the parasitics that sign-off extracted for
+figures of run signoff-3, with the parasitics that sign-off extracted for
 each corner, are listed below.
 
 ====================================  ==============================
 Figure                                Value
 ====================================  ==============================
-Enables                               4,685
-Buffers by level, from the pin        1, 2, 10, 74, 586
+Enables                               4,720 (4,651 flip-flops,
+                                      69 clock gates)
+Buffers by level, from the pin        1, 2, 10, 74, 590
 Depth, largest fanout                 5, 8
-Delay from the pin (slow, fast)       1.851 ns, 0.769 ns
-Worst slew in the tree (slow, fast)   0.326 ns, 0.178 ns
-Setup slack at the enables (slow)     20.871 ns
-Hold slack at the enables (fast)      0.099 ns
+Delay from the pin (slow, fast)       2.084 ns, 0.884 ns
+Worst slew in the tree (slow, fast)   0.726 ns, 0.277 ns
+Setup slack at the enables (slow)     20.531 ns
+Hold slack at the enables (fast)      0.082 ns
 ====================================  ==============================
 
+The worst slew lies at the test enables of the lane clock gates, which are
+clustered with flip-flops far from them.
 The slew limit of the enables in the kit's Liberty is 2.51 ns. The figures
 before the tree was built, and the effect on the clock trees, are given in the
 run record *Scan Enable Tree*.

@@ -147,14 +147,45 @@ testbench runs were repeated with the testbench of commit fd41f92 at seeds 1
 and 2, and all passed. The mutants that survive and their reasons are in
 *Testbench Mutant Runs*, section 5.
 
-5 Not run
+5 Routed layout and whole sign-off
+==================================
+
+The gated RTL was then taken through the clock trees, routing and the GDS
+with the scan_en tree of the *Scan Enable Tree* record. Run int-1 ran 22
+sign-off checks on that layout, and run signoff-3 (commit 4f7f580) was a
+whole sign-off run on it, which ended with SIGNOFF PASS. The figures of
+signoff-3 and of signoff-2, the last whole run before the change, are listed
+below. Power is sign-off's, at the typical corner on the workload run
+simulated on the final netlist. The gate enable slack is the worst setup
+check at a ``GATE`` pin in mode func at the slow corner, from sign-off's
+timing tables.
+
+==================================  ===============  ===============
+Figure                              signoff-2        signoff-3
+==================================  ===============  ===============
+Clock gates                         34               69
+Flip-flops behind a gate            2,591 (55.7%)    3,475 (74.7%)
+Cells placed, without fill          32,799           31,634
+Cells in synthesis (sign-off)       27,586           26,299
+Power                               33.631 mW        29.409 mW
+Clock network power                 not recorded     5.981 mW
+Worst gate enable setup, slow       +3.241 ns        +2.212 ns
+Setup, hold (worst)                 +1.122, +0.042   +1.164, +0.049
+==================================  ===============  ===============
+
+The worst gate enable now runs from the core reset synchronizer, through the
+term that holds a gate open in reset, to a stream entry gate of capture. The
+gating hold checks at the fast corner keep at least +0.366 ns. The routed
+layout has 1,165 cells fewer than signoff-2's, of which 1,287 fewer come from
+synthesis, while the scan_en tree and the larger clock trees add buffers. The equivalence of
+the final netlist (make equiv, exit 0), gate-level simulation, the four-state
+runs and the scan shift simulation passed on this layout.
+
+6 Not run
 =========
 
-The clock trees, routing, the final netlist's equivalence and the whole
-sign-off were not run on the new RTL, so the gated trees, the clock-gating
-checks after the tree, hold, the skew at the port registers (the estimate
-outputs now sit behind a gate) and power are unchecked. Gate-level simulation
-was not run. The two-state simulator warns that five arrays of capture
-(``fifo_mem``, ``unpack_word``, ``unpack_stop``, ``stream_word``,
-``stream_window``) are written from blocks on different gated clocks. The
-warning does not change the result, and every run passed.
+Power was measured at the typical corner only, on the workload run without
+cell delays, so glitch power is left out. The two-state simulator warns that
+five arrays of capture (``fifo_mem``, ``unpack_word``, ``unpack_stop``,
+``stream_word``, ``stream_window``) are written from blocks on different
+gated clocks. The warning does not change the result, and every run passed.

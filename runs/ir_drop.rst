@@ -85,12 +85,18 @@ last VDD strap at x = 1,918.5 um, which are fed from one side. The worst VSS
 point lies in the row of repeaters of the pass-through hop along the north
 edge of the corridor, between the VSS straps at x = 519.9 and 595.5 um. Both nets stay far below the limit of 3%, so the grid is kept.
 
-4 Not run or not checked
+4 Whole run on the gated layout
+===============================
+
+Run signoff-3, the whole sign-off run on the layout of the clock-gated RTL
+(commit 4f7f580), read the fragment through the configuration and fed both
+nets at the 872 crossings. At its workload power of 29.4 mW the worst static
+drop is 0.918 mV (0.077%) on VDD and 0.968 mV (0.081%) on VSS, against the
+limit of 3% per rail.
+
+5 Not run or not checked
 ========================
 
-* Only the power and ir checks ran with the fragment. The lock and grid
-  checks were run once on the changed configuration and passed. No whole
-  sign-off run has read it yet.
 * The feed points are ideal. The resistance of the chip's TopMetal2 straps
   and of the TopVia2 cuts is the chip's share and is not modelled.
 * The drop is static, at the typical corner and the workload's average
@@ -98,5 +104,7 @@ edge of the corridor, between the VSS straps at x = 519.9 and 595.5 um. Both net
 * Current density was not judged. The largest current in one segment of the
   solved grid was 0.127 mA on VDD and 0.139 mA on VSS, not compared with the
   kit's limits.
-* ``make signoff`` neither regenerates nor compares the fragment. It must be
-  regenerated and committed whenever the TopMetal1 straps move.
+* The fragment is regenerated from the final DEF and compared with the
+  committed one by ``make power-sources-check``, which ``make signoff`` and
+  CI run. It must be regenerated and committed whenever the TopMetal1 straps
+  move.

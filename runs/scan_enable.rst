@@ -152,14 +152,37 @@ flow with a placement density of 0.552 in place of 0.55 gave 786 buffers and
 0.2 ns more latency, and building the scan_en tree after the repairs in place
 of before them gave 967.
 
-6 Not run or open
+6 On the gated layout
+=====================
+
+The RTL then gained 35 clock gates, so the tree was built again by the
+placement of the gated RTL. In run signoff-3 (commit 4f7f580) it reaches
+4,720 enables (4,651 flip-flops and 69 clock gates) through 677 buffers, 1,
+2, 10, 74 and 590 by level, 5 deep. ``make scan-enable-report`` on that
+layout, with the parasitics of signoff-3, gave the following.
+
+========================================  ===============
+Figure                                    signoff-3
+========================================  ===============
+Delay from the pin, slow, fast            2.084, 0.884 ns
+Worst slew in the tree, slow, fast        0.726, 0.277 ns
+Setup slack at the enables, slow          +20.531 ns
+Hold slack at the enables, fast           +0.082 ns
+Setup, mode shift, slow                   +18.979 ns
+Hold, mode shift, fast                    +0.049 ns
+========================================  ===============
+
+The worst slew lies at the test enables of lane clock gates, which the
+clustering by count put with flip-flops far from them. It is well within the
+2.51 ns limit of the enables, but above the 0.3 ns that the sizing aimed at
+from placement estimates. Run signoff-3 passed every check, the clocks check
+among them, with the SRAM clock pins up to 0.076 ns before the mean.
+
+7 Not run or open
 =================
 
-* No whole sign-off run was made on scanen-route. The clocks check, which
-  judges the port registers and clock-pin slew, did not run, so the clock
-  tree figures of section 5 are not judged. The figures of the *CIR Tracker
-  Specification*, section 9, and of the README are those of signoff-1.
-* The GDS was not merged, and DRC and LVS did not run on the new layout.
+* No whole sign-off run was made on scanen-route itself, nor a GDS merge,
+  DRC or LVS. The whole run signoff-3 covers the tree on the gated layout.
 * The larger ``clk`` tree was not looked into further. Its SRAM clock pins
   reach up to 0.090 ns before the mean, where the specification gives
   0.072 ns for signoff-1.

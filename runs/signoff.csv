@@ -2,16 +2,32 @@ name,figure,value
 cir_tracker,bench_missed_updates,0
 cir_tracker,bench_sweep_cycles,837
 cir_tracker,bench_update_latency,8502
-cir_tracker,cell_area_um2,564788
+cir_tracker,cell_area_um2,558206
 cir_tracker,core_area_um2,2.45726e+06
 cir_tracker,die_area_um2,2.52645e+06
-cir_tracker,excepted_endpoints,9158
+cir_tracker,excepted_endpoints,9228
 cir_tracker,exceptions,16
-cir_tracker,hold_slack_ns,0.041778
+cir_tracker,hold_slack_ns,0.048932
 cir_tracker,max_delays_ns,66.085
 cir_tracker,period_ns,8.695
-cir_tracker,power_mw,33.6309
-cir_tracker,setup_slack_ns,1.12173
-cir_tracker,synth_cells,27586
-cir_tracker,timed_endpoints,28353
-cir_tracker,wire_length_um,1.8249e+06
+cir_tracker,power_mw,29.4088
+cir_tracker,setup_slack_ns,1.16388
+cir_tracker,synth_cells,26299
+cir_tracker,timed_endpoints,28377
+cir_tracker,wire_length_um,1.85647e+06
+cir_tracker_density,bench_missed_updates,0
+cir_tracker_density,bench_sweep_cycles,837
+cir_tracker_density,bench_update_latency,8502
+cir_tracker_density,cell_area_um2,558206
+cir_tracker_density,core_area_um2,2.45726e+06
+cir_tracker_density,die_area_um2,2.52645e+06
+cir_tracker_density,excepted_endpoints,9228
+cir_tracker_density,exceptions,16
+cir_tracker_density,hold_slack_ns,0.048932
+cir_tracker_density,max_delays_ns,66.085
+cir_tracker_density,period_ns,8.695
+cir_tracker_density,power_mw,29.4088
+cir_tracker_density,setup_slack_ns,1.16388
+cir_tracker_density,synth_cells,26299
+cir_tracker_density,timed_endpoints,28377
+cir_tracker_density,wire_length_um,1.85647e+06
