@@ -593,7 +593,7 @@ the 26-bit accumulators) and the data broadcast +1.731 ns (the broadcast
 error into a lane's product). Wire delay is at most 0.05 ns on any of these
 paths. The run record *Post-Route Reduction Tree and Broadcast Paths*,
 sections 2 to 5, lists the ten worst paths of each group with their cell and
-wire delay.
+wire delay, on the same layout rebuilt by run signoff-4.
 
 7.6 Outline
 -----------
@@ -632,14 +632,14 @@ every sweep is logged with its length. It prints the longest sweep as
 ``FIGURE sweep_cycles``, the largest latency as ``FIGURE update_latency`` and
 the number of completed segments without an update as ``FIGURE
 missed_updates``. Its results are listed below, and every sweep and segment
-of run signoff-3 is in the run record *Sustained Workload Run*.
+of run signoff-4 is in the run record *Sustained Workload Run*.
 
 =====================  ==========  =============  ==========  ================================
 Figure                 Limit       Design         Measured    Run
                                    ceiling
 =====================  ==========  =============  ==========  ================================
 sweep_cycles           872         843 average    837         Sustained run (workload)
-                                   (section 7.3)              of signoff-3, commit 4f7f580
+                                   (section 7.3)              of signoff-4, commit 62903a0
 update_latency         8,800       8,692          8,502       Same run
 missed_updates         0           0              0           Same run
 =====================  ==========  =============  ==========  ================================

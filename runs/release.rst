@@ -1,0 +1,123 @@
+.. ----------------------------------------------------------------------------
+.. release.rst   Release 1.0 runs and sign-off excerpts
+.. ----------------------------------------------------------------------------
+
+=============
+Release 1.0
+=============
+
+1 Runs
+======
+
+Release 1.0 is the layout of the clock-gated RTL with the scan_en tree, the
+feed points at the chip grid and the fill of the merged GDS. It was signed
+off by two runs in a clean checkout of commit 62903a0, placed beside the
+locked limits so that the lock check compares them, with an empty build
+folder and an empty HOME.
+
+* Run signoff-4 is ``make -j2 THREADS=8 signoff``. It rebuilt the level from
+  the RTL to the filled GDS and the hand-off views, ran both sign-off
+  configurations at once and then the project's own checks. The target took
+  38 minutes, of which the density configuration's DRC took 28.
+* Run release-1 is ``signoff run signoff/cir_tracker.toml --release`` on the
+  same build, started once the views stood, on three threads.
+
+The final DEF of signoff-4 is the same file as that of signoff-3 (commit
+4f7f580, in the project's folder), and the abstract and both timing models it
+built equal those committed in ``views/``. The commits after 62903a0 change
+documents and generated reports only. The release commit is tagged ``v1.0``.
+
+2 Verdicts
+==========
+
+The verdicts of the three sign-off calls are listed below.
+
+==============  ======================  ==================================================
+Run             Configuration           Verdict
+==============  ======================  ==================================================
+signoff-4       cir_tracker             SIGNOFF PASS, 31 passed, frozen, levels and
+                                        faults not applicable
+signoff-4       cir_tracker_density     SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+release-1       cir_tracker, release    SIGNOFF PASS, 31 passed, frozen, levels and
+                                        faults not applicable
+==============  ======================  ==================================================
+
+The main configuration of signoff-4 printed these lines::
+
+    PASS lock 2 of 2 items passed, 0 s
+    PASS rebuilt 3 of 3 items passed, 1 s
+    PASS bench 13 of 13 items passed, 42 s
+    PASS slack 39 of 39 items passed, 128 s
+    PASS clocks 16 of 16 items passed, 282 s
+    PASS power 4 of 4 items passed, 383 s
+    PASS gatesim 18 of 18 items passed, 411 s
+    PASS rtl 7 of 7 items passed, 596 s
+    PASS ir 2 of 2 items passed, 627 s
+    PASS mutants 2 of 2 items passed, 735 s
+    PASS lvs 13 of 13 items passed, 741 s
+    PASS drc 3 of 3 items passed, 1670 s
+    PASS goals 4 of 4 items passed, 0 s
+    PASS record 18 of 18 items passed, 0 s
+    SIGNOFF PASS cir_tracker: 31 passed; not applicable: frozen, levels, faults
+
+The density configuration differs only in its DRC, which adds the kit's
+density rules::
+
+    OPEN  drc          3 of 4 items passed, 1693 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+            at (1000.56, 631.26) in cir_tracker [open: TopMetal2 belongs to the chip grid,
+            which brings its density; the block draws nothing on it]
+    SIGNOFF OPEN cir_tracker_density (not signed off): 30 passed; open: drc; ...
+
+A release of over 10,000 cells leaves the kit's extra rules out of DRC, which
+the release run noted. The extra rules passed in signoff-4::
+
+    PASS  drc          3 of 3 items passed, 1038 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cir_tracker: 31 passed; not applicable: frozen, levels, faults
+
+3 Figures
+=========
+
+The main figures of signoff-4 are listed below. They equal those of signoff-3
+and of release-1, and ``runs/signoff.csv`` holds them.
+
+==============================  ===================================
+Figure                          Value
+==============================  ===================================
+Setup, worst                    +1.164 ns (func, slow)
+Hold, worst                     +0.049 ns (func, fast)
+Cells synthesized, placed       26,299, 31,634 without fill
+Utilization                     46.6%
+Die area                        2,526,454 um2
+Wire length                     1.857 m
+Power, workload, typical        29.409 mW
+IR drop, VDD and VSS            0.077%, 0.081%
+Skew, port registers, slew      0.085 ns, 0.031 ns, 64 ps
+Sweep, latency, missed          837, 8,502, 0
+Coverage, lines and branches    100%, 99.0%
+Mutants, all and control        26 of 30, 19 of 20
+==============================  ===================================
+
+4 Project checks
+================
+
+``make signoff`` then ran the project's own checks on the rebuilt layout, and
+each passed: the feed-point fragment and the pass-through pin table equal
+those regenerated from the layout, the views agree with the layout and with
+sign-off's port slacks, the floorplan and scan targets hold, every chain
+shifts 719 bits at 40 ns with no wrong or unknown bit, and the four-state
+runs end with no control output unknown. In the same checkout the planted
+faults of the view check, the path report and the sustained record were each
+rejected (``make check-views-fails``, ``make paths-fails``, ``make
+sustained-fails``), and ``make paths`` and ``make sustained`` wrote the
+post-route report and the sustained-run record from signoff-4's output.
+
+5 Not run
+=========
+
+The density configuration was not run with ``--release``. Nothing in the
+sign-off covers the timing effect of the GDS fill, which neither extraction
+nor the router's check sees, or the resistance of the chip's TopMetal2 straps
+behind the feed points.
