@@ -25,12 +25,19 @@ folder and an empty HOME.
 The final DEF of signoff-4 is the same file as that of signoff-3 (commit
 4f7f580, in the project's folder), and the abstract and both timing models it
 built equal those committed in ``views/``. The commits after 62903a0 change
-documents and generated reports only. The release commit is tagged ``v1.0``.
+documents and generated reports only.
+
+Both runs were repeated in a clean checkout of commit bb87578, which holds
+this record's first version and the README of the release. Run signoff-5
+(``make -j2 THREADS=8 signoff``) and run release-2 (the release run on its
+build) gave the same verdicts as signoff-4 and release-1 on a final DEF equal
+to theirs. The commit after bb87578 corrects documents only, and it is the
+one tagged ``v1.0``.
 
 2 Verdicts
 ==========
 
-The verdicts of the three sign-off calls are listed below.
+The verdicts of the sign-off calls are listed below.
 
 ==============  ======================  ==================================================
 Run             Configuration           Verdict
@@ -40,6 +47,9 @@ signoff-4       cir_tracker             SIGNOFF PASS, 31 passed, frozen, levels 
 signoff-4       cir_tracker_density     SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
 release-1       cir_tracker, release    SIGNOFF PASS, 31 passed, frozen, levels and
                                         faults not applicable
+signoff-5       cir_tracker             SIGNOFF PASS, 31 passed
+signoff-5       cir_tracker_density     SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+release-2       cir_tracker, release    SIGNOFF PASS, 31 passed
 ==============  ======================  ==================================================
 
 The main configuration of signoff-4 printed these lines::

@@ -17,12 +17,12 @@ testbench figures:
 
 ::
 
-    signoff run signoff/cir_tracker.toml --out build/lead/wide -j 6 --only \
+    signoff run signoff/cir_tracker.toml --out OUT -j 6 --only \
       coverage,gatesim,size,equiv,rtl,structure,crossings,placement,macros,grid,
       routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,
       constrained,exceptions,goals
 
-It took about nine minutes. This run decides what the next step must do. It is
+OUT was a scratch folder under ``build/``. It took about nine minutes. This run decides what the next step must do. It is
 not a sign-off of the block.
 
 2 Result

@@ -9,7 +9,9 @@ standard cells as placed, and a 72-bit pass-through bus crosses it from west
 to east.
 
 **Release 1.0**, tagged `v1.0`. The release runs are recorded in
-[runs/release.rst](runs/release.rst).
+[runs/release.rst](runs/release.rst): signoff-4 and release-1 at commit
+62903a0, repeated as signoff-5 and release-2 at commit bb87578, whose build
+inputs are the same.
 
 ![Routed layout](doc/images/routed.png)
 
@@ -21,8 +23,8 @@ pass-through corridor at mid-height. The placed layout is in
 
 ## Targets and results
 
-Each figure names the run that made it. Run signoff-4 is `make signoff` in a
-clean checkout of commit 62903a0: both sign-off configurations, whole runs in
+Each figure names the run that made it. Run signoff-4 is `make -j2 signoff`
+in a clean checkout of commit 62903a0: both sign-off configurations, whole runs in
 both modes at every corner on the routed layout and its merged, filled GDS,
 and the project's own checks. Run release-1 is `signoff run
 signoff/cir_tracker.toml --release` on the same build.
@@ -61,7 +63,7 @@ excerpts of the sign-off reports are in [runs/release.rst](runs/release.rst).
 ## Status
 
 The block is signed off. Run signoff-4 ended with SIGNOFF PASS for the main
-configuration (30 checks passed, the lock with the outline goal, the rebuilt
+configuration (31 checks passed, the lock with the outline goal, the rebuilt
 views and the record among them; frozen, levels and faults had nothing to
 judge), with SIGNOFF OPEN for the density configuration on its one pending
 row, and with every project check of `make signoff` passing. Run release-1
@@ -87,12 +89,15 @@ Not covered by the sign-off, or open:
   keeps 0.6 um from the wires of Metal2 to Metal5.
 - The IR drop feed points are ideal. The chip's TopMetal2 straps and vias are
   not modelled, and the drop is static at the typical corner only.
-- The timing models rest on the final stage's extraction, whose per-net
-  resistance is about a sixth of sign-off's. Their port slacks are within
-  0.12 ns of sign-off's ([doc/integration.rst](doc/integration.rst),
+- The timing models and the SPEF rest on the final stage's extraction, whose
+  per-net resistance is about a sixth of sign-off's, and the kit's
+  extraction rules hold one corner, so one SPEF serves both corners. The
+  models' output slacks are within 0.04 ns of sign-off's, and their input
+  slacks read up to 0.12 ns higher ([doc/integration.rst](doc/integration.rst),
   section 2.4).
 - The `aclk` tree is matched to `clk` at the slow corner only, and hold is
-  thin at the fast corner (+0.049 ns, into the pass-through's first stage).
+  thin at the fast corner (+0.049 ns at the output `axi_rdata[22]`, +0.062 ns
+  from `pt_in[18]` into the pass-through's first stage).
 - The rtl check settles 2 of 15,436 compare points (`u_tree.root_sum` bits)
   by 20,000 random cycles, not by proof. `make equiv` proves the final netlist.
 - Five mutants survive, with no effect at the ports that the specification
