@@ -282,3 +282,91 @@ top-level testbench, as in section 2.
 Scan capture was worked through the RTL only, because the project runs no
 capture patterns. The power of the gated block and a simulation of the final
 netlist with its delays were not run.
+
+5 Release 1.1 change
+====================
+
+The latency alarm of release 1.1 (*CIR Tracker Specification*, section 11)
+was reviewed twice in the same way as the plan. The change request was
+reviewed before it was written down, with findings R19 to R23, which it
+carries. The interface change, the RTL plan and the ECO plan were then
+reviewed before the RTL was written, with findings R24 to R29. The run names
+in the last column are runs of the release 1.1 testbench and checks of the
+ECO's sign-off configuration.
+
++------+------------------------------------+----------+------------------------------------+----------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by     |
++======+====================================+==========+====================================+================+
+| R19  | LIMIT is 8,800 and ``est_ready``   | High     | The comparison takes the timer's   | latency_alarm  |
+|      | is held low in the last packet     |          | carry, and a latency of 2^16       | (stall of over |
+|      | until 65,636 cycles after          |          | cycles or more is late whatever    | 65,536 cycles, |
+|      | completion. The 16-bit timer       |          | LIMIT holds. LATENCY keeps showing | LIMIT 0xFFFF)  |
+|      | wraps, LATENCY records 100 and     |          | the latency modulo 2^16.           |                |
+|      | LATE stays 0.                      |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R20  | The frozen check's kept layers     | High     | The ECO keeps no routing layer,    | frozen, run    |
+|      | hold signal wires too, and the     |          | and the run record compares the    | record of the  |
+|      | rerouted nets change Metal2 to     |          | supply nets' special wiring with   | ECO            |
+|      | TopMetal1, so keeping a supply     |          | 1.0's.                             |                |
+|      | layer fails.                       |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R21  | The 1.0 layout holds fill cells,   | High     | Released cells are locked around   | frozen         |
+|      | which the new cells displace, and  |          | every legalization, diodes         | (placement),   |
+|      | antenna repair legalizes without   |          | included, the displaced fill cells | goal           |
+|      | locks, so a released neighbour can |          | are listed as exceptions, and the  | cells_moved    |
+|      | move.                              |          | moved-cell goal counts logic       |                |
+|      |                                    |          | cells.                             |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R22  | A new flip-flop on a clock leaf    | High     | LIMIT loads behind the write gate  | electrical,    |
+|      | that already drives 8 pins makes   |          | of CTRL and STEP, and the ECO adds | clocks, goal   |
+|      | 9, and about 27 flip-flops are new |          | the leaf, scan enable, reset and   | cells_added    |
+|      | on ``aclk``. A gate for LIMIT      |          | hold buffers that the limit needs. |                |
+|      | alone would break the rule that    |          |                                    |                |
+|      | banks with one enable share a      |          |                                    |                |
+|      | gate.                              |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R23  | From a clean checkout the sign-off | High     | Each layout is extracted with      | rebuilt of     |
+|      | parasitics exist only after a      |          | sign-off's rules and RC corners    | both           |
+|      | sign-off run, which empties its    |          | into a folder of its own before    | configurations,|
+|      | folder first, so views built from  |          | its views are built. LEF and       | view check and |
+|      | them cannot be judged in the same  |          | Liberty are committed per layout,  | its planted    |
+|      | run.                               |          | the SPEFs are built only.          | fault          |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R24  | The carry's set condition read in  | High     | The carry is set when the 16-bit   | latency_alarm  |
+|      | three ways. Set at a timer of      |          | timer is 0 outside a start, so it  | (latencies of  |
+|      | 0xFFFF, LATE is set at a latency   |          | first reads 1 at a latency of      | 65,535, 65,536 |
+|      | of 65,535 with LIMIT 0xFFFF. Set   |          | 65,536.                            | and 65,537     |
+|      | at a latency of 0, a latency of    |          |                                    | with LIMIT     |
+|      | 65,536 is not late.                |          |                                    | 0xFFFF)        |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R25  | If the carry counted only in the   | Medium   | The carry runs in every state, and | latency_alarm  |
+|      | sweep states, a stall in the last  |          | a start wins over a wrap in the    | (long stall in |
+|      | packet would wrap unseen. If a     |          | same cycle.                        | the last       |
+|      | wrap won over a start, an idle     |          |                                    | packet, start  |
+|      | gap ending at a wrap would flag    |          |                                    | after a long   |
+|      | the next normal segment.           |          |                                    | idle gap)      |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R26  | The row for a read in the cycle of | Low      | The row is worded by edge. A read  | latency_alarm  |
+|      | LATE's event did not say which     |          | accepted at the recording edge     |                |
+|      | ``clk`` cycle. An event in the     |          | returns the old values, one at a   |                |
+|      | first half of the accepting        |          | later edge the new ones.           |                |
+|      | ``aclk`` cycle is already seen.    |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R27  | A scan flip-flop is 35 sites wide  | Medium   | Each new cell is placed on the     | frozen         |
+|      | and the largest fill cell 8. With  |          | nearest free or fill-only run of   | (placement),   |
+|      | every released cell locked, a new  |          | sites wide enough for it, only     | goal           |
+|      | cell at its centroid has no room   |          | those fill cells are removed, and  | cells_moved    |
+|      | unless the fill cells under it     |          | they are listed as exceptions.     |                |
+|      | alone are cleared.                 |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R28  | The goals on added cells and       | Medium   | The goals are set from the cone    | goals          |
+|      | rerouted nets had no figures, and  |          | patch before the layout runs.      | cells_added,   |
+|      | copying whole fan-in cones         |          |                                    | nets_rerouted  |
+|      | rebuilds the read multiplexer.     |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+
+| R29  | The released documents said that   | Low      | The interface and specification    | this document  |
+|      | every register bit lies in byte 0, |          | give byte 1, the aclk registers    | set            |
+|      | named only CTRL and STEP as aclk   |          | and the 1.1 counts.                |                |
+|      | registers, and gave the 1.0        |          |                                    |                |
+|      | flip-flop and chain counts.        |          |                                    |                |
++------+------------------------------------+----------+------------------------------------+----------------+

@@ -301,18 +301,21 @@ data on ``aclk``. Address bits 1:0 and the prot signals are ignored.
 * A read returns the register as it stands at the edge that accepts its
   address. A read accepted at or before the edge at which a write lands
   therefore returns the old value.
-* Every register bit lies in byte 0. ENABLE, CLEAR, STEP and the
-  write-one-to-clear bits act only when ``wstrb[0]`` is set. SWEEP_MAX and
-  LATENCY_MAX are cleared by any write, whatever its data and strobes.
-* A read of an unmapped offset (0x28 to 0xFC) returns 0 with SLVERR, and a
+* Every register bit lies in byte 0, except the upper byte of LIMIT in
+  LATENCY_LIMIT, which lies in byte 1. ENABLE, CLEAR, STEP, the
+  write-one-to-clear bits and the lower byte of LIMIT act only when
+  ``wstrb[0]`` is set, and the upper byte of LIMIT only when ``wstrb[1]`` is
+  set. Strobes 3:2 are ignored. SWEEP_MAX and LATENCY_MAX are cleared by any
+  write, whatever its data and strobes.
+* A read of an unmapped offset (0x2C to 0xFC) returns 0 with SLVERR, and a
   write to one is ignored with SLVERR. A write to a read-only register is
   ignored with OKAY.
 
 7 Registers
 ===========
 
-The register map is listed below. CTRL and STEP live in the ``aclk`` domain
-and are reset by ``aresetn`` alone. The other registers live in the ``clk``
+The register map is listed below. CTRL, STEP and LATENCY_LIMIT live in the
+``aclk`` domain and are reset by ``aresetn`` alone. The other registers live in the ``clk``
 domain and are reset by ``rst_n`` alone. CONFIG is constant.
 
 +---------+---------------+---------+----------+--------------+----------------------------------+
@@ -340,6 +343,11 @@ domain and are reset by ``rst_n`` alone. CONFIG is constant.
 | 0x24    | CONFIG        | RO      |          | 0x00A00020   | LANES and TAPS (value at LANES = |
 |         |               |         |          |              | 32)                              |
 +---------+---------------+---------+----------+--------------+----------------------------------+
+| 0x28    | LATENCY_LIMIT | RW      | aclk     | 0x00002260   | Bound of the update latency      |
++---------+---------------+---------+----------+--------------+----------------------------------+
+
+LATENCY_LIMIT and STATUS bit 7 (LATE) were added in release 1.1. In release
+1.0 offset 0x28 is unmapped and STATUS bit 7 reads 0.
 
 The access codes in the tables have the following meanings.
 
@@ -398,7 +406,10 @@ STATUS shows the state of the tracker and holds the sticky error flags.
 +--------+----------------+---------+--------+-----------------------------------------------+
 | Bits   | Name           | Access  | Reset  | Description                                   |
 +========+================+=========+========+===============================================+
-| 31:7   | reserved       | RO      | 0      | Reads 0.                                      |
+| 31:8   | reserved       | RO      | 0      | Reads 0.                                      |
++--------+----------------+---------+--------+-----------------------------------------------+
+| 7      | LATE           | W1C     | 0      | An update latency greater than LIMIT was      |
+|        |                |         |        | recorded (section 7.11).                      |
 +--------+----------------+---------+--------+-----------------------------------------------+
 | 6      | FIELD_ERR      | W1C     | 0      | Field flags of a pair disagreed.              |
 +--------+----------------+---------+--------+-----------------------------------------------+
@@ -493,7 +504,8 @@ last estimate beat is accepted (``est_valid``, ``est_ready`` and ``est_last``
 high), less the cycle number of the cycle in which the segment completes at
 the ports. That is the cycle of its decision 831 with ``dec_valid`` high, or of
 its sample 831 if the decisions ran ahead of the samples. Aborted segments are
-not measured.
+not measured. A latency of 2^16 cycles or more is recorded modulo 2^16, and
+LATE (section 7.11) tells it apart.
 
 7.9 LATENCY_MAX (0x20)
 ----------------------
@@ -523,6 +535,41 @@ CONFIG gives the size that the block was built with.
 | 7:0    | LANES          | RO      | 32     | Number of lanes.                              |
 +--------+----------------+---------+--------+-----------------------------------------------+
 
+7.11 LATENCY_LIMIT (0x28)
+-------------------------
+
+LATENCY_LIMIT holds the bound against which each recorded update latency is
+compared.
+
++--------+----------------+---------+--------+-----------------------------------------------+
+| Bits   | Name           | Access  | Reset  | Description                                   |
++========+================+=========+========+===============================================+
+| 31:16  | reserved       | RO      | 0      | Reads 0.                                      |
++--------+----------------+---------+--------+-----------------------------------------------+
+| 15:8   | LIMIT[15:8]    | RW      | 0x22   | Written when ``wstrb[1]`` is set.             |
++--------+----------------+---------+--------+-----------------------------------------------+
+| 7:0    | LIMIT[7:0]     | RW      | 0x60   | Written when ``wstrb[0]`` is set.             |
++--------+----------------+---------+--------+-----------------------------------------------+
+
+LIMIT resets to 8,800 cycles, the latency budget of the *CIR Tracker
+Specification*, section 7.1. Every value is accepted, and a write is answered
+OKAY whatever its data and strobes. A write with neither ``wstrb[0]`` nor
+``wstrb[1]`` set changes nothing.
+
+LATE is set at the ``clk`` edge at which a segment's latency is loaded into
+LATENCY, if the latency is greater than LIMIT. The comparison takes the whole
+latency, so a latency of 65,536 cycles or more is late whatever LIMIT holds,
+although LATENCY shows it modulo 2^16. A latency equal to LIMIT is not late.
+The comparison uses LIMIT as it stands in the ``clk`` cycle before that edge,
+which section 8 spells out for a write that meets it. Aborted segments record
+no latency and never set LATE.
+
+The latency counts on from the segment's completion in every state, stalls in
+the last packet included, and it is restarted only by the next start. A start
+therefore clears the record of a long latency even in a cycle in which the
+free-running count would pass 65,535, and a segment that finds the tracker
+idle is never late because of the time that the tracker spent idle.
+
 8 Commands and collisions
 =========================
 
@@ -548,11 +595,36 @@ one resource is listed below. Where the core acts, a cycle in the table is a
 | A read of a register that an event | The read returns the value before the      |
 | changes in the same cycle          | event.                                     |
 +------------------------------------+--------------------------------------------+
-| A sticky event and its             | The flag stays set.                        |
-| write-one-to-clear in one cycle    |                                            |
+| A sticky event and its             | The flag stays set. This holds for LATE    |
+| write-one-to-clear in one cycle    | and its recorded latency too.              |
 +------------------------------------+--------------------------------------------+
 | A maximum register's clear and a   | The register holds the new value.          |
 | new value in one cycle             |                                            |
++------------------------------------+--------------------------------------------+
+| A LIMIT write that lands at the    | The comparison uses LIMIT before the       |
+| ``clk`` edge at which a latency is | write.                                     |
+| recorded                           |                                            |
++------------------------------------+--------------------------------------------+
+| A LIMIT write that lands at the    | The comparison uses LIMIT after the write. |
+| ``aclk`` edge before the ``clk``   |                                            |
+| edge at which a latency is         |                                            |
+| recorded, so the latency is        |                                            |
+| recorded halfway through the       |                                            |
+| ``aclk`` cycle of the landing      |                                            |
++------------------------------------+--------------------------------------------+
+| A LIMIT write that lands while a   | LIMIT is not sampled at the start. The     |
+| segment runs                       | segment's latency is compared with LIMIT   |
+|                                    | as it stands when the latency is recorded, |
+|                                    | as in the two rows above.                  |
++------------------------------------+--------------------------------------------+
+| A read of STATUS or LATENCY        | A read accepted at the ``clk`` edge at     |
+| accepted near the edge at which a  | which the latency is recorded returns LATE |
+| latency is recorded                | and LATENCY as they were. A read accepted  |
+|                                    | at any later edge returns the new values.  |
+|                                    | Because a read is accepted at an ``aclk``  |
+|                                    | edge, a latency recorded halfway through   |
+|                                    | the ``aclk`` cycle before it is already    |
+|                                    | seen.                                      |
 +------------------------------------+--------------------------------------------+
 | CLEAR while a segment runs         | The running segment is not affected. The   |
 |                                    | next segment that starts runs cleared.     |
@@ -681,8 +753,8 @@ The outcome of each reset alone and of both together is listed below.
 +----------------------+------------------------+------------------------+--------------------+
 | Clear request        | Set                    | Kept                   | Set                |
 +----------------------+------------------------+------------------------+--------------------+
-| CTRL, STEP           | Kept                   | Defaults (ENABLE 0,    | Defaults           |
-|                      |                        | STEP 10)               |                    |
+| CTRL, STEP,          | Kept                   | Defaults (ENABLE 0,    | Defaults           |
+| LATENCY_LIMIT        |                        | STEP 10, LIMIT 8,800)  |                    |
 +----------------------+------------------------+------------------------+--------------------+
 | Core counters and    | Zero                   | Kept                   | Zero               |
 | flags                |                        |                        |                    |
@@ -701,7 +773,9 @@ The outcome of each reset alone and of both together is listed below.
 +----------------------+------------------------+------------------------+--------------------+
 
 The core counters and flags are SEGMENTS, SKIPPED, ABORTED, SWEEP_MAX, LATENCY,
-LATENCY_MAX, BUSY and the sticky flags of STATUS. A command in flight when a
+LATENCY_MAX, BUSY and the sticky flags of STATUS, LATE included. A core reset
+also ends the measurement of a running segment's latency, which is then never
+recorded. A command in flight when a
 core reset begins is lost, and the reset sets a clear request in any case. The
 two resets can be released in either order.
 
@@ -715,6 +789,12 @@ The first transfers after a reset are accepted as follows.
   reset. The flip-flop that samples the core reset on ``aclk`` has no reset, so
   it sees the true core state also in the first cycle after an AXI reset. An
   access presented in that cycle is accepted at its end.
+* A read accepted in that first cycle returns the registers as the resets
+  left them. After ``aresetn`` alone, LATENCY_LIMIT reads 0x00002260 and
+  STATUS reads as before the reset, LATE included. After ``rst_n`` alone,
+  STATUS reads 0x00000002 and LATENCY_LIMIT keeps the last value written. A
+  write to either register accepted in that cycle lands at the next edge as
+  usual.
 
 11 Test mode
 ============

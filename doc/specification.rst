@@ -1020,3 +1020,69 @@ complete, and segments that complete afterwards are ignored. No port accepts a
 transfer while the logic behind it is in reset. The outcome at the ports of
 each command collision, and of each reset alone and both together, is given in
 the *CIR Tracker Interface*, sections 8 and 10.
+
+11 Release 1.1
+==============
+
+11.1 Latency alarm
+------------------
+
+The equalizer applies each estimate one segment late plus the update latency,
+and a latency that stretches past its allowance, because ``est_ready`` is held
+low, was visible only by polling LATENCY. Release 1.1 adds a programmable bound
+and a sticky flag. LATENCY_LIMIT (offset 0x28) holds a 16-bit bound that
+resets to the 8,800-cycle budget of section 7.1, and STATUS bit 7 (LATE) is
+set when a recorded latency exceeds it. The register, the flag and every
+collision and reset outcome are given in the *CIR Tracker Interface*, sections
+7.3, 7.11, 8 and 10. Nothing else changes at the ports or in the register map.
+
+LIMIT lives in the register file beside CTRL and STEP. Its two bytes load
+behind the write gate that those registers share, each under its own strobe,
+so the write data register now holds ``wdata[15:0]`` and a second strobe. The
+core reads LIMIT straight from the ``aclk`` flip-flops, as it reads ENABLE and
+STEP. LATE is a core flag beside the other sticky flags, and its clear is a
+sixth write-one-to-clear pulse.
+
+The latency timer stays 16 bits wide, and LATENCY shows the latency modulo
+2^16 as before. A carry flip-flop beside the timer is cleared when a segment
+starts and set in the cycle in which the 16-bit latency wraps from 0xFFFF to
+0, so it first reads 1 at a latency of 65,536. It holds until the next start,
+and a start wins over a wrap in the same cycle. The carry runs in every state,
+because the timer does, so a stall in the last packet is counted, and the
+free-running count while the tracker is idle never reaches a segment. LATE's
+event is a segment end with the carry set or with the 16-bit latency greater
+than LIMIT.
+
+The change adds 30 flip-flops. On ``aclk`` these are LIMIT (16), write data
+bits 15:7 (9), the second strobe and the sixth clear pulse. On ``clk`` they
+are the carry, LATE and the edge register of its clear pulse. The 26 that load
+under a write sit behind the existing write gate, so no gate is added.
+
+11.2 Change by ECO
+------------------
+
+Release 1.0 is kept as released. Its RTL, testbench and test cases do not
+change, and the 1.0 layout is still rebuilt from its frozen scripts. The
+change is held as patches that the build applies to a copy, and the layout of
+release 1.1 is made from the routed 1.0 database by a script of its own.
+
+1. The patched RTL is synthesized with the released script.
+2. The fan-in cones of the new registers and of the released registers whose
+   next-state logic changed are copied from that netlist into the database
+   under new names, and the released gates that they leave without loads are
+   removed.
+3. The new cells are placed beside the pins that they connect to, in room
+   made by removing only the fill cells in their way. Every released cell is
+   locked during each legalization, so none of them moves.
+4. The new flip-flops are clocked from the leaf nets of their neighbours, and
+   leaf, scan enable, reset and hold buffers are added where a net would
+   otherwise exceed the fanout limit of 8.
+5. The new flip-flops join the scan chain of their clock.
+6. The changed nets are routed incrementally, antennas are repaired, fill
+   cells return to the gaps, and the final views, the merged GDS and its fill
+   are written as for 1.0.
+
+Release 1.1 is signed off by a configuration of its own with the same limits,
+a comparison with the 1.0 layout and its own goals on the cells added and
+moved and the nets rerouted. The figures are given in the run record *Latency
+Alarm ECO*.
