@@ -36,16 +36,21 @@ $(SYNTH_DIR)/inputs.md5: FORCE
 	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
 	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) LANES=$(LANES))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
-	@rm -f $@
+# $(call synthesize,FOLDER,RTL FILES) writes FOLDER/$(TOP).v and its reports.
+define synthesize
+	@rm -f $(1)/$(TOP).v
 	$(SYNTH) tools/synth.tcl top=$(TOP) lanes=$(LANES) threads=$(THREADS) \
-	    out=$(SYNTH_DIR) sdc=$(FUNC_SDC) sdc_dir=$(SIGNOFF_HOME) \
+	    out=$(1) sdc=$(FUNC_SDC) sdc_dir=$(SIGNOFF_HOME) \
 	    $(addprefix lib=,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)) \
 	    $(addprefix lef=,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS)) \
-	    $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
-	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
-	@cat $(SYNTH_DIR)/counts.txt
+	    $(2) > $(1)/synth.log 2>&1 \
+	    || { tail -n 30 $(1)/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $(1)/synth.log || true
+	@cat $(1)/counts.txt
+endef
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
+	$(call synthesize,$(SYNTH_DIR),$(RTL_FILES))
 
 # ------------------------------------------------------------------------------
 # Simulation
@@ -60,17 +65,18 @@ fourstate:
 
 EQUIV_LIBERTY = $(subst $(space),$(comma) ,$(foreach lib,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW),'$(lib)'))
 
-# $(call equiv_prepare,FOLDER,JOB TEMPLATE,REFERENCE OPTIONS) writes the
-# reference of the RTL and the job; the netlist goes to FOLDER/in/netlist.v.
+# $(call equiv_prepare,FOLDER,JOB TEMPLATE,REFERENCE OPTIONS[,RTL FILES,SYNTHESIS
+# FOLDER]) writes the reference of the RTL and the job; the netlist goes to
+# FOLDER/in/netlist.v. The released RTL and synthesis run are the default.
 define equiv_prepare
 	@rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW)) \
 	    -G LANES=$(LANES) --threads $(THREADS) $(3) \
 	    -o $(1)/in/reference.v --findings $(1)/findings.txt \
-	    $(RTL_FILES) > $(1)/reference.log 2>&1 \
+	    $(if $(4),$(4),$(RTL_FILES)) > $(1)/reference.log 2>&1 \
 	    || { tail -n 20 $(1)/reference.log; exit 1; }
 	sed -e 's|@TOP@|$(TOP)|' -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" \
-	    -e "s|@HINTS@|$$(realpath -e $(SYNTH_DIR)/stages)|" -e 's|@THREADS@|$(THREADS)|' \
+	    -e "s|@HINTS@|$$(realpath -e $(if $(5),$(5),$(SYNTH_DIR))/stages)|" -e 's|@THREADS@|$(THREADS)|' \
 	    $(2) > $(1)/job.yaml
 endef
 
@@ -97,3 +103,41 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call equiv_prepare,$(EQUIV_DIR)/layout,tools/eqcheck_place.yaml,--remove-port scan_out)
 	tclsh tools/drop_outputs.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/layout/in/netlist.v $(TOP) scan_out
 	$(call equiv_run,$(EQUIV_DIR)/layout)
+
+# ------------------------------------------------------------------------------
+# Release 1.1 ECO
+# ------------------------------------------------------------------------------
+
+# The Makefile names the same folder after this file is read.
+ECO_BUILD         ?= $(BUILD)/r1.1
+ECO_SYNTH_DIR      = $(ECO_BUILD)/synth
+ECO_SYNTH_NETLIST  = $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_EQUIV_DIR      = $(ECO_BUILD)/equiv
+
+# The patched RTL is synthesized by the released script with the released
+# settings. ECO_RTL_FILES and the prerequisite on the patched sources come
+# from flow/eco_netlist.mk.
+$(ECO_SYNTH_DIR)/inputs.md5: FORCE
+	$(if $(ECO_RTL_FILES),,$(error eco/design.json lists no RTL files))
+	$(call content_stamp,$(ECO_RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_LIBS_SLOW),$(SYNTH_VERSION) LANES=$(LANES))
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
+
+.PHONY: eco-equiv-synth eco-equiv
+
+eco-equiv-synth: $(ECO_SYNTH_NETLIST)
+	$(call equiv_prepare,$(ECO_EQUIV_DIR)/synth,tools/eqcheck_synth.yaml,,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
+	cp $(ECO_SYNTH_NETLIST) $(ECO_EQUIV_DIR)/synth/in/netlist.v
+	$(call equiv_run,$(ECO_EQUIV_DIR)/synth)
+
+# A layout netlist of the ECO against the patched RTL, as equiv does for the
+# release. ECO_EQUIV_NETLIST may name another layout's netlist, and
+# ECO_EQUIV_FOLDER the job's folder.
+ECO_EQUIV_NETLIST ?= $(ECO_BUILD)/final/$(TOP).v
+ECO_EQUIV_FOLDER  ?= $(ECO_EQUIV_DIR)/layout
+
+eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call equiv_prepare,$(ECO_EQUIV_FOLDER),tools/eqcheck_place.yaml,--remove-port scan_out,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
+	tclsh tools/drop_outputs.tcl $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_FOLDER)/in/netlist.v $(TOP) scan_out
+	$(call equiv_run,$(ECO_EQUIV_FOLDER))
