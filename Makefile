@@ -81,6 +81,12 @@ FORCE:
 include tools/tools.mk
 include flow/flow.mk
 
+# Release 1.1 is an ECO on the routed 1.0 database. Its patched sources, netlist
+# and layout stages live in a folder of their own.
+ECO_BUILD = $(BUILD)/r1.1
+
+include flow/eco_netlist.mk
+
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
@@ -299,111 +305,9 @@ sustained-fails:
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-.PHONY: handoff views check-views check-views-fails pin-table pin-table-check
-
-HANDOFF_DIR      = $(BUILD)/handoff
-HANDOFF_WORK     = $(HANDOFF_DIR)/work
-HANDOFF_LEF      = $(HANDOFF_DIR)/$(TOP).lef
-HANDOFF_LIBS     = $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib
-HANDOFF_SDC      = $(HANDOFF_WORK)/func.sdc
-HANDOFF_MANIFEST = $(HANDOFF_DIR)/MANIFEST.csv
-HANDOFF_COMMIT  ?= $(shell git describe --always --dirty)
-FINAL_SPEF       = $(FINAL_DIR)/$(TOP).spef
-FINAL_SDCS       = $(FINAL_DIR)/$(TOP).func.sdc $(FINAL_DIR)/$(TOP).shift.sdc
-
-# The final stage writes the parasitics and both modes' constraints beside
-# the DEF.
-$(FINAL_SPEF) $(FINAL_SDCS): $(FINAL_DEF)
-	@test -s $@ || { echo "handoff: $@ is missing, and make final writes it"; exit 1; }
-
-# The timing models are written from the mode's constraints without their
-# driving cells, which the models would otherwise count into every arc.
-$(HANDOFF_SDC): $(FUNC_SDC)
-	@mkdir -p $(@D)
-	@{ echo "# $(FUNC_SDC) without its driving cells, written by make handoff"; \
-	   grep -v '^set_driving_cell ' $<; } > $@
-	@if grep -q 'set_driving_cell' $@; then echo "handoff: a driving cell is left in $@"; exit 1; fi
-
-$(HANDOFF_LEF): $(FINAL_DEF) flow/handoff_abstract.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb HANDOFF_LEF=$@ \
-	    $(PNR) flow/handoff_abstract.tcl > $(HANDOFF_WORK)/abstract.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_WORK)/abstract.log; exit 1; }
-
-# One session a corner, with that corner's libraries alone.
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(FINAL_DEF) $(FINAL_SPEF) $(HANDOFF_SDC) flow/handoff.tcl
-	@mkdir -p $(HANDOFF_WORK)
-	DB_IN=$(FINAL_DIR)/$(TOP).odb SPEF_IN=$(FINAL_SPEF) SDC_FILE=$(HANDOFF_SDC) \
-	    HANDOFF_CORNER=$* HANDOFF_LIB=$@ \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_WORK)/model_$*.log 2>&1 \
-	    || { tail -n 20 $(HANDOFF_WORK)/model_$*.log; exit 1; }
-
-HANDOFF_COPIES = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef \
-                 $(HANDOFF_DIR)/$(TOP).func.sdc $(HANDOFF_DIR)/$(TOP).shift.sdc
-
-$(HANDOFF_DIR)/$(TOP).gds: $(GDS)
-$(HANDOFF_DIR)/$(TOP).v: $(FINAL_NETLIST)
-$(HANDOFF_DIR)/$(TOP).spef: $(FINAL_SPEF)
-$(HANDOFF_DIR)/$(TOP).func.sdc: $(FINAL_DIR)/$(TOP).func.sdc
-$(HANDOFF_DIR)/$(TOP).shift.sdc: $(FINAL_DIR)/$(TOP).shift.sdc
-$(HANDOFF_COPIES):
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The kit's extraction rules hold a single corner, so one SPEF serves both.
-# The manifest is written on every call, because it names the commit.
-$(HANDOFF_MANIFEST): FORCE $(HANDOFF_LEF) $(HANDOFF_LIBS) $(HANDOFF_COPIES)
-	python3 flow/handoff_manifest.py --output $@ --commit $(HANDOFF_COMMIT) \
-	    --view $(HANDOFF_DIR)/$(TOP).gds       gds     "all" \
-	    --view $(HANDOFF_LEF)                  lef     "all" \
-	    --view $(HANDOFF_DIR)/$(TOP)_slow.lib  liberty "slow 1.08 V 125 C" \
-	    --view $(HANDOFF_DIR)/$(TOP)_fast.lib  liberty "fast 1.32 V -40 C" \
-	    --view $(HANDOFF_DIR)/$(TOP).v         netlist "all" \
-	    --view $(HANDOFF_DIR)/$(TOP).spef      spef    "slow and fast, one rule set" \
-	    --view $(HANDOFF_DIR)/$(TOP).func.sdc  sdc     "mode func" \
-	    --view $(HANDOFF_DIR)/$(TOP).shift.sdc sdc     "mode shift"
-
-handoff: $(HANDOFF_MANIFEST)
-
-# The committed abstract and models are renewed from a hand-off build on
-# purpose only, and sign-off holds them equal to the ones just built.
-views: $(HANDOFF_LEF) $(HANDOFF_LIBS)
-	@mkdir -p views
-	cp $^ views/
-
-# VIEWS_SIGNOFF names the sign-off run, with its slack check, whose port
-# slacks the models must give.
-VIEWS_SIGNOFF ?= $(BUILD)/signoff/$(TOP)
-STA           ?= sta -no_init -no_splash -threads $(THREADS) -exit
-VIEWS_CHECK    = python3 flow/check_views.py --def $(FINAL_DEF) --spef $(FINAL_SPEF) --sdc $(FUNC_SDC) \
-                     --signoff $(VIEWS_SIGNOFF) --openroad "$(OPENROAD)" --sta "$(STA)"
-
-check-views: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(FINAL_SPEF)
-	$(VIEWS_CHECK) --lef $(HANDOFF_LEF) --slow $(HANDOFF_DIR)/$(TOP)_slow.lib \
-	    --fast $(HANDOFF_DIR)/$(TOP)_fast.lib --work $(BUILD)/check_views
-
-# Passes only when the check rejects each planted fault.
-check-views-fails: $(HANDOFF_LEF) $(HANDOFF_LIBS) $(FINAL_SPEF)
-	VIEWS_CHECK='$(VIEWS_CHECK)' flow/check_views_fails.sh $(HANDOFF_LEF) \
-	    $(HANDOFF_DIR)/$(TOP)_slow.lib $(HANDOFF_DIR)/$(TOP)_fast.lib $(BUILD)/check_views_fails $(VIEWS_SIGNOFF)
-
-# The pass-through pin order of the integration notes is read from the
-# committed abstract, so run it after make views.
-PIN_TABLE = doc/pass_through_pins.rst
-
-pin-table:
-	python3 flow/pin_table.py --lef views/$(TOP).lef --bits 72 --output $(PIN_TABLE)
-
-# The committed table must equal the one that the built abstract gives,
-# apart from the path in its first line.
-pin-table-check: $(HANDOFF_LEF)
-	@mkdir -p $(BUILD)/pin_table
-	python3 flow/pin_table.py --lef $(HANDOFF_LEF) --bits 72 --output $(BUILD)/pin_table/pass_through_pins.rst
-	@tail -n +2 $(BUILD)/pin_table/pass_through_pins.rst > $(BUILD)/pin_table/built.body
-	@tail -n +2 $(PIN_TABLE) > $(BUILD)/pin_table/committed.body
-	@cmp -s $(BUILD)/pin_table/built.body $(BUILD)/pin_table/committed.body \
-	    || { echo "pin-table-check: $(PIN_TABLE) differs from the built abstract's pins"; exit 1; }
-	@echo "pin-table-check: $(PIN_TABLE) matches the built abstract"
+# Extraction, views, manifest and view checks of each release, and the
+# pass-through pin table
+include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -34,12 +34,16 @@ were built from that same layout.
 2.1 Views
 ---------
 
-``make handoff`` builds the level as far as needed and writes the views below
-into ``build/handoff/``. The abstract and the two timing models are also
-committed in ``views/`` (``make views`` copies them there), and the rebuilt
-check of sign-off fails when a committed copy differs from the one just
-built. The GDS, netlist, parasitics and constraints are not committed and are
-rebuilt by ``make handoff``.
+Each release has a hand-off folder of its own. ``make handoff-1.0`` builds the
+views of the released layout into ``build/handoff/``, ``make handoff-1.1``
+those of the release 1.1 ECO layout into ``build/r1.1/handoff/``, and ``make
+handoff`` builds both. The abstract and the two timing models of each release
+are also committed, in ``views/1.0/`` and ``views/1.1/`` (``make views-1.0``
+and ``make views-1.1`` copy them there), and the rebuilt check of each
+release's sign-off configuration fails when a committed copy differs from the
+one just built. The GDS, netlist, parasitics and constraints are not
+committed and are rebuilt by the hand-off target. Each folder holds the views
+below.
 
 ==========  ===========================  ======================  =========
 View        File                         Corner or mode          Committed
@@ -49,7 +53,8 @@ LEF         ``cir_tracker.lef``          All                     Yes
 Liberty     ``cir_tracker_slow.lib``     Slow, 1.08 V, 125 C     Yes
 Liberty     ``cir_tracker_fast.lib``     Fast, 1.32 V, -40 C     Yes
 Netlist     ``cir_tracker.v``            All                     No
-SPEF        ``cir_tracker.spef``         Slow and fast           No
+SPEF        ``cir_tracker_slow.spef``    Slow, 1.08 V, 125 C     No
+SPEF        ``cir_tracker_fast.spef``    Fast, 1.32 V, -40 C     No
 SDC         ``cir_tracker.func.sdc``     Mode func               No
 SDC         ``cir_tracker.shift.sdc``    Mode shift              No
 Manifest    ``MANIFEST.csv``             All                     No
@@ -57,10 +62,16 @@ Manifest    ``MANIFEST.csv``             All                     No
 
 The GDS is the routed layout merged with the GDS of the standard cells and
 SRAMs, with the fill of section 7 added. The netlist is the routed netlist
-with the clock trees, the scan chains and the ``scan_en`` tree. One SPEF
-serves both corners, because the kit's extraction rules hold a single corner.
-The manifest lists each view with its corner, its SHA-256 checksum and the
-commit that it was built at.
+with the clock trees, the scan chains and the ``scan_en`` tree. Each SPEF
+comes from the extraction of section 2.3, and each timing model is written
+from the SPEF of its own corner. The manifest lists each view with its
+corner, its SHA-256 checksum and the commit that it was built at.
+
+The figures of sections 2.3 and 2.4 come from run handoff-1, which is ``make
+handoff-1.0``, ``make check-views-1.0`` and ``make check-views-fails-1.0`` on
+the released layout, against the output of run signoff-3 on the same final
+DEF. The views of release 1.1 are built and checked by the same targets once
+its layout and its sign-off run exist, and no figure here comes from them.
 
 2.2 Abstract
 ------------
@@ -73,11 +84,54 @@ each is a single rectangle on the die edge, 0.2 um wide and 0.72 um deep.
 (section 6). Metal1 to TopMetal1 are obstructed over the whole die, so the
 chip crosses the block on TopMetal2 only.
 
-2.3 Timing models
------------------
+2.3 Parasitics and timing models
+--------------------------------
 
-Each model is written at its corner from the routed layout, the SPEF of the
-final stage and the constraints of mode func, with the standard-cell and SRAM
+Before its views are built, each layout is extracted again with sign-off's
+rules and corners, into a folder of its own (``build/extract/`` for release
+1.0 and ``build/r1.1/extract/`` for release 1.1). The extraction takes the
+kit's OpenRCX rules and the cut-layer resistance of the technology LEF. The
+layout stages give the via layers a tenth of that resistance for the router's
+estimates, and the database keeps those values, so the LEF's values are set
+again before extracting. The kit's rules hold a single nominal corner.
+Sign-off makes its slow and fast corners from it by scaling every capacitance,
+coupling included, by 1.12 and 0.88, with the resistance as extracted. The
+hand-off SPEFs are scaled in the same way, keep a capacitance unit of 1 pF and
+state the scale in a comment below it.
+
+The totals of the release 1.0 SPEFs are compared below with sign-off's
+parasitics of run signoff-3 and with the SPEF of the final stage, from which
+the views of the 1.0 release were written. They are summed over the 31,917
+nets that all three hold. The hand-off SPEFs also hold the 38 stubs of the
+unread AXI inputs, with 4.3 fF in all.
+
+=======================  ============  ============  ==========
+Parasitics               C slow (pF)   C fast (pF)   R (kohm)
+=======================  ============  ============  ==========
+Hand-off, handoff-1      285.61        224.41        5,594
+Sign-off, signoff-3      276.92        217.58        5,614
+Final stage              255.01        255.01        1,287
+=======================  ============  ============  ==========
+
+The resistance agrees with sign-off's to 0.4%, in total and on the median
+net. That of the final stage was 0.23 times sign-off's in total and 0.16
+times on the median net. The capacitance
+is 3.1% above sign-off's in total and 7% on the median net, most on short
+nets. This is the difference between the router's extraction and sign-off's
+at the same rules and settings. A few nets at the slow corner are listed
+below.
+
+===============  ================  ================  =================  =================
+Net              C hand-off (fF)   C sign-off (fF)   R hand-off (ohm)   R sign-off (ohm)
+===============  ================  ================  =================  =================
+``smp_valid``    18.40             17.99             214.5              214.9
+``est_data[3]``  12.97             12.69             152.7              153.2
+``pt_in[18]``    7.60              7.42              66.6               66.7
+``clk``          18.48             17.71             217.1              217.3
+===============  ================  ================  =================  =================
+
+Each model is written at its corner from the routed layout, the SPEF of that
+corner and the constraints of mode func, with the standard-cell and SRAM
 libraries of that corner alone. The driving cells are left out of the
 constraints, so that the chip's drivers are added once. Inputs carry
 setup and hold arcs, and outputs carry clock-to-output arcs, all counted from
@@ -88,7 +142,7 @@ at -55 C, while the standard cells are at -40 C.
 The models have the following limits.
 
 * They cover mode func only. Scan shift at the chip is timed on the netlist
-  with the SPEF and the constraints of mode shift.
+  with the SPEFs and the constraints of mode shift.
 * ``scan_out`` carries clock-to-output arcs from the last flip-flop of each
   chain (``aclk`` for ``scan_out[7]``, ``clk`` for the others). The block's
   constraints bound that wire only by a maximum delay of 8.695 ns in mode
@@ -100,68 +154,92 @@ The models have the following limits.
   at 0.
 * The area attribute (2,305,926 um2) is that of the placed cells. The area of
   the die is given by the abstract.
-* The models and the SPEF rest on the extraction of the final stage. Sign-off
-  extracts again at each corner, and over the 31,917 nets of run int-1 its
-  resistance is on average 5.9 times that of the final stage and its
-  capacitance 8% lower, before its corner scaling (1.12 slow, 0.88 fast). The
-  models can therefore be optimistic by about 0.1 ns on the long west input
-  wires (section 2.4).
+* The models rest on the hand-off extraction, whose capacitance is 3% above
+  sign-off's. In run handoff-1 they read port slacks up to 0.067 ns below
+  sign-off's and up to 0.024 ns above (section 2.4).
 
 2.4 Checks of the views
 -----------------------
 
-``make check-views`` holds the abstract and the models to the final layout
-and to the port slacks of a sign-off run. The abstract is read against the
-final DEF for its outline, the name, direction and use of each pin, the layer
-and position of each signal pin, the supply pin shapes and the obstructions.
-For the models, a top level that instantiates the block is timed with each
-model under the constraints of mode func, and the slack of each budgeted
-port is compared with sign-off's at the same corner. The bound is 0.174 ns,
-2% of the ``clk`` period. An output fails when its difference exceeds the
-bound either way. An input fails only when the model reads higher than
-sign-off by more than the bound, because sign-off's figure for an input is
-the worst path at some register and need not be the port's worst path.
+``make check-views-1.0`` and ``make check-views-1.1`` hold each release's
+abstract and models to its final layout and to the port slacks of its
+sign-off run, which ``VIEWS_SIGNOFF_1.0`` and ``VIEWS_SIGNOFF_1.1`` name. The
+abstract is read against the final DEF for its outline, the name, direction
+and use of each pin, the layer and position of each signal pin, the supply
+pin shapes and the obstructions. For the models, a top level that
+instantiates the block is timed with each model under the constraints of mode
+func, and the slack of each budgeted port is compared with sign-off's at the
+same corner, both ways.
 
-The check against run int-1 passed all items, with the following lines.
+Sign-off gives the worst path of each endpoint only. For an output, that
+path is the port's own worst path. For an input it is so where no other
+start is worse at the endpoint of the input's worst path, which the check
+finds by timing the layout with the hand-off SPEF. Where another start is
+worse there, sign-off has no figure for that path, and the input's figure
+belongs to a better path. Such an input is held to no more than its figure plus the
+bound, and to no less than the slack that sign-off gives at that endpoint
+less the bound, because no path to that endpoint has a smaller slack.
+
+The bound is 1% of the ``clk`` period, 0.087 ns. It was derived from the
+differences of run handoff-1. In a trial on the same layout, models written
+from sign-off's own parasitics gave its port slacks to within 0.008 ns.
+Written from the hand-off SPEFs, the models read up to 0.067 ns lower (slow
+corner, setup of ``axi_araddr[3]``) and up to 0.024 ns higher (slow corner,
+hold of ``est_last``). The bound leaves 0.020 ns above the largest
+difference for the 1.1 layout. The views of the 1.0 release were held to 2% of the period,
+0.174 ns, and on inputs only where the model read higher.
+
+The check of run handoff-1 passed all items. Its timing lines are listed
+below.
 
 ::
 
-    PASS lef_outline        2001.12 x 1262.52 um, die 2001.12 x 1262.52 um from (0, 0)
-    PASS lef_pins           359 pins in the LEF, 359 in the DEF, 357 of them signals
-    PASS lef_pin_shapes     signal pin layers and places equal to the DEF (126 on Metal2, 159 on Metal3, 72 on Metal5)
-    PASS lef_supply         VDD, VSS on TopMetal1 as in the DEF
-    PASS lef_obstructions   Metal1 to TopMetal1 blocked over the whole die, nothing above
-         slow setup 277 ports compared, largest difference +0.119 ns at smp_valid (3.363 against 3.245)
-         slow hold  294 ports compared, largest difference -0.200 ns at axi_araddr[5] (1.456 against 1.655)
-    PASS timing_slow        port slacks within 0.174 ns of sign-off's slow_1p08V_125C in mode func (inputs no more than that above)
-         fast setup 277 ports compared, largest difference -0.053 ns at axi_araddr[3] (7.188 against 7.240)
-         fast hold  293 ports compared, largest difference -0.051 ns at axi_araddr[5] (0.406 against 0.457)
-    PASS timing_fast        port slacks within 0.174 ns of sign-off's fast_1p32V_m40C in mode func (inputs no more than that above)
+    PASS lib_pins_slow      357 ports of cir_tracker as in the DEF
+         slow setup inputs  97 against their figure, -0.067 ns at axi_araddr[3] to +0.005 ns at pt_in[18]
+         slow setup outputs 180 against their figure, -0.029 ns at est_last to -0.004 ns at axi_rdata[19]
+         slow setup inputs   20 held above another start's slack at their worst endpoint, least -0.062 ns at axi_araddr[7] (axi_araddr[2], axi_araddr[4], axi_araddr[5], axi_araddr[6], ...)
+         slow hold  inputs 113 against their figure, -0.016 ns at pt_in[18] to +0.012 ns at axi_araddr[6]
+         slow hold  outputs 180 against their figure, +0.001 ns at axi_rdata[14] to +0.024 ns at est_last
+         slow hold  inputs    4 held above another start's slack at their worst endpoint, least +0.015 ns at axi_araddr[5] (axi_araddr[2], axi_araddr[3], axi_araddr[4], axi_araddr[5])
+    PASS timing_slow        port slacks within 0.087 ns of sign-off's slow_1p08V_125C in mode func, both ways
+    PASS lib_pins_fast      357 ports of cir_tracker as in the DEF
+         fast setup inputs  97 against their figure, -0.025 ns at axi_araddr[3] to +0.003 ns at pt_in[18]
+         fast setup outputs 180 against their figure, -0.011 ns at est_last to -0.001 ns at axi_rdata[14]
+         fast setup inputs   20 held above another start's slack at their worst endpoint, least -0.023 ns at axi_araddr[7] (axi_araddr[2], axi_araddr[4], axi_araddr[5], axi_araddr[6], ...)
+         fast hold  inputs 112 against their figure, -0.007 ns at pt_in[18] to +0.003 ns at axi_wdata[0]
+         fast hold  outputs 180 against their figure, -0.000 ns at axi_rdata[19] to +0.008 ns at est_last
+         fast hold  inputs    5 held above another start's slack at their worst endpoint, least +0.006 ns at axi_araddr[5] (axi_araddr[2], axi_araddr[3], axi_araddr[4], axi_araddr[5], ...)
+    PASS timing_fast        port slacks within 0.087 ns of sign-off's fast_1p32V_m40C in mode func, both ways
 
-The differences of run int-1 are summarized below, as the model's slack less
-sign-off's.
+The differences of the ports with a figure of their own are listed below as
+the model's slack less sign-off's, in ns. The views of the 1.0 release, from
+the final stage's SPEF, are judged in the same way for comparison. The 38
+unread AXI input bits have no path in either.
 
-===========  ======  ================================  ==============================
-Ports        Corner  Range (ns)                        Largest above sign-off
-===========  ======  ================================  ==============================
-Outputs      Slow    -0.036 to +0.040                  +0.040
-Outputs      Fast    -0.029 to +0.014                  +0.014
-Inputs       Slow    -0.200 to +0.119                  +0.119 (``smp_valid``, setup)
-Inputs       Fast    -0.053 to +0.039                  +0.039 (``smp_data[6]``, hold)
-===========  ======  ================================  ==============================
+=======  ======  ======  ==================  ==================
+Ports    Check   Corner  Run handoff-1       Views of 1.0
+=======  ======  ======  ==================  ==================
+Inputs   Setup   Slow    -0.067 to +0.005    -0.012 to +0.119
+Inputs   Hold    Slow    -0.016 to +0.012    -0.081 to +0.015
+Outputs  Setup   Slow    -0.029 to -0.004    -0.009 to +0.040
+Outputs  Hold    Slow    +0.001 to +0.024    -0.035 to +0.008
+Inputs   Setup   Fast    -0.025 to +0.003    -0.053 to +0.008
+Inputs   Hold    Fast    -0.007 to +0.003    -0.008 to +0.039
+Outputs  Setup   Fast    -0.011 to -0.001    -0.029 to 0.000
+Outputs  Hold    Fast    0.000 to +0.008     0.000 to +0.014
+=======  ======  ======  ==================  ==================
 
-The inputs that read highest at the slow corner are the sample inputs, whose
-wires run far from the west edge, and they differ by the extraction of
-section 2.3. Sign-off gives a figure only for a port whose path is the
-worst at its register, so some inputs were timed in the models alone (20 for
-setup at both corners, 3 for hold at the slow and 4 at the fast corner). The
-38 unread AXI input bits have no path in either.
+The views of the 1.0 release fail this check at the slow corner, where the
+sample inputs read up to 0.119 ns high (setup of ``smp_valid``).
 
-``make check-views-fails`` plants a pin moved by one track in the abstract,
-the arcs of ``est_data[3]`` scaled by 1.25 in the slow model, a fast model
+``make check-views-fails-1.0`` plants a pin moved by one track in the
+abstract, the arcs of ``est_data[3]`` scaled by 1.25 in the slow model, the
+setup arcs of ``smp_valid`` raised by 0.2 ns in the slow model, a fast model
 cut in half, a missing sign-off run, a sign-off slack that is not a number and
-a missing abstract. The check rejected each of them on run int-1 and passed
-the unchanged views.
+a missing abstract. In run handoff-1 the check rejected each of them and
+passed the unchanged views. The raised setup arcs read the setup slack of
+``smp_valid`` 0.213 ns low (3.031 against 3.245 ns), which only the check
+both ways catches. The check of the 1.0 release passed that fault.
 
 3 Pins
 ======

@@ -18,13 +18,13 @@ from pathlib import Path
 BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYER = "TopMetal1"
 
-# Port slacks of a model may stray from sign-off's by 2% of the shortest
-# clock period, the bound within which sign-off's record check takes two
-# slacks to be one figure. Timed on sign-off's own parasitics, the models give
-# its port slacks to a few ps. The rest of the bound is for the final stage's
-# extraction, which has the one corner of the kit's rules, against sign-off's
-# extraction at each corner, and it counts most on the long west input wires.
-TOLERANCE_SHARE = 0.02
+# Port slacks of a model may stray from sign-off's by 1% of the shortest
+# clock period (0.087 ns), either way. Written from sign-off's own parasitics,
+# the models of the 1.0 layout gave its port slacks to 0.008 ns. Written from
+# the hand-off extraction, whose capacitance is 3% above sign-off's in total,
+# they read up to 0.067 ns lower (slow corner, setup of axi_araddr[3]) and at
+# most 0.024 ns higher. The bound keeps 0.020 ns above the largest of these.
+TOLERANCE_SHARE = 0.01
 
 CORNER_PREFIXES = {"slow": "slow_", "fast": "fast_"}
 
@@ -525,7 +525,7 @@ def signoff_corner(folder, corner, def_path):
 
 
 def signoff_slacks(folder, corner_name):
-    """Worst sign-off slack of each budgeted port, by side (max, min)."""
+    """Worst sign-off slack of each budgeted port and of each endpoint, by side."""
     timing = folder / "timing" / "func" / corner_name
     facts = readable(timing / "sta.tsv", "sign-off timing facts")
     effective = readable(timing / "effective.sdc", "sign-off constraints")
@@ -539,6 +539,7 @@ def signoff_slacks(folder, corner_name):
         raise InputError(f"{effective} budgets no port")
 
     slacks = {}
+    endpoints = {}
     kinds = set()
     with open(facts) as stream:
         for number, line in enumerate(stream, 1):
@@ -555,6 +556,8 @@ def signoff_slacks(folder, corner_name):
             if check not in ("setup", "hold", "output setup", "output hold"):
                 continue
             kinds.add(check)
+            if (end, side) not in endpoints or value < endpoints[(end, side)][1]:
+                endpoints[(end, side)] = (start, value)
             for port in (start, end):
                 if port in budgeted:
                     key = (port, side)
@@ -562,7 +565,7 @@ def signoff_slacks(folder, corner_name):
     missing = {"setup", "hold", "output setup", "output hold"} - kinds
     if missing:
         raise InputError(f"{facts} has no {', '.join(sorted(missing))} slack")
-    return budgeted, slacks
+    return budgeted, slacks, endpoints
 
 
 # ------------------------------------------------------------------------------
@@ -584,12 +587,20 @@ def model_slacks(args, corner, lib_path, work):
     environment = dict(os.environ, VIEWS_CORNER=corner)
 
     arrival = work / f"arrival_{corner}.tsv"
-    environment.update(VIEWS_STEP="arrival", VIEWS_OUT=str(arrival), VIEWS_DEF=str(args.def_file),
-                       VIEWS_SPEF=str(args.spef), VIEWS_SDC=str(args.sdc))
+    ends_file = work / f"ends_{corner}.tsv"
+    environment.update(VIEWS_STEP="arrival", VIEWS_OUT=str(arrival), VIEWS_ENDS=str(ends_file),
+                       VIEWS_DEF=str(args.def_file), VIEWS_SPEF=str(getattr(args, f"{corner}_spef")),
+                       VIEWS_SDC=str(args.sdc))
     run(shlex.split(args.openroad) + ["flow/check_views.tcl"], environment, work / f"arrival_{corner}.log")
     references = [line.split("\t") for line in readable(arrival, "arrival list").read_text().splitlines()]
     if not references or any(len(fields) != 7 for fields in references):
         raise InputError(f"{arrival} is not a list of clock arrivals")
+    ends = {}
+    for line in readable(ends_file, "list of input endpoints").read_text().splitlines():
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[1] not in ("max", "min"):
+            raise InputError(f"{ends_file}: unparsed line '{line}'")
+        ends[(fields[0], fields[1])] = fields[2]
 
     # The top reads the mode's own constraints, but without the helper that
     # would look for registers behind the budgets.
@@ -625,13 +636,13 @@ def model_slacks(args, corner, lib_path, work):
             if abs(number) < 1e6:
                 slacks[(fields[0], side)] = number
     periods = [float(fields[1]) for fields in references]
-    return cell, bits(ports), slacks, min(periods), references
+    return cell, bits(ports), slacks, min(periods), references, ends
 
 
 def check_timing(results, args, corner, lib_path, work, design, def_bits):
     corner_name = signoff_corner(args.signoff, corner, args.def_file)
-    budgeted, signoff = signoff_slacks(args.signoff, corner_name)
-    cell, lib_bits, model, period, references = model_slacks(args, corner, lib_path, work)
+    budgeted, signoff, endpoints = signoff_slacks(args.signoff, corner_name)
+    cell, lib_bits, model, period, references, ends = model_slacks(args, corner, lib_path, work)
 
     problems = []
     if cell != design:
@@ -645,50 +656,72 @@ def check_timing(results, args, corner, lib_path, work, design, def_bits):
 
     tolerance = TOLERANCE_SHARE * period
 
+    # Sign-off lists the worst path of each endpoint alone. Where another start
+    # is worse at the endpoint of an input's own worst path, sign-off has no
+    # figure for that path, and its figure for the input is some better path.
+    # Such an input is held below its figure as usual, and above the slack
+    # that sign-off lists at that endpoint, since no path to it has less.
     rows = []
     problems = []
-    for (port, side), value in sorted(signoff.items()):
+    keys = set(signoff) | {key for key in ends if key[0] in budgeted}
+    for port, side in sorted(keys):
+        check = "setup" if side == "max" else "hold"
+        figure = signoff.get((port, side))
         if (port, side) not in model:
-            problems.append(f"{port} {'setup' if side == 'max' else 'hold'} has no path in the model")
+            problems.append(f"{port} {check} has no path in the model")
             continue
-        difference = model[(port, side)] - value
-        rows.append((port, side, value, model[(port, side)], difference))
-        # Sign-off's figure for an input is the worst path at some register,
-        # which need not be the port's own worst path, so a model may read
-        # lower there. Only a model that reads higher is taken as wrong.
-        if def_bits.get(port) == "input":
-            wrong = difference > tolerance
+        value = model[(port, side)]
+        end = ends.get((port, side))
+        listed = endpoints.get((end, side))
+        if def_bits.get(port) == "input" and listed and listed[0] != port:
+            bound, low, high = "endpoint", listed[1], figure
+        elif figure is not None:
+            bound, low, high = "figure", figure, figure
         else:
-            wrong = abs(difference) > tolerance
-        if wrong:
-            problems.append(f"{port} {'setup' if side == 'max' else 'hold'} {model[(port, side)]:.3f} ns "
-                            f"in the model, {value:.3f} ns at sign-off")
+            problems.append(f"{port} {check} has a path to {end} and no sign-off slack there")
+            continue
+        reference = figure if figure is not None else low
+        rows.append((port, side, def_bits.get(port, "missing"), bound, reference, low,
+                     high if high is not None else float("nan"), value, value - reference))
+        if high is not None and value > high + tolerance:
+            problems.append(f"{port} {check} {value:.3f} ns in the model, {high:.3f} ns at sign-off")
+        elif bound == "figure" and value < low - tolerance:
+            problems.append(f"{port} {check} {value:.3f} ns in the model, {low:.3f} ns at sign-off")
+        elif value < low - tolerance:
+            problems.append(f"{port} {check} {value:.3f} ns in the model, below the {low:.3f} ns "
+                            f"that sign-off gives at {end}")
     with open(work / f"compare_{corner}.tsv", "w") as stream:
-        stream.write("port\tside\tsignoff_ns\tmodel_ns\tdifference_ns\n")
+        stream.write("port\tside\tdirection\tbound\tsignoff_ns\tlow_ns\thigh_ns\tmodel_ns\tdifference_ns\n")
         for row in rows:
-            stream.write("%s\t%s\t%.4f\t%.4f\t%+.4f\n" % row)
+            stream.write("%s\t%s\t%s\t%s\t%.4f\t%.4f\t%.4f\t%.4f\t%+.4f\n" % row)
 
-    # Sign-off gives each endpoint's worst path, so an input whose paths are
-    # never the worst at their registers has no figure there and is listed.
     for side, check in (("max", "setup"), ("min", "hold")):
         compared = [row for row in rows if row[1] == side]
-        unmatched = [port for port in sorted(budgeted) if (port, side) not in signoff]
-        unread = [port for port in unmatched if (port, side) not in model]
         if not compared:
             problems.append(f"no {check} slack compared")
             continue
-        unfigured = [port for port in unmatched if port not in unread]
-        worst = max(compared, key=lambda row: abs(row[4]))
-        print(f"     {corner} {check:<5} {len(compared)} ports compared, largest difference "
-              f"{worst[4]:+.3f} ns at {worst[0]} ({worst[3]:.3f} against {worst[2]:.3f})")
-        print(f"     {corner} {check:<5} {len(unread)} budgeted ports without a path in either, "
-              f"{len(unfigured)} with a path in the model and no sign-off figure"
-              + (f" ({', '.join(unfigured[:4])}, ...)" if unfigured else ""))
+        for direction in ("input", "output"):
+            both = [row for row in compared if row[2] == direction and row[3] == "figure"]
+            if not both:
+                problems.append(f"no {check} slack of an {direction} compared")
+                continue
+            low = min(both, key=lambda row: row[8])
+            high = max(both, key=lambda row: row[8])
+            print(f"     {corner} {check:<5} {direction}s {len(both):3} against their figure, "
+                  f"{low[8]:+.3f} ns at {low[0]} to {high[8]:+.3f} ns at {high[0]}")
+        bounded = [row for row in compared if row[3] == "endpoint"]
+        if bounded:
+            least = min(bounded, key=lambda row: row[7] - row[5])
+            print(f"     {corner} {check:<5} inputs  {len(bounded):3} held above another start's slack "
+                  f"at their worst endpoint, least {least[7] - least[5]:+.3f} ns at {least[0]} "
+                  f"({', '.join(row[0] for row in bounded[:4])}{', ...' if len(bounded) > 4 else ''})")
+        unread = [port for port in sorted(budgeted) if (port, side) not in model and (port, side) not in keys]
+        print(f"     {corner} {check:<5} {len(unread)} budgeted ports without a path in the layout or the model")
     for clock, clock_period, source_early, source_late, early, late, pin in references:
         print(f"     {corner} {clock} reference {pin} at {float(early):.3f} to {float(late):.3f} ns")
     results.report(f"timing_{corner}", not problems,
-                   f"port slacks within {tolerance:.3f} ns of sign-off's {corner_name} in mode func "
-                   f"(inputs no more than that above)", problems)
+                   f"port slacks within {tolerance:.3f} ns of sign-off's {corner_name} in mode func, both ways",
+                   problems)
 
 
 # ------------------------------------------------------------------------------
@@ -701,7 +734,8 @@ def main():
     parser.add_argument("--slow", required=True, type=Path, help="model at the slow corner")
     parser.add_argument("--fast", required=True, type=Path, help="model at the fast corner")
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
-    parser.add_argument("--spef", required=True, type=Path)
+    parser.add_argument("--slow-spef", required=True, type=Path, help="parasitics of the slow corner")
+    parser.add_argument("--fast-spef", required=True, type=Path, help="parasitics of the fast corner")
     parser.add_argument("--sdc", required=True, type=Path, help="constraints of mode func")
     parser.add_argument("--signoff", required=True, type=Path, help="output folder of a sign-off run")
     parser.add_argument("--openroad", required=True)
@@ -712,10 +746,11 @@ def main():
     results = Results()
     try:
         for path, what in ((args.lef, "LEF"), (args.slow, "slow model"), (args.fast, "fast model"),
-                           (args.def_file, "DEF"), (args.spef, "SPEF"), (args.sdc, "constraints")):
+                           (args.def_file, "DEF"), (args.slow_spef, "slow SPEF"), (args.fast_spef, "fast SPEF"),
+                           (args.sdc, "constraints")):
             readable(path, what)
         args.work.mkdir(parents=True, exist_ok=True)
-        for pattern in ("arrival_*", "top_*", "model_*", "compare_*"):
+        for pattern in ("arrival_*", "ends_*", "top_*", "model_*", "compare_*"):
             for stale in args.work.glob(pattern):
                 stale.unlink()
 

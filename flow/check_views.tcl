@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# check_views.tcl   Clock arrivals of the layout and port slacks of a model
+# check_views.tcl   Layout arrivals and input endpoints, model port slacks
 # ------------------------------------------------------------------------------
 
 set step   $::env(VIEWS_STEP)
@@ -63,6 +63,23 @@ switch $step {
             puts $channel [join [concat $name [get_property $clock period] \
                 [rising_arrival $name [get_ports $name]] [rising_arrival $name $pin] \
                 [list [get_full_name $pin]]] "\t"]
+        }
+        close $channel
+
+        # Sign-off lists the worst path of each endpoint alone, so the check
+        # needs the endpoint of each input's own worst path to tell whether
+        # sign-off's figure for that input is its worst path.
+        set channel [open $::env(VIEWS_ENDS) w]
+        foreach port [all_inputs -no_clocks] {
+            foreach side {max min} {
+                set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack]
+                if {[llength $ends] == 0} {
+                    continue
+                }
+                set end [lindex $ends 0]
+                puts $channel [join [list [get_full_name $port] $side [get_full_name [$end pin]] \
+                    [sta::format_time [$end slack] 6]] "\t"]
+            }
         }
         close $channel
     }

@@ -51,6 +51,29 @@ open(sys.argv[2], "w").write(text[:start] + pin + text[end:])
 print(f"plant: {count} delay tables of est_data[3] scaled by 1.25 in the slow model")
 EOF
 
+# The setup arcs of smp_valid are raised by 0.2 ns in the slow model, more than
+# twice the bound, so that the model reads that input's setup slack too low.
+python3 - "$slow" "$folder/low_input.lib" << 'EOF' || exit 1
+import re
+import sys
+text = open(sys.argv[1]).read()
+start = text.index('pin("smp_valid")')
+end = text.index("\n    pin(", start + 1)
+shift = lambda match: "%.5f" % (float(match.group(0)) + 0.2)
+def raise_values(match):
+    return re.sub(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", shift, match.group(0))
+groups = text[start:end].split("      timing() {")
+count = 0
+for at, group in enumerate(groups):
+    if "timing_type : setup_rising;" in group:
+        groups[at], found = re.subn(r'values\("[^)]*\)', raise_values, group)
+        count += found
+if not count:
+    sys.exit("plant: smp_valid has no setup table")
+open(sys.argv[2], "w").write(text[:start] + "      timing() {".join(groups) + text[end:])
+print(f"plant: {count} setup tables of smp_valid raised by 0.2 ns in the slow model")
+EOF
+
 # The fast model is cut short, as by a full disk.
 head -c $(( $(stat -c %s "$fast") / 2 )) "$fast" > "$folder/truncated.lib"
 echo "plant: the fast model cut to half its size"
@@ -92,6 +115,8 @@ expect moved_pin   1 '^FAIL lef_pin_shapes .*pt_in\[5\]' \
     --lef "$folder/moved_pin.lef" --slow "$slow" --fast "$fast"
 expect scaled_arc  1 '^FAIL timing_slow .*est_data\[3\]' \
     --lef "$lef" --slow "$folder/scaled_arc.lib" --fast "$fast"
+expect low_input   1 '^FAIL timing_slow .*smp_valid setup' \
+    --lef "$lef" --slow "$folder/low_input.lib" --fast "$fast"
 expect truncated   2 '^ERROR inputs .*truncated.lib' \
     --lef "$lef" --slow "$slow" --fast "$folder/truncated.lib"
 expect no_signoff  2 '^ERROR inputs .*report.json is missing' \

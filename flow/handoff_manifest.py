@@ -29,6 +29,12 @@ def main():
     if not args.commit.strip():
         sys.exit("handoff_manifest: no commit given")
 
+    # Each timing model goes with the parasitics of its own corner.
+    model_corners = sorted(corner for _, kind, corner in args.view if kind == "liberty")
+    spef_corners = sorted(corner for _, kind, corner in args.view if kind == "spef")
+    if model_corners != spef_corners:
+        sys.exit(f"handoff_manifest: models at {model_corners} but parasitics at {spef_corners}")
+
     rows = []
     for name, kind, corner in args.view:
         path = Path(name)

@@ -89,9 +89,9 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives r
 # ------------------------------------------------------------------------------
 
 [[rebuilt]]
-committed = "views/*.lef"
+committed = "views/1.0/*.lef"
 built     = "build/handoff/*.lef"
 
 [[rebuilt]]
-committed = "views/*.lib"
+committed = "views/1.0/*.lib"
 built     = "build/handoff/*.lib"
