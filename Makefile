@@ -86,6 +86,7 @@ include flow/flow.mk
 ECO_BUILD = $(BUILD)/r1.1
 
 include flow/eco_netlist.mk
+include flow/eco_layout.mk
 
 # ------------------------------------------------------------------------------
 # Targets
