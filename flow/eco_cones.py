@@ -42,6 +42,7 @@ INVERTER_MASTER    = 'sg13g2_inv_1'
 TIE_MASTERS        = {0: 'sg13g2_tielo', 1: 'sg13g2_tiehi'}
 DELAY_PATTERN      = re.compile(r'^sg13g2_dlygate4sd\d_\d+$')
 FANOUT_LIMIT       = 8
+PROOF_LEAVES       = 20
 
 # Pins that may trade places without a change of function
 SYMMETRIC_GROUPS = [
@@ -741,6 +742,11 @@ class Patch:
         self.lost_loads = []
         self.orphans = []
         self.created_nets = set()
+        self.proven = {}
+        self.proved = 0
+        self.refused = Counter()
+        self.patched_supports = {}
+        self.final_supports = {}
         self.plan = {}
         self.swept = False
         self.reused_pins = []
@@ -925,7 +931,9 @@ class Patch:
         master = self.input_buffer_master()
         if master is None:
             return port
-        name = self.new_instance_name('input_' + re.sub(r'\W', '_', port))
+        # The cell and its net get different names, since a netlist reader
+        # refuses a cell named as a net.
+        name = self.new_instance_name('inbuf_' + re.sub(r'\W', '_', port))
         net = self.new_net_name(f'{self.prefix}input_' + re.sub(r'\W', '_', port))
         self.new_cells.append((name, master, 'input buffer'))
         self.connections.append((name, 'A', port))
@@ -945,18 +953,21 @@ class Patch:
             return self.tie(driver[1])
         if driver[0] == 'inst' and self.patched.kind(driver[1]) == 'tie':
             return self.tie(TIE_VALUES[family(self.patched.master(driver[1]))][1])
-        # Where every released net of the function is full, the patched
-        # cell is copied after all, and its copy takes the remaining loads.
-        # The inputs of such a copy are planned when it is made.
+
+        # The inputs of a cell copied while the cones are built are planned
+        # when they are first read.
         if not self.whole_cones and net not in self.plan:
             self.plan_net(net, set())
         if self.plan.get(net) == 'copy':
             self.copy_cell(driver[1])
             return self.cone_map[net]
+
+        # Where every released net of the function is full, the patched cell
+        # is copied after all, and its copy takes the remaining loads.
         if self.plan.get(net) in ('reuse', 'invert'):
             candidates = self.matches(net) if self.plan[net] == 'reuse' else self.complements(net)
             if self.leaf_state(net) is None and all(self.fanout(c) >= FANOUT_LIMIT for c in candidates):
-                self.copy_cell(self.patched.drivers[net][1])
+                self.copy_cell(driver[1])
                 return self.cone_map[net]
             if self.plan[net] == 'reuse':
                 return self.reuse_net(net, candidates, False)
@@ -1111,10 +1122,61 @@ class Patch:
         return memo[net]
 
     def matches(self, net):
-        return self.released_index.get(self.patched_signature(net), [])
+        return self.equal_nets(net, False)
 
     def complements(self, net):
-        return self.released_index.get(self.patched_signature(net) ^ self.cones.mask, [])
+        return self.equal_nets(net, True)
+
+    def equal_nets(self, net, inverted):
+        """Released nets of the same simulated function that also read the
+        same leaves and agree on every pattern of them."""
+        key = (net, inverted)
+        if key not in self.proven:
+            value = self.patched_signature(net) ^ (self.cones.mask if inverted else 0)
+            self.proven[key] = [candidate for candidate in self.released_index.get(value, [])
+                                if self.prove(net, candidate, inverted)]
+        return self.proven[key]
+
+    def support(self, netlist, net, memo):
+        """Leaves that a net reads, constants left out"""
+        if net not in memo:
+            memo[net] = frozenset()
+            leaf = self.cones.leaf(netlist, net)
+            if leaf is not None:
+                memo[net] = frozenset() if leaf[0] == 'const' else frozenset([leaf])
+            else:
+                inputs = netlist.inputs(netlist.drivers[net][1]).values()
+                memo[net] = frozenset().union(*(self.support(netlist, input_net, memo) for input_net in inputs))
+        return memo[net]
+
+    def prove(self, net, candidate, inverted):
+        """A match of random patterns is kept only if both nets read the
+        same leaves, few enough to try every pattern of them."""
+        leaves = self.support(self.patched, net, self.patched_supports)
+        if leaves != self.support(self.final, candidate, self.final_supports):
+            self.refused['other leaves'] += 1
+            return False
+        if len(leaves) > PROOF_LEAVES:
+            self.refused[f'over {PROOF_LEAVES} leaves'] += 1
+            return False
+        count = 1 << len(leaves)
+        cones = Cones(self.cones.functions)
+        cones.mask = (1 << count) - 1
+        for index, leaf in enumerate(sorted(leaves, key=repr)):
+            width = 1 << index
+            value = ((1 << width) - 1) << width
+            span = 2 * width
+            while span < count:
+                value |= value << span
+                span *= 2
+            cones.leaf_values[leaf] = value
+        patched = cones.signature(self.patched, net, {})
+        final = cones.signature(self.final, candidate, {})
+        if patched != (final ^ cones.mask if inverted else final):
+            self.refused['differ'] += 1
+            return False
+        self.proved += 1
+        return True
 
     def leaf_state(self, net):
         driver = self.patched.drivers.get(net)
@@ -1763,7 +1825,9 @@ def write_outputs(patch, out, sources):
                     f'leaves read on released copies {sum(1 for row in reused if row[1] == "repeater")}; '
                     f'cells copied for full nets {len(patch.spilled)}; nets read past the fanout limit '
                     f'{sum(1 for row in reused if row[6] > FANOUT_LIMIT)} (largest '
-                    f'{max((row[6] for row in reused), default=0)})')
+                    f'{max((row[6] for row in reused), default=0)}); matches in simulation proved on '
+                    f'every leaf pattern {patch.proved}, refused {sum(patch.refused.values())}'
+                    + ''.join(f', {count} {reason}' for reason, count in sorted(patch.refused.items())))
     with open(os.path.join(out, 'summary.txt'), 'w') as stream:
         stream.write(summary + '\n')
     return summary

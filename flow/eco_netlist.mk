@@ -77,7 +77,7 @@ $(ECO_PATCH_OUT)/inputs.md5: FORCE $(ECO_SYNTH_NETLIST)
 	@for file in $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DIR)/$(TOP).odb; do \
 	    test -s $$file || { echo "eco-patch: no $$file, the release is built by make final"; exit 1; }; \
 	done
-	$(call content_stamp,$(ECO_CONE_INPUTS),$(ECO_PREFIX) $(ECO_CONE_FLAGS))
+	$(call content_stamp,$(ECO_CONE_INPUTS),$(strip $(ECO_PREFIX) $(ECO_CONE_FLAGS)))
 
 # The lists are written to a folder of their own and then moved in, so that
 # a reader never finds a script and lists of two runs.
