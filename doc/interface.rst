@@ -505,7 +505,8 @@ high), less the cycle number of the cycle in which the segment completes at
 the ports. That is the cycle of its decision 831 with ``dec_valid`` high, or of
 its sample 831 if the decisions ran ahead of the samples. Aborted segments are
 not measured. A latency of 2^16 cycles or more is recorded modulo 2^16, and
-LATE (section 7.11) tells it apart.
+LATE (section 7.11) tells it apart. LATENCY is loaded at the ``clk`` edge that
+follows the edge at which the last beat is transferred.
 
 7.9 LATENCY_MAX (0x20)
 ----------------------
@@ -519,6 +520,8 @@ LATENCY_MAX records the longest update latency.
 +--------+----------------+---------+--------+-----------------------------------------------+
 | 15:0   | CYCLES         | WC      | 0      | Longest update latency since the last clear.  |
 +--------+----------------+---------+--------+-----------------------------------------------+
+
+LATENCY_MAX compares and keeps the latency modulo 2^16, as LATENCY shows it.
 
 7.10 CONFIG (0x24)
 ------------------
@@ -557,8 +560,9 @@ OKAY whatever its data and strobes. A write with neither ``wstrb[0]`` nor
 ``wstrb[1]`` set changes nothing.
 
 LATE is set at the ``clk`` edge at which a segment's latency is loaded into
-LATENCY, if the latency is greater than LIMIT. The comparison takes the whole
-latency, so a latency of 65,536 cycles or more is late whatever LIMIT holds,
+LATENCY (section 7.8), if the latency is greater than LIMIT. The comparison
+takes the whole latency, so a latency of 65,536 cycles or more is late
+whatever LIMIT holds,
 although LATENCY shows it modulo 2^16. A latency equal to LIMIT is not late.
 The comparison uses LIMIT as it stands in the ``clk`` cycle before that edge,
 which section 8 spells out for a write that meets it. Aborted segments record
@@ -576,9 +580,17 @@ idle is never late because of the time that the tracker spent idle.
 A command from the register file (CLEAR, a write-one-to-clear, a maximum
 clear) reaches the core as a pulse one ``aclk`` cycle long from the edge at
 which its write lands. The core acts on it once, at the ``clk`` edge halfway
-through the pulse. The outcome wherever two requests meet on one register or
-one resource is listed below. Where the core acts, a cycle in the table is a
-``clk`` cycle.
+through the pulse.
+
+An ``aclk`` edge counts as the ``clk`` edge that it follows by the divider's
+delay, and the registers on both sides of the boundary keep their hold time
+at it, which sign-off checks on the layout. A simulation without
+clock-to-output delays shows the outcomes at such a shared edge only with both
+edges at one time. With ``aclk`` trailing ``clk`` there, the ``aclk``
+registers see the values that the ``clk`` edge has just loaded.
+
+The outcome wherever two requests meet on one register or one resource is
+listed below. Where the core acts, a cycle in the table is a ``clk`` cycle.
 
 +------------------------------------+--------------------------------------------+
 | Case                               | Outcome                                    |

@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 import itertools
+from collections import defaultdict
 from dataclasses import dataclass, field
 
 import numpy as np
@@ -44,6 +45,12 @@ SWEEP_MAX   = 0x18
 LATENCY     = 0x1C
 LATENCY_MAX = 0x20
 CONFIG      = 0x24
+LIMIT       = 0x28
+
+# Releases. 1.1 maps LATENCY_LIMIT at 0x28 and adds STATUS.LATE.
+RELEASES     = ("1.0", "1.1")
+LIMIT_RESET  = 0x2260
+LATENCY_WRAP = 1 << 16
 
 # STATUS bits
 BUSY          = 0
@@ -53,7 +60,11 @@ ABORT         = 3
 LENGTH_ERR    = 4
 PAIR_ERR      = 5
 FIELD_ERR     = 6
+LATE          = 7
 STICKY_MASK   = 0x7C
+
+# A snapshot's STATUS word sets this bit where the timing corners leave LATE open
+LATE_OPEN     = 31
 
 
 # ------------------------------------------------------------------------------
@@ -123,6 +134,79 @@ def segment_update(taps, samples, window, step, cleared, lanes):
     partial, errors = prediction_sweeps(taps, samples, matrix, lanes)
     accumulators = gradients(matrix, errors)
     return updated_taps(taps, accumulators, step), partial, errors, accumulators
+
+
+def sticky_mask(release):
+    return STICKY_MASK | 1 << LATE if release != "1.0" else STICKY_MASK
+
+
+def limit_write(limit, data, strobe):
+    """LIMIT after a write to LATENCY_LIMIT; strobes 3:2 are ignored."""
+    if strobe & 1:
+        limit = (limit & 0xFF00) | (data & 0x00FF)
+    if strobe & 2:
+        limit = (limit & 0x00FF) | (data & 0xFF00)
+    return limit
+
+
+def is_late(latency, limit):
+    """The whole latency against LIMIT, so 2^16 cycles or more is always late."""
+    return latency >= LATENCY_WRAP or latency > limit
+
+
+class AlarmEdges:
+    """LIMIT, LATE and LATENCY from one clk edge to the next.
+
+    Writes land at aclk edges and change LIMIT there, so a latency recorded at
+    that same edge is compared with the old LIMIT. The core acts on a
+    write-one-to-clear at the clk edge after its landing, and a record of a
+    late latency at that edge keeps LATE set. A read accepted at an edge
+    returns the registers as they stood before it.
+    """
+
+    def __init__(self, limit=LIMIT_RESET, late=False, latency=0):
+        self.limit = limit
+        self.late = late
+        self.latency = latency
+        self.events = defaultdict(list)
+
+    def land(self, edge, address, data, strobe=0xF):
+        if address == LIMIT:
+            self.events[edge].append(("limit", data, strobe))
+        elif address == STATUS and strobe & 1 and data >> LATE & 1:
+            self.events[edge + 1].append(("clear",))
+
+    def record(self, edge, latency):
+        self.events[edge].append(("record", latency))
+
+    def read(self, edge, address):
+        self.events[edge].append(("read", address))
+
+    def run(self):
+        """Values of the reads in edge order, as (edge, address, value)."""
+        reads = []
+        for edge in sorted(self.events):
+            events = self.events[edge]
+            for event in events:
+                if event[0] == "read":
+                    reads.append((edge, event[1], self.value(event[1])))
+            late = self.late and not any(event[0] == "clear" for event in events)
+            for event in events:
+                if event[0] == "record":
+                    late |= is_late(event[1], self.limit)
+                    self.latency = event[1] % LATENCY_WRAP
+            for event in events:
+                if event[0] == "limit":
+                    self.limit = limit_write(self.limit, event[1], event[2])
+            self.late = late
+        return reads
+
+    def value(self, address):
+        if address == STATUS:
+            return int(self.late) << LATE
+        if address == LATENCY:
+            return self.latency
+        return self.limit
 
 
 def beats_of(taps):
@@ -463,17 +547,104 @@ class Outcome:
     step: int = STEP_RESET
 
 
+# ------------------------------------------------------------------------------
+# Latency probes
+# ------------------------------------------------------------------------------
+
+# A probe holds the last beat of a packet and releases it at least PROBE_LEAD
+# cycles after the beat is offered, at the cycle parity that its collision
+# needs. The testbench finds the edge at which the latency is recorded, R, with
+# the calibration probes, and places the other collisions relative to R. A
+# calibration probe makes the latency late and lets a write-one-to-clear act
+# at an edge of its choice, which LATE survives only at or before R, so four
+# of them search 16 edges. Each probe ends by writing LIMIT back and clearing
+# LATE within PROBE_TAIL cycles.
+PROBE_LEAD = 40
+PROBE_TAIL = 200
+
+PROBE_CALIBRATE = 1
+PROBE_LIMIT     = 2
+PROBE_CLEAR     = 3
+
+PROBE_REGISTERS = {0: None, 1: STATUS, 2: LATENCY}
+
+
+@dataclass
+class Probe:
+    kind: int
+    offset: int
+    old: int = 0
+    new: int = 0
+    register: int = None
+    read_offset: int = 0
+    restore: int = LIMIT_RESET
+
+
+def signed4(value):
+    return to_signed(value, 4)
+
+
+def probe_action(cycle, probe, late=False, read_new=False):
+    code = {register: code for code, register in PROBE_REGISTERS.items()}[probe.register]
+    data = (probe.restore | (probe.offset & 0xF) << 16 | (probe.old & 0xF) << 20 | (probe.new & 0xF) << 24
+            | int(late) << 28 | int(read_new) << 29)
+    return Action(cycle, "late_probe", probe.kind | code << 4, data, probe.read_offset & 0xF)
+
+
+def probe_of(action):
+    data = action.data
+    return Probe(action.address & 0xF, signed4(data >> 16), signed4(data >> 20), signed4(data >> 24),
+                 PROBE_REGISTERS[action.address >> 4], signed4(action.strobe), data & 0xFFFF)
+
+
+def probe_outcome(probe, latency, limit):
+    """LATE after the probe's record, and whether its read returns the new value.
+
+    The record is at edge R. A LIMIT probe lands its second LIMIT at R plus
+    its offset, and a clear probe's write-one-to-clear acts at R plus its
+    offset. LIMIT before the probe is the latency plus old, and LATE is clear.
+    What a calibration probe leaves depends on R, so its LATE is given as
+    clear and the testbench does not judge it against the case.
+    """
+    if probe.kind == PROBE_CALIBRATE:
+        return False, None
+    record = 100
+    previous = (latency + 7) % LATENCY_WRAP
+    alarm = AlarmEdges(limit=(latency + probe.old) % LATENCY_WRAP, latency=previous)
+    if probe.kind == PROBE_LIMIT:
+        alarm.land(record + probe.offset, LIMIT, (latency + probe.new) % LATENCY_WRAP, 0x3)
+    else:
+        alarm.land(record + probe.offset - 1, STATUS, 1 << LATE, 0x1)
+    alarm.record(record, latency)
+    if probe.register is not None:
+        alarm.read(record + probe.read_offset, probe.register)
+    reads = alarm.run()
+    read_new = None
+    if reads:
+        value = reads[0][2]
+        read_new = bool(value >> LATE & 1) if probe.register == STATUS else value == latency % LATENCY_WRAP
+    return alarm.late, read_new
+
+
 class Schedule:
     """Segment-level schedule for one corner of the timing ranges."""
 
-    def __init__(self, capture, stimulus, corner, lanes):
+    def __init__(self, capture, stimulus, corner, lanes, release="1.0"):
         self.capture = capture
         self.stimulus = stimulus
         self.corner = corner
         self.lanes = lanes
+        self.release = release
+        self.alarm = release != "1.0"
+        self.sticky = sticky_mask(release)
         self.changes = []
         self.outcomes = []
         self.spans = []
+        self.problems = []
+        self.held = {}
+        self.probe_results = {}
+        self.limit_restore = None
+        self.last_end = None
         self.run()
 
     def record(self, time, name, value):
@@ -502,8 +673,21 @@ class Schedule:
 
     def ready_lows(self):
         lows = [(a.cycle, a.cycle + a.data) for a in self.stimulus.actions
-                if a.kind in ("ready_low", "ready_hold")]
+                if a.kind == "ready_low" or (a.kind == "ready_hold" and not self.holds_last_beat(a))]
         return sorted(lows)
+
+    def holds_last_beat(self, action):
+        return action.kind == "late_probe" or (action.kind == "ready_hold"
+                                               and action.address == SWEEPS * self.lanes // 4 - 1)
+
+    def last_beat_holds(self):
+        """Holds of a packet's last beat, which stall nothing but that beat.
+
+        A hold armed before the beat is offered releases it exactly, so the
+        latency is known to the cycle. A probe releases it PROBE_LEAD cycles
+        or a few more after it is offered.
+        """
+        return [a for a in self.stimulus.actions if self.holds_last_beat(a)]
 
     def jitter_active(self, time):
         active = False
@@ -527,7 +711,7 @@ class Schedule:
         for action in self.stimulus.actions:
             if action.kind == "axi_reset":
                 events.append((action.cycle + 4, 0, "axi_reset", action))
-            elif action.kind in ("write", "write_error", "read_write"):
+            elif action.kind in ("write", "write_error", "read_write", "write_beside"):
                 events.append((action.cycle + corner["axi_delay"], 1, "write", action))
         events.sort(key=lambda event: (event[0], event[1]))
 
@@ -537,8 +721,10 @@ class Schedule:
         self.counts = {"segments": 0, "skipped": 0, "aborted": 0}
         self.flags = 0
         self.running = None
+        self.limit = LIMIT_RESET
         self.record(0, "step", STEP_RESET)
         self.record(0, "enable", 0)
+        self.record(0, "limit", LIMIT_RESET)
 
         pending = list(events)
         while pending:
@@ -553,6 +739,7 @@ class Schedule:
                 self.step = STEP_RESET
                 self.record(time, "enable", 0)
                 self.record(time, "step", STEP_RESET)
+                self.set_limit(time, LIMIT_RESET)
             elif kind == "flag":
                 self.set_flag(time, item)
             elif kind == "write":
@@ -571,6 +758,10 @@ class Schedule:
         self.clear = value
         self.record(time, "clear", int(value))
 
+    def set_limit(self, time, value):
+        self.limit = value
+        self.record(time, "limit", value)
+
     def write(self, time, action):
         if action.kind == "write_error":
             return
@@ -586,10 +777,12 @@ class Schedule:
             self.step = data & 0xF
             self.record(time, "step", self.step)
         elif address == STATUS and action.strobe & 1:
-            self.flags &= ~(data & STICKY_MASK)
-            self.record(time, "flag_clear", data & STICKY_MASK)
+            self.flags &= ~(data & self.sticky)
+            self.record(time, "flag_clear", data & self.sticky)
         elif address == SWEEP_MAX:
             self.record(time, "sweep_cleared", time)
+        elif address == LIMIT and self.alarm and self.limit is not None:
+            self.set_limit(time, limit_write(self.limit, data, action.strobe))
 
     def core_reset(self, time):
         if self.running is not None:
@@ -603,7 +796,7 @@ class Schedule:
             self.running = None
         self.waiting = None
         self.flags = 0
-        self.record(time, "flag_clear", STICKY_MASK)
+        self.record(time, "flag_clear", self.sticky)
         for name in self.counts:
             self.counts[name] = 0
             self.record(time, name, 0)
@@ -631,7 +824,23 @@ class Schedule:
             low_end = max((e for s, e in self.ready_lows() if s < abort_time), default=abort_time)
             end = max(low_end, abort_time) + corner["tail"]
             aborted = True
-        return end, aborted, stalled, abort_time
+        return self.hold_last_beat(segment, end), aborted, stalled, abort_time
+
+    def hold_last_beat(self, segment, end):
+        """End of a packet whose last beat a hold or probe armed before it catches."""
+        for action in self.last_beat_holds():
+            if action.cycle in self.held or action.cycle > end:
+                continue
+            self.held[action.cycle] = segment.ordinal
+            if action.cycle + 100 > end or (self.last_end is not None and self.last_end + 100 > action.cycle):
+                self.problems.append(f"the hold at {action.cycle} is armed within 100 cycles of a last beat")
+            if action.kind == "late_probe":
+                return end + PROBE_LEAD + 1
+            release = action.cycle + action.data
+            if end + 100 > release:
+                self.problems.append(f"the hold at {action.cycle} ends within 100 cycles of its last beat")
+            return release
+        return end
 
     def last_hold(self, start):
         """Last cycle at which a stall still holds the boundary into the last sweep.
@@ -664,9 +873,16 @@ class Schedule:
         if stalled or self.jitter_active(time):
             self.record(time, "stalled", end)
 
+    def restore_limit(self, time):
+        if self.limit_restore is not None and self.limit_restore[0] <= time:
+            self.set_limit(*self.limit_restore)
+            self.limit_restore = None
+
     def finish_until(self, time):
         while self.running is not None and self.running[2] <= time:
             segment, start, end, outcome = self.running
+            self.restore_limit(end)
+            self.last_end = end
             self.running = None
             self.record(end, "busy", 0)
             if outcome.kind == "aborted":
@@ -674,6 +890,8 @@ class Schedule:
                 self.set_flag(self.abort_at, ABORT)
             else:
                 self.count(end, "segments")
+                if self.alarm:
+                    self.record_latency(end, segment)
             waiting = getattr(self, "waiting", None)
             if waiting is not None:
                 self.waiting = None
@@ -687,6 +905,27 @@ class Schedule:
         if waiting is not None and self.running is not None and waiting.completed + WAIT_LIMIT <= time:
             self.waiting = None
             self.skip(waiting.completed + WAIT_LIMIT, waiting)
+        self.restore_limit(time)
+
+    def record_latency(self, end, segment):
+        """LATE at the record of a latency, end being the cycle of the last beat."""
+        latency = end - segment.completed
+        probe = next((a for a in self.stimulus.actions if a.kind == "late_probe"
+                      and self.held.get(a.cycle) == segment.ordinal), None)
+        if probe is None:
+            if self.limit is None:
+                self.problems.append(f"segment {segment.ordinal} records a latency while a probe holds LIMIT")
+            elif is_late(latency, self.limit):
+                self.set_flag(end, LATE)
+            return
+        late, read_new = probe_outcome(probe_of(probe), latency, self.limit)
+        self.probe_results[probe.cycle] = (late, read_new)
+        if late:
+            self.set_flag(end, LATE)
+        self.flags &= ~(1 << LATE)
+        self.record(end + PROBE_TAIL, "flag_clear", 1 << LATE)
+        self.limit = None
+        self.limit_restore = (end + PROBE_TAIL, probe_of(probe).restore)
 
     def skip(self, time, segment):
         self.outcomes.append(Outcome(segment.ordinal, "skipped"))
@@ -727,6 +966,18 @@ class Schedule:
         return (self.value(time, "segments"), self.value(time, "skipped"), self.value(time, "aborted"),
                 status, self.value(time, "enable"), self.value(time, "step", STEP_RESET), sweep_class)
 
+    def read(self, time, address):
+        """Value of a register read accepted at time."""
+        if address == STATUS:
+            return self.snapshot(time)[3]
+        if address == LIMIT:
+            return self.value(time, "limit", LIMIT_RESET)
+        if address == CTRL:
+            return self.value(time, "enable")
+        if address == STEP:
+            return self.value(time, "step", STEP_RESET)
+        raise ValueError(f"no read model for offset {address:#x}")
+
 
 # ------------------------------------------------------------------------------
 # Run
@@ -760,43 +1011,75 @@ class RunModel:
 
     SNAPSHOT_SPAN = 200
 
-    def __init__(self, stimulus, lanes, timing, snapshots=()):
+    def __init__(self, stimulus, lanes, timing, snapshots=(), release="1.0", queries=()):
         self.stimulus = stimulus
         self.lanes = lanes
         self.taps = SWEEPS * lanes
         self.timing = timing
+        self.release = release
         self.capture = Capture(stimulus)
         self.problems = list(self.capture.problems)
         self.notes = []
-        self.schedule_all(snapshots)
+        self.schedule_all(snapshots, queries)
         self.estimate()
 
-    def schedule_all(self, snapshots):
+    def schedule_all(self, snapshots, queries):
         signatures = {}
         self.snapshots = []
         snapshot_values = {time: set() for time in snapshots}
+        query_values = {query: set() for query in queries}
+        probe_values = defaultdict(set)
         reference = None
         for corner in self.timing.corners():
-            schedule = Schedule(self.capture, self.stimulus, corner, self.lanes)
+            schedule = Schedule(self.capture, self.stimulus, corner, self.lanes, self.release)
             signature = tuple(sorted((o.segment, o.kind, o.cleared, o.step) for o in schedule.outcomes))
             signatures.setdefault(signature, corner)
             if reference is None:
                 reference = schedule
             self.check_windows(schedule)
+            for problem in schedule.problems:
+                if problem not in self.problems:
+                    self.problems.append(problem)
             for time in snapshots:
                 for moment in (time, time + self.SNAPSHOT_SPAN):
                     snapshot_values[time].add(schedule.snapshot(moment))
+            for query in queries:
+                query_values[query].add(schedule.read(*query))
+            for action in self.stimulus.actions:
+                if action.kind == "late_probe":
+                    probe_values[action.cycle].add(schedule.probe_results.get(action.cycle))
         if len(signatures) > 1:
             variants = list(signatures.items())
             self.problems.append("schedule depends on timing within the margin:\n" + "\n".join(
                 f"  {corner} -> {[s for s in signature]}" for signature, corner in variants[:2]))
         self.outcomes = sorted(reference.outcomes, key=lambda outcome: outcome.segment)
         for time in snapshots:
-            values = snapshot_values[time]
+            values = self.late_open(snapshot_values[time])
             if len(values) > 1:
                 self.notes.append(f"snapshot at {time} dropped, not decided: {sorted(values)}")
             else:
                 self.snapshots.append((time, values.pop()))
+        self.queries = {}
+        for query, values in query_values.items():
+            if len(values) > 1:
+                self.problems.append(f"read of {query[1]:#04x} at {query[0]} not decided: {sorted(values)}")
+            self.queries[query] = min(values)
+        self.probe_results = {}
+        for cycle, values in probe_values.items():
+            if len(values) > 1 or None in values:
+                self.problems.append(f"probe at {cycle} not decided or holds no processed segment: {values}")
+            self.probe_results[cycle] = min(values, key=str)
+
+    def late_open(self, values):
+        """Snapshot values that differ in LATE alone, merged with LATE marked open."""
+        if len(values) < 2 or self.release == "1.0":
+            return values
+        mask = ~(1 << LATE)
+        merged = {value[:3] + (value[3] & mask,) + value[4:] for value in values}
+        if len(merged) > 1:
+            return values
+        value = merged.pop()
+        return {value[:3] + (value[3] | 1 << LATE_OPEN,) + value[4:]}
 
     def check_windows(self, schedule):
         """Test mode blocks every SRAM, so no segment may run inside a window."""

@@ -11,6 +11,7 @@ import numpy as np
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import cir_model as model
+import gen_cases
 from cir_model import Capture, DecisionBeat, SampleBeat, Stimulus, Timing
 
 # ------------------------------------------------------------------------------
@@ -307,6 +308,159 @@ def test_abort_store_is_known_only_where_the_switch_tap_does_not_matter():
     assert list(model.store_after_abort(new, old)) == list(new)
     new[model.ABORT_SWITCH_LOW] = 1
     assert model.store_after_abort(new, old) is None
+
+
+# ------------------------------------------------------------------------------
+# Latency alarm of release 1.1
+# ------------------------------------------------------------------------------
+
+
+def test_limit_bytes_follow_their_strobes():
+    limit = model.LIMIT_RESET
+    assert model.limit_write(limit, 0xFFFF1234, 0x0) == 0x2260
+    assert model.limit_write(limit, 0xFFFF1234, 0x1) == 0x2234
+    assert model.limit_write(limit, 0xFFFF56AB, 0x2) == 0x5660
+    assert model.limit_write(limit, 0xABCD9876, 0x3) == 0x9876
+    assert model.limit_write(limit, 0xFFFFFFFF, 0xC) == 0x2260
+
+
+def test_late_above_limit_and_from_two_to_the_sixteen():
+    assert not model.is_late(8800, 8800)
+    assert model.is_late(8801, 8800)
+    assert not model.is_late(65535, 0xFFFF)
+    assert model.is_late(65536, 0xFFFF)
+    assert model.is_late(65636, 8800)
+    assert not model.is_late(0, 0)
+
+
+def alarm_around_record(limit):
+    """LIMIT given, LATE clear and LATENCY at 1234 before a record at edge 100."""
+    return model.AlarmEdges(limit=limit, latency=1234)
+
+
+def test_limit_landing_at_the_record_edge_takes_the_old_limit():
+    alarm = alarm_around_record(8999)
+    alarm.land(100, model.LIMIT, 9000, 0x3)
+    alarm.record(100, 9000)
+    alarm.run()
+    assert alarm.late and alarm.limit == 9000
+
+    alarm = alarm_around_record(9000)
+    alarm.land(100, model.LIMIT, 8999, 0x3)
+    alarm.record(100, 9000)
+    alarm.run()
+    assert not alarm.late
+
+
+def test_limit_landing_one_edge_before_the_record_takes_the_new_limit():
+    alarm = alarm_around_record(9000)
+    alarm.land(99, model.LIMIT, 8999, 0x3)
+    alarm.record(100, 9000)
+    alarm.run()
+    assert alarm.late
+
+
+def test_late_and_its_clear_in_one_cycle_stays_set():
+    for acting, late in ((99, True), (100, True), (101, False)):
+        alarm = alarm_around_record(8999)
+        alarm.land(acting - 1, model.STATUS, 1 << model.LATE, 0x1)
+        alarm.record(100, 9000)
+        alarm.run()
+        assert alarm.late == late, acting
+
+
+def test_clear_needs_strobe_zero_and_bit_seven():
+    for data, strobe in ((1 << model.LATE, 0xE), (model.STICKY_MASK, 0x1)):
+        alarm = model.AlarmEdges(late=True)
+        alarm.land(50, model.STATUS, data, strobe)
+        alarm.run()
+        assert alarm.late
+
+
+def test_read_at_the_record_edge_returns_the_old_values():
+    alarm = alarm_around_record(0)
+    alarm.record(100, 70000)
+    for edge in (99, 100, 101):
+        alarm.read(edge, model.STATUS)
+        alarm.read(edge, model.LATENCY)
+    reads = {(edge, address): value for edge, address, value in alarm.run()}
+    assert reads[(100, model.STATUS)] == 0 and reads[(101, model.STATUS)] == 1 << model.LATE
+    assert reads[(100, model.LATENCY)] == 1234 and reads[(101, model.LATENCY)] == 70000 - 65536
+
+
+def test_probe_outcomes_follow_the_collision_rows():
+    probes = [(probe.kind, probe.offset, probe.old, probe.new, probe.read_offset)
+              for probe in gen_cases.COLLISION_PROBES if probe.kind != model.PROBE_CALIBRATE]
+    outcomes = [model.probe_outcome(probe, 9000, 0xFFFF) for probe in gen_cases.COLLISION_PROBES
+                if probe.kind != model.PROBE_CALIBRATE]
+    expected = [(True, False), (False, False), (True, False), (False, False),
+                (True, True), (False, False), (True, True)]
+    assert outcomes == expected, list(zip(probes, outcomes))
+
+
+def test_probe_action_round_trip():
+    probe = model.Probe(model.PROBE_LIMIT, -1, old=-1, new=2, register=model.LATENCY, read_offset=-2,
+                        restore=0xFFFF)
+    assert model.probe_of(model.probe_action(500, probe)) == probe
+
+
+def one_corner(build, release="1.1"):
+    capture = Capture(build.stimulus)
+    corner = next(Timing().corners())
+    return model.Schedule(capture, build.stimulus, corner, build.lanes, release)
+
+
+def test_late_at_limit_plus_one_not_at_limit():
+    for latency, late in ((9000, False), (9001, True)):
+        build = gen_cases.Builder(20, 32)
+        build.start()
+        build.action(100, "write", model.LIMIT, 9000, 0x3)
+        build.segment(lag=24)
+        completed = build.completion(lag=24)
+        build.last_beat_hold(completed, latency)
+        build.idle(12000)
+        schedule = one_corner(build)
+        assert not schedule.problems, schedule.problems
+        status = schedule.read(completed + latency + 500, model.STATUS)
+        assert bool(status >> model.LATE & 1) == late, (latency, hex(status))
+
+
+def test_release_one_zero_has_no_late_and_no_limit():
+    build = gen_cases.Builder(20, 32)
+    build.start()
+    build.action(100, "write_error", model.LIMIT, 0, 0x3)
+    build.segment(lag=24)
+    completed = build.completion(lag=24)
+    build.last_beat_hold(completed, 20000)
+    build.idle(25000)
+    schedule = one_corner(build, "1.0")
+    assert schedule.read(completed + 21000, model.STATUS) >> model.LATE & 1 == 0
+
+
+def test_resets_of_limit_and_late():
+    build = gen_cases.Builder(21, 32)
+    build.start()
+    build.action(100, "write", model.LIMIT, 100, 0x3)
+    build.segment(lag=24)
+    completed = build.completion(lag=24)
+    build.action(completed + 10000, "axi_reset", data=40)
+    build.action(completed + 11000, "write", model.LIMIT, 200, 0x3)
+    build.action(completed + 12000, "core_reset", data=40)
+    build.idle(14000)
+    schedule = one_corner(build)
+    late = 1 << model.LATE
+    assert schedule.read(completed + 9900, model.STATUS) & late
+    assert schedule.read(completed + 10500, model.LIMIT) == model.LIMIT_RESET
+    assert schedule.read(completed + 10500, model.STATUS) & late
+    assert schedule.read(completed + 12500, model.LIMIT) == 200
+    assert schedule.read(completed + 12500, model.STATUS) == 1 << model.CLEAR_PENDING
+
+
+def test_aborted_segments_never_set_late():
+    build, _, _, _ = gen_cases.run_stall_long(32, "1.1")
+    schedule = one_corner(build)
+    assert [s.kind for s in schedule.outcomes].count("aborted") == 2
+    assert not any(what == "flag_set" and value == 1 << model.LATE for _, what, value in schedule.changes)
 
 
 # ------------------------------------------------------------------------------
