@@ -59,6 +59,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 fourstate:
 	SIM="$(SIM)" FOURSTATE_DIR=$(BUILD)/fourstate tools/fourstate.sh
 
+# The same runs on the patched copy of release 1.1
+eco-fourstate: eco-source
+	SIM="$(SIM)" FOURSTATE_DIR=$(ECO_BUILD)/fourstate tools/fourstate.sh $(ECO_SOURCE_DIR)
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
@@ -124,7 +128,7 @@ $(ECO_SYNTH_DIR)/inputs.md5: FORCE
 $(ECO_SYNTH_NETLIST): $(ECO_SYNTH_DIR)/inputs.md5
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_FILES))
 
-.PHONY: eco-equiv-synth eco-equiv
+.PHONY: eco-equiv-synth eco-equiv eco-fourstate
 
 eco-equiv-synth: $(ECO_SYNTH_NETLIST)
 	$(call equiv_prepare,$(ECO_EQUIV_DIR)/synth,tools/eqcheck_synth.yaml,,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
