@@ -198,6 +198,7 @@ paths-fails: $(PATHS_DEF)
 # targets read the final DEF as it stands and never rebuild it, so run them
 # after make final.
 POWER_SOURCES    = signoff/$(TOP).power.toml
+POWER_DEF       ?= $(FINAL_DEF)
 POWER_FAILS_DIR ?= $(BUILD)/power_sources_fails
 
 power-sources:
@@ -205,12 +206,12 @@ power-sources:
 
 # The committed fragment must equal the one that the final DEF gives now,
 # apart from the output path in its header.
-power-sources-check: $(FINAL_DEF)
+power-sources-check: $(POWER_DEF)
 	@mkdir -p $(BUILD)/power_sources
-	python3 flow/power_sources.py --def $(FINAL_DEF) --output $(BUILD)/power_sources/$(TOP).power.toml
+	python3 flow/power_sources.py --def $(POWER_DEF) --output $(BUILD)/power_sources/$(TOP).power.toml
 	@diff -q -I '^#   --output ' $(BUILD)/power_sources/$(TOP).power.toml $(POWER_SOURCES) > /dev/null \
-	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the final layout's straps"; exit 1; }
-	@echo "power-sources-check: $(POWER_SOURCES) matches the final layout"
+	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the straps of $(POWER_DEF)"; exit 1; }
+	@echo "power-sources-check: $(POWER_SOURCES) matches $(POWER_DEF)"
 
 # $(call power_fault,NAME,MESSAGE) passes when the generator rejects the DEF
 # NAME with MESSAGE.
@@ -314,50 +315,91 @@ include flow/handoff.mk
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The sign-off configurations read the level from build/, so this target runs
-# with the default BUILD. RECORD=1 also writes runs/signoff.csv.
+# The sign-off configurations read the layouts from build/, so these targets
+# run with the default BUILD. RECORD=1 also writes runs/signoff.csv.
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
 
-# The kit's density rules run in a second configuration with the same limits
-# and settings. TopMetal2 belongs to the chip grid, so that run must end OPEN
-# with its global density (rule TM2.c) as the one open item.
+# The kit's density rules run in a second configuration of each release with
+# the same limits and settings. TopMetal2 belongs to the chip grid, so those
+# runs must end OPEN with its global density (rule TM2.c) as the one open item.
 DENSITY_CONFIG = signoff/$(TOP)_density.toml
 DENSITY_OUT    = $(BUILD)/signoff/$(TOP)_density
 DENSITY_LOG    = $(BUILD)/signoff_density.log
 
-.PHONY: signoff-main signoff-density
+# Release 1.1 is judged by its own configuration, which compares its layout
+# with the 1.0 final DEF, and by its own density configuration.
+ECO_SIGNOFF_CONFIG  = signoff/$(TOP)_eco.toml
+ECO_SIGNOFF_OUT     = $(BUILD)/signoff/$(TOP)_eco
+ECO_SIGNOFF_LOG     = $(BUILD)/signoff_eco.log
+ECO_DENSITY_CONFIG  = signoff/$(TOP)_eco_density.toml
+ECO_DENSITY_OUT     = $(BUILD)/signoff/$(TOP)_eco_density
+ECO_DENSITY_LOG     = $(BUILD)/signoff_eco_density.log
 
-# Each run leaves its log and exit status, which the signoff target judges.
-# Under make -j both run at once, except with RECORD=1, where the density run
-# waits so that the two never write runs/signoff.csv together.
-signoff-main: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_MANIFEST)
-	@rm -f $(BUILD)/signoff.status
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.status
+RELEASE_1.0_INPUTS = $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_DIR_1.0)/MANIFEST.csv
+RELEASE_1.1_INPUTS = $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) \
+                     $(ECO_SOURCE_DONE) $(FINAL_DEF) $(HANDOFF_DIR_1.1)/MANIFEST.csv
 
-signoff-density: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_MANIFEST) $(if $(filter 1,$(RECORD)),signoff-main)
-	@rm -f $(BUILD)/signoff_density.status
-	signoff run $(DENSITY_CONFIG) --out $(DENSITY_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) \
-	    > $(DENSITY_LOG) 2>&1; echo $$? > $(BUILD)/signoff_density.status
+# $(call signoff_run,CONFIG,OUT,LOG) runs one configuration and leaves its log
+# and exit status, which the signoff target judges.
+define signoff_run
+	@rm -f $(3).status
+	signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(3) 2>&1; echo $$? > $(3).status
+endef
 
-# The level is rebuilt to GDS and its hand-off views, then judged by both
-# sign-off runs and by the project's own checks on the final layout and views. Every step runs, and the target
-# fails if any of them failed. Sign-off's exit status is 0 for SIGNOFF OPEN as
-# well, so each verdict line is repeated at the end.
-signoff: signoff-main signoff-density
+.PHONY: signoff-main signoff-density signoff-eco signoff-eco-density
+
+# Under make -j2 the two releases' main runs go side by side, and each density
+# run follows its release's main run. With RECORD=1 the four runs follow one
+# another, so that no two write runs/signoff.csv at once.
+signoff-main: $(RELEASE_1.0_INPUTS)
+	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/signoff.log)
+
+signoff-eco: $(RELEASE_1.1_INPUTS) $(if $(filter 1,$(RECORD)),signoff-main)
+	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG))
+
+signoff-density: $(RELEASE_1.0_INPUTS) $(if $(filter 1,$(RECORD)),signoff-eco,signoff-main)
+	$(call signoff_run,$(DENSITY_CONFIG),$(DENSITY_OUT),$(DENSITY_LOG))
+
+signoff-eco-density: $(RELEASE_1.1_INPUTS) $(if $(filter 1,$(RECORD)),signoff-density,signoff-eco)
+	$(call signoff_run,$(ECO_DENSITY_CONFIG),$(ECO_DENSITY_OUT),$(ECO_DENSITY_LOG))
+
+# The project's own checks of each release's final layout and views
+RELEASE_1.0_CHECKS = power-sources-check pin-table-check check-views-1.0 check-floorplan \
+                     "check-scan SCAN_DEF=$(FINAL_DEF)" "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" fourstate
+RELEASE_1.1_CHECKS = "power-sources-check POWER_DEF=$(ECO_FINAL_DEF)" \
+                     "pin-table-check HANDOFF_LEF=$(HANDOFF_DIR_1.1)/$(TOP).lef" check-views-1.1 \
+                     eco-check-floorplan "check-scan SCAN_DEF=$(ECO_FINAL_DEF)" \
+                     "scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)" eco-fourstate eco-frozen-check
+
+# $(call signoff_verdict,LOG,NAME) fails NAME unless the run ended with SIGNOFF
+# PASS, and $(call density_verdict,LOG,NAME) unless it ended OPEN on TM2.c alone.
+signoff_verdict = grep -E '^(FAIL|ERROR) |^ +fail ' $(1); \
+    { test "$$(cat $(1).status)" = 0 && grep -q '^SIGNOFF PASS' $(1); } || failed="$$failed $(2)"
+density_verdict = grep -E '^(FAIL|ERROR|OPEN) |^ +fail |\[open: ' $(1); \
+    { test "$$(cat $(1).status)" = 0 && grep -q '^SIGNOFF OPEN ' $(1) && test "$$(grep -c '\[open: ' $(1))" = 1 \
+        && grep -q 'rule/TM2\.c.*\[open: ' $(1); } || failed="$$failed $(2)"
+
+# Both releases are rebuilt to GDS and their hand-off views, 1.0 from its
+# frozen scripts and 1.1 by the ECO on that database, then judged by all four
+# sign-off runs and by the project's own checks on each final layout and its
+# views. Every step runs, and the target fails if any of them failed.
+signoff: signoff-main signoff-density signoff-eco signoff-eco-density
 	@failed=""; \
-	test "$$(cat $(BUILD)/signoff.status)" = 0 || failed="$$failed signoff"; \
-	grep -E '^(FAIL|ERROR) |^ +fail ' $(BUILD)/signoff.log; \
-	test "$$(cat $(BUILD)/signoff_density.status)" = 0 || failed="$$failed signoff-density"; \
-	grep -E '^(FAIL|ERROR|OPEN) |^ +fail |\[open: ' $(DENSITY_LOG); \
-	{ grep -q '^SIGNOFF OPEN ' $(DENSITY_LOG) && test "$$(grep -c '\[open: ' $(DENSITY_LOG))" = 1 \
-	    && grep -q 'rule/TM2\.c.*\[open: ' $(DENSITY_LOG); } || failed="$$failed density-open-items"; \
-	for check in power-sources-check pin-table-check check-views check-floorplan check-scan scan-shift fourstate; do \
-	    $(MAKE) --no-print-directory $$check SCAN_DEF=$(FINAL_DEF) SCAN_NETLIST=$(FINAL_NETLIST) \
-	        || failed="$$failed $$check"; \
+	$(call signoff_verdict,$(BUILD)/signoff.log,signoff-1.0); \
+	$(call density_verdict,$(DENSITY_LOG),density-1.0); \
+	$(call signoff_verdict,$(ECO_SIGNOFF_LOG),signoff-1.1); \
+	$(call density_verdict,$(ECO_DENSITY_LOG),density-1.1); \
+	for check in $(RELEASE_1.0_CHECKS); do \
+	    echo "=== release 1.0: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed 1.0:$${check%% *}"; \
 	done; \
-	grep -E '^SIGNOFF ' $(BUILD)/signoff.log || failed="$$failed signoff-verdict"; \
-	grep -E '^SIGNOFF ' $(DENSITY_LOG) || failed="$$failed density-verdict"; \
+	for check in $(RELEASE_1.1_CHECKS); do \
+	    echo "=== release 1.1: $$check"; \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed 1.1:$${check%% *}"; \
+	done; \
+	for log in $(BUILD)/signoff.log $(DENSITY_LOG) $(ECO_SIGNOFF_LOG) $(ECO_DENSITY_LOG); do \
+	    echo "$$log: $$(grep -E '^SIGNOFF ' $$log || echo 'no verdict')"; \
+	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step ran and passed its own bar"

@@ -7,7 +7,8 @@
 # ------------------------------------------------------------------------------
 
 # The released RTL, bench and cases are copied, and the patches in the ECO
-# folder are applied in this order. Any other patch there stops the build,
+# folder are applied in this order. The released design description goes
+# with them, so that the copy's own scripts find its files as in the release. Any other patch there stops the build,
 # so that none is left out unseen.
 ECO_PATCH_DIR    ?= eco
 ECO_PATCH_ORDER   = rtl tb cases
@@ -23,13 +24,13 @@ ECO_RTL_FILES := $(patsubst build/r1.1/%,$(ECO_BUILD)/%,$(shell python3 -c \
 
 $(ECO_BUILD)/source.md5: FORCE
 	$(if $(ECO_PATCH_OTHERS),$(error $(ECO_PATCH_OTHERS): only $(ECO_PATCH_ORDER:%=%.patch) are applied))
-	$(call content_stamp,$(ECO_RELEASED) $(ECO_PATCHES),$(ECO_PATCH_ORDER))
+	$(call content_stamp,$(ECO_RELEASED) design.json $(ECO_PATCHES),$(ECO_PATCH_ORDER))
 
 # A hunk applied with fuzz or at an offset was written against other sources
 # than the released ones, so it fails here as a rejected hunk does.
 $(ECO_SOURCE_DONE): $(ECO_BUILD)/source.md5
 	@rm -rf $(ECO_SOURCE_DIR) $(ECO_BUILD)/source.log && mkdir -p $(ECO_SOURCE_DIR)
-	cp -R rtl tb tests $(ECO_SOURCE_DIR)/
+	cp -R rtl tb tests design.json $(ECO_SOURCE_DIR)/
 	@for file in $(ECO_PATCHES); do \
 	    echo "patch -p1 < $$file" | tee -a $(ECO_BUILD)/source.log; \
 	    patch -p1 -d $(ECO_SOURCE_DIR) --batch --forward --fuzz=0 --no-backup-if-mismatch \
