@@ -142,3 +142,18 @@ eco-frozen-fails: $(ECO_CONES_TCL)
 	    echo "eco-frozen-fails: a table without a removed cell passed"; exit 1; \
 	fi
 	@echo "as expected  the table without its last removed cell differs from $(ECO_FROZEN)"
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-picture
+
+ECO_PICTURE = doc/images/routed_1.1.png
+
+eco-picture: $(ECO_PICTURE)
+
+$(ECO_PICTURE): $(ECO_FINAL_DEF) flow/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO_FINAL_DEF) PICTURE_PNG=$@ $(OPENROAD) flow/picture.tcl \
+	    > $(ECO_FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(ECO_FINAL_DIR)/picture.log; exit 1; }

@@ -91,9 +91,12 @@ reason = "test mode bypasses the reset synchronizers so that the tester drives r
 # ports, pins, pin order, outline and placement. No routing layer is kept,
 # because the router may move any wire near a changed net; the supply nets'
 # special wiring is compared with 1.0's by the ECO's final stage instead.
-# The goals are the ECO's own. No released logic cell may move, and the cells
-# added and nets rerouted may not exceed the plan made from the cone patch and
-# the buffers that its flip-flops need.
+# The goals are the ECO's own. No released logic cell may move. The cells
+# added are the cone patch's 292 (30 flip-flops, 10 input buffers, 252 gates)
+# and the placement stage's 94 buffers (4 clock leaf, 5 scan enable, 3 reset,
+# 9 slew, 73 hold), with room for 4 antenna diodes that a reroute may need.
+# The nets rerouted are the placement stage's 749 and up to 100 neighbours
+# that the router may move aside.
 
 [[goal]]
 figure = "cells_moved"
@@ -101,7 +104,7 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 400
+max    = 390
 
 [[goal]]
 figure = "nets_rerouted"
