@@ -67,7 +67,7 @@
       "+test=review",
       "+test=latency_alarm",
       "+test=latency_collide",
-      "+test=latency_wrap"
+      "+test=latency_collide_trail"
     ]
   },
   "spec": "doc/specification.rst",

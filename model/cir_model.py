@@ -161,13 +161,17 @@ class AlarmEdges:
     that same edge is compared with the old LIMIT. The core acts on a
     write-one-to-clear at the clk edge after its landing, and a record of a
     late latency at that edge keeps LATE set. A read accepted at an edge
-    returns the registers as they stood before it.
+    returns the registers as they stood before it. With trailing set, aclk
+    trails clk in a simulation without clock-to-output delays, and a read
+    then returns STATUS and LATENCY as the clk edge that it shares has just
+    loaded them, while LIMIT stays as it stood before the edge.
     """
 
-    def __init__(self, limit=LIMIT_RESET, late=False, latency=0):
+    def __init__(self, limit=LIMIT_RESET, late=False, latency=0, trailing=False):
         self.limit = limit
         self.late = late
         self.latency = latency
+        self.trailing = trailing
         self.events = defaultdict(list)
 
     def land(self, edge, address, data, strobe=0xF):
@@ -187,18 +191,21 @@ class AlarmEdges:
         reads = []
         for edge in sorted(self.events):
             events = self.events[edge]
-            for event in events:
-                if event[0] == "read":
-                    reads.append((edge, event[1], self.value(event[1])))
+            addresses = [event[1] for event in events if event[0] == "read"]
+            before = [self.value(address) for address in addresses]
             late = self.late and not any(event[0] == "clear" for event in events)
             for event in events:
                 if event[0] == "record":
                     late |= is_late(event[1], self.limit)
                     self.latency = event[1] % LATENCY_WRAP
+            self.late = late
+            for address, value in zip(addresses, before):
+                if self.trailing and address != LIMIT:
+                    value = self.value(address)
+                reads.append((edge, address, value))
             for event in events:
                 if event[0] == "limit":
                     self.limit = limit_write(self.limit, event[1], event[2])
-            self.late = late
         return reads
 
     def value(self, address):
@@ -597,20 +604,21 @@ def probe_of(action):
                  PROBE_REGISTERS[action.address >> 4], signed4(action.strobe), data & 0xFFFF)
 
 
-def probe_outcome(probe, latency, limit):
+def probe_outcome(probe, latency, limit, trailing=False):
     """LATE after the probe's record, and whether its read returns the new value.
 
     The record is at edge R. A LIMIT probe lands its second LIMIT at R plus
     its offset, and a clear probe's write-one-to-clear acts at R plus its
     offset. LIMIT before the probe is the latency plus old, and LATE is clear.
     What a calibration probe leaves depends on R, so its LATE is given as
-    clear and the testbench does not judge it against the case.
+    clear and the testbench does not judge it against the case. Trailing is
+    the clock model of AlarmEdges.
     """
     if probe.kind == PROBE_CALIBRATE:
         return False, None
     record = 100
     previous = (latency + 7) % LATENCY_WRAP
-    alarm = AlarmEdges(limit=(latency + probe.old) % LATENCY_WRAP, latency=previous)
+    alarm = AlarmEdges(limit=(latency + probe.old) % LATENCY_WRAP, latency=previous, trailing=trailing)
     if probe.kind == PROBE_LIMIT:
         alarm.land(record + probe.offset, LIMIT, (latency + probe.new) % LATENCY_WRAP, 0x3)
     else:
@@ -629,12 +637,13 @@ def probe_outcome(probe, latency, limit):
 class Schedule:
     """Segment-level schedule for one corner of the timing ranges."""
 
-    def __init__(self, capture, stimulus, corner, lanes, release="1.0"):
+    def __init__(self, capture, stimulus, corner, lanes, release="1.0", trailing=False):
         self.capture = capture
         self.stimulus = stimulus
         self.corner = corner
         self.lanes = lanes
         self.release = release
+        self.trailing = trailing
         self.alarm = release != "1.0"
         self.sticky = sticky_mask(release)
         self.changes = []
@@ -918,7 +927,7 @@ class Schedule:
             elif is_late(latency, self.limit):
                 self.set_flag(end, LATE)
             return
-        late, read_new = probe_outcome(probe_of(probe), latency, self.limit)
+        late, read_new = probe_outcome(probe_of(probe), latency, self.limit, self.trailing)
         self.probe_results[probe.cycle] = (late, read_new)
         if late:
             self.set_flag(end, LATE)
@@ -1011,12 +1020,13 @@ class RunModel:
 
     SNAPSHOT_SPAN = 200
 
-    def __init__(self, stimulus, lanes, timing, snapshots=(), release="1.0", queries=()):
+    def __init__(self, stimulus, lanes, timing, snapshots=(), release="1.0", queries=(), trailing=False):
         self.stimulus = stimulus
         self.lanes = lanes
         self.taps = SWEEPS * lanes
         self.timing = timing
         self.release = release
+        self.trailing = trailing
         self.capture = Capture(stimulus)
         self.problems = list(self.capture.problems)
         self.notes = []
@@ -1031,7 +1041,7 @@ class RunModel:
         probe_values = defaultdict(set)
         reference = None
         for corner in self.timing.corners():
-            schedule = Schedule(self.capture, self.stimulus, corner, self.lanes, self.release)
+            schedule = Schedule(self.capture, self.stimulus, corner, self.lanes, self.release, self.trailing)
             signature = tuple(sorted((o.segment, o.kind, o.cleared, o.step) for o in schedule.outcomes))
             signatures.setdefault(signature, corner)
             if reference is None:

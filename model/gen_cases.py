@@ -771,6 +771,12 @@ def run_latency_alarm(lanes, release):
         alarm_reset(build, case)
     build.segment(lag=24)
     build.segment(lag=24)
+
+    # Latencies around 2^16 cycles, at LIMIT 0xFFFF with LATE cleared
+    completed = build.completion(lag=24)
+    build.action(completed + 9600, "write", LIMIT, 0xFFFF, 0x3)
+    build.action(completed + 10000, "write", STATUS, 1 << model.LATE, 0x1)
+    wrap_cases(build)
     return build, Timing(), None, 300
 
 
@@ -828,8 +834,8 @@ COLLISION_PROBES = (
 )
 
 
-def run_latency_collide(lanes, release):
-    build = Builder(11, lanes)
+def collide(build):
+    """Calibration and collision probes, one segment each, at LIMIT 0xFFFF."""
     build.start()
     build.action(80, "write", LIMIT, 0xFFFF, 0x3)
     build.segment(lag=24)
@@ -839,14 +845,25 @@ def run_latency_collide(lanes, release):
         build.segment(lag=24)
         build.probe(build.completion(lag=24) + 6000, dataclasses.replace(probe, restore=0xFFFF))
     build.segment(lag=24)
+
+
+# The probes run with both clocks at one time, which shows the outcomes at the
+# shared edge, and again with aclk 0.3 ns after clk, where a read accepted at R
+# returns what R has just loaded (Interface, section 8).
+def run_latency_collide(lanes, release):
+    build = Builder(11, lanes)
+    collide(build)
+    return build, Timing(), None, 0
+
+
+def run_latency_collide_trail(lanes, release):
+    build = Builder(11, lanes)
+    collide(build)
     return build, Timing(), None, 300
 
 
-def run_latency_wrap(lanes, release):
-    build = Builder(12, lanes)
-    build.start()
-    build.action(80, "write", LIMIT, 0xFFFF, 0x3)
-    build.segment(lag=24)
+def wrap_cases(build):
+    """LATE, LATENCY and LATENCY_MAX around 2^16 cycles, with LIMIT at 0xFFFF."""
 
     # 65,535 cycles at LIMIT 0xFFFF is not late, 65,536 is, and the next start clears the carry
     for latency in (65535, 65536, None):
@@ -876,7 +893,6 @@ def run_latency_wrap(lanes, release):
     build.segment(lag=lag)
     assert build.completion(lag=lag) - build.cycle(first) == model.LATENCY_WRAP - IDLE_START
     build.snapshot(build.completion(lag=lag) + 9600)
-    return build, Timing(), None, 300
 
 
 # Symbols from one completion to the next one of the idle start case, and the
@@ -895,11 +911,12 @@ def wrap_hold(build, completed, latency):
     build.snapshot(completed + latency + 2200)
 
 
-# Runs that release 1.1 adds
+# Runs that release 1.1 adds. The latencies around 2^16 cycles close the
+# latency_alarm run, because sign-off takes at most twelve runs.
 ALARM_RUNS = {
-    "latency_alarm":   run_latency_alarm,
-    "latency_collide": run_latency_collide,
-    "latency_wrap":    run_latency_wrap,
+    "latency_alarm":         run_latency_alarm,
+    "latency_collide":       run_latency_collide,
+    "latency_collide_trail": run_latency_collide_trail,
 }
 
 
@@ -1003,7 +1020,7 @@ def generate(name, lanes, folder, release):
     end = end_of_run(build)
     snapshots = place_snapshots(build, end)
     queries = [query for _, query in build.queries]
-    result = RunModel(stimulus, lanes, timing, snapshots, release, queries)
+    result = RunModel(stimulus, lanes, timing, snapshots, release, queries, trailing=aclk_delay_ps > 0)
     for check in build.checks:
         result.problems += check(result)
     kept = {time for time, _ in result.snapshots}

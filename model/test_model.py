@@ -388,6 +388,20 @@ def test_read_at_the_record_edge_returns_the_old_values():
     assert reads[(100, model.LATENCY)] == 1234 and reads[(101, model.LATENCY)] == 70000 - 65536
 
 
+def test_read_at_the_record_edge_with_aclk_trailing_returns_the_new_values():
+    alarm = model.AlarmEdges(limit=0, latency=1234, trailing=True)
+    alarm.record(100, 70000)
+    alarm.land(100, model.LIMIT, 500, 0x3)
+    for edge in (99, 100):
+        alarm.read(edge, model.STATUS)
+        alarm.read(edge, model.LATENCY)
+        alarm.read(edge, model.LIMIT)
+    reads = {(edge, address): value for edge, address, value in alarm.run()}
+    assert reads[(99, model.STATUS)] == 0 and reads[(99, model.LATENCY)] == 1234
+    assert reads[(100, model.STATUS)] == 1 << model.LATE and reads[(100, model.LATENCY)] == 70000 - 65536
+    assert reads[(100, model.LIMIT)] == 0 and alarm.limit == 500
+
+
 def test_probe_outcomes_follow_the_collision_rows():
     probes = [(probe.kind, probe.offset, probe.old, probe.new, probe.read_offset)
               for probe in gen_cases.COLLISION_PROBES if probe.kind != model.PROBE_CALIBRATE]
@@ -395,6 +409,12 @@ def test_probe_outcomes_follow_the_collision_rows():
                 if probe.kind != model.PROBE_CALIBRATE]
     expected = [(True, False), (False, False), (True, False), (False, False),
                 (True, True), (False, False), (True, True)]
+    assert outcomes == expected, list(zip(probes, outcomes))
+
+    # With aclk trailing, the two reads at R return the values that R loads
+    outcomes = [model.probe_outcome(probe, 9000, 0xFFFF, trailing=True) for probe in gen_cases.COLLISION_PROBES
+                if probe.kind != model.PROBE_CALIBRATE]
+    expected[0:2] = [(True, True), (False, True)]
     assert outcomes == expected, list(zip(probes, outcomes))
 
 
