@@ -59,9 +59,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 fourstate:
 	SIM="$(SIM)" FOURSTATE_DIR=$(BUILD)/fourstate tools/fourstate.sh
 
-# The same runs on the patched copy of release 1.1
+# The same runs on the patched copy of release 1.1. The review run starts in
+# the copy's folder, so both paths are absolute.
 eco-fourstate: eco-source
-	SIM="$(SIM)" FOURSTATE_DIR=$(ECO_BUILD)/fourstate tools/fourstate.sh $(ECO_SOURCE_DIR)
+	SIM="$(SIM)" FOURSTATE_DIR=$(abspath $(ECO_BUILD)/fourstate) tools/fourstate.sh $(abspath $(ECO_SOURCE_DIR))
 
 # ------------------------------------------------------------------------------
 # Equivalence
