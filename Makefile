@@ -204,12 +204,13 @@ POWER_FAILS_DIR ?= $(BUILD)/power_sources_fails
 power-sources:
 	python3 flow/power_sources.py --def $(FINAL_DEF) --output $(POWER_SOURCES)
 
-# The committed fragment must equal the one that the final DEF gives now,
-# apart from the output path in its header.
+# The committed fragment must equal the one that a final DEF gives now,
+# apart from the paths in its header. POWER_DEF names the layout, 1.0's final
+# DEF unless another is given, since both releases share the supply grid.
 power-sources-check: $(POWER_DEF)
 	@mkdir -p $(BUILD)/power_sources
 	python3 flow/power_sources.py --def $(POWER_DEF) --output $(BUILD)/power_sources/$(TOP).power.toml
-	@diff -q -I '^#   --output ' $(BUILD)/power_sources/$(TOP).power.toml $(POWER_SOURCES) > /dev/null \
+	@diff -q -I '^#   --output ' -I '^#   python3 flow/power_sources.py --def ' $(BUILD)/power_sources/$(TOP).power.toml $(POWER_SOURCES) > /dev/null \
 	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the straps of $(POWER_DEF)"; exit 1; }
 	@echo "power-sources-check: $(POWER_SOURCES) matches $(POWER_DEF)"
 

@@ -312,10 +312,11 @@ ECO's sign-off configuration.
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R21  | The 1.0 layout holds fill cells,   | High     | Released cells are locked around   | frozen         |
 |      | which the new cells displace, and  |          | every legalization, diodes         | (placement),   |
-|      | antenna repair legalizes without   |          | included, the displaced fill cells | goal           |
-|      | locks, so a released neighbour can |          | are listed as exceptions, and the  | cells_moved    |
-|      | move.                              |          | moved-cell goal counts logic       |                |
-|      |                                    |          | cells.                             |                |
+|      | antenna repair legalizes without   |          | included, and the moved-cell goal  | goal           |
+|      | locks, so a released neighbour can |          | counts logic cells. The frozen     | cells_moved    |
+|      | move.                              |          | check does not judge fill cells,   |                |
+|      |                                    |          | so the displaced ones need no      |                |
+|      |                                    |          | exception.                         |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R22  | A new flip-flop on a clock leaf    | High     | LIMIT loads behind the write gate  | electrical,    |
 |      | that already drives 8 pins makes   |          | of CTRL and STEP, and the ECO adds | clocks, goal   |
@@ -346,17 +347,17 @@ ECO's sign-off configuration.
 |      | gap ending at a wrap would flag    |          |                                    | after a long   |
 |      | the next normal segment.           |          |                                    | idle gap)      |
 +------+------------------------------------+----------+------------------------------------+----------------+
-| R26  | The row for a read in the cycle of | Low      | The row is worded by edge. A read  | latency_alarm  |
-|      | LATE's event did not say which     |          | accepted at the recording edge     |                |
-|      | ``clk`` cycle. An event in the     |          | returns the old values, one at a   |                |
-|      | first half of the accepting        |          | later edge the new ones.           |                |
-|      | ``aclk`` cycle is already seen.    |          |                                    |                |
+| R26  | The row for a read in the cycle of | Low      | The row is worded by edge. A read  | latency\_      |
+|      | LATE's event did not say which     |          | accepted at the recording edge     | collide,       |
+|      | ``clk`` cycle. An event in the     |          | returns the old values, one at a   | latency\_      |
+|      | first half of the accepting        |          | later edge the new ones.           | collide\_      |
+|      | ``aclk`` cycle is already seen.    |          |                                    | trail          |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R27  | A scan flip-flop is 35 sites wide  | Medium   | Each new cell is placed on the     | frozen         |
 |      | and the largest fill cell 8. With  |          | nearest free or fill-only run of   | (placement),   |
 |      | every released cell locked, a new  |          | sites wide enough for it, only     | goal           |
-|      | cell at its centroid has no room   |          | those fill cells are removed, and  | cells_moved    |
-|      | unless the fill cells under it     |          | they are listed as exceptions.     |                |
+|      | cell at its centroid has no room   |          | those fill cells are removed.      | cells_moved    |
+|      | unless the fill cells under it     |          |                                    |                |
 |      | alone are cleared.                 |          |                                    |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
 | R28  | The goals on added cells and       | Medium   | The goals are set from the cone    | goals          |

@@ -389,8 +389,10 @@ clock gets chains in proportion to its flip-flops, and no chain mixes the two
 clocks. A chain that would end on the first stage of a reset synchronizer
 starts with it instead. At the placement of run lanes-32 (commit c0384a8,
 LANES = 32) the 4,651 flip-flops form 7 chains of 654 or 655 on ``clk`` and
-one of 70 on ``aclk``. In test mode the SRAM enables are forced off, so scan
-cannot write a macro. This also holds with ``scan_en`` low, so ``test_mode``
+one of 70 on ``aclk``. Release 1.1 adds 30 flip-flops by ECO (section 11),
+which join chain 5 on ``clk`` (657) and the ``aclk`` chain (97), for 4,681 in
+all. In test mode the SRAM enables are forced off, so scan cannot write a
+macro. This also holds with ``scan_en`` low, so ``test_mode``
 is raised only while the tracker is idle (*CIR Tracker Interface*,
 section 11).
 
@@ -452,7 +454,9 @@ unit, hold ten flip-flops or fewer. They are not gated, because the tree
 builder may leave so small a gate without a tree. The smallest gated bank is
 the sample packing register of 10 flip-flops, and the smallest of the others
 is the waiting segment of 11. At the placement of run gating-place, 3,475 of
-the 4,651 flip-flops (74.7%) are clocked through a gate.
+the 4,651 flip-flops (74.7%) are clocked through a gate. In release 1.1 the 26
+new flip-flops of LIMIT and the write data load behind the existing write
+gate, which gives 3,501 of 4,681 (74.8%) with no gate added.
 
 6.4 Timing modes
 ----------------
@@ -858,7 +862,10 @@ configuration that adds the density rules.
 ``clk`` and ``aclk`` enter in the north pin gap. The ``clk`` tree reaches
 4,581 flip-flops and the nine SRAM clock pins, 3,420 of the flip-flops through
 67 clock gates, and the ``aclk`` tree the 70 flip-flops of the register file,
-55 of them through 2 gates. Every net of both trees drives at most 8 pins, the
+55 of them through 2 gates. In release 1.1 the ``aclk`` tree reaches 97
+flip-flops, 81 of them through the 2 gates, with four leaf buffers added on
+the write gate's clock, and the ``clk`` tree 3 more flip-flops on its existing
+leaves. Every net of both trees drives at most 8 pins, the
 kit's fanout limit. The tree builder's skew is bounded to 0.1 ns, which keeps
 each SRAM clock pin within 0.076 ns before the mean of the ``clk``
 flip-flops.

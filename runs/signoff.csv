@@ -31,3 +31,35 @@ cir_tracker_density,setup_slack_ns,1.16388
 cir_tracker_density,synth_cells,26299
 cir_tracker_density,timed_endpoints,28377
 cir_tracker_density,wire_length_um,1.85647e+06
+cir_tracker_eco,bench_missed_updates,0
+cir_tracker_eco,bench_sweep_cycles,837
+cir_tracker_eco,bench_update_latency,8502
+cir_tracker_eco,cell_area_um2,562604
+cir_tracker_eco,core_area_um2,2.45726e+06
+cir_tracker_eco,die_area_um2,2.52645e+06
+cir_tracker_eco,excepted_endpoints,9308
+cir_tracker_eco,exceptions,16
+cir_tracker_eco,hold_slack_ns,0.054166
+cir_tracker_eco,max_delays_ns,66.085
+cir_tracker_eco,period_ns,8.695
+cir_tracker_eco,power_mw,29.4394
+cir_tracker_eco,setup_slack_ns,1.16388
+cir_tracker_eco,synth_cells,26372
+cir_tracker_eco,timed_endpoints,28557
+cir_tracker_eco,wire_length_um,1.8881e+06
+cir_tracker_eco_density,bench_missed_updates,0
+cir_tracker_eco_density,bench_sweep_cycles,837
+cir_tracker_eco_density,bench_update_latency,8502
+cir_tracker_eco_density,cell_area_um2,562604
+cir_tracker_eco_density,core_area_um2,2.45726e+06
+cir_tracker_eco_density,die_area_um2,2.52645e+06
+cir_tracker_eco_density,excepted_endpoints,9308
+cir_tracker_eco_density,exceptions,16
+cir_tracker_eco_density,hold_slack_ns,0.054166
+cir_tracker_eco_density,max_delays_ns,66.085
+cir_tracker_eco_density,period_ns,8.695
+cir_tracker_eco_density,power_mw,29.4394
+cir_tracker_eco_density,setup_slack_ns,1.16388
+cir_tracker_eco_density,synth_cells,26372
+cir_tracker_eco_density,timed_endpoints,28557
+cir_tracker_eco_density,wire_length_um,1.8881e+06
