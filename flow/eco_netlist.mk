@@ -57,8 +57,8 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # Cone patch
 # ------------------------------------------------------------------------------
 
-# The released netlists and database are read as they stand and never
-# rebuilt here, so that no layout stage of the release runs. ECO_PATCH_TCL is
+# The released netlists and database are read as the release's own stages
+# leave them, and nothing here writes them. ECO_PATCH_TCL is
 # the script that the layout stages source and may name a copy of it, while
 # the rules below always write their own folder.
 ECO_PATCH_OUT    = $(ECO_BUILD)/patch
@@ -74,10 +74,9 @@ ECO_CONE_INPUTS  = flow/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FIN
 ECO_WHOLE_CONES ?= 0
 ECO_CONE_FLAGS   = $(if $(filter 1,$(ECO_WHOLE_CONES)),--whole-cones)
 
-$(ECO_PATCH_OUT)/inputs.md5: FORCE $(ECO_SYNTH_NETLIST)
-	@for file in $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DIR)/$(TOP).odb; do \
-	    test -s $$file || { echo "eco-patch: no $$file, the release is built by make final"; exit 1; }; \
-	done
+# The patch is made on the released final layout, which the released stages
+# build first in a clean checkout and leave as it is once it stands.
+$(ECO_PATCH_OUT)/inputs.md5: FORCE $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_DIR)/$(TOP).odb
 	$(call content_stamp,$(ECO_CONE_INPUTS),$(strip $(ECO_PREFIX) $(ECO_CONE_FLAGS)))
 
 # The lists are written to a folder of their own and then moved in, so that
