@@ -77,8 +77,9 @@ corner, its SHA-256 checksum and the commit that it was built at.
 The figures of sections 2.3 and 2.4 come from run handoff-1, which is ``make
 handoff-1.0``, ``make check-views-1.0`` and ``make check-views-fails-1.0`` on
 the released layout, against the output of run signoff-3 on the same final
-DEF. The views of release 1.1 are built and checked by the same targets once
-its layout and its sign-off run exist, and no figure here comes from them.
+DEF. The views of release 1.1 were built and checked by the same targets in
+run signoff-6, against that run's sign-off of the 1.1 layout, and passed with
+the same tolerance. The figures here are those of release 1.0.
 
 2.2 Abstract
 ------------

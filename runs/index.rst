@@ -38,6 +38,12 @@ signoff-4     62903a0  GDS         +1.164   0      +0.049   0.098     0     2.45
 release-1     62903a0  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
 signoff-5     bb87578  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
 release-2     bb87578  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
+handoff-1     8ff243f  views       n/a      n/a    n/a      n/a       n/a   n/a            `Release 1.0`_
+eco-1         8555682  GDS         +1.163   0      +0.053   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
+eco-trial-1   0e3b911  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
+record-1.1    0463296  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
+signoff-6     0f1327c  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
+release-3     0f1327c  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
 ============  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
@@ -78,6 +84,22 @@ final DEF equal to that of signoff-3, and release 1.0 rests on them.
 Runs signoff-5 and release-2 repeat them in a clean checkout of commit
 bb87578, with the same verdicts on the same final DEF.
 
+Run handoff-1 built the hand-off views of the 1.0 layout from the router's
+extraction with sign-off's rules and RC corners and checked them against the
+output of signoff-3 (*CIR Tracker Integration Notes*, section 2). Run eco-1 is
+the release 1.1 ECO on the 1.0 database in the project's folder, with its
+slack from the final stage's own extraction. Run eco-trial-1 is the ECO's
+sign-off configuration on that layout, which failed only its bench, on two
+reads that the bench's clock model got wrong, and the record. Run record-1.1
+is both configurations of release 1.1 with the record written, on the same
+layout with the corrected bench.
+Run signoff-6 is ``make -j2 signoff`` in a clean checkout of commit 0f1327c
+beside the locked limits. It rebuilt both releases and ran all four
+configurations and the project's checks on both layouts; its slack, hold and
+DRC columns are those of the 1.1 layout, and its 1.0 layout gave the figures
+of signoff-4 on the same final DEF. Run release-3 is the release run of the
+ECO configuration on the same build, and release 1.1 rests on both.
+
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
 .. _Trial route: trial_route.rst
@@ -87,6 +109,8 @@ bb87578, with the same verdicts on the same final DEF.
 .. _Clock gating: clock_gating.rst
 .. _Scan enable tree: scan_enable.rst
 .. _Release 1.0: release.rst
+.. _Latency alarm ECO: eco_latency_alarm.rst
+.. _Release 1.1: release.rst
 
 2 Verification runs
 ===================

@@ -1,10 +1,26 @@
 .. ----------------------------------------------------------------------------
-.. release.rst   Release 1.0 runs and sign-off excerpts
+.. release.rst   Release runs and sign-off excerpts
 .. ----------------------------------------------------------------------------
 
-=============
-Release 1.0
-=============
+========
+Releases
+========
+
+Each release is named by the commit that it was released at, and that
+commit's message names the release. No tag is kept in the repository.
+
+=======  ==================  ====================================================
+Release  Commit              Runs
+=======  ==================  ====================================================
+1.0      b0172b9             signoff-4 and release-1 at 62903a0, signoff-5 and
+                             release-2 at bb87578 (sections 1 to 5)
+1.1      see below           signoff-6 and release-3 at 0f1327c (section 6)
+=======  ==================  ====================================================
+
+The message of b0172b9 does not name release 1.0. It was marked by a tag,
+which did not reach the repository, and this table names it in its place.
+Release 1.1 is the commit whose message begins with "Release 1.1", and the
+commit after it enters its name in this table.
 
 1 Runs
 ======
@@ -31,8 +47,8 @@ Both runs were repeated in a clean checkout of commit bb87578, which holds
 this record's first version and the README of the release. Run signoff-5
 (``make -j2 THREADS=8 signoff``) and run release-2 (the release run on its
 build) gave the same verdicts as signoff-4 and release-1 on a final DEF equal
-to theirs. The commit after bb87578 corrects documents only, and it is the
-one tagged ``v1.0``.
+to theirs. The commit after bb87578, b0172b9, corrects documents only, and
+release 1.0 is that commit.
 
 2 Verdicts
 ==========
@@ -131,3 +147,96 @@ The density configuration was not run with ``--release``. Nothing in the
 sign-off covers the timing effect of the GDS fill, which neither extraction
 nor the router's check sees, or the resistance of the chip's TopMetal2 straps
 behind the feed points.
+
+6 Release 1.1
+=============
+
+Release 1.1 is the latency alarm made by the ECO on the 1.0 database
+(`Latency alarm ECO`_), with hand-off views of both releases from the
+router's extraction with sign-off's rules. It was signed off by two runs in a
+clean checkout of commit 0f1327c, placed beside the locked limits, with an
+empty build folder and an empty HOME.
+
+* Run signoff-6 is ``make -j2 THREADS=8 signoff``. It rebuilt release 1.0 from
+  the RTL to its filled GDS and views, then release 1.1 by the ECO on that
+  database, ran the four sign-off configurations (the two main runs side by
+  side, then the two density runs) and the project's own checks on both
+  layouts. The target took 69 minutes.
+* Run release-3 is ``signoff run signoff/cir_tracker_eco.toml --release`` on
+  the same build, on six threads beside the density runs.
+
+The final DEFs of both releases in signoff-6 are the same files as those of
+runs eco-1 and record-1.1 in the project's folder, and the LEF and Liberty
+views that it built equal those committed in ``views/1.0`` and ``views/1.1``.
+The commits after 0f1327c change documents and run records only.
+
+The verdicts of the sign-off calls are listed below.
+
+==============  ==========================  ==================================================
+Run             Configuration               Verdict
+==============  ==========================  ==================================================
+signoff-6       cir_tracker                 SIGNOFF PASS, 31 passed, frozen, levels and
+                                            faults not applicable
+signoff-6       cir_tracker_density         SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+signoff-6       cir_tracker_eco             SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+signoff-6       cir_tracker_eco_density     SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+release-3       cir_tracker_eco, release    SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+==============  ==========================  ==================================================
+
+The ECO configuration of signoff-6 printed these lines, among others::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 44 s
+    PASS  frozen       6 of 6 items passed, 224 s
+            note: placement: frozen.except allows 138 changes
+    PASS  mutants      2 of 2 items passed, 763 s
+    PASS  drc          3 of 3 items passed, 1794 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cir_tracker_eco: 32 passed; not applicable: levels, faults
+
+The main figures of both releases in signoff-6 are listed below, and
+``runs/signoff.csv`` holds them.
+
+==============================  ===================  ===================
+Figure                          Release 1.0          Release 1.1
+==============================  ===================  ===================
+Setup, worst (func, slow)       +1.164 ns            +1.164 ns
+Hold, worst (func, fast)        +0.049 ns            +0.054 ns
+Cells synthesized, placed       26,299, 31,634       26,372, 31,882
+Power, workload, typical        29.409 mW            29.439 mW
+IR drop, VDD and VSS            0.918, 0.968 mV      0.917, 0.969 mV
+Cells added, removed, moved     n/a                  386, 138, 0
+Nets rerouted                   n/a                  827
+Sweep, latency, missed          837, 8,502, 0        837, 8,502, 0
+Coverage, lines and branches    100%, 99.0%          100%, 99.0%
+Mutants, all and control        26 of 30, 19 of 20   26 of 30, 19 of 20
+==============================  ===================  ===================
+
+``make signoff`` then ran the project's own checks on each release's layout,
+and each passed: the feed-point fragment equals the one regenerated from each
+final DEF, the pass-through pin table equals each built abstract, the views of
+each release agree with its layout and with its sign-off run's port slacks
+within 0.087 ns both ways, the floorplan and scan targets hold (chains of up
+to 655 and 70 in 1.0, 657 and 97 in 1.1), every chain of both netlists shifts
+at 40 ns with no wrong or unknown bit, the four-state runs of both RTL copies
+end with no control output unknown, and the ECO's frozen table equals the one
+that its cone patch gives. The planted faults of the view check were rejected
+for both releases in the same checkout (``make check-views-fails-1.0
+check-views-fails-1.1``).
+
+The release run left the kit's extra rules out of DRC, as for any release of
+over 10,000 cells::
+
+    PASS  drc          3 of 3 items passed, 925 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS cir_tracker_eco: 32 passed; not applicable: levels, faults
+
+The density configurations were not run with ``--release``. The post-route
+path report and the sustained-run record were not renewed for release 1.1,
+whose change does not touch the tree, the broadcast or the schedule.
+
+.. _Latency alarm ECO: eco_latency_alarm.rst
