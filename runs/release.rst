@@ -14,13 +14,14 @@ Release  Commit              Runs
 =======  ==================  ====================================================
 1.0      b0172b9             signoff-4 and release-1 at 62903a0, signoff-5 and
                              release-2 at bb87578 (sections 1 to 5)
-1.1      see below           signoff-6 and release-3 at 0f1327c (section 6)
+1.1      b61a5a8             signoff-6 and release-3 at 0f1327c (section 6)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,
 which did not reach the repository, and this table names it in its place.
-Release 1.1 is the commit whose message begins with "Release 1.1", and the
-commit after it enters its name in this table.
+Release 1.1 is commit b61a5a8, whose message begins with "Release 1.1". The
+commit after it enters that name here and in the README, and changes nothing
+else.
 
 1 Runs
 ======

@@ -26,7 +26,7 @@ the release. No tag is part of the repository.
 | Release | Commit | Content | Sign-off runs |
 |---|---|---|---|
 | 1.0 | b0172b9 | The block as first signed off | signoff-4 and release-1 at 62903a0, signoff-5 and release-2 at bb87578 |
-| 1.1 | the commit whose message begins "Release 1.1" | LATENCY_LIMIT and STATUS.LATE, made by an ECO on the routed 1.0 database; hand-off views from sign-off's extraction for both releases | signoff-6 and release-3 at 0f1327c |
+| 1.1 | b61a5a8 | LATENCY_LIMIT and STATUS.LATE, made by an ECO on the routed 1.0 database; hand-off views from sign-off's extraction for both releases | signoff-6 and release-3 at 0f1327c |
 
 Release 1.1 adds a programmable bound on the update latency and a sticky flag
 that the equalizer's firmware reads in place of polling LATENCY
