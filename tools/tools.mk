@@ -34,7 +34,7 @@ SYNTH_INPUTS = $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(CELL_LIB_SLOW) $(SRAM_
 
 $(SYNTH_DIR)/inputs.md5: FORCE
 	$(if $(RTL_FILES),,$(error design.json lists no RTL files))
-	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) LANES=$(LANES))
+	$(call content_stamp,$(SYNTH_INPUTS),$(SYNTH_VERSION) LANES=$(LANES) GRADE=$(GRADE))
 
 # $(call synthesize,FOLDER,RTL FILES) writes FOLDER/$(TOP).v and its reports.
 define synthesize
