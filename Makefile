@@ -8,7 +8,34 @@ BUILD   ?= build
 
 TOP := cir_tracker
 
-export THREADS
+# ------------------------------------------------------------------------------
+# Speed grades
+# ------------------------------------------------------------------------------
+
+# GRADE selects the layout that the flow's targets build. 115 is the 115 MHz
+# grade of releases 1.0 and 1.1, from the released sources in $(BUILD). 133 is
+# the 133 MHz grade of release 1.2, built by the same scripts from the 1.1
+# source (the RTL with eco/rtl.patch) in a folder of its own, with its own
+# design description, and with the pins of the 1.1 view. The constraints read
+# the grade from SPEED_GRADE.
+GRADE ?= 115
+
+ifeq ($(GRADE),115)
+GRADE_BUILD   = $(BUILD)
+GRADE_DESIGN  = design.json
+GRADE_SUFFIX  =
+PIN_LEF       =
+else ifeq ($(GRADE),133)
+GRADE_BUILD   = $(BUILD)/g133
+GRADE_DESIGN  = grade133/design.json
+GRADE_SUFFIX  = _133
+PIN_LEF       = views/1.1/$(TOP).lef
+else
+$(error GRADE is 115 or 133, not $(GRADE))
+endif
+SPEED_GRADE = $(GRADE)
+
+export THREADS SPEED_GRADE
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -17,7 +44,7 @@ export THREADS
 # Sources
 # ------------------------------------------------------------------------------
 
-design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["$(1)"]))')
+design_key = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GRADE_DESIGN)"))["$(1)"]))')
 
 ifndef RTL_FILES
 RTL_FILES := $(call design_key,files)
@@ -58,9 +85,9 @@ export PDK_ROOT
 # Stages
 # ------------------------------------------------------------------------------
 
-SYNTH_DIR     = $(BUILD)/synth
+SYNTH_DIR     = $(GRADE_BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
-EQUIV_DIR     = $(BUILD)/equiv
+EQUIV_DIR     = $(GRADE_BUILD)/equiv
 
 empty :=
 space := $(empty) $(empty)
@@ -87,6 +114,12 @@ ECO_BUILD = $(BUILD)/r1.1
 
 include flow/eco_netlist.mk
 include flow/eco_layout.mk
+
+# The 133 MHz grade is synthesized from the patched sources of release 1.1.
+ifeq ($(GRADE),133)
+RTL_FILES := $(ECO_RTL_FILES)
+$(SYNTH_DIR)/inputs.md5: $(ECO_SOURCE_DONE)
+endif
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -115,14 +148,14 @@ check-scan: $(SCAN_DEF)
 
 # Passes only when the check rejects each planted fault.
 check-scan-fails: $(SCAN_DEF)
-	OPENROAD="$(OPENROAD)" flow/check_scan_fails.sh $(SCAN_DEF) $(BUILD)/check_scan_fails
+	OPENROAD="$(OPENROAD)" flow/check_scan_fails.sh $(SCAN_DEF) $(GRADE_BUILD)/check_scan_fails
 
 scan-shift: $(SCAN_NETLIST)
-	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift.sh $(SCAN_NETLIST) $(BUILD)/scan_shift
+	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift.sh $(SCAN_NETLIST) $(GRADE_BUILD)/scan_shift
 
 # Passes only when the broken netlist copies fail.
 scan-shift-fails: $(SCAN_NETLIST)
-	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift_fails.sh $(SCAN_NETLIST) $(BUILD)/scan_shift_fails
+	SIM="$(SIM)" OPENROAD="$(OPENROAD)" tools/scan_shift_fails.sh $(SCAN_NETLIST) $(GRADE_BUILD)/scan_shift_fails
 
 # Counts the flip-flops behind clock gates by unit, on the placed layout
 # unless GATING_DEF names another.
@@ -317,7 +350,10 @@ include flow/handoff.mk
 # ------------------------------------------------------------------------------
 
 # The sign-off configurations read the layouts from build/, so these targets
-# run with the default BUILD. RECORD=1 also writes runs/signoff.csv.
+# run with the default BUILD and GRADE. GRADES selects the grades that make
+# signoff rebuilds and judges: 115 (releases 1.0 and 1.1) and 133 (release
+# 1.2). RECORD=1 also writes runs/signoff.csv.
+GRADES       ?= 115 133
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
 
@@ -337,9 +373,27 @@ ECO_DENSITY_CONFIG  = signoff/$(TOP)_eco_density.toml
 ECO_DENSITY_OUT     = $(BUILD)/signoff/$(TOP)_eco_density
 ECO_DENSITY_LOG     = $(BUILD)/signoff_eco_density.log
 
+# Release 1.2 is the 133 MHz grade, judged by its own configurations, which
+# compare its footprint with the 1.1 final DEF.
+G133_SIGNOFF_CONFIG = signoff/$(TOP)_133.toml
+G133_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)_133
+G133_SIGNOFF_LOG    = $(BUILD)/signoff_133.log
+G133_DENSITY_CONFIG = signoff/$(TOP)_133_density.toml
+G133_DENSITY_OUT    = $(BUILD)/signoff/$(TOP)_133_density
+G133_DENSITY_LOG    = $(BUILD)/signoff_133_density.log
+
 RELEASE_1.0_INPUTS = $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_DIR_1.0)/MANIFEST.csv
 RELEASE_1.1_INPUTS = $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) \
                      $(ECO_SOURCE_DONE) $(FINAL_DEF) $(HANDOFF_DIR_1.1)/MANIFEST.csv
+
+# The grade's files are built by a make call of their own with GRADE=133. Its
+# footprint is compared with the 1.1 final layout.
+.PHONY: release-1.2-inputs grade-inputs
+
+release-1.2-inputs: $(ECO_FINAL_DEF)
+	$(MAKE) --no-print-directory GRADE=133 grade-inputs
+
+grade-inputs: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PLACE_DEF) $(GRADE_INPUTS)
 
 # $(call signoff_run,CONFIG,OUT,LOG) runs one configuration and leaves its log
 # and exit status, which the signoff target judges.
@@ -348,15 +402,17 @@ define signoff_run
 	signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(3) 2>&1; echo $$? > $(3).status
 endef
 
-.PHONY: signoff-main signoff-density signoff-eco signoff-eco-density
+.PHONY: signoff-main signoff-density signoff-eco signoff-eco-density signoff-133 signoff-133-density
 
-# Under make -j2 the two releases' main runs go side by side, and each density
-# run follows its release's main run. With RECORD=1 the four runs follow one
-# another, so that no two write runs/signoff.csv at once.
+# Under make -j2 the main runs go two at a time, and each density run follows
+# its release's main run. With RECORD=1 the runs follow one another, so that
+# no two write runs/signoff.csv at once.
+RECORD_AFTER = $(if $(filter 1,$(RECORD)),$(1))
+
 signoff-main: $(RELEASE_1.0_INPUTS)
 	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/signoff.log)
 
-signoff-eco: $(RELEASE_1.1_INPUTS) $(if $(filter 1,$(RECORD)),signoff-main)
+signoff-eco: $(RELEASE_1.1_INPUTS) $(call RECORD_AFTER,signoff-main)
 	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG))
 
 signoff-density: $(RELEASE_1.0_INPUTS) $(if $(filter 1,$(RECORD)),signoff-eco,signoff-main)
@@ -365,13 +421,24 @@ signoff-density: $(RELEASE_1.0_INPUTS) $(if $(filter 1,$(RECORD)),signoff-eco,si
 signoff-eco-density: $(RELEASE_1.1_INPUTS) $(if $(filter 1,$(RECORD)),signoff-density,signoff-eco)
 	$(call signoff_run,$(ECO_DENSITY_CONFIG),$(ECO_DENSITY_OUT),$(ECO_DENSITY_LOG))
 
-# The project's own checks of each release's final layout and views
+signoff-133: release-1.2-inputs $(call RECORD_AFTER,$(if $(filter 115,$(GRADES)),signoff-eco-density))
+	$(call signoff_run,$(G133_SIGNOFF_CONFIG),$(G133_SIGNOFF_OUT),$(G133_SIGNOFF_LOG))
+
+signoff-133-density: release-1.2-inputs signoff-133
+	$(call signoff_run,$(G133_DENSITY_CONFIG),$(G133_DENSITY_OUT),$(G133_DENSITY_LOG))
+
+# The project's own checks of each release's final layout and views. Those of
+# the grade run in make calls with GRADE=133, where the layout targets name
+# the grade's files. The grade's RTL is 1.1's, whose four-state runs are
+# release 1.1's checks.
 RELEASE_1.0_CHECKS = power-sources-check pin-table-check check-views-1.0 check-floorplan \
                      "check-scan SCAN_DEF=$(FINAL_DEF)" "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" fourstate
 RELEASE_1.1_CHECKS = "power-sources-check POWER_DEF=$(ECO_FINAL_DEF)" \
                      "pin-table-check HANDOFF_LEF=$(HANDOFF_DIR_1.1)/$(TOP).lef" check-views-1.1 \
                      eco-check-floorplan "check-scan SCAN_DEF=$(ECO_FINAL_DEF)" \
                      "scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)" eco-fourstate eco-frozen-check
+RELEASE_1.2_CHECKS = power-sources-check "pin-table-check HANDOFF_LEF=$(HANDOFF_DIR_1.2)/$(TOP).lef" \
+                     check-views-1.2 check-floorplan check-scan scan-shift
 
 # $(call signoff_verdict,LOG,NAME) fails NAME unless the run ended with SIGNOFF
 # PASS, and $(call density_verdict,LOG,NAME) unless it ended OPEN on TM2.c alone.
@@ -381,25 +448,39 @@ density_verdict = grep -E '^(FAIL|ERROR|OPEN) |^ +fail |\[open: ' $(1); \
     { test "$$(cat $(1).status)" = 0 && grep -q '^SIGNOFF OPEN ' $(1) && test "$$(grep -c '\[open: ' $(1))" = 1 \
         && grep -q 'rule/TM2\.c.*\[open: ' $(1); } || failed="$$failed $(2)"
 
-# Both releases are rebuilt to GDS and their hand-off views, 1.0 from its
-# frozen scripts and 1.1 by the ECO on that database, then judged by all four
-# sign-off runs and by the project's own checks on each final layout and its
-# views. Every step runs, and the target fails if any of them failed.
-signoff: signoff-main signoff-density signoff-eco signoff-eco-density
+# $(call release_checks,RELEASE,MAKE ARGUMENTS,CHECKS) runs each check in a make
+# call of its own and notes the ones that fail.
+release_checks = for check in $(3); do \
+        echo "=== release $(1): $$check"; \
+        $(MAKE) --no-print-directory $(2) $$check || failed="$$failed $(1):$${check%% *}"; \
+    done
+
+SIGNOFF_RUNS_115 = signoff-main signoff-density signoff-eco signoff-eco-density
+SIGNOFF_RUNS_133 = signoff-133 signoff-133-density
+SIGNOFF_LOGS_115 = $(BUILD)/signoff.log $(DENSITY_LOG) $(ECO_SIGNOFF_LOG) $(ECO_DENSITY_LOG)
+SIGNOFF_LOGS_133 = $(G133_SIGNOFF_LOG) $(G133_DENSITY_LOG)
+
+# Each grade is rebuilt to GDS and its hand-off views: 1.0 from its frozen
+# scripts, 1.1 by the ECO on that database, and the 133 MHz grade by the same
+# flow from the 1.1 source. All sign-off runs of the selected grades follow,
+# then the project's own checks on each final layout and its views. Every step
+# runs, and the target fails if any of them failed.
+signoff: $(foreach grade,$(GRADES),$(SIGNOFF_RUNS_$(grade)))
+	$(if $(filter-out 115 133,$(GRADES)),$(error GRADES holds 115 and 133 at most))
+	$(if $(filter 115,$(GRADE)),,$(error make signoff runs with GRADE=115, the default))
 	@failed=""; \
-	$(call signoff_verdict,$(BUILD)/signoff.log,signoff-1.0); \
-	$(call density_verdict,$(DENSITY_LOG),density-1.0); \
-	$(call signoff_verdict,$(ECO_SIGNOFF_LOG),signoff-1.1); \
-	$(call density_verdict,$(ECO_DENSITY_LOG),density-1.1); \
-	for check in $(RELEASE_1.0_CHECKS); do \
-	    echo "=== release 1.0: $$check"; \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed 1.0:$${check%% *}"; \
-	done; \
-	for check in $(RELEASE_1.1_CHECKS); do \
-	    echo "=== release 1.1: $$check"; \
-	    $(MAKE) --no-print-directory $$check || failed="$$failed 1.1:$${check%% *}"; \
-	done; \
-	for log in $(BUILD)/signoff.log $(DENSITY_LOG) $(ECO_SIGNOFF_LOG) $(ECO_DENSITY_LOG); do \
+	$(if $(filter 115,$(GRADES)), \
+	    $(call signoff_verdict,$(BUILD)/signoff.log,signoff-1.0); \
+	    $(call density_verdict,$(DENSITY_LOG),density-1.0); \
+	    $(call signoff_verdict,$(ECO_SIGNOFF_LOG),signoff-1.1); \
+	    $(call density_verdict,$(ECO_DENSITY_LOG),density-1.1); \
+	    $(call release_checks,1.0,,$(RELEASE_1.0_CHECKS)); \
+	    $(call release_checks,1.1,,$(RELEASE_1.1_CHECKS));) \
+	$(if $(filter 133,$(GRADES)), \
+	    $(call signoff_verdict,$(G133_SIGNOFF_LOG),signoff-1.2); \
+	    $(call density_verdict,$(G133_DENSITY_LOG),density-1.2); \
+	    $(call release_checks,1.2,GRADE=133,$(RELEASE_1.2_CHECKS));) \
+	for log in $(foreach grade,$(GRADES),$(SIGNOFF_LOGS_$(grade))); do \
 	    echo "$$log: $$(grep -E '^SIGNOFF ' $$log || echo 'no verdict')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

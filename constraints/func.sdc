@@ -6,8 +6,22 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk  -period 8.695 [get_ports clk]
-create_clock -name aclk -period 17.39 [get_ports aclk]
+# The block has two speed grades, one set of constraints: SPEED_GRADE, an
+# environment variable, selects 115 (the default, releases 1.0 and 1.1) or 133
+# (release 1.2). aclk is clk divided by two, and the port budgets keep their
+# share of the core period, rounded up to 10 ps.
+set speed_grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 115}]
+set grades {
+    115 {clk 8.695 aclk 17.39 smp 3.50 est 4.35 pt 4.70 axi 7.80}
+    133 {clk 7.5   aclk 15.0  smp 3.02 est 3.76 pt 4.06 axi 6.73}
+}
+if {![dict exists $grades $speed_grade]} {
+    error "func.sdc: no speed grade $speed_grade"
+}
+set grade [dict get $grades $speed_grade]
+
+create_clock -name clk  -period [dict get $grade clk]  [get_ports clk]
+create_clock -name aclk -period [dict get $grade aclk] [get_ports aclk]
 
 # aclk is clk divided by two outside the block, and the divider puts every aclk
 # edge 0.14 to 0.45 ns after its clk edge. Paths between the domains are timed
@@ -52,25 +66,25 @@ set core [at_mean_arrival clk]
 set axi  [at_mean_arrival aclk]
 
 # samples and decisions
-set_input_delay  {*}$core -max 3.50 [get_ports {smp_* dec_*}]
+set_input_delay  {*}$core -max [dict get $grade smp] [get_ports {smp_* dec_*}]
 set_input_delay  {*}$core -min 0.00 [get_ports {smp_* dec_*}]
 
 # estimate stream
-set_input_delay  {*}$core -max 4.35 [get_ports est_ready]
+set_input_delay  {*}$core -max [dict get $grade est] [get_ports est_ready]
 set_input_delay  {*}$core -min 0.00 [get_ports est_ready]
-set_output_delay {*}$core -max 4.35 [get_ports {est_valid est_first est_last est_data}]
+set_output_delay {*}$core -max [dict get $grade est] [get_ports {est_valid est_first est_last est_data}]
 set_output_delay {*}$core -min 0.00 [get_ports {est_valid est_first est_last est_data}]
 
 # pass-through
-set_input_delay  {*}$core -max 4.70 [get_ports pt_in]
+set_input_delay  {*}$core -max [dict get $grade pt] [get_ports pt_in]
 set_input_delay  {*}$core -min 0.00 [get_ports pt_in]
-set_output_delay {*}$core -max 4.70 [get_ports pt_out]
+set_output_delay {*}$core -max [dict get $grade pt] [get_ports pt_out]
 set_output_delay {*}$core -min 0.00 [get_ports pt_out]
 
 # AXI4-Lite
-set_input_delay  {*}$axi  -max 7.80 [get_ports -filter "direction == input" axi_*]
+set_input_delay  {*}$axi  -max [dict get $grade axi] [get_ports -filter "direction == input" axi_*]
 set_input_delay  {*}$axi  -min 0.00 [get_ports -filter "direction == input" axi_*]
-set_output_delay {*}$axi  -max 7.80 [get_ports -filter "direction == output" axi_*]
+set_output_delay {*}$axi  -max [dict get $grade axi] [get_ports -filter "direction == output" axi_*]
 set_output_delay {*}$axi  -min 0.00 [get_ports -filter "direction == output" axi_*]
 
 # ------------------------------------------------------------------------------
@@ -79,13 +93,13 @@ set_output_delay {*}$axi  -min 0.00 [get_ports -filter "direction == output" axi
 
 # rst_n is asynchronous and reaches only the first stage of the core reset
 # synchronizer, so the wire there is bounded to one core period.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency [dict get $grade clk] -from [get_ports rst_n]
 # The synchronizer may sample rst_n in any cycle, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
 
 # aresetn is asynchronous and reaches only the first stage of the AXI reset
 # synchronizer, so the wire there is bounded to one aclk period.
-set_max_delay -ignore_clock_latency 17.39 -from [get_ports aresetn]
+set_max_delay -ignore_clock_latency [dict get $grade aclk] -from [get_ports aresetn]
 # The synchronizer may sample aresetn in any cycle, so it has no hold check.
 set_false_path -hold -from [get_ports aresetn]
 
@@ -95,12 +109,12 @@ set_false_path -hold -from [get_ports aresetn]
 
 # scan_in carries no data in this mode and has no budget here, so its wire to
 # the first flip-flop of each chain is only bounded to one core period.
-set_max_delay -ignore_clock_latency 8.695 -from [get_ports scan_in]
+set_max_delay -ignore_clock_latency [dict get $grade clk] -from [get_ports scan_in]
 # With scan_en low no flip-flop loads scan_in, so it has no hold check.
 set_false_path -hold -from [get_ports scan_in]
 
 # scan_out carries no data in this mode and has no budget here, so the wire
 # from the last flip-flop of each chain is only bounded to one core period.
-set_max_delay -ignore_clock_latency 8.695 -to [get_ports scan_out]
+set_max_delay -ignore_clock_latency [dict get $grade clk] -to [get_ports scan_out]
 # Nothing outside samples scan_out in this mode, so it has no hold check.
 set_false_path -hold -to [get_ports scan_out]

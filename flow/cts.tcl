@@ -68,6 +68,16 @@ puts [format "cts: %d cells of %s on the aclk root, boundary gap %+.3f ns slow, 
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Planned skew
+# ------------------------------------------------------------------------------
+
+# A grade whose plan clocks some SRAM ports or registers apart from the tree's
+# balance names that plan in SKEW_PLAN.
+if {[info exists ::env(SKEW_PLAN)] && $::env(SKEW_PLAN) ne ""} {
+    source [file join [file dirname [info script]] skew.tcl]
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 

@@ -181,40 +181,85 @@ foreach {side port direction} {west pt_in load  east pt_out driver} {
 # Pins
 # ------------------------------------------------------------------------------
 
-# Pass-through bits run from south to north on both edges, one track apart and
-# alternating between Metal3 and Metal5, so that each layer keeps a free track
-# between two pins.
-for {set bit 0} {$bit < 72} {incr bit} {
-    set y      [expr {$first + $bit * $pitch}]
-    set layer  [expr {$bit % 2 ? "Metal5" : "Metal3"}]
-    place_pin -pin_name "pt_in\[$bit\]"  -layer $layer -location [list 0 $y] -force_to_die_boundary
-    place_pin -pin_name "pt_out\[$bit\]" -layer $layer -location [list $die_urx $y] -force_to_die_boundary
+# copy_pins LEF gives each signal port the pin shape and layer that it has in
+# LEF, a released block's view, and fails unless the view holds one rectangle
+# for every signal port of the block and names no other.
+proc copy_pins {lef} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set dbu    [$block getDbUnitsPerMicron]
+    set file   [open $lef]
+    set text   [read $file]
+    close $file
+    set copied 0
+    foreach {-> name body} [regexp -all -inline {\n  PIN (\S+)\n(.*?)\n  END \1(?=\n)} $text] {
+        if {[regexp {USE (POWER|GROUND) ;} $body]} {
+            continue
+        }
+        if {[regexp -all {PORT} $body] != 1 || [regexp -all {RECT } $body] != 1
+            || ![regexp {PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;\s+END} $body -> layer x1 y1 x2 y2]} {
+            error "floorplan: the pin of $name in $lef is not one rectangle"
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]]} {
+            error "floorplan: $lef has a pin $name, which is no port here or has a pin already"
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$tech findLayer $layer] \
+            [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+            [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+        $bpin setPlacementStatus FIRM
+        incr copied
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![llength [$bterm getBPins]]} {
+            error "floorplan: $lef has no pin for port [$bterm getName]"
+        }
+    }
+    puts "floorplan: $copied pins copied from $lef"
 }
 
-# Samples and decisions enter west of capture, the estimate leaves east of the
-# update unit, and the register file, clocks, resets and test ports use the
-# north pin gap east of S0.
-set gap_west  [expr {[[$placed(u_smp0) getBBox] xMax] / double($dbu) + 20}]
-set west   {}
-set east   {}
-set north  {}
-foreach bterm [$block getBTerms] {
-    set name [$bterm getName]
-    switch -regexp -- $name {
-        {^pt_(in|out)\[}                                        {}
-        {^(smp|dec)_}                                           { lappend west $name }
-        {^est_}                                                 { lappend east $name }
-        {^(axi_|clk$|aclk$|rst_n$|aresetn$|scan_|test_mode$)}  { lappend north $name }
-        default  { error "floorplan: port $name has no edge" }
+# PIN_LEF, where given, is the view of a released layout. A speed grade takes
+# its pins shape for shape, so that either grade fits the same place in the
+# chip. Without it the pins are placed here.
+if {[info exists ::env(PIN_LEF)] && $::env(PIN_LEF) ne ""} {
+    copy_pins $::env(PIN_LEF)
+} else {
+    # Pass-through bits run from south to north on both edges, one track apart and
+    # alternating between Metal3 and Metal5, so that each layer keeps a free track
+    # between two pins.
+    for {set bit 0} {$bit < 72} {incr bit} {
+        set y      [expr {$first + $bit * $pitch}]
+        set layer  [expr {$bit % 2 ? "Metal5" : "Metal3"}]
+        place_pin -pin_name "pt_in\[$bit\]"  -layer $layer -location [list 0 $y] -force_to_die_boundary
+        place_pin -pin_name "pt_out\[$bit\]" -layer $layer -location [list $die_urx $y] -force_to_die_boundary
     }
+
+    # Samples and decisions enter west of capture, the estimate leaves east of the
+    # update unit, and the register file, clocks, resets and test ports use the
+    # north pin gap east of S0.
+    set gap_west  [expr {[[$placed(u_smp0) getBBox] xMax] / double($dbu) + 20}]
+    set west   {}
+    set east   {}
+    set north  {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        switch -regexp -- $name {
+            {^pt_(in|out)\[}                                        {}
+            {^(smp|dec)_}                                           { lappend west $name }
+            {^est_}                                                 { lappend east $name }
+            {^(axi_|clk$|aclk$|rst_n$|aresetn$|scan_|test_mode$)}  { lappend north $name }
+            default  { error "floorplan: port $name has no edge" }
+        }
+    }
+    set_io_pin_constraint -pin_names $west \
+        -region left:[expr {$corridor_high + 20}]-[expr {$corridor_high + 140}]
+    set_io_pin_constraint -pin_names $east \
+        -region right:[expr {$corridor_high + 20}]-[expr {$corridor_high + 240}]
+    set_io_pin_constraint -pin_names $north \
+        -region top:$gap_west-[expr {$core_urx - 20}]
+    place_pins -hor_layers Metal3 -ver_layers Metal2
 }
-set_io_pin_constraint -pin_names $west \
-    -region left:[expr {$corridor_high + 20}]-[expr {$corridor_high + 140}]
-set_io_pin_constraint -pin_names $east \
-    -region right:[expr {$corridor_high + 20}]-[expr {$corridor_high + 240}]
-set_io_pin_constraint -pin_names $north \
-    -region top:$gap_west-[expr {$core_urx - 20}]
-place_pins -hor_layers Metal3 -ver_layers Metal2
 
 puts "floorplan: core [format %.2f $core_width] x [format %.2f $core_height] um, $sites sites, $rows rows"
 

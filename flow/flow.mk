@@ -34,6 +34,11 @@ CTS_CLUSTER_SIZE  ?= 8
 HOLD_SLACK_MARGIN ?= 0.1
 CLOCK_DELAY_CELL  ?= sg13g2_buf_2
 
+# clock tree: SKEW_PLAN, where given, names the planned clock skew that
+# SKEW_SCRIPT applies to the built tree before timing repair
+SKEW_PLAN         ?=
+SKEW_SCRIPT        = flow/skew.tcl
+
 # routing
 MIN_ROUTING_LAYER ?= Metal2
 MAX_ROUTING_LAYER ?= TopMetal1
@@ -45,6 +50,7 @@ export TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIBS_SLOW SR
 export CORE_WIDTH CORE_HEIGHT MACRO_PLACE_HALO MACRO_CHANNEL PASS_CORRIDOR PASS_STAGE_REACH
 export UTILIZATION_PLAN UTILIZATION_SPAN SCAN_CHAINS SCAN_ENABLE_DEPTH PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN
 export CTS_CLUSTER_SIZE HOLD_SLACK_MARGIN CLOCK_DELAY_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export SPEED_GRADE PIN_LEF SKEW_PLAN
 
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 
@@ -52,20 +58,20 @@ OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
 # Stages
 # ------------------------------------------------------------------------------
 
-FLOORPLAN_DIR  = $(BUILD)/floorplan
-SCAN_DIR       = $(BUILD)/scan
-PDN_DIR        = $(BUILD)/pdn
-PLACE_DIR      = $(BUILD)/place
-CTS_DIR        = $(BUILD)/cts
-ROUTE_DIR      = $(BUILD)/route
-ECO_DIR        = $(BUILD)/eco
-FINAL_DIR      = $(BUILD)/final
-GDS_DIR        = $(BUILD)/gds
+FLOORPLAN_DIR  = $(GRADE_BUILD)/floorplan
+SCAN_DIR       = $(GRADE_BUILD)/scan
+PDN_DIR        = $(GRADE_BUILD)/pdn
+PLACE_DIR      = $(GRADE_BUILD)/place
+CTS_DIR        = $(GRADE_BUILD)/cts
+ROUTE_DIR      = $(GRADE_BUILD)/route
+ECO_DIR        = $(GRADE_BUILD)/eco
+FINAL_DIR      = $(GRADE_BUILD)/final
+GDS_DIR        = $(GRADE_BUILD)/gds
 
 PLACE_DEF      = $(PLACE_DIR)/$(TOP).def
 PLACE_NETLIST  = $(PLACE_DIR)/$(TOP).v
-PICTURE        = doc/images/placed.png
-ROUTED_PICTURE = doc/images/routed.png
+PICTURE        = doc/images/placed$(GRADE_SUFFIX).png
+ROUTED_PICTURE = doc/images/routed$(GRADE_SUFFIX).png
 
 SHIFT_SDC      = constraints/shift.sdc
 
@@ -81,10 +87,12 @@ SRAM_GDS       = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP      = $(PLATFORM)/sg13g2.map
 PYTHON_EXE    ?= python3
 
-FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_PLACE_HALO) $(PASS_CORRIDOR) $(PASS_STAGE_REACH)
-PLACE_SETTINGS     = $(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SETUP_MARGIN)
-CTS_SETTINGS       = $(CTS_CLUSTER_SIZE) $(HOLD_SLACK_MARGIN) $(CLOCK_DELAY_CELL) $(PNR_STAGE_SETUP) $(PNR_CTS_OPTIONS)
-ROUTE_SETTINGS     = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(PNR_STAGE_SETUP)
+FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_PLACE_HALO) $(PASS_CORRIDOR) $(PASS_STAGE_REACH) GRADE=$(GRADE)
+PLACE_SETTINGS     = $(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SETUP_MARGIN) GRADE=$(GRADE)
+CTS_SETTINGS       = $(CTS_CLUSTER_SIZE) $(HOLD_SLACK_MARGIN) $(CLOCK_DELAY_CELL) $(PNR_STAGE_SETUP) $(PNR_CTS_OPTIONS) \
+                     GRADE=$(GRADE) SKEW_PLAN=$(SKEW_PLAN)
+ROUTE_SETTINGS     = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(PNR_STAGE_SETUP) \
+                     GRADE=$(GRADE)
 TIMED_SCRIPTS      = flow/setup.tcl flow/modes.tcl flow/margins.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # $(call layout_stage,SCRIPT,DATABASE IN,FOLDER) runs one stage of the router
@@ -100,7 +108,7 @@ define layout_stage
 endef
 
 $(FLOORPLAN_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC),$(FLOORPLAN_SETTINGS))
+	$(call content_stamp,flow/setup.tcl flow/floorplan.tcl $(FUNC_SDC) $(PIN_LEF),$(FLOORPLAN_SETTINGS))
 
 $(FLOORPLAN_DIR)/$(TOP).odb: $(FLOORPLAN_DIR)/inputs.md5 $(SYNTH_NETLIST)
 	$(call layout_stage,flow/floorplan.tcl,,$(FLOORPLAN_DIR))
@@ -125,7 +133,7 @@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DEF) $(PLACE_NETLIST) &: $(PLACE_DIR)/inputs.md5
 	@cat $(PLACE_DIR)/reports/place_summary.txt
 
 $(CTS_DIR)/inputs.md5: FORCE
-	$(call content_stamp,$(TIMED_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl,$(CTS_SETTINGS))
+	$(call content_stamp,$(TIMED_SCRIPTS) flow/cts.tcl flow/clock_tree.tcl $(SKEW_SCRIPT),$(CTS_SETTINGS))
 
 $(CTS_DIR)/$(TOP).odb: $(CTS_DIR)/inputs.md5 $(PLACE_DIR)/$(TOP).odb
 	$(call layout_stage,flow/cts.tcl,$(PLACE_DIR)/$(TOP).odb,$(CTS_DIR))
@@ -144,7 +152,7 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.md5 $(ROUTE_DIR)/$(TOP).odb
 	@grep '^eco:' $(ECO_DIR)/stage.log
 
 $(FINAL_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/setup.tcl flow/modes.tcl flow/final.tcl flow/clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC),)
+	$(call content_stamp,flow/setup.tcl flow/modes.tcl flow/final.tcl flow/clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC),GRADE=$(GRADE))
 
 $(FINAL_DIR)/$(TOP).odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.md5 $(ECO_DIR)/$(TOP).odb
 	$(call layout_stage,flow/final.tcl,$(ECO_DIR)/$(TOP).odb,$(FINAL_DIR))
@@ -186,11 +194,11 @@ check-floorplan: $(PLACE_DEF)
 
 # Passes only when the check rejects each planted fault.
 check-floorplan-fails: $(PLACE_DEF)
-	OPENROAD="$(OPENROAD)" flow/check_floorplan_fails.sh $(PLACE_DEF) $(BUILD)/check_floorplan_fails
+	OPENROAD="$(OPENROAD)" flow/check_floorplan_fails.sh $(PLACE_DEF) $(GRADE_BUILD)/check_floorplan_fails
 
 # Passes only when the flow through placement stops on each planted fault.
 check-flow-fails: $(PLACE_DEF)
-	PNR="$(PNR)" flow/flow_gates_fails.sh $(BUILD) $(BUILD)/check_flow_fails
+	PNR="$(PNR)" flow/flow_gates_fails.sh $(GRADE_BUILD) $(GRADE_BUILD)/check_flow_fails
 
 picture: $(PICTURE)
 
@@ -209,7 +217,7 @@ $(ROUTED_PICTURE): $(FINAL_DEF) flow/picture.tcl
 # The scan_en tree on the final layout in mode shift, one session a corner.
 # SCAN_ENABLE_SPEF_SLOW and _FAST may name sign-off's parasitics of each
 # corner in place of the final stage's own extraction.
-SCAN_ENABLE_DIR        = $(BUILD)/scan_enable
+SCAN_ENABLE_DIR        = $(GRADE_BUILD)/scan_enable
 SCAN_ENABLE_SPEF_SLOW ?= $(FINAL_DIR)/$(TOP).spef
 SCAN_ENABLE_SPEF_FAST ?= $(FINAL_DIR)/$(TOP).spef
 
