@@ -30,6 +30,7 @@ GRADE_BUILD   = $(BUILD)/g133
 GRADE_DESIGN  = grade133/design.json
 GRADE_SUFFIX  = _133
 PIN_LEF       = views/1.1/$(TOP).lef
+SKEW_PLAN    ?= sram_read_early sample_read_late
 else
 $(error GRADE is 115 or 133, not $(GRADE))
 endif

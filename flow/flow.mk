@@ -34,8 +34,9 @@ CTS_CLUSTER_SIZE  ?= 8
 HOLD_SLACK_MARGIN ?= 0.1
 CLOCK_DELAY_CELL  ?= sg13g2_buf_2
 
-# clock tree: SKEW_PLAN, where given, names the planned clock skew that
-# SKEW_SCRIPT applies to the built tree before timing repair
+# clock tree: SKEW_PLAN, where given, lists the items of planned clock skew
+# that SKEW_SCRIPT applies to the built tree before timing repair
+# (sram_read_early, sample_read_late)
 SKEW_PLAN         ?=
 SKEW_SCRIPT        = flow/skew.tcl
 

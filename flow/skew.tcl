@@ -27,6 +27,9 @@ set hold_margin  0.05
 set early_range  {0.15 0.25}
 set late_limit   0.25
 
+# The kit's fanout limit binds the tree too
+set fanout_limit 8
+
 # One clock buffer is added in front of each leaf's share of a late register
 # group. It has the drive of the tree's own leaves and keeps their slew.
 set late_cell    sg13g2_buf_4
@@ -68,6 +71,19 @@ proc sink_count {net} {
     return $count
 }
 
+# Net at the input of the buffer that drives a tree net, or "" at the root
+proc tree_input {net} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        return ""
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+    }
+    $input getNet
+}
+
 proc sta_pin {iterm} {
     get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
@@ -77,18 +93,28 @@ proc sta_pin {iterm} {
 set flops      [dict get [clock_sinks clk] flops]
 set fast_ratio [expr {[mean_latency $flops fast] / [mean_latency $flops slow]}]
 
-# Registers behind the budgeted ports, as the clock report counts them
-set port_flops {}
-foreach pin [port_registers clk [get_ports {smp_* dec_* est_ready pt_in*}] \
-                 [get_ports {est_valid est_first est_last est_data* pt_out*}]] {
-    dict set port_flops [get_full_name $pin] 1
+# Budgeted data ports of clk, as the clock report counts them. Nothing that
+# moves may lie on a path from or to them.
+set budget_ports {}
+foreach port [get_ports {smp_* dec_* est_ready pt_in* est_valid est_first est_last est_data* pt_out*}] {
+    dict set budget_ports [get_full_name $port] 1
+}
+
+proc check_port_paths {label inputs outputs} {
+    global budget_ports
+    set ends [concat [get_fanin -to $inputs -startpoints_only] [get_fanout -from $outputs -endpoints_only]]
+    foreach end $ends {
+        if {[dict exists $budget_ports [get_full_name $end]]} {
+            error "skew: $label lies on a path of port [get_full_name $end]"
+        }
+    }
 }
 
 set rows {}
-proc log_row {item read far_setup far_hold next amount slow fast} {
+proc log_row {item read far_setup far_hold next amount limit slow fast} {
     global rows
-    lappend rows [format "%-24s %8.3f %9.3f %9.3f %9.3f %8.3f %+8.3f %+8.3f" \
-        $item $read $far_setup $far_hold $next $amount $slow $fast]
+    lappend rows [format "%-24s %8.3f %9.3f %9.3f %9.3f %8.3f %8.3f %+8.3f %+8.3f" \
+        $item $read $far_setup $far_hold $next $amount $limit $slow $fast]
 }
 
 set checks {}
@@ -116,11 +142,14 @@ proc read_port {inst} {
 }
 
 proc early_read_clock {inst} {
-    global block read_margin hold_margin early_range fast_ratio
+    global block read_margin hold_margin early_range fast_ratio fanout_limit
     set port  [read_port $inst]
     set name  [$inst getName]
     set clock [$inst findITerm ${port}_CLK]
     set pin   [sta_pin $clock]
+
+    check_port_paths $name/${port}_CLK [get_pins $name/${port}_* -filter "direction == input"] \
+        [get_pins $name/${port}_DOUT*]
 
     set loads [get_fanout -from [get_pins $name/${port}_DOUT*] -endpoints_only]
     set registers [get_cells -of_objects $loads]
@@ -143,12 +172,11 @@ proc early_read_clock {inst} {
 
     # Nets above the leaf buffer, with the arrival that each would give
     set choices {}
-    set net [[driver_of [$input getNet]] getInst]
-    set net [[$net findITerm A] getNet]
-    while {$net ne "NULL" && [driver_of $net] ne ""} {
+    set net [tree_input [$input getNet]]
+    while {$net ne "" && [driver_of $net] ne ""} {
         set gain [expr {$here - [pin_latency [sta_pin [driver_of $net]] clk slow]}]
         lappend choices [list $gain $net]
-        set net [[[[driver_of $net] getInst] findITerm A] getNet]
+        set net [tree_input $net]
     }
 
     # The smallest step that reaches the wanted amount, else the largest
@@ -159,7 +187,7 @@ proc early_read_clock {inst} {
         if {$gain > $limit} {
             break
         }
-        if {[sink_count $net] >= $::env(CTS_CLUSTER_SIZE)} {
+        if {[sink_count $net] >= $fanout_limit} {
             continue
         }
         set chosen $choice
@@ -179,9 +207,9 @@ proc early_read_clock {inst} {
     set slow [expr {[pin_latency $pin clk slow] - $before_slow}]
     set fast [expr {[pin_latency $pin clk fast] - $before_fast}]
 
-    puts [format "skew: %s fed from %s, %d levels up" [$buffer getName] [[lindex $chosen 1] getName] \
+    puts [format "skew: %s now fed from %s, %d level(s) higher" [$buffer getName] [[lindex $chosen 1] getName] \
         [expr {[lsearch -exact [lmap choice $choices { lindex $choice 1 }] [lindex $chosen 1]] + 1}]]
-    log_row "$name/${port}_CLK" $read $far_setup $far_hold $next $wanted $slow $fast
+    log_row "$name/${port}_CLK" $read $far_setup $far_hold $next $wanted $limit $slow $fast
     return [list $name/${port}_CLK $pin $registers]
 }
 
@@ -193,14 +221,12 @@ proc early_read_clock {inst} {
 # net gets its own buffer in front of the group's pins on it, so no net gains
 # a sink and the fanout limit holds.
 proc late_registers {macro registers} {
-    global block read_margin hold_margin late_limit late_cell fast_ratio port_flops
+    global block read_margin hold_margin late_limit late_cell fast_ratio
     set name [$macro getName]
     set pins [lmap register $registers { get_pins [get_full_name $register]/CLK }]
-    foreach pin $pins {
-        if {[dict exists $port_flops [get_full_name $pin]]} {
-            error "skew: [get_full_name $pin] lies on a port path"
-        }
-    }
+    check_port_paths "the registers of $name" \
+        [get_pins -of_objects $registers -filter "direction == input"] \
+        [get_pins -of_objects $registers -filter "direction == output"]
 
     set source    [get_pins $name/A_CLK]
     set read      [path_slack -from $source -to $registers -path_delay max -scenes slow]
@@ -214,7 +240,7 @@ proc late_registers {macro registers} {
     set group [lindex [split [get_full_name [lindex $registers 0]] {[}] 0]
     if {$wanted <= 0} {
         puts [format "skew: %s keeps its clock, read slack %.3f ns" $group $read]
-        log_row $group $read $far_setup $far_hold $far_setup 0.0 0.0 0.0
+        log_row $group $read $far_setup $far_hold $far_setup 0.0 $limit 0.0 0.0
         return
     }
 
@@ -246,7 +272,7 @@ proc late_registers {macro registers} {
     set fast [expr {[mean_latency $pins fast] - $before_fast}]
 
     puts [format "skew: %s behind %d cells of %s on %d leaf nets" $group [llength $buffers] $late_cell [dict size $leaves]]
-    log_row $group $read $far_setup $far_hold $far_setup $wanted $slow $fast
+    log_row $group $read $far_setup $far_hold $far_setup $wanted $limit $slow $fast
     return $buffers
 }
 
@@ -298,7 +324,7 @@ estimate_parasitics -placement
 # Slacks in ns: the read path, the far side of the moved pin at setup (slow)
 # and hold (fast), and the stage after the read registers
 puts "skew: planned skew, before"
-puts [format "skew: %-24s %8s %9s %9s %9s %8s %8s %8s" item read "far setup" "far hold" next amount slow fast]
+puts [format "skew: %-24s %8s %9s %9s %9s %8s %8s %8s %8s" item read "far setup" "far hold" next amount limit slow fast]
 foreach row $rows {
     puts "skew: $row"
 }
