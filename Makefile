@@ -23,11 +23,13 @@ GRADE ?= 115
 ifeq ($(GRADE),115)
 GRADE_BUILD   = $(BUILD)
 GRADE_DESIGN  = design.json
+GRADE_CONFIG  = signoff/$(TOP).toml
 GRADE_SUFFIX  =
 PIN_LEF       =
 else ifeq ($(GRADE),133)
 GRADE_BUILD   = $(BUILD)/g133
 GRADE_DESIGN  = grade133/design.json
+GRADE_CONFIG  = signoff/$(TOP)_133.toml
 GRADE_SUFFIX  = _133
 PIN_LEF       = views/1.1/$(TOP).lef
 SKEW_PLAN    ?= sram_read_early sample_read_late
@@ -132,10 +134,10 @@ endif
 synth: $(SYNTH_NETLIST)
 
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early -j $(THREADS)
+	signoff run $(GRADE_CONFIG) --early $(PLACE_DEF) --out $(GRADE_BUILD)/signoff/early -j $(THREADS)
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench -j $(THREADS)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_BUILD)/signoff/bench -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -338,6 +340,9 @@ sustained-fails:
 	$(call sustained_fault,no_activity,no activity file)
 	$(call sustained_fault,netlist_differs,the netlist run logged other sweeps)
 
+# The 133 MHz grade's bench with its own runs, and its sustained record
+include flow/grade_bench.mk
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -393,6 +398,8 @@ RELEASE_1.1_INPUTS = $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_SYNT
 
 release-1.2-inputs: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory GRADE=133 grade-inputs
+
+GRADE_INPUTS = $(GRADE_BENCH_DONE)
 
 grade-inputs: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PLACE_DEF) $(GRADE_INPUTS)
 

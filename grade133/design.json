@@ -47,11 +47,11 @@
   "bench": {
     "top": "cir_tracker_tb",
     "files": [
-      "build/r1.1/source/tb/cir_tracker_tb.sv"
+      "build/g133/bench/tb/cir_tracker_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/r1.1/source/tests/cases"
+      "build/g133/bench/tests/cases"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",

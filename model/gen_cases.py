@@ -920,8 +920,98 @@ ALARM_RUNS = {
 }
 
 
+# ------------------------------------------------------------------------------
+# Runs of release 1.2
+# ------------------------------------------------------------------------------
+
+# The 133 MHz grade of release 1.2 is built from the 1.1 RTL, so the model
+# takes its runs as those of 1.1.
+GRADE_RELEASE = "1.2"
+RELEASES = model.RELEASES + (GRADE_RELEASE,)
+
+
+def model_release(release):
+    return "1.1" if release == GRADE_RELEASE else release
+
+
+class RateBuilder(Builder):
+    """Streams at cycles / symbols clk cycles a symbol on average."""
+
+    def __init__(self, seed, lanes, cycles, symbols):
+        super().__init__(seed, lanes)
+        self.cycles = cycles
+        self.symbols = symbols
+
+    def cycle(self, tick):
+        return ORIGIN + tick * self.cycles // self.symbols
+
+    def idle(self, cycles):
+        self.tick += -(-cycles * self.symbols // self.cycles)
+
+
+# The ATSC symbol rate of 10.762 MHz at the 133 MHz grade's 7.5 ns clock
+GRADE_CYCLES  = 1239
+GRADE_SYMBOLS = 100
+
+
+def run_own_rate(lanes, release):
+    """The sustained workload's segments and lags, at the grade's own symbol rate."""
+    build = RateBuilder(1, lanes, GRADE_CYCLES, GRADE_SYMBOLS)
+    build.start()
+    build.segment(lag=48)
+    build.segment(lag=48)
+    build.segment(lag=48, end_lag=0)
+    build.segment(lag=0)
+    build.segment(lag=48)
+    build.segment(lag=48)
+    build.segment(lag=48, end_lag=0, burst_at=400)
+    build.segment(lag=0)
+    return build, Timing(), None, 140
+
+
+# Cycles from a completion to a clear of LATENCY_MAX, past the latest record
+# of the segment in any timing corner and far ahead of the next one
+CLEAR_AFTER = 10000
+
+
+def run_latency_max_clears(lanes, release):
+    """LATENCY_MAX cleared twice with no other write between, a latency recorded in between."""
+    build = Builder(12, lanes)
+    build.start()
+    build.segment(lag=24)
+    completed = [build.completion(lag=24)]
+    for _ in range(4):
+        build.segment(lag=24)
+        completed.append(build.completion(lag=24))
+
+    # Each clear lands after one record and well before the next. A clear
+    # pulse that stays high after the first write would leave no edge for
+    # the second, which must still take the register to 0.
+    build.action(completed[0] + CLEAR_AFTER, "write", LATENCY_MAX, 0)
+    build.action(completed[1] + CLEAR_AFTER, "write", LATENCY_MAX, 0)
+    build.snapshot(completed[1] + CLEAR_AFTER + 600)
+
+    # Another register's write between two clears, and a clear with every strobe low
+    build.action(completed[2] + CLEAR_AFTER - 800, "write", STATUS, 0, 0x1)
+    build.action(completed[2] + CLEAR_AFTER, "write", LATENCY_MAX, 0)
+    build.snapshot(completed[2] + CLEAR_AFTER + 600)
+    build.action(completed[3] + CLEAR_AFTER, "write", LATENCY_MAX, 0xFFFFFFFF, 0x0)
+    build.snapshot(completed[3] + CLEAR_AFTER + 600)
+    return build, Timing(), None, 300
+
+
+GRADE_RUNS = {
+    "own_rate":           run_own_rate,
+    "latency_max_clears": run_latency_max_clears,
+}
+
+# Runs that print the sustained run's figures
+WORKLOAD_RUNS = ("workload", "own_rate")
+
+
 def runs_of(release):
-    return list(RUNS) + (list(ALARM_RUNS) if release != "1.0" else [])
+    runs = list(RUNS) + (list(ALARM_RUNS) if release != "1.0" else [])
+    return runs + (list(GRADE_RUNS) if release == GRADE_RELEASE else [])
 
 # ------------------------------------------------------------------------------
 # Snapshots and end of run
@@ -1015,12 +1105,13 @@ def action_words(actions):
 
 
 def generate(name, lanes, folder, release):
-    build, timing, note, aclk_delay_ps = {**RUNS, **ALARM_RUNS}[name](lanes, release)
+    build, timing, note, aclk_delay_ps = {**RUNS, **ALARM_RUNS, **GRADE_RUNS}[name](lanes, release)
     stimulus = build.stimulus
     end = end_of_run(build)
     snapshots = place_snapshots(build, end)
     queries = [query for _, query in build.queries]
-    result = RunModel(stimulus, lanes, timing, snapshots, release, queries, trailing=aclk_delay_ps > 0)
+    result = RunModel(stimulus, lanes, timing, snapshots, model_release(release), queries,
+                      trailing=aclk_delay_ps > 0)
     for check in build.checks:
         result.problems += check(result)
     kept = {time for time, _ in result.snapshots}
@@ -1059,7 +1150,7 @@ def generate(name, lanes, folder, release):
     streams = stream_words(stimulus, markers)
     actions = action_words(stimulus.actions)
     meta = [lanes, len(streams), len(actions), len(packets), len(result.snapshots), end,
-            len(markers), int(name == "workload"), aclk_delay_ps]
+            len(markers), int(name in WORKLOAD_RUNS), aclk_delay_ps]
 
     folder.mkdir(parents=True, exist_ok=True)
     write_hex(folder / "meta.hex", meta, 8)
@@ -1084,7 +1175,7 @@ def generate(name, lanes, folder, release):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lanes", type=int, default=32)
-    parser.add_argument("--release", choices=model.RELEASES, default="1.0")
+    parser.add_argument("--release", choices=RELEASES, default="1.0")
     parser.add_argument("--out", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
     parser.add_argument("runs", nargs="*")
     arguments = parser.parse_args()

@@ -14,6 +14,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 LIMITS = ROOT / "signoff" / "cir_tracker.limits.toml"
+GRADE_LIMITS = ROOT / "signoff" / "cir_tracker_133.limits.toml"
 
 SWEEPS = 10
 SYMBOLS = 832
@@ -22,6 +23,12 @@ BENCH_LOG = Path("bench") / f"run.{RUN_NAME}.log"
 NETLIST_LOG = Path("activity") / "run.log"
 ACTIVITY = Path("activity") / "activity.tcl"
 REPORT = Path("report.json")
+
+# The own-rate run of the 133 MHz grade is a run of the grade's second bench,
+# which sign-off's coverage check runs on the RTL. The grade's configuration
+# names the power check's run by its plusargs, for either workload.
+OWN_RATE_TEST = "own_rate"
+COVERAGE_LOGS = "coverage/line*/test={test}.log"
 
 FIGURES = ("sweep_cycles", "update_latency", "missed_updates")
 
@@ -79,14 +86,14 @@ LOG_LINES = {
     "SEGMENT": re.compile(r"SEGMENT (\d+) complete (\d+) lag (-?\d+) to (-?\d+)$"),
     "UPDATE": re.compile(r"UPDATE segment (\d+) complete (\d+) last beat (\d+) latency (\d+)$"),
     "FIGURE": re.compile(r"FIGURE (\w+) (\d+)$"),
-    "run": re.compile(r"run workload: (\d+) cycles, (\d+) packets, (\d+) register reads, "
+    "run": re.compile(r"run (\w+): (\d+) cycles, (\d+) packets, (\d+) register reads, "
                       r"(\d+) cycles of held beats, (\d+) accesses in the first cycle after reset$"),
     "SIGNOFF clock": re.compile(r"SIGNOFF clock (\w+) (\d+(?:\.\d+)?) (\d+)$"),
     "BENCH": re.compile(r"BENCH (PASS|FAIL.*)$"),
 }
 
 
-def read_log(path, with_log=True):
+def read_log(path, with_log=True, test="workload", clocked=True):
     if not path.is_file():
         raise ReportError(f"{path}: no such log")
     log = {"sweeps": [], "segments": [], "updates": [], "figures": {}, "clocks": {}, "run": None,
@@ -115,7 +122,9 @@ def read_log(path, with_log=True):
         elif key == "run":
             if log["run"] is not None:
                 raise ReportError(f"{path}:{number}: a second closing line")
-            cycles, packets, reads, held, first = (int(value) for value in match.groups())
+            if match.group(1) != test:
+                raise ReportError(f"{path}:{number}: closing line of the run {match.group(1)}, not {test}")
+            cycles, packets, reads, held, first = (int(value) for value in match.groups()[1:])
             log["run"] = {"cycles": cycles, "packets": packets, "reads": reads, "held": held}
         elif key == "SIGNOFF clock":
             log["clocks"][match.group(1)] = (float(match.group(2)), int(match.group(3)))
@@ -131,13 +140,13 @@ def read_log(path, with_log=True):
     if missing:
         raise ReportError(f"{path}: no FIGURE line for {', '.join(missing)}")
     if log["run"] is None:
-        raise ReportError(f"{path}: no closing line of the workload run")
+        raise ReportError(f"{path}: no closing line of the {test} run")
     if with_log:
-        check_log(log, path)
+        check_log(log, path, clocked)
     return log
 
 
-def check_log(log, path):
+def check_log(log, path, clocked=True):
     segments = log["segments"]
     updates = log["updates"]
     if log["gap"] is None:
@@ -181,7 +190,7 @@ def check_log(log, path):
     if figures["missed_updates"] != len(segments) - len(updates):
         raise ReportError(f"{path}: FIGURE missed_updates is {figures['missed_updates']}, "
                           f"but {len(segments)} segments completed and {len(updates)} were updated")
-    if "clk" not in log["clocks"]:
+    if clocked and "clk" not in log["clocks"]:
         raise ReportError(f"{path}: no SIGNOFF clock line for clk")
 
 
@@ -209,7 +218,7 @@ def same_results(rtl, netlist, path):
 # Sign-off report and activity
 # ------------------------------------------------------------------------------
 
-def read_report(path):
+def read_report(path, run_name=RUN_NAME, bench_run=True, power_run=None):
     try:
         report = json.loads(path.read_text())
         checks = report["checks"]
@@ -217,12 +226,13 @@ def read_report(path):
     except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         raise ReportError(f"{path}: cannot read the sign-off report ({error!r})")
 
-    for check in ("bench", "power"):
+    # A run of the second bench is simulated on the RTL by the coverage check
+    for check in ("bench", "power") if bench_run else ("bench", "coverage", "power"):
         if checks.get(check, {}).get("status") != "pass":
             raise ReportError(f"{path}: the {check} check did not pass")
     items = {item.get("name"): item for item in checks["bench"].get("items", [])}
-    if items.get(f"run/{RUN_NAME}", {}).get("status") != "pass":
-        raise ReportError(f"{path}: the bench check has no passing run {RUN_NAME}")
+    if bench_run and items.get(f"run/{run_name}", {}).get("status") != "pass":
+        raise ReportError(f"{path}: the bench check has no passing run {run_name}")
     runs = [name for name in items if str(name).startswith("run/")]
     needed = [f"bench_{name}" for name in FIGURES] + [name for name, _, _ in POWER_FIGURES]
     missing = [name for name in needed if name not in figures]
@@ -234,8 +244,9 @@ def read_report(path):
     annotated = re.match(r"([\d.]+) % \(at least ([\d.]+)\), of (\d+) pins$", power.get("annotated", ""))
     if not total or not annotated:
         raise ReportError(f"{path}: cannot parse the power check's items 'total' and 'annotated'")
-    if total.group(1) != RUN_NAME:
-        raise ReportError(f"{path}: power was taken from the run {total.group(1)}, not {RUN_NAME}")
+    power_run = power_run or run_name
+    if total.group(1) != power_run:
+        raise ReportError(f"{path}: power was taken from the run {total.group(1)}, not {power_run}")
 
     return {
         "checks": {name: check.get("status") for name, check in checks.items()},
@@ -311,25 +322,34 @@ def activity_summary(pins, period_ns):
     }
 
 
-def read_limits():
+def read_limits(path=LIMITS):
     try:
-        goals = tomllib.loads(LIMITS.read_text())["goal"]
+        goals = tomllib.loads(path.read_text())["goal"]
         limits = {goal["figure"]: goal["max"] for goal in goals if "max" in goal}
     except (OSError, ValueError, KeyError, TypeError) as error:
-        raise ReportError(f"{LIMITS}: cannot read the goals ({error!r})")
+        raise ReportError(f"{path}: cannot read the goals ({error!r})")
     missing = [f"bench_{name}" for name in FIGURES if f"bench_{name}" not in limits]
     if missing:
-        raise ReportError(f"{LIMITS}: no limit on {', '.join(missing)}")
+        raise ReportError(f"{path}: no limit on {', '.join(missing)}")
     return {name: limits[f"bench_{name}"] for name in FIGURES}
 
 
-def read_run(folder, with_log=True):
-    report = read_report(folder / REPORT)
-    rtl = read_log(folder / BENCH_LOG, with_log)
-    netlist = read_log(folder / NETLIST_LOG, with_log)
+def coverage_log(folder, test):
+    logs = sorted(folder.glob(COVERAGE_LOGS.format(test=test)))
+    if len(logs) != 1:
+        raise ReportError(f"{folder}: {len(logs)} coverage logs of the run {test}, not one")
+    return logs[0]
+
+
+def read_run(folder, with_log=True, test="workload", run_name=RUN_NAME, bench_run=True, power_run=None):
+    """A run of the design's bench, or with bench_run False one of the second bench."""
+    report = read_report(folder / REPORT, run_name, bench_run, power_run)
+    rtl_path = folder / BENCH_LOG if bench_run else coverage_log(folder, test)
+    rtl = read_log(rtl_path, with_log, test, clocked=bench_run)
+    netlist = read_log(folder / NETLIST_LOG, with_log, test)
     if with_log:
         same_results(rtl, netlist, folder / NETLIST_LOG)
-    for name in FIGURES:
+    for name in FIGURES if bench_run else ():
         if report["figures"][f"bench_{name}"] != rtl["figures"][name]:
             raise ReportError(f"{folder / REPORT}: bench_{name} is {report['figures'][f'bench_{name}']:g}, "
                               f"the log's FIGURE {rtl['figures'][name]}")
@@ -338,7 +358,7 @@ def read_run(folder, with_log=True):
         raise ReportError(f"{folder / NETLIST_LOG}: no SIGNOFF clock line for clk")
     activity = activity_summary(read_activity(folder / ACTIVITY), period_ns)
     return {"report": report, "rtl": rtl, "netlist": netlist, "activity": activity,
-            "period_ns": period_ns}
+            "period_ns": period_ns, "rtl_log": rtl_path}
 
 
 # ------------------------------------------------------------------------------
@@ -679,6 +699,297 @@ def write_report(run, commit, data, limits, output, before=None, before_label=No
 
 
 # ------------------------------------------------------------------------------
+# Record of the 133 MHz grade
+# ------------------------------------------------------------------------------
+
+# Mean clk cycles a symbol of each stream, as the sign-off period makes them
+GRADE_RATES = {"workload": 10.69, OWN_RATE_TEST: 12.39}
+RATE_TOLERANCE = 0.01
+
+GRADE_LABELS = {"workload": "Locked workload", OWN_RATE_TEST: "Own rate"}
+
+
+def stream_rate(log, path):
+    """Mean cycles a symbol between segments that complete at the same decision lag."""
+    segments = log["segments"]
+    intervals = [later[1] - earlier[1] for earlier, later in zip(segments, segments[1:])
+                 if later[3] == earlier[3]]
+    if not intervals:
+        raise ReportError(f"{path}: no two successive segments complete at one lag")
+    return mean(intervals) / SYMBOLS
+
+
+def layout_of(path):
+    """The DEF that the sign-off call read, with the start of its checksum."""
+    try:
+        inputs = json.loads(path.read_text())["inputs"]
+        layouts = [f"{name} ({digest[:12]})" for name, digest in inputs.items() if name.endswith(".def")]
+    except (OSError, ValueError, KeyError, TypeError, AttributeError) as error:
+        raise ReportError(f"{path}: cannot read the inputs of the sign-off call ({error!r})")
+    if len(layouts) != 1:
+        raise ReportError(f"{path}: {len(layouts)} layouts among the inputs, not one")
+    return layouts[0]
+
+
+def read_grade(folders):
+    runs = {}
+    for test, folder in folders.items():
+        own = test == OWN_RATE_TEST
+        data = read_run(folder, test=test, run_name=f"test={test}", bench_run=not own, power_run=f"+test={test}")
+        data.update(test=test, folder=folder, layout=layout_of(folder / REPORT))
+        data["rate"] = stream_rate(data["rtl"], data["rtl_log"])
+        if abs(data["rate"] - GRADE_RATES[test]) > RATE_TOLERANCE:
+            raise ReportError(f"{data['rtl_log']}: the stream runs at {data['rate']:.3f} cycles a symbol, "
+                              f"not {GRADE_RATES[test]}")
+        runs[test] = data
+    periods = {data["period_ns"] for data in runs.values()}
+    if len(periods) != 1:
+        raise ReportError(f"the netlist runs have clk periods {sorted(periods)}")
+    return runs
+
+
+def microseconds(cycles, period_ns):
+    return f"{cycles * period_ns / 1000:.2f}"
+
+
+def shortest_interval(log):
+    segments = log["segments"]
+    return min(later[1] - earlier[1] for earlier, later in zip(segments, segments[1:]))
+
+
+def grade_run_section(run, commit, runs):
+    period_ns = next(iter(runs.values()))["period_ns"]
+    workload, own = runs["workload"], runs[OWN_RATE_TEST]
+
+    def row(label, function):
+        return [label] + [function(runs[test]) for test in runs]
+
+    def checks(data):
+        statuses = data["report"]["checks"]
+        return ", ".join(f"{name} {status}" for name, status in statuses.items())
+
+    def length(data):
+        cycles = data["rtl"]["run"]["cycles"]
+        return f"{cycles:,} cycles, {cycles * period_ns / 1000:,.1f} us"
+
+    def segments(data):
+        count, updates = len(data["rtl"]["segments"]), len(data["rtl"]["updates"])
+        return f"{count} completed, {updates} updated, {count - updates} missed"
+
+    lines = heading("1 Runs", "=")
+    lines += paragraph(
+        f"The 133 MHz grade runs ``clk`` at {period_ns:g} ns, and its sustained figures come from two "
+        f"runs of the testbench. The locked workload (``+test=workload``) streams a symbol every "
+        f"{workload['rate']:.2f} cycles, the ATSC symbol rate at 115 MHz. At {period_ns:g} ns that is "
+        f"{100 * (own['rate'] / workload['rate'] - 1):.0f}% faster than the symbol rate, so its "
+        f"latency and power are upper bounds for the grade. The own-rate run (``+test=own_rate``) "
+        f"streams the same segments, samples and decision lags at {own['rate']:.2f} cycles a symbol, "
+        f"the ATSC symbol rate at {period_ns:g} ns, and gives the figures that the equalizer sees.")
+    lines += paragraph(
+        f"Each run was simulated on the RTL and, by sign-off's power check, on the grade's final "
+        f"netlist. The locked workload is a run of the grade's bench, which the bench check runs. "
+        f"The own-rate run belongs to the grade's second bench, which the coverage check runs on "
+        f"the RTL. The power check simulated each run from its plusargs, in a sign-off call of "
+        f"its own. Both calls are part of run {run} at commit {commit}, and are listed below.")
+    lines += table(
+        ["Item"] + [GRADE_LABELS[test] for test in runs],
+        [row("Plusargs", lambda data: f"``+test={data['test']}``"),
+         row("RTL log", lambda data: f"``{data['rtl_log'].relative_to(data['folder'])}``"),
+         row("Checks", checks),
+         row("Stream (cycles a symbol)", lambda data: f"{data['rate']:.2f}"),
+         row("Length", length),
+         row("Segments", segments),
+         row("Lag steps (symbols)", lambda data: steps_text(lag_steps(data["rtl"]["segments"]))),
+         row("Sweeps logged", lambda data: f"{len(data['rtl']['sweeps'])}"),
+         row("Register reads", lambda data: f"{data['rtl']['run']['reads']:,}"),
+         row("``est_ready``", lambda data: "held high" if data["rtl"]["run"]["held"] == 0
+             else f"low for {data['rtl']['run']['held']:,} cycles")])
+    return lines
+
+
+def grade_results_section(runs, limits):
+    period_ns = next(iter(runs.values()))["period_ns"]
+
+    def row(label, limit, function):
+        return [label, limit] + [function(data) for data in runs.values()]
+
+    def latencies(data):
+        return [update[3] for update in data["rtl"]["updates"]]
+
+    def sweeps(data):
+        return [cycles for _, _, cycles, _ in data["rtl"]["sweeps"]]
+
+    lines = heading("2 Results", "=")
+    lines += paragraph(
+        f"The figures of both runs are listed below against the limits of the grade's sign-off "
+        f"goals. A time in microseconds is the number of cycles at {period_ns:g} ns. Power is "
+        f"sign-off's figure at the typical corner, from the activity of each run on the final "
+        f"netlist.")
+    lines += table(
+        ["Figure", "Limit"] + [GRADE_LABELS[test] for test in runs],
+        [row("Longest sweep (cycles)", f"{limits['sweep_cycles']:,}",
+             lambda data: f"{data['rtl']['figures']['sweep_cycles']:,}"),
+         row("Mean sweep (cycles)", "", lambda data: f"{mean(sweeps(data)):.1f}"),
+         row("Largest update latency (cycles)", f"{limits['update_latency']:,}",
+             lambda data: f"{data['rtl']['figures']['update_latency']:,}"),
+         row("Largest update latency (us)", microseconds(limits["update_latency"], period_ns),
+             lambda data: microseconds(data["rtl"]["figures"]["update_latency"], period_ns)),
+         row("Smallest update latency (cycles)", "", lambda data: f"{min(latencies(data)):,}"),
+         row("Missed updates", f"{limits['missed_updates']}",
+             lambda data: f"{data['rtl']['figures']['missed_updates']}"),
+         row("Shortest segment interval (cycles)", "",
+             lambda data: f"{shortest_interval(data['rtl']):,}"),
+         row("Total power (mW)", "", lambda data: f"{data['report']['figures']['power_mw']:.3f}")])
+
+    workload, own = runs["workload"], runs[OWN_RATE_TEST]
+    sentences = []
+    for data in runs.values():
+        figures = data["rtl"]["figures"]
+        over = [name for name in FIGURES if figures[name] > limits[name]]
+        if over:
+            sentences.append(f"The {GRADE_LABELS[data['test']].lower()} run is over the limit of "
+                             f"{number_list(over)}.")
+    if not sentences:
+        sentences.append("Both runs are within every limit.")
+    steps = {index for index, _, first, last in workload["rtl"]["segments"] if last < first}
+    late = sorted(index for index, _, _, latency in workload["rtl"]["updates"]
+                  if latency == workload["rtl"]["figures"]["update_latency"])
+    if late and set(late) <= steps and own["rtl"]["figures"]["update_latency"] < workload["rtl"]["figures"]["update_latency"]:
+        sentences.append(
+            f"In the locked workload the decision lag falls within segment{'s' if len(late) > 1 else ''} "
+            f"{number_list(late)}, which then complete{'s' if len(late) == 1 else ''} soon enough after "
+            f"the segment before to wait for the tracker, and take "
+            f"{workload['rtl']['figures']['update_latency']:,} cycles. At the own rate no segment "
+            f"waits, and every latency is {number_list(sorted({f'{value:,}' for value in (u[3] for u in own['rtl']['updates'])}))} cycles.")
+    lines += paragraph(" ".join(sentences))
+    return lines
+
+
+def grade_sweep_section(runs):
+    lines = heading("3 Sweeps", "=")
+    lines += paragraph(
+        "The cycles of every sweep of every updated segment are listed below for each run, with "
+        "the ten sweeps of a segment in one row.")
+    for data in runs.values():
+        cycles = sweep_table(data["rtl"])
+        rows = [[index] + [f"{value:,}" for value in cycles[index]] + [f"{sum(cycles[index]):,}"]
+                for index in sorted(cycles)]
+        lines += paragraph(f"{GRADE_LABELS[data['test']]}:")
+        lines += table(["Segment"] + [f"Sweep {sweep}" for sweep in range(SWEEPS)] + ["Ten sweeps"], rows)
+    return lines
+
+
+def grade_latency_section(runs):
+    period_ns = next(iter(runs.values()))["period_ns"]
+    lines = heading("4 Update latency", "=")
+    lines += paragraph(
+        "The update latency of a segment runs from the cycle in which its decision 831 is on the "
+        "ports to the cycle in which its last estimate beat is accepted. The lag is in symbols at "
+        "the decision flag and at decision 831, Interval is the time since the previous segment "
+        "completed, and times are in cycles of the run. The segments of each run are listed below.")
+    for data in runs.values():
+        updates = {update[0]: update for update in data["rtl"]["updates"]}
+        rows = []
+        previous = None
+        for index, complete, first, last in data["rtl"]["segments"]:
+            update = updates.get(index)
+            rows.append([index, first, last, f"{complete:,}",
+                         f"{complete - previous:,}" if previous is not None else "",
+                         f"{update[3]:,}" if update else "missed",
+                         microseconds(update[3], period_ns) if update else ""])
+            previous = complete
+        lines += paragraph(f"{GRADE_LABELS[data['test']]}:")
+        lines += table(["Segment", "Lag at flag", "Lag at 831", "Completes", "Interval",
+                        "Latency (cycles)", "Latency (us)"], rows)
+    return lines
+
+
+def grade_power_section(runs):
+    period_ns = next(iter(runs.values()))["period_ns"]
+    reports = [data["report"] for data in runs.values()]
+    layouts = sorted({data["layout"] for data in runs.values()})
+
+    lines = heading("5 Power", "=")
+    lines += paragraph(
+        f"Sign-off's power check simulated each run on the grade's final netlist without cell "
+        f"delays, from time 0 to the end of the run, with ``clk`` at {period_ns:g} ns, and "
+        f"computed the power in mode {reports[0]['mode']} at corner {reports[0]['corner']}. Its "
+        f"layout was {number_list(layouts)}. The figures are listed below.")
+    lines += table(
+        ["Figure"] + [GRADE_LABELS[test] for test in runs],
+        [[label] + [f"{data['report']['figures'][name]:,.3f} {unit}" if unit == "mW"
+                    else f"{data['report']['figures'][name]:,.0f} {unit}" for data in runs.values()]
+         for name, label, unit in POWER_FIGURES]
+        + [["Annotated pins"] + [f"{data['report']['annotated'][0]:g}% of {data['report']['annotated'][2]:,}"
+                                 for data in runs.values()]])
+
+    def share(data):
+        return mean(data["activity"]["gates"])
+
+    lines += paragraph(
+        "The activity that the check annotated is summarized below. A toggle rate is the mean "
+        "number of transitions of an output in one ``clk`` cycle, and the enabled share of a "
+        "clock gate is the number of transitions of its output over those of ``clk``.")
+    lines += table(
+        ["Activity"] + [GRADE_LABELS[test] for test in runs],
+        [["Flip-flop toggle rate"] + [f"{mean(data['activity']['flops']):.4f}" for data in runs.values()],
+         ["Logic output toggle rate"] + [f"{mean(data['activity']['logic']):.4f}" for data in runs.values()],
+         ["Clock gate enabled share"] + [f"{100 * share(data):.2f}%" for data in runs.values()]]
+        + [[f"{MACRO_NAMES.get(name, name)} port {port} enabled"]
+           + [f"{100 * data['activity']['enables'].get(name, {}).get(port, 0.0):.1f}%" for data in runs.values()]
+           for name, ports in sorted(runs["workload"]["activity"]["enables"].items(),
+                                     key=lambda item: MACRO_NAMES.get(item[0], item[0]))
+           for port in sorted(ports)])
+    return lines
+
+
+def grade_unchecked_section(runs):
+    notes = sorted({note[0].upper() + note[1:].rstrip(".") + "."
+                    for data in runs.values() for note in data["report"]["notes"]})
+    lines = heading("6 What was not checked", "=")
+    lines += paragraph(
+        "The figures hold for these two runs alone, with their fixed stimulus and ``est_ready`` "
+        "held high. The accesses of the sweep log are part of the activity of both runs. The "
+        "own-rate run is judged by the coverage and mutants checks, which run the second bench, "
+        "and not by the bench check. Sign-off does not count the second bench at a release, and "
+        "its figures are not sign-off figures of the grade.")
+    if notes:
+        lines += paragraph("The power check printed the notes below.")
+        for note in notes:
+            lines += textwrap.wrap(note, 76, initial_indent="* ", subsequent_indent="  ",
+                                   break_on_hyphens=False, break_long_words=False)
+        lines += [""]
+    lines += paragraph(
+        "This record comes from the lock, design, bench, coverage and power checks alone. "
+        "Gate-level runs from random starts and mutants were not part of the run.")
+    return lines
+
+
+def write_grade_report(run, commit, runs, limits, output):
+    lines = [
+        ".. " + "-" * 76,
+        f".. {output.name}   Generated: sustained runs of the 133 MHz grade",
+        ".. " + "-" * 76,
+        ".. Generated by make sustained-133 (scripts/sustained_report.py --own-rate)",
+        f".. from the output of run {run} at commit {commit}.",
+        ".. Edits are lost when the report is generated again.",
+        "",
+    ]
+    title = "Sustained Runs of the 133 MHz Grade"
+    lines += ["=" * len(title), title, "=" * len(title), ""]
+    lines += grade_run_section(run, commit, runs)
+    lines += grade_results_section(runs, limits)
+    lines += grade_sweep_section(runs)
+    lines += grade_latency_section(runs)
+    lines += grade_power_section(runs)
+    lines += grade_unchecked_section(runs)
+
+    staged = output.with_name(output.name + ".new")
+    staged.write_text("\n".join(lines).rstrip() + "\n")
+    staged.replace(output)
+
+
+# ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
 
@@ -690,6 +1001,7 @@ def main():
     parser.add_argument("--output", type=Path, required=True)
     parser.add_argument("--before", type=Path)
     parser.add_argument("--before-label")
+    parser.add_argument("--own-rate", type=Path, help="own-rate run of the 133 MHz grade")
     args = parser.parse_args()
 
     try:
@@ -699,6 +1011,13 @@ def main():
             raise ReportError("no run given")
         if bool(args.before) != bool(args.before_label):
             raise ReportError("--before and --before-label go together")
+        if args.own_rate:
+            if args.before:
+                raise ReportError("--before is not taken with --own-rate")
+            runs = read_grade({"workload": args.dir, OWN_RATE_TEST: args.own_rate})
+            write_grade_report(args.run, args.commit, runs, read_limits(GRADE_LIMITS), args.output)
+            print(f"sustained_report: wrote {args.output}")
+            return 0
         limits = read_limits()
         data = read_run(args.dir)
         before = read_run(args.before, with_log=False) if args.before else None

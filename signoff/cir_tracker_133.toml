@@ -106,3 +106,27 @@ built     = "build/g133/handoff/*.lef"
 [[rebuilt]]
 committed = "views/1.2/*.lib"
 built     = "build/g133/handoff/*.lib"
+
+# ------------------------------------------------------------------------------
+# Grade's own runs
+# ------------------------------------------------------------------------------
+
+# make grade-bench copies the 1.1 bench and cases to build/g133/bench and adds
+# the grade's runs from grade133/cases.patch. The design's bench keeps the
+# twelve runs of 1.1. The second bench runs the workload at the grade's own
+# symbol rate (12.39 cycles a symbol) and two LATENCY_MAX clears in a row,
+# which catch a mutant that the 1.1 bench leaves alive at seed 3. Sign-off runs
+# it in the coverage and mutants checks, and not at a release.
+[[extra_bench]]
+top       = "cir_tracker_tb"
+files     = ["build/g133/bench/tb/cir_tracker_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=own_rate", "+test=latency_max_clears"]
+
+# Power comes from the locked workload, an upper bound at 7.5 ns. The variant
+# own_rate (signoff run ... -D variant=own_rate) takes it from the own-rate run.
+[vars]
+variant = "workload"
+
+[power]
+workload = "+test=$variant"
