@@ -116,7 +116,9 @@ include flow/flow.mk
 ECO_BUILD = $(BUILD)/r1.1
 
 include flow/eco_netlist.mk
+ifeq ($(GRADE),115)
 include flow/eco_layout.mk
+endif
 
 # The 133 MHz grade is synthesized from the patched sources of release 1.1.
 ifeq ($(GRADE),133)
@@ -343,6 +345,9 @@ sustained-fails:
 # The 133 MHz grade's bench with its own runs, and its sustained record
 include flow/grade_bench.mk
 
+# Worst slack by group before routing, and the metal fill's effect on timing
+include flow/timing_reports.mk
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
@@ -399,7 +404,7 @@ RELEASE_1.1_INPUTS = $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_SYNT
 release-1.2-inputs: $(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory GRADE=133 grade-inputs
 
-GRADE_INPUTS = $(GRADE_BENCH_DONE)
+GRADE_INPUTS = $(GRADE_BENCH_DONE) $(HANDOFF_DIR_1.2)/MANIFEST.csv
 
 grade-inputs: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PLACE_DEF) $(GRADE_INPUTS)
 

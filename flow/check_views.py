@@ -19,11 +19,14 @@ BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_LAYER = "TopMetal1"
 
 # Port slacks of a model may stray from sign-off's by 1% of the shortest
-# clock period (0.087 ns), either way. Written from sign-off's own parasitics,
-# the models of the 1.0 layout gave its port slacks to 0.008 ns. Written from
-# the hand-off extraction, whose capacitance is 3% above sign-off's in total,
-# they read up to 0.067 ns lower (slow corner, setup of axi_araddr[3]) and at
-# most 0.024 ns higher. The bound keeps 0.020 ns above the largest of these.
+# clock period (0.087 ns at 115 MHz), either way. Written from sign-off's own
+# parasitics, the models of the 1.0 layout gave its port slacks to 0.008 ns.
+# Written from the hand-off extraction, whose capacitance is 3% above
+# sign-off's in total, they read up to 0.067 ns lower (slow corner, setup of
+# axi_araddr[3]) and at most 0.024 ns higher. The bound keeps 0.020 ns above
+# the largest of these. The differences do not shrink with the period, so the
+# 133 MHz grade gives bounds of its own in ns by --bounds, one below sign-off's
+# slack and one above it.
 TOLERANCE_SHARE = 0.01
 
 CORNER_PREFIXES = {"slow": "slow_", "fast": "fast_"}
@@ -654,7 +657,9 @@ def check_timing(results, args, corner, lib_path, work, design, def_bits):
     results.report(f"lib_pins_{corner}", not problems,
                    f"{len(lib_bits)} ports of {cell} as in the DEF", problems)
 
-    tolerance = TOLERANCE_SHARE * period
+    below = above = TOLERANCE_SHARE * period
+    if args.bounds:
+        below, above = args.bounds
 
     # Sign-off lists the worst path of each endpoint alone. Where another start
     # is worse at the endpoint of an input's own worst path, sign-off has no
@@ -683,11 +688,11 @@ def check_timing(results, args, corner, lib_path, work, design, def_bits):
         reference = figure if figure is not None else low
         rows.append((port, side, def_bits.get(port, "missing"), bound, reference, low,
                      high if high is not None else float("nan"), value, value - reference))
-        if high is not None and value > high + tolerance:
+        if high is not None and value > high + above:
             problems.append(f"{port} {check} {value:.3f} ns in the model, {high:.3f} ns at sign-off")
-        elif bound == "figure" and value < low - tolerance:
+        elif bound == "figure" and value < low - below:
             problems.append(f"{port} {check} {value:.3f} ns in the model, {low:.3f} ns at sign-off")
-        elif value < low - tolerance:
+        elif value < low - below:
             problems.append(f"{port} {check} {value:.3f} ns in the model, below the {low:.3f} ns "
                             f"that sign-off gives at {end}")
     with open(work / f"compare_{corner}.tsv", "w") as stream:
@@ -719,9 +724,11 @@ def check_timing(results, args, corner, lib_path, work, design, def_bits):
         print(f"     {corner} {check:<5} {len(unread)} budgeted ports without a path in the layout or the model")
     for clock, clock_period, source_early, source_late, early, late, pin in references:
         print(f"     {corner} {clock} reference {pin} at {float(early):.3f} to {float(late):.3f} ns")
-    results.report(f"timing_{corner}", not problems,
-                   f"port slacks within {tolerance:.3f} ns of sign-off's {corner_name} in mode func, both ways",
-                   problems)
+    if below == above:
+        within = f"within {below:.3f} ns of sign-off's {corner_name} in mode func, both ways"
+    else:
+        within = f"within {below:.3f} ns below and {above:.3f} ns above sign-off's {corner_name} in mode func"
+    results.report(f"timing_{corner}", not problems, f"port slacks {within}", problems)
 
 
 # ------------------------------------------------------------------------------
@@ -741,7 +748,11 @@ def main():
     parser.add_argument("--openroad", required=True)
     parser.add_argument("--sta", required=True)
     parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--bounds", nargs=2, type=float, metavar=("BELOW", "ABOVE"),
+                        help="bounds in ns below and above sign-off's slack, in place of the share of the period")
     args = parser.parse_args()
+    if args.bounds and not all(0 < bound < 1 for bound in args.bounds):
+        parser.error(f"--bounds {args.bounds[0]} {args.bounds[1]} ns are not both between 0 and 1 ns")
 
     results = Results()
     try:

@@ -10,15 +10,17 @@
 # and both modes' constraints), its filled GDS, and the folders of its
 # extraction, hand-off, committed views and view checks. VIEWS_SIGNOFF names
 # the sign-off run, with its slack check, whose port slacks the models must
-# give.
-RELEASES = 1.0 1.1
+# give. SPEED_GRADE is the grade whose constraints the models are written and
+# checked with, whatever GRADE the call builds.
+RELEASES = 1.0 1.1 1.2
 
-LAYOUT_DIR_1.0      = $(FINAL_DIR)
-LAYOUT_GDS_1.0      = $(GDS)
+LAYOUT_DIR_1.0      = $(BUILD)/final
+LAYOUT_GDS_1.0      = $(BUILD)/gds/$(TOP).gds
 EXTRACT_DIR_1.0     = $(BUILD)/extract
 HANDOFF_DIR_1.0     = $(BUILD)/handoff
 VIEWS_DIR_1.0       = views/1.0
 VIEWS_SIGNOFF_1.0  ?= $(BUILD)/signoff/$(TOP)
+SPEED_GRADE_1.0     = 115
 
 LAYOUT_DIR_1.1      = $(ECO_BUILD)/final
 LAYOUT_GDS_1.1      = $(ECO_BUILD)/gds/$(TOP).gds
@@ -26,6 +28,40 @@ EXTRACT_DIR_1.1     = $(ECO_BUILD)/extract
 HANDOFF_DIR_1.1     = $(ECO_BUILD)/handoff
 VIEWS_DIR_1.1       = views/1.1
 VIEWS_SIGNOFF_1.1  ?= $(BUILD)/signoff/$(TOP)_eco
+SPEED_GRADE_1.1     = 115
+
+LAYOUT_DIR_1.2      = $(BUILD)/g133/final
+LAYOUT_GDS_1.2      = $(BUILD)/g133/gds/$(TOP).gds
+EXTRACT_DIR_1.2     = $(BUILD)/g133/extract
+HANDOFF_DIR_1.2     = $(BUILD)/g133/handoff
+VIEWS_DIR_1.2       = views/1.2
+VIEWS_SIGNOFF_1.2  ?= $(BUILD)/signoff/$(TOP)_133
+SPEED_GRADE_1.2     = 133
+
+# With two grades of the block, the manifest of release 1.2 also names the
+# release, its speed grade and the clocks of its mode func constraints. The
+# manifests of 1.0 and 1.1 keep the form in which they were released.
+MANIFEST_GRADE_1.2  = 133 MHz
+
+# ------------------------------------------------------------------------------
+# View check bounds
+# ------------------------------------------------------------------------------
+
+# The models of 1.0 and 1.1 may read port slacks 1% of the clk period
+# (0.087 ns) away from sign-off's, either way. The differences come from the
+# hand-off extraction, whose capacitance is about 3% above sign-off's, so they
+# follow the port paths' wiring and not the period: setup slacks read low and
+# hold slacks high. On the final layouts of 1.0 and 1.1 and on the grade's
+# first routed layout, the models read at most 0.067, 0.035 and 0.043 ns below
+# sign-off (setup at the slow corner of axi_araddr[3], axi_awvalid and
+# axi_araddr[7]) and at most 0.024, 0.024 and 0.023 ns above (hold at the slow
+# corner of est_last, est_last and pt_out[22]). The largest difference below
+# moved by 0.032 ns from one layout to another, more than a margin of 0.020 ns
+# over a single layout's figure covers, so each of the grade's bounds keeps
+# 0.020 ns over the largest on any of the three, rounded up to 5 ps: 0.087 ns
+# below and 0.045 ns above. 1% of 7.5 ns, 0.075 ns, would leave 0.008 ns over
+# the 1.0 layout's difference.
+VIEWS_BOUNDS_1.2    = 0.087 0.045
 
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 STA            ?= sta -no_init -no_splash -threads $(THREADS) -exit
@@ -69,8 +105,8 @@ $(HANDOFF_DIR_$(1))/$(TOP)_%.lib: $(LAYOUT_DIR_$(1))/$(TOP).def $(EXTRACT_DIR_$(
         $(HANDOFF_DIR_$(1))/work/func.sdc flow/handoff.tcl
 	@mkdir -p $(HANDOFF_DIR_$(1))/work
 	DB_IN=$(LAYOUT_DIR_$(1))/$(TOP).odb SPEF_IN=$(EXTRACT_DIR_$(1))/$$*.spef \
-	    SDC_FILE=$(HANDOFF_DIR_$(1))/work/func.sdc HANDOFF_CORNER=$$* HANDOFF_LIB=$$@ \
-	    HANDOFF_TARGET=handoff-$(1) \
+	    SDC_FILE=$(HANDOFF_DIR_$(1))/work/func.sdc SPEED_GRADE=$(SPEED_GRADE_$(1)) \
+	    HANDOFF_CORNER=$$* HANDOFF_LIB=$$@ HANDOFF_TARGET=handoff-$(1) \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF_DIR_$(1))/work/model_$$*.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF_DIR_$(1))/work/model_$$*.log; exit 1; }
 
@@ -94,6 +130,7 @@ $(addprefix $(HANDOFF_DIR_$(1))/$(TOP),.v .func.sdc .shift.sdc): $(HANDOFF_DIR_$
 $(HANDOFF_DIR_$(1))/MANIFEST.csv: FORCE $(addprefix $(HANDOFF_DIR_$(1))/$(TOP), \
         .gds .lef _slow.lib _fast.lib .v _slow.spef _fast.spef .func.sdc .shift.sdc)
 	python3 flow/handoff_manifest.py --output $$@ --commit $$(HANDOFF_COMMIT) \
+	    $(if $(MANIFEST_GRADE_$(1)),--release $(1) --grade "$(MANIFEST_GRADE_$(1))") \
 	    --view $(HANDOFF_DIR_$(1))/$(TOP).gds        gds     "all" \
 	    --view $(HANDOFF_DIR_$(1))/$(TOP).lef        lef     "all" \
 	    --view $(HANDOFF_DIR_$(1))/$(TOP)_slow.lib   liberty "slow 1.08 V 125 C" \
@@ -112,20 +149,24 @@ views-$(1): $(addprefix $(HANDOFF_DIR_$(1))/$(TOP),.lef _slow.lib _fast.lib)
 	@mkdir -p $(VIEWS_DIR_$(1))
 	cp $$^ $(VIEWS_DIR_$(1))/
 
-VIEWS_CHECK_$(1) = python3 flow/check_views.py --def $(LAYOUT_DIR_$(1))/$(TOP).def \
+VIEWS_CHECK_$(1) = env SPEED_GRADE=$(SPEED_GRADE_$(1)) python3 flow/check_views.py \
+    --def $(LAYOUT_DIR_$(1))/$(TOP).def \
     --slow-spef $(HANDOFF_DIR_$(1))/$(TOP)_slow.spef --fast-spef $(HANDOFF_DIR_$(1))/$(TOP)_fast.spef \
-    --sdc $(FUNC_SDC) --signoff $$(VIEWS_SIGNOFF_$(1)) --openroad "$(OPENROAD)" --sta "$(STA)"
+    --sdc $(FUNC_SDC) --signoff $$(VIEWS_SIGNOFF_$(1)) --openroad "$(OPENROAD)" --sta "$(STA)" \
+    $(if $(VIEWS_BOUNDS_$(1)),--bounds $(VIEWS_BOUNDS_$(1)))
 
 check-views-$(1): $(addprefix $(HANDOFF_DIR_$(1))/$(TOP),.lef _slow.lib _fast.lib _slow.spef _fast.spef)
 	$$(VIEWS_CHECK_$(1)) --lef $(HANDOFF_DIR_$(1))/$(TOP).lef \
 	    --slow $(HANDOFF_DIR_$(1))/$(TOP)_slow.lib --fast $(HANDOFF_DIR_$(1))/$(TOP)_fast.lib \
 	    --work $(BUILD)/check_views-$(1)
 
-# Passes only when the check rejects each planted fault.
+# Passes only when the check rejects each planted fault. A release with bounds
+# of its own also gets a fault just beyond each bound, and one just inside
+# both that must pass.
 check-views-fails-$(1): $(addprefix $(HANDOFF_DIR_$(1))/$(TOP),.lef _slow.lib _fast.lib _slow.spef _fast.spef)
 	VIEWS_CHECK='$$(VIEWS_CHECK_$(1))' flow/check_views_fails.sh $(HANDOFF_DIR_$(1))/$(TOP).lef \
 	    $(HANDOFF_DIR_$(1))/$(TOP)_slow.lib $(HANDOFF_DIR_$(1))/$(TOP)_fast.lib \
-	    $(BUILD)/check_views_fails-$(1) $$(VIEWS_SIGNOFF_$(1))
+	    $(BUILD)/check_views_fails-$(1) $$(VIEWS_SIGNOFF_$(1)) $(VIEWS_BOUNDS_$(1))
 
 .PHONY: handoff-$(1) views-$(1) check-views-$(1) check-views-fails-$(1)
 
