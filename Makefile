@@ -175,20 +175,26 @@ gating-report: $(GATING_DEF)
 
 # PATHS_SPEF and PATHS_SPEF_FAST may name sign-off's extracted parasitics of
 # the slow and the fast corner; without them the report extracts its own.
-# PATHS_RUN names the layout's run in the run register.
+# PATHS_RUN names the layout's run in the run register. The 115 MHz grade
+# keeps the four groups of its report, and the 133 MHz grade reports every
+# group, in a report of its own.
 PATHS_DEF       ?= $(FINAL_DEF)
 PATHS_SPEF      ?=
 PATHS_SPEF_FAST ?= $(if $(PATHS_SPEF),$(wildcard $(dir $(PATHS_SPEF))fast*.spef))
 PATHS_RUN       ?=
 PATHS_COMMIT    ?= $(shell git describe --always --dirty --abbrev=7)
-PATHS_DIR        = $(BUILD)/paths
-PATHS_REPORT     = runs/post_route_paths.rst
+PATHS_DIR        = $(GRADE_BUILD)/paths
+PATHS_REPORT     = runs/post_route_paths$(GRADE_SUFFIX).rst
+PATHS_GROUPS     = $(if $(GRADE_SUFFIX),all,tree)
+PATHS_FIRST      = $(if $(GRADE_SUFFIX),quadrant,tree)
+PATHS_FIRST_KEY  = $(if $(GRADE_SUFFIX),QUADRANT,TREE)
 
 # $(call paths_session,CORNER,SPEF) times one corner in a session of its own.
 define paths_session
 	@mkdir -p $(PATHS_DIR)/$(1)
 	PATHS_CORNER=$(1) PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(2) PATHS_DIR=$(PATHS_DIR)/$(1) \
-	    SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/path_report.tcl > $(PATHS_DIR)/$(1)/paths.log 2>&1 \
+	    PATHS_GROUPS=$(PATHS_GROUPS) SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/path_report.tcl \
+	    > $(PATHS_DIR)/$(1)/paths.log 2>&1 \
 	    || { tail -n 20 $(PATHS_DIR)/$(1)/paths.log; exit 1; }
 endef
 
@@ -205,8 +211,8 @@ paths: $(PATHS_DEF)
 # Passes only when the report stops on a pattern that matches nothing and on
 # a group without a path. Both faults are planted in the first group, at the
 # slow corner.
-PATHS_FAULTS = "PATHS_TREE_FROM=u_tree.no_such_register*:matches no register" \
-               "PATHS_TREE_TO=u_tree.e0_q*:no setup path in group tree"
+PATHS_FAULTS = "PATHS_$(PATHS_FIRST_KEY)_FROM=u_tree.no_such_register*:matches no register" \
+               "PATHS_$(PATHS_FIRST_KEY)_TO=u_tree.e0_q*:no setup path in group $(PATHS_FIRST)"
 
 .PHONY: paths-fails
 
@@ -215,7 +221,8 @@ paths-fails: $(PATHS_DEF)
 	@for fault in $(PATHS_FAULTS); do \
 	    setting=$${fault%%:*}; expected=$${fault#*:}; \
 	    if env "$$setting" PATHS_CORNER=slow PATHS_DEF=$(PATHS_DEF) PATHS_SPEF=$(PATHS_SPEF) \
-	        PATHS_DIR=$(PATHS_DIR)-fails SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/path_report.tcl \
+	        PATHS_GROUPS=$(PATHS_GROUPS) PATHS_DIR=$(PATHS_DIR)-fails SDC_FILE=$(FUNC_SDC) \
+	        $(OPENROAD) flow/path_report.tcl \
 	        > $(PATHS_DIR)-fails/paths.log 2>&1; then \
 	        echo "paths-fails: the report passed with $$setting"; exit 1; \
 	    fi; \
