@@ -424,9 +424,9 @@ endef
 
 .PHONY: signoff-main signoff-density signoff-eco signoff-eco-density signoff-133 signoff-133-density
 
-# Under make -j2 the main runs go two at a time, and each density run follows
-# its release's main run. With RECORD=1 the runs follow one another, so that
-# no two write runs/signoff.csv at once.
+# Under make -j3 the three main runs go side by side, and each density run
+# follows its release's main run. With RECORD=1 the runs follow one another,
+# so that no two write runs/signoff.csv at once.
 RECORD_AFTER = $(if $(filter 1,$(RECORD)),$(1))
 
 signoff-main: $(RELEASE_1.0_INPUTS)

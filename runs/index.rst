@@ -44,6 +44,10 @@ eco-trial-1   0e3b911  GDS         +1.164   0      +0.054   n/a       0     2.45
 record-1.1    0463296  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
 signoff-6     0f1327c  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
 release-3     0f1327c  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
+g133-1        ed905c4  GDS         -0.022   -0.11  +0.042   0.099     0     2.457, 46.9%   `133 MHz grade`_
+g133-2        e97ad57  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
+g133-signoff  e97ad57  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
+record-1.2    57a0637  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
 ============  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
@@ -100,6 +104,14 @@ DRC columns are those of the 1.1 layout, and its 1.0 layout gave the figures
 of signoff-4 on the same final DEF. Run release-3 is the release run of the
 ECO configuration on the same build, and release 1.1 rests on both.
 
+Runs g133-1 and g133-2 are the 133 MHz grade of release 1.2 built by the flow
+with ``GRADE=133`` in the project's folder, before and after the planned clock
+skew; their slack and hold columns are sign-off's slack check on each layout,
+and the DRC column of g133-1 is the router's own check.
+Run g133-signoff is the grade's whole sign-off configuration on the layout of
+g133-2, and run record-1.2 is both configurations of the grade with the record
+written, on the same layout with its views (`133 MHz grade`_).
+
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
 .. _Trial route: trial_route.rst
@@ -111,6 +123,7 @@ ECO configuration on the same build, and release 1.1 rests on both.
 .. _Release 1.0: release.rst
 .. _Latency alarm ECO: eco_latency_alarm.rst
 .. _Release 1.1: release.rst
+.. _133 MHz grade: grade_133.rst
 
 2 Verification runs
 ===================

@@ -15,6 +15,38 @@ cir_tracker,setup_slack_ns,1.16388
 cir_tracker,synth_cells,26299
 cir_tracker,timed_endpoints,28377
 cir_tracker,wire_length_um,1.85647e+06
+cir_tracker_133,bench_missed_updates,0
+cir_tracker_133,bench_sweep_cycles,837
+cir_tracker_133,bench_update_latency,8502
+cir_tracker_133,cell_area_um2,563972
+cir_tracker_133,core_area_um2,2.45726e+06
+cir_tracker_133,die_area_um2,2.52645e+06
+cir_tracker_133,excepted_endpoints,9308
+cir_tracker_133,exceptions,16
+cir_tracker_133,hold_slack_ns,0.047167
+cir_tracker_133,max_delays_ns,62.5
+cir_tracker_133,period_ns,7.5
+cir_tracker_133,power_mw,34.1617
+cir_tracker_133,setup_slack_ns,0.140707
+cir_tracker_133,synth_cells,26675
+cir_tracker_133,timed_endpoints,28557
+cir_tracker_133,wire_length_um,1.81903e+06
+cir_tracker_133_density,bench_missed_updates,0
+cir_tracker_133_density,bench_sweep_cycles,837
+cir_tracker_133_density,bench_update_latency,8502
+cir_tracker_133_density,cell_area_um2,563972
+cir_tracker_133_density,core_area_um2,2.45726e+06
+cir_tracker_133_density,die_area_um2,2.52645e+06
+cir_tracker_133_density,excepted_endpoints,9308
+cir_tracker_133_density,exceptions,16
+cir_tracker_133_density,hold_slack_ns,0.047167
+cir_tracker_133_density,max_delays_ns,62.5
+cir_tracker_133_density,period_ns,7.5
+cir_tracker_133_density,power_mw,34.1617
+cir_tracker_133_density,setup_slack_ns,0.140707
+cir_tracker_133_density,synth_cells,26675
+cir_tracker_133_density,timed_endpoints,28557
+cir_tracker_133_density,wire_length_um,1.81903e+06
 cir_tracker_density,bench_missed_updates,0
 cir_tracker_density,bench_sweep_cycles,837
 cir_tracker_density,bench_update_latency,8502
