@@ -32,7 +32,7 @@ GRADE_DESIGN  = grade133/design.json
 GRADE_CONFIG  = signoff/$(TOP)_133.toml
 GRADE_SUFFIX  = _133
 PIN_LEF       = views/1.1/$(TOP).lef
-SKEW_PLAN    ?= sram_read_early sample_read_late
+SKEW_PLAN     = sram_read_early sample_read_late
 else
 $(error GRADE is 115 or 133, not $(GRADE))
 endif
