@@ -371,3 +371,244 @@ ECO's sign-off configuration.
 |      | registers, and gave the 1.0        |          |                                    |                |
 |      | flip-flop and chain counts.        |          |                                    |                |
 +------+------------------------------------+----------+------------------------------------+----------------+
+
+6 Release 1.2 speed grade
+=========================
+
+The plan of the 133 MHz grade (*CIR Tracker Specification*, section 12) was
+reviewed in the same way as the plan, before the grade was built, from the
+requirements, the plan, the post-route paths of 1.1 and the SRAM timing
+models, with its paths worked through at 7.5 ns. The three faults found are
+listed below, and the plan carries their fixes. No layout of the grade had
+been signed off when the findings were written. The last column names the
+report or check that now covers each on the grade's final layout, that of run
+g133-2. The path report of the grade is the run record *Post-Route Paths by
+Group* on that layout, and the fill measurement is ``make GRADE=133
+fill-effect`` on it (run record *133 MHz Speed Grade*, section 6). Run
+signoff-7, the clean-checkout sign-off that releases the grade, rebuilt the
+same final layout and passed.
+
++------+----------------------------------+----------+----------------------------------+--------------------+
+| ID   | Failing case                     | Severity | Fix, or reason for none          | Covered by         |
++======+==================================+==========+==================================+====================+
+| R30  | The plan clocked ``e0_q`` and    | High     | The read-port clocks (A_CLK) of  | Path report of the |
+|      | ``e1_q`` 0.15 to 0.25 ns late    |          | E0 and E1 are moved early, and   | grade, groups E0   |
+|      | and meant the error stage        |          | the write port keeps its clock.  | and E1 reads,      |
+|      | (+1.975 ns in 1.1) to pay for    |          | The read port's address and      | reads to root and  |
+|      | it. These registers feed         |          | enable have several ns to spare. | read-port inputs,  |
+|      | ``old_sum`` and the five-operand |          | A delay of ``e0_q`` or ``e1_q``  | both corners       |
+|      | root adder into ``root_sum``     |          | is limited to its measured slack |                    |
+|      | instead, which has +1.419 ns in  |          | into ``root_sum``, and that path |                    |
+|      | 1.1 and about +0.22 ns at 7.5    |          | is in the plan's table.          |                    |
+|      | ns. Their skew, taken from -0.11 |          |                                  |                    |
+|      | ns to +0.25 ns, leaves the root  |          |                                  |                    |
+|      | about 0.14 ns short.             |          |                                  |                    |
++------+----------------------------------+----------+----------------------------------+--------------------+
+| R31  | The plan put the S0 and S1 reads | Medium   | ``s0_q`` and ``s1_q`` are        | Path report of the |
+|      | at +0.16 ns from the macros'     |          | clocked late, because their next | grade, sample read |
+|      | access times alone (6.38 against |          | stage is the multiplexer into    | group, setup and   |
+|      | 6.56 ns). Run lanes-32 measured  |          | ``smp_word``. S0 and S1 keep     | hold               |
+|      | the read of S0 into ``s0_q[19]`` |          | their clocks, which also time    |                    |
+|      | at +1.175 ns, beside +1.177 ns   |          | their writes. The path report    |                    |
+|      | for E0, which leaves about -0.02 |          | has a sample read group.         |                    |
+|      | ns at 7.5 ns on balanced clocks. |          |                                  |                    |
+|      | No group of the path report held |          |                                  |                    |
+|      | these paths.                     |          |                                  |                    |
++------+----------------------------------+----------+----------------------------------+--------------------+
+| R32  | The worst control broadcast path | Medium   | The control broadcast is in the  | Path report of the |
+|      | of 1.1, ``ctrl_group[40]`` into  |          | plan's table. It is synthesized  | grade, control     |
+|      | ``g_lane[17].chain[25]``, 36     |          | at 7.5 ns with the               | broadcast group,   |
+|      | cells and 6.69 ns, has +1.229    |          | ``ctrl_group`` drivers sized for | and the fill       |
+|      | ns, so +0.034 ns at 7.5 ns. A    |          | their loads, and held to a       | measurement of the |
+|      | fill effect of 1% of its delay   |          | margin above the measured fill   | grade              |
+|      | fails it, and the plan did not   |          | effect.                          |                    |
+|      | list it.                         |          |                                  |                    |
++------+----------------------------------+----------+----------------------------------+--------------------+
+
+On the layout of run g133-2 the fixes held. The E0 and E1 reads have
++0.141 ns, the reads to the root +1.313 ns, and the read-port inputs +4.732 ns
+of setup and +0.162 ns of hold. The sample reads have +0.254 ns of setup and
++2.131 ns of hold. The control broadcast has +0.377 ns, above the fill's
+effect of 0.079 ns on that group and of at most 0.196 ns on any group.
+
+The same review noted smaller points that the plan now states. The view
+check's bound of 1% of the period falls to 0.075 ns at 7.5 ns, against
+differences of up to 0.067 ns in run handoff-1, on the layout of 1.0. The
+locked workload runs 16% above the ATSC symbol rate at 7.5 ns, so its power
+and latency are upper bounds. The pass-through input keeps little room for its
+buffer and wire, and 5% more cell area would bring the utilization near 48%.
+On the grade's layout the pass-through input has +2.347 ns, and the cell area
+grew by 0.2%, for a utilization of 46.9% (run g133-2).
+
+The plan as fixed was then worked through again at 7.5 ns, case by case,
+against the sign-off timing of the 1.1 layout (final DEF of run signoff-6),
+the first placement (run lanes-32), the SRAM timing models, the grade's
+constraints and its sign-off configuration. An estimate at 7.5 ns is the 1.1
+slack less 1.195 ns unless the row says otherwise. Three further faults were
+found, listed below.
+
++------+----------------------------------+----------+----------------------------------+--------------------+
+| ID   | Failing case                     | Severity | Fix, or reason for none          | Covered by         |
++======+==================================+==========+==================================+====================+
+| R33  | The lane product launched by the | Medium   | The path is in the plan's table  | Sign-off's worst   |
+|      | lane's own decision register is  |          | (*CIR Tracker Specification*,    | path to each       |
+|      | in neither the plan's table nor  |          | section 12.4), synthesized at    | ``prod`` register, |
+|      | any group of the path report. In |          | 7.5 ns and held to a margin      | run record-1.2,    |
+|      | the 1.1 layout the decision      |          | above the measured fill effect.  | and the fill       |
+|      | register ``dec[0]`` of lane 23   |          | The grade's path report has no   | measurement of the |
+|      | into its ``prod[18]`` has +1.263 |          | group of its own for it. Its     | grade              |
+|      | ns, so +0.068 ns at 7.5 ns. Its  |          | broadcast groups reach the       |                    |
+|      | path is a ripple-carry adder of  |          | ``prod`` registers, and          |                    |
+|      | 39 cells that takes nearly the   |          | sign-off's worst path to each of |                    |
+|      | whole stage, and a fill effect   |          | them gives the decision path.    |                    |
+|      | of 1% of its delay, about 0.07   |          |                                  |                    |
+|      | ns, takes all of that.           |          |                                  |                    |
++------+----------------------------------+----------+----------------------------------+--------------------+
+| R34  | The plan takes the figures that  | Low      | Sign-off judges the locked       | Bench check of     |
+|      | the equalizer sees (about 8,440  |          | workload, whose latency of 8,502 | runs g133-signoff  |
+|      | cycles, and the power) from a    |          | cycles and power are upper       | and record-1.2,    |
+|      | run at 12.39 cycles a symbol.    |          | bounds and meet the limits. The  | run                |
+|      | The grade's bench already has    |          | run at the grade's own rate      | sustained-133-1,   |
+|      | twelve runs, the most that       |          | stands in the grade's second     | and the grade's    |
+|      | sign-off takes, and the locked   |          | bench, which the coverage and    | second bench       |
+|      | cases do not change. As an extra |          | mutants checks run and           |                    |
+|      | bench the run counts for         |          | ``--release`` leaves out. Its    |                    |
+|      | coverage and mutants only and is |          | figures are named as its own in  |                    |
+|      | left out at ``--release``, and   |          | the record, and no release bar   |                    |
+|      | sign-off takes its bench figures |          | rests on them.                   |                    |
+|      | from the workload run.           |          |                                  |                    |
++------+----------------------------------+----------+----------------------------------+--------------------+
+| R35  | The plan derives the view        | Medium   | The bound is fixed before the    | View check of the  |
+|      | check's bound again for the      |          | grade's views are built, from    | grade and its      |
+|      | grade. A bound derived from the  |          | differences that it does not     | planted faults,    |
+|      | grade's own views takes whatever |          | judge. These come from the       | one just beyond    |
+|      | they read as the norm. The views |          | extraction, whose capacitance is | each bound, on the |
+|      | of release 1.0, from the final   |          | about 3% above sign-off's, and   | views of run       |
+|      | stage's SPEF, read up to 0.119   |          | not from the period, so the      | g133-2 against run |
+|      | ns high (setup of                |          | bound is set in ns. It is kept   | record-1.2         |
+|      | ``smp_valid``). A bound derived  |          | 0.087 ns below, as in 1.0 and    |                    |
+|      | from them would have passed      |          | 1.1, and a tighter 0.045 ns      |                    |
+|      | them, where the 0.087 ns of run  |          | above. Each is 0.020 ns over the |                    |
+|      | handoff-1 rejected them.         |          | largest difference on the final  |                    |
+|      |                                  |          | layouts of 1.0 and 1.1 and the   |                    |
+|      |                                  |          | grade's first routed layout,     |                    |
+|      |                                  |          | rounded up to 5 ps. The chip     |                    |
+|      |                                  |          | keeps those margins at the       |                    |
+|      |                                  |          | grade's ports.                   |                    |
++------+----------------------------------+----------+----------------------------------+--------------------+
+
+On the same layout the decision path into ``prod`` has +0.509 ns where it is
+the worst path into its register, and at least +0.377 ns elsewhere (run
+record-1.2). No group holds it, so the fill's effect on this path was not
+measured on its own, but its slack is above the largest effect on any group,
+0.196 ns. The own-rate run gave 8,440 cycles and 31.22 mW, against 8,502
+cycles and 34.16 mW for the locked workload (runs sustained-133-1 and
+record-1.2). The views of the grade read port slacks up to 0.042 ns below
+and 0.019 ns above sign-off's. ``make check-views-fails-1.2`` rejected a
+model reading 0.092 ns low and one reading 0.050 ns high, and passed one
+within both bounds (*CIR Tracker Integration Notes*, section 8.4).
+
+The other cases worked held for the plan. They are listed below with their
+outcome.
+
++----------------------------+--------------------------------------------------------+----------------------+
+| Case                       | Outcome                                                | Covered by           |
++============================+========================================================+======================+
+| Hold at the read-port      | An early capture clock adds its amount to the hold     | Path report of the   |
+| inputs of E0 and E1 once   | margin at the address and enables and takes it from    | grade, read-port     |
+| A_CLK is early             | their setup. In 1.1 the worst is +0.146 ns of hold at  | input and E read     |
+|                            | the fast corner (A_REN) and +5.979 ns of setup at the  | groups, both corners |
+|                            | slow corner (A_MEN), which leaves about +4.5 ns of     |                      |
+|                            | setup at 7.5 ns with 0.25 ns of skew. The hold margin  |                      |
+|                            | at ``e0_q`` and ``e1_q`` loses the amount, against at  |                      |
+|                            | least 2.35 ns of macro clock-to-output at the fast     |                      |
+|                            | corner. In run g133-2 the read-port inputs have +4.732 |                      |
+|                            | ns of setup and +0.162 ns of hold, and the E reads     |                      |
+|                            | +2.146 ns of hold.                                     |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| ``s0_q`` and ``s1_q``      | The multiplexer into ``smp_word`` has +6.929 ns in 1.1 | Sign-off hold in     |
+| clocked late, against      | and loses 1.195 ns and the skew. Hold at the data      | modes func and       |
+| ``smp_word`` and the scan  | inputs of ``s0_q`` and ``s1_q`` loses the skew against | shift, runs          |
+| chains                     | at least 2.30 ns of macro clock-to-output at the fast  | g133-signoff and     |
+|                            | corner. Hold at their scan inputs is +0.168 ns at the  | record-1.2, and the  |
+|                            | fast corner in 1.1 and loses the skew's fast-corner    | scan shift           |
+|                            | share in both modes. The skew is applied before hold   | simulation of every  |
+|                            | repair, which covers both modes at both corners. The   | chain, run signoff-7 |
+|                            | next flip-flop of each chain gains the same amount. In |                      |
+|                            | run g133-2 the paths from ``s0_q`` and ``s1_q`` to     |                      |
+|                            | their loads keep +5.479 ns, and hold into them is      |                      |
+|                            | +0.127 ns after the clock tree stage's repair.         |                      |
+|                            | Sign-off's hold is +0.047 ns or more in both modes.    |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| aclk window of 0.14 to     | The window stands for the outside divider and does not | Sign-off slack in    |
+| 0.45 ns against a 15 ns    | scale. Paths from aclk to clk are captured one clk     | mode func at both    |
+| aclk and the AXI4-Lite     | period later (7.5 - 0.45 ns at worst), and paths from  | corners, runs        |
+| budget of 6.73 ns          | clk to aclk are launched at the clk edge before an     | g133-signoff and     |
+|                            | aclk edge (7.5 + 0.14 ns), so each loses 1.195 ns. The | record-1.2           |
+|                            | worst, LIMIT into LATE, has +3.280 ns in 1.1 and keeps |                      |
+|                            | about +2.1 ns. Port paths on aclk lose 2.39 - 1.07 =   |                      |
+|                            | 1.32 ns, and the worst, ``axi_araddr`` into the read   |                      |
+|                            | data, keeps about +1.0 ns. Hold between the clocks     |                      |
+|                            | does not depend on the period. In run record-1.2 the   |                      |
+|                            | worst path into LATE starts in the clk domain with     |                      |
+|                            | +2.481 ns, so LIMIT into LATE has at least that, and   |                      |
+|                            | ``axi_araddr`` into the read data has +3.638 ns (*CIR  |                      |
+|                            | Tracker Specification*, section 12.4).                 |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Pass-through pin to its    | After setup, clock derate and the 5% derate of the     | Path report of the   |
+| first stage                | data path, the buffer and wire have 2.63 ns, a little  | grade, pass-through  |
+|                            | under the plan's 2.8 ns, which left out the data       | group                |
+|                            | derate. The path has +2.873 ns in 1.1 and loses 0.555  |                      |
+|                            | ns, and ``pt_out`` keeps about +2.36 ns of its +2.910  |                      |
+|                            | ns. In run g133-2 the input path has +2.347 ns, 0.526  |                      |
+|                            | ns less than in 1.1, with 0.369 ns in its buffer and   |                      |
+|                            | wire, and ``pt_out`` keeps +2.372 ns.                  |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Sweep and latency budgets  | The RTL and its cycle counts are unchanged, so the     | Bench check of runs  |
+| when only the clock        | locked workload gives 837 cycles a sweep and 8,502     | g133-signoff and     |
+| changes                    | cycles of latency at any period. At 12.39 cycles a     | record-1.2, and run  |
+|                            | symbol segments complete at least 9,713 cycles apart,  | sustained-133-1      |
+|                            | no segment waits, and the latency is 8,440 cycles. W,  |                      |
+|                            | the abort point and the sample bank margin are in      |                      |
+|                            | cycles and only grow at the slower symbol rate. The    |                      |
+|                            | locked workload's latency and power are therefore      |                      |
+|                            | upper bounds (R34). Run sustained-133-1 measured 837   |                      |
+|                            | cycles a sweep in both runs and a latency of 8,502     |                      |
+|                            | cycles in the locked workload and 8,440 cycles at the  |                      |
+|                            | own rate, where segments completed at least 9,713      |                      |
+|                            | cycles apart.                                          |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Clock gate enables, 1.195  | The worst enable of 1.1, the reset term into a         | Path report of the   |
+| ns shorter                 | prefetch entry gate, has +2.192 ns, so about +1.0 ns   | grade on the routed  |
+|                            | at 7.5 ns. ``est_ready`` into the estimate beat gate   | layout, clock gate   |
+|                            | loses only 0.605 ns, because its budget falls by 0.59  | enable group         |
+|                            | ns, and keeps about +1.6 ns. A gate's clock pin lies   |                      |
+|                            | ahead of its flip-flops in the tree, which a placed    |                      |
+|                            | run with ideal clocks does not see, so these paths are |                      |
+|                            | judged on the built tree and not at the first          |                      |
+|                            | placement. In run g133-2 the worst enable, from        |                      |
+|                            | ``dec_count[1]`` of capture into a reader gate, has    |                      |
+|                            | +1.272 ns. The reset term into a lane's coefficient    |                      |
+|                            | gate has +1.485 ns and ``est_ready`` into the beat     |                      |
+|                            | gate +1.554 ns.                                        |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Reset recovery, 1.195 ns   | The worst recovery path of 1.1, from the core reset    | Recovery and removal |
+| shorter                    | synchronizer to the lane registers, has +2.032 ns, so  | in sign-off's slack  |
+|                            | about +0.84 ns at 7.5 ns. It is not among the paths    | check, runs          |
+|                            | that set the grade. The grade did better. In run       | g133-signoff and     |
+|                            | record-1.2 the worst recovery path, from the same      | record-1.2           |
+|                            | synchronizer to a capture FIFO register, has +1.586 ns |                      |
+|                            | at the slow corner, and the worst into the lane        |                      |
+|                            | registers +1.660 ns.                                   |                      |
++----------------------------+--------------------------------------------------------+----------------------+
+| Power and IR drop at 34 mW | The locked workload keeps its energy, 20,716 nJ in     | Sign-off power and   |
+|                            | 1.1, over a run 13.7% shorter, which gives 34.1 mW.    | IR checks, runs      |
+|                            | The drop was expected to grow in proportion from       | g133-signoff and     |
+|                            | 0.081% to about 0.09%, against 3% per rail. The        | record-1.2, and the  |
+|                            | grade's TopMetal1 straps are built by the same script  | feed point check on  |
+|                            | on the same outline, so the feed points of 1.0 lie on  | the final layout,    |
+|                            | them. Sign-off measured 34.16 mW and 20,732 nJ in run  | run signoff-7        |
+|                            | record-1.2, with a worst static drop of 0.088% on VDD, |                      |
+|                            | about in proportion, and 0.058% on VSS, which did not  |                      |
+|                            | grow.                                                  |                      |
++----------------------------+--------------------------------------------------------+----------------------+

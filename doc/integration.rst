@@ -29,6 +29,11 @@ and its layout is the 1.0 layout with 386 cells added and 138 removed by an
 ECO (*CIR Tracker Specification*, section 11). Software that does not write
 LATENCY_LIMIT sees LATE set only when a latency exceeds 8,800 cycles.
 
+Release 1.2 adds a speed grade of the block at 133 MHz with the function,
+registers, ports, pins, pin order, outline and supply pins of release 1.1.
+Either grade takes the same place in the chip. Sections 1 to 7 give the
+115 MHz grade, and section 8 gives what differs for the 133 MHz grade.
+
 The figures in these notes come from run int-1 unless another run is named.
 Run int-1 is a sign-off run on the routed layout of the clock-gated design
 (commit 4f7f580). It ran every check of sign-off except lock, design, bench,
@@ -43,14 +48,15 @@ were built from that same layout.
 
 Each release has a hand-off folder of its own. ``make handoff-1.0`` builds the
 views of the released layout into ``build/handoff/``, ``make handoff-1.1``
-those of the release 1.1 ECO layout into ``build/r1.1/handoff/``, and ``make
-handoff`` builds both. The abstract and the two timing models of each release
-are also committed, in ``views/1.0/`` and ``views/1.1/`` (``make views-1.0``
-and ``make views-1.1`` copy them there), and the rebuilt check of each
-release's sign-off configuration fails when a committed copy differs from the
-one just built. The GDS, netlist, parasitics and constraints are not
-committed and are rebuilt by the hand-off target. Each folder holds the views
-below.
+those of the release 1.1 ECO layout into ``build/r1.1/handoff/``, ``make
+handoff-1.2`` those of the 133 MHz grade into ``build/g133/handoff/``, and
+``make handoff`` builds all three. The abstract and the two timing models of
+each release are also committed, in ``views/1.0/``, ``views/1.1/`` and
+``views/1.2/`` (``make views-1.0`` and the like copy them there), and the
+rebuilt check of each release's sign-off configuration fails when a committed
+copy differs from the one just built. The GDS, netlist, parasitics and
+constraints are not committed and are rebuilt by the hand-off target. Each
+folder holds the views below.
 
 ==========  ===========================  ======================  =========
 View        File                         Corner or mode          Committed
@@ -153,8 +159,9 @@ The models have the following limits.
   with the SPEFs and the constraints of mode shift.
 * ``scan_out`` carries clock-to-output arcs from the last flip-flop of each
   chain (``aclk`` for ``scan_out[7]``, ``clk`` for the others). The block's
-  constraints bound that wire only by a maximum delay of 8.695 ns in mode
-  func, so the arcs bind tighter than the block's constraints.
+  constraints bound that wire only by a maximum delay of one ``clk`` period
+  in mode func (8.695 ns, or 7.5 ns in the 133 MHz grade), so the arcs bind
+  tighter than the block's constraints.
 * ``rst_n``, ``aresetn`` and ``scan_in``, which the constraints bound by a
   maximum delay without a hold check (*CIR Tracker Interface*, section 2),
   appear as setup arcs to ``clk`` or ``aclk``.
@@ -349,8 +356,9 @@ is 64 ps at the typical corner.
 any time and in either order. Each passes through a synchronizer of two
 flip-flops on its own clock, and in test mode each drives the reset pins of
 its domain directly from the port. The constraints bound the wire from
-``rst_n`` to its synchronizer to 8.695 ns and that from ``aresetn`` to
-17.39 ns, with no hold check. A core reset never disturbs the pass-through
+``rst_n`` to its synchronizer to one ``clk`` period and that from ``aresetn``
+to one ``aclk`` period (8.695 ns and 17.39 ns, or 7.5 ns and 15 ns in the
+133 MHz grade), with no hold check. A core reset never disturbs the pass-through
 bus. A core reset inside an estimate packet ends it without ``est_last``, so
 the equalizer must discard a packet that it has not seen end. The outcome of
 each reset is given in the *CIR Tracker Interface*, section 10.
@@ -478,7 +486,206 @@ limits. The global TopMetal2 density (rule TM2.c, at least 25%) stays open for
 the block, because the block draws nothing on TopMetal2. The chip's straps of
 section 6 cover 26% of the die.
 
-8 Open items
+8 Speed grade at 133 MHz
+========================
+
+8.1 Place in the chip
+---------------------
+
+The 133 MHz grade of release 1.2 is a new layout of the release 1.1 RTL in
+the outline of release 1.1 (*CIR Tracker Specification*, section 12). Its
+pins are copied shape for shape from the committed abstract of release 1.1,
+and its power grid is built by the same script. The die, the pins with their
+layers and positions, the pin order, the supply pins and the obstructions of
+sections 2.2, 3 and 6 therefore hold for both grades. Either grade fits the
+same place in the chip, under the same TopMetal2 straps, and the neighbours'
+pins line up with both. The grade's sign-off compares its ports, pins, pin
+order and outline with the final layout of release 1.1.
+
+The pass-through pin table of section 3.2 is unchanged for the grade, and
+``make pin-table-check`` holds it to the grade's built abstract as well. The
+cells, wires, clock trees, scan chains and parasitics are the grade's own, so
+its netlist, SPEFs and timing models belong to it alone.
+
+8.2 Clocks
+----------
+
+The clocks of the grade are listed below.
+
++----------+------------+------------+------------------------------------------------+
+| Pin      | Mode func  | Mode shift | Requirement                                    |
++==========+============+============+================================================+
+| ``clk``  | 7.5 ns     | 40 ns      | Core clock of 133 MHz in mode func.            |
++----------+------------+------------+------------------------------------------------+
+| ``aclk`` | 15.0 ns    | 40 ns      | ``clk`` divided by two in a flip-flop on       |
+|          |            |            | ``clk``, in the window of section 4, 0.14 to   |
+|          |            |            | 0.45 ns after the ``clk`` edge that it         |
+|          |            |            | follows.                                       |
++----------+------------+------------+------------------------------------------------+
+
+The chip's clock must be that of the grade that it places. The views and
+port budgets of the 133 MHz grade are written for 7.5 ns, and the 115 MHz
+grade is not timed at that period. Inside the block the ``clk`` tree of the
+grade clocks the read ports of E0 and E1 early and the sample read registers
+of capture late (*CIR Tracker Specification*, section 12.5). No port register
+is moved by this.
+
+The window is kept as in section 4, by 8 delay cells at the root of the
+``aclk`` tree. The arrivals at the 130 ``clk`` and 47 ``aclk`` registers that
+exchange data between the clocks, from the clock report of the final stage of
+run g133-2, are listed below.
+
+======  ==============  ===============  ==========  =====================
+Corner  clk mean (ns)   aclk mean (ns)   Difference  aclk after clk (ns)
+======  ==============  ===============  ==========  =====================
+Slow    1.552           1.597            +0.044      0.184 to 0.494
+Fast    0.685           0.681            -0.004      0.136 to 0.446
+======  ==============  ===============  ==========  =====================
+
+At sign-off in run record-1.2 the mean arrival over all flip-flops is
+1.637 ns for ``clk`` and 1.897 ns for ``aclk`` at the slow corner, and
+0.693 ns and 0.976 ns at the fast corner, where the ``aclk`` figures include
+the 0.295 ns midpoint of its source latency. In mode func the port registers
+lie within 0.069 ns of the mean of their clock, against a limit of 0.5 ns. In
+mode shift the farthest is ``s0_q[7]`` of capture, 0.107 ns late because of
+the planned skew, against a limit of 1.2 ns. The worst clock-pin slew is
+77 ps at the typical corner.
+
+8.3 Port budgets
+----------------
+
+Each budget of the grade keeps the share of the period that it has at
+115 MHz, 0.8626, rounded up to 10 ps. The budgets are listed below, and the
+*CIR Tracker Interface*, section 2, gives them with the rest of the port
+constraints.
+
+======================  =========  =======================
+Ports                   Clock      Input and output (ns)
+======================  =========  =======================
+``smp_*``, ``dec_*``    clk        3.02 (input)
+``est_*``               clk        3.76
+``pt_in``, ``pt_out``   clk        4.06
+``axi_*``               aclk       6.73
+All, mode shift         40 ns      16.0
+======================  =========  =======================
+
+8.4 Hand-off views
+------------------
+
+``make handoff-1.2`` builds the views of section 2.1 for the grade into
+``build/g133/handoff/``, written and checked with the grade's constraints,
+and ``make views-1.2`` copies its abstract and timing models into
+``views/1.2/``. The manifest also names the release, the speed grade and the
+clock periods of its constraints. ``make check-views-1.2`` holds the views to
+the grade's final layout and to the port slacks of its sign-off run, which
+``VIEWS_SIGNOFF_1.2`` names. A bound of 1% of the period would be 0.075 ns,
+only 0.008 ns over the differences of up to 0.067 ns in run handoff-1, so the
+grade's bounds are set in ns on their own (*CIR Tracker Design Review*, R35).
+A model may read a port slack up to 0.087 ns below sign-off's, as in 1.0 and
+1.1, and up to 0.045 ns above. Each bound is 0.020 ns over the largest
+difference seen on the final layouts of 1.0 and 1.1 and on the grade's first
+routed layout, rounded up to 5 ps. The chip should keep these margins at the
+grade's ports.
+
+The views of the grade, built from the layout of run g133-2, were checked
+against the sign-off of run record-1.2 on the same layout and passed all
+items. They read port slacks up to 0.042 ns below sign-off's (setup of
+``axi_araddr[7]`` and ``axi_awready`` at the slow corner) and up to 0.019 ns
+above (hold of ``pt_out[22]`` at the slow corner). The timing lines of the
+check are listed below.
+
+::
+
+    PASS lib_pins_slow      357 ports of cir_tracker as in the DEF
+         slow setup inputs  97 against their figure, -0.042 ns at axi_araddr[7] to +0.013 ns at pt_in[8]
+         slow setup outputs 180 against their figure, -0.042 ns at axi_awready to -0.005 ns at axi_rresp[1]
+         slow setup inputs   30 held above another start's slack at their worst endpoint, least -0.011 ns at axi_araddr[5] (axi_araddr[2], axi_araddr[3], axi_araddr[4], axi_araddr[5], ...)
+         slow setup 28 budgeted ports without a path in the layout or the model
+         slow hold  inputs 123 against their figure, -0.023 ns at pt_in[8] to +0.014 ns at axi_wvalid
+         slow hold  outputs 180 against their figure, +0.001 ns at axi_rresp[1] to +0.019 ns at pt_out[22]
+         slow hold  inputs    4 held above another start's slack at their worst endpoint, least +0.033 ns at axi_araddr[7] (axi_araddr[2], axi_araddr[3], axi_araddr[4], axi_araddr[7])
+         slow hold  28 budgeted ports without a path in the layout or the model
+         slow clk reference u_lanes.g_lane[4].u_lane.prod[16]$_DFF_PP0_/CLK at 1.587 to 1.755 ns
+         slow aclk reference u_regs.write_word[4]$_DFFE_PP0P_/CLK at 1.680 to 2.152 ns
+    PASS timing_slow        port slacks within 0.087 ns below and 0.045 ns above sign-off's slow_1p08V_125C in mode func
+    PASS lib_pins_fast      357 ports of cir_tracker as in the DEF
+         fast setup inputs  97 against their figure, -0.016 ns at axi_araddr[7] to +0.007 ns at pt_in[8]
+         fast setup outputs 180 against their figure, -0.013 ns at axi_awready to -0.001 ns at axi_rresp[1]
+         fast setup inputs   30 held above another start's slack at their worst endpoint, least -0.005 ns at axi_araddr[5] (axi_araddr[2], axi_araddr[3], axi_araddr[4], axi_araddr[5], ...)
+         fast setup 28 budgeted ports without a path in the layout or the model
+         fast hold  inputs 122 against their figure, -0.010 ns at pt_in[8] to +0.005 ns at axi_wvalid
+         fast hold  outputs 180 against their figure, +0.000 ns at axi_rresp[1] to +0.009 ns at pt_out[22]
+         fast hold  inputs    5 held above another start's slack at their worst endpoint, least +0.003 ns at axi_araddr[7] (axi_araddr[2], axi_araddr[4], axi_araddr[6], axi_araddr[7], ...)
+         fast hold  28 budgeted ports without a path in the layout or the model
+         fast clk reference u_capture.d0_wdata[11]$_DFF_PP0_/CLK at 0.670 to 0.741 ns
+         fast aclk reference u_regs.cfg_latency_limit[10]$_DFFE_PP0P_/CLK at 0.793 to 1.172 ns
+    PASS timing_fast        port slacks within 0.087 ns below and 0.045 ns above sign-off's fast_1p32V_m40C in mode func
+
+``make check-views-fails-1.2`` plants the faults of section 2.4 and, beside
+them, a fault just beyond each bound and one just inside both, which must
+pass. On the same views and sign-off run the check rejected every fault,
+among them setup slacks read 0.092 ns low (``smp_valid``) and 0.050 ns high
+(``dec_valid``) at the slow corner, and passed the unchanged views and the
+fault inside both bounds.
+
+8.5 Power and IR drop
+---------------------
+
+The grade's power is simulated at 7.5 ns. The locked sustained workload runs
+16% faster than the ATSC symbol rate at that clock, so its power is an upper
+bound. It was estimated at 34.1 mW at the typical corner, the 29.4 mW of
+section 6 scaled by the frequency, and sign-off measured 34.16 mW in run
+record-1.2. At the grade's own symbol rate of 12.39 cycles a symbol the power
+is 31.22 mW (run sustained-133-1). The feed points, the straps and the
+block's share of 3% per rail are those of section 6.
+
+The static drop was expected near 0.09% per rail. The drop of run
+record-1.2, taken at the typical corner with the power of the locked
+workload, is listed below.
+
+======  ================  ======================  ============
+Net     Worst drop        Worst at (um)           Average drop
+======  ================  ======================  ============
+VDD     0.088% (1.06 mV)  1,986.2, 582.3          0.139 mV
+VSS     0.058% (0.70 mV)  541.5, 608.8            0.137 mV
+======  ================  ======================  ============
+
+The drop on VDD grew about in proportion to the power, and the worst point
+lies at the output buffer of ``pt_out[15]`` at the east core edge. The drop
+on VSS fell below that of 1.1. Its worst point is again a repeater of the
+pass-through hop just south of its corridor, 154 um west of the one in 1.1.
+
+8.6 Scan
+--------
+
+Scan shifts as in section 5.2, at 25 MHz with 16 ns budgets. The grade's
+4,681 flip-flops are stitched again by location into 8 chains, 7 on ``clk``
+and one on ``aclk``. The chains of the grade's final layout are listed below
+beside those of release 1.1.
+
+=====  =========  ============  ============
+Chain  Clock      Release 1.1   133 MHz
+=====  =========  ============  ============
+0      ``clk``    654           654
+1      ``clk``    654           655
+2      ``clk``    655           655
+3      ``clk``    654           655
+4      ``clk``    655           655
+5      ``clk``    657           655
+6      ``clk``    655           655
+7      ``aclk``   97            97
+=====  =========  ============  ============
+
+The ``scan_en`` tree is built again by the same rules. It reaches 4,750
+enables, the 4,681 flip-flops and the 69 clock gates, through 682 buffers,
+5 deep, and no buffer drives more than 8 pins. These figures come from ``make
+GRADE=133 check-scan`` on the final layout of run g133-2, which passed all
+items. In run record-1.2 mode shift has +19.368 ns of setup slack at the slow
+corner and +0.047 ns of hold slack at the fast corner. The scan shift
+simulation of the grade's routed netlist passed in run signoff-7, with every
+chain shifted at 40 ns and no wrong or unknown bit.
+
+9 Open items
 ============
 
 The following items remain open at hand-off, each with its reason.
@@ -515,3 +722,10 @@ The following items remain open at hand-off, each with its reason.
 * The pin table of section 3.2 is regenerated by ``make pin-table`` from the
   committed abstract of release 1.0. ``make pin-table-check`` holds it to each
   release's built abstract, and ``make signoff`` runs it for both.
+* The items above hold for the 133 MHz grade as well, with its own figures
+  (section 8). Its latency and power at sign-off come from a workload that
+  runs 16% above the ATSC symbol rate at 7.5 ns and are upper bounds. Its
+  worst hold slack in run record-1.2 is +0.047 ns at the fast corner, from
+  ``dec_data[1]`` to its register. The figures at its own rate come from the
+  grade's second bench (run sustained-133-1), which sign-off leaves out at a
+  release, so they are not sign-off figures (section 8.5).

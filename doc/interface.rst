@@ -19,7 +19,7 @@ header.
 ===============  ====  =====  =====  ===========
 Port             Dir   Width  Clock  Description
 ===============  ====  =====  =====  ===========
-``clk``          in    1             Core clock, 115 MHz
+``clk``          in    1             Core clock, 115 MHz, or 133 MHz in the grade of release 1.2 (section 2)
 ``rst_n``        in    1      clk    Core reset, active low, synchronized inside
 ``aclk``         in    1             AXI4-Lite clock, ``clk`` divided by two
 ``aresetn``      in    1      aclk   AXI4-Lite reset, active low, synchronized inside
@@ -69,9 +69,10 @@ TAPS is 5 x LANES, which is 160 at the planned LANES = 32.
 =============
 
 The budgets below are the external delays at the ports in mode func, and in
-mode shift for all ports. They count from the mean clock arrival at the port
-registers. The last column is what remains inside the block for the path
-between the pin and its register, after the 0.26 ns setup uncertainty.
+mode shift for all ports, for the 115 MHz grade. They count from the mean
+clock arrival at the port registers. The last column is what remains inside
+the block for the path between the pin and its register, after the 0.26 ns
+setup uncertainty.
 
 +----------------------+----------------+---------+-----------+-----------+------------+
 | Interface            | Ports          | Clock   | Input     | Output    | Inside     |
@@ -90,9 +91,31 @@ between the pin and its register, after the 0.26 ns setup uncertainty.
 | shift                |                |         |           |           |            |
 +----------------------+----------------+---------+-----------+-----------+------------+
 
-The minimum delay is 0 ns on all budgeted ports, with a hold uncertainty of
-0.05 ns. Every input is driven by ``sg13g2_buf_4`` and every port, clocks
-included, carries a load of 20 fF. The sample, decision, estimate and
+The 133 MHz grade of release 1.2 runs ``clk`` at 7.5 ns and ``aclk`` at
+15 ns. Its budgets keep the share of the period that each has at 115 MHz,
+rounded up to 10 ps (*CIR Tracker Specification*, section 12.3), and are
+listed below.
+
++----------------------+----------------+---------+-----------+-----------+------------+
+| Interface            | Ports          | Clock   | Input     | Output    | Inside     |
+|                      |                |         | (ns)      | (ns)      | (ns)       |
++======================+================+=========+===========+===========+============+
+| Samples, decisions   | ``smp_*``,     | clk     | 3.02      |           | 4.22       |
+|                      | ``dec_*``      |         |           |           |            |
++----------------------+----------------+---------+-----------+-----------+------------+
+| Estimate             | ``est_*``      | clk     | 3.76      | 3.76      | 3.48       |
++----------------------+----------------+---------+-----------+-----------+------------+
+| Pass-through         | ``pt_*``       | clk     | 4.06      | 4.06      | 3.18       |
++----------------------+----------------+---------+-----------+-----------+------------+
+| AXI4-Lite            | ``axi_*``      | aclk    | 6.73      | 6.73      | 8.01       |
++----------------------+----------------+---------+-----------+-----------+------------+
+| All ports, mode      | all            | 40 ns   | 16.0      | 16.0      | 23.74      |
+| shift                |                |         |           |           |            |
++----------------------+----------------+---------+-----------+-----------+------------+
+
+In both grades the minimum delay is 0 ns on all budgeted ports, with a hold
+uncertainty of 0.05 ns. Every input is driven by ``sg13g2_buf_4`` and every
+port, clocks included, carries a load of 20 fF. The sample, decision, estimate and
 pass-through ports go straight into or come straight out of registers. The
 AXI4-Lite budgets are against ``aclk``, whose relation to ``clk`` is given in
 the *CIR Tracker Specification*, section 6.1.
@@ -122,6 +145,10 @@ none of these ports has a hold check.
 | ``aresetn`` |        |             | reset pins straight from the port, and the |
 |             |        |             | tester holds it still while it shifts.     |
 +-------------+--------+-------------+--------------------------------------------+
+
+These maximum delays are one period of the port's clock. In the 133 MHz grade
+they are 7.5 ns for ``rst_n``, ``scan_in`` and ``scan_out`` and 15 ns for
+``aresetn`` in mode func, and 40 ns in mode shift.
 
 3 Sample and decision streams
 =============================
@@ -256,7 +283,9 @@ While ``est_ready`` is low, the update unit stalls, then the drain chain, and
 the sequencer holds the next sweep boundary. A long stall makes a waiting
 segment skip, and a stall that holds the running segment until capture nears
 its oldest decisions aborts it. At the nominal rate that takes about 28,000
-cycles of ``est_ready`` low from the segment's first beat. The abort rules are
+cycles of ``est_ready`` low from the segment's first beat, and about 33,400
+cycles in the 133 MHz grade, whose nominal rate is 12.39 cycles a symbol
+(*CIR Tracker Specification*, section 12.6). The abort rules are
 given in the *CIR Tracker Specification*, section 10.3. An aborted segment
 still completes its packet, with ``est_first`` and ``est_last``. Taps whose
 update began before the abort are updated, and the others are sent with the

@@ -25,7 +25,9 @@ record in runs/). LANES sets the window length, not the throughput.
 The block is hardened flat in IHP SG13G2 with a 115 MHz core clock and seven
 SRAM macros. A 72-bit bus from the mobile frame decoder to the memory
 controller crosses the block from west to east through two register stages
-that belong to it.
+that belong to it. Release 1.2 adds a speed grade at 133 MHz with the same
+function, memories, outline and pins (section 12). Figures in sections 1 to
+11 are those of the 115 MHz grade.
 
 1.1 Normal operation
 --------------------
@@ -474,7 +476,8 @@ Both modes use a setup uncertainty of 0.26 ns and a hold uncertainty of
 0.05 ns. Setup is closed at the slow corner (1.08 V, 125 C) with 5% OCV, and
 hold at the slow and fast corners. The port budgets and the timing exceptions
 at the reset and scan ports, each with its reason, are given in the *CIR
-Tracker Interface*, section 2.
+Tracker Interface*, section 2. The clocks of the 133 MHz grade are given in
+section 12.2.
 
 7 Budgets
 =========
@@ -1093,3 +1096,364 @@ Release 1.1 is signed off by a configuration of its own with the same limits,
 a comparison with the 1.0 layout and its own goals on the cells added and
 moved and the nets rerouted. The figures are given in the run record *Latency
 Alarm ECO*.
+
+12 Release 1.2: 133 MHz speed grade
+===================================
+
+12.1 Purpose
+------------
+
+The equalizer applies each estimate one segment late plus the update
+latency, so the latency in time limits echo tracking at vehicle speed. Release
+1.2 adds a speed grade of the block with a core clock of 133 MHz (7.5 ns) for
+tracking at higher vehicle speed. The cycle counts do not change, so the
+largest latency of the sustained run, 8,502 cycles (section 7.7), is 63.8 us
+at 7.5 ns against 73.9 us at 8.695 ns.
+
+The grade has the function, registers, memories, ports, outline, pins and pin
+order of release 1.1. It is a new implementation of the 1.1 RTL (section 11),
+synthesized at the new period and then placed and routed by the same flow,
+and its RTL is unchanged. The 115 MHz grade stays as released in 1.1. The
+grade is signed off by configurations of its own (``cir_tracker_133``, and
+``cir_tracker_133_density`` with the kit's density rules) over locked limits
+that hold the clocks and port budgets below, and otherwise the limits and
+goals of release 1.1. Its sign-off also compares its ports, pins, pin order
+and outline with the final layout of release 1.1.
+
+12.2 Clocks and modes
+---------------------
+
+The clocks of the grade are listed below beside those of the 115 MHz grade.
+``aclk`` is still ``clk`` divided by two outside the block.
+
+================================  ================  ================
+Item                              115 MHz grade     133 MHz grade
+================================  ================  ================
+``clk`` period, mode func         8.695 ns          7.5 ns
+``aclk`` period, mode func        17.39 ns          15.0 ns
+Both clocks, mode shift           40 ns             40 ns
+Setup uncertainty                 0.26 ns           0.26 ns
+Hold uncertainty                  0.05 ns           0.05 ns
+``aclk`` source latency           0.14 to 0.45 ns   0.14 to 0.45 ns
+================================  ================  ================
+
+The source latency of ``aclk`` stands for the clock-to-output of the outside
+divider, which does not scale with the period, so the grade keeps the window
+of section 6.1. One set of constraints serves both grades, and the variable
+``SPEED_GRADE`` (115 by default, or 133) selects the periods and budgets. In
+mode func the wires from ``rst_n`` and ``scan_in`` and to ``scan_out`` are
+bounded to one ``clk`` period (7.5 ns), and the wire from ``aresetn`` to one
+``aclk`` period (15 ns). Mode shift is the same in both grades.
+
+12.3 Port budgets
+-----------------
+
+The neighbours of the block run on the same clock, so each port budget keeps
+the share of the period that it has in the 115 MHz grade. The periods stand
+in the ratio 7.5 / 8.695 = 0.8626, and each budget is rounded up to 10 ps, in
+the neighbours' favour.
+
+::
+
+    samples and decisions   3.5  x 0.8626 = 3.019   ->  3.02 ns
+    estimate stream         4.35 x 0.8626 = 3.752   ->  3.76 ns
+    pass-through            4.7  x 0.8626 = 4.054   ->  4.06 ns
+    AXI4-Lite (aclk)        7.8  x 0.8626 = 6.728   ->  6.73 ns
+
+The budgets of both grades are listed below. Inside is what remains in the
+block between the pin and its register after the setup uncertainty, and the
+*CIR Tracker Interface*, section 2, gives the rest of the port constraints.
+
+=========================  =====  =============  =============  ==================
+Interface                  Clock  115 MHz (ns)   133 MHz (ns)   Inside, 133 (ns)
+=========================  =====  =============  =============  ==================
+Samples, decisions (in)    clk    3.5            3.02           4.22
+Estimate (in, out)         clk    4.35           3.76           3.48
+Pass-through (in, out)     clk    4.7            4.06           3.18
+AXI4-Lite (in, out)        aclk   7.8            6.73           8.01
+All ports, mode shift      40 ns  16.0           16.0           23.74
+=========================  =====  =============  =============  ==================
+
+The pass-through input has the least room. After the setup, the clock derate
+and the 5% derate of the data path, the input buffer and the wire to the first
+stage have
+
+::
+
+    1.05 x (buffer and wire)  <=  7.5 - 4.06 - 0.26 - 0.32 - 0.10 = 2.76 ns
+    buffer and wire           <=  2.63 ns
+
+which the stage placement of section 8.4, within 150 um of the pins, leaves
+mostly unused. In the 1.1 layout this path has +2.873 ns of slack, and the
+grade was expected to take 1.195 - 0.64 = 0.555 ns of it. In run g133-2 the
+worst of these paths (``pt_in[55]``) has +2.347 ns, 0.526 ns less than in
+1.1. Its buffer and wire take 0.369 ns with the derate, so the room measured
+on the layout is 2.72 ns, a little under the 2.76 ns derived above.
+
+12.4 Stage budget
+-----------------
+
+At the slow corner a register-to-register stage of the grade has the
+following budget, derived as in section 7.5.
+
+::
+
+    7.5 - 0.26 (uncertainty) - 0.32 (setup) - 0.10 (clock derate) = 6.82 ns
+    1.05 x (0.45 clock-to-output + logic and wire)  <=  6.82 ns
+    logic and wire                                  <=  6.05 ns
+
+Every path between registers loses 8.695 - 7.5 = 1.195 ns against 1.1,
+those between ``clk`` and ``aclk`` included, because each is timed over one
+``clk`` period plus or minus the fixed window of ``aclk``. A read of E0 or E1
+needs 1.05 x 6.6 = 6.93 ns of the 6.82 ns, so it cannot meet the stage on
+balanced clocks. The paths with the least slack are known from the sign-off
+timing of the 1.1 layout (final DEF of run signoff-6) and from
+the first placement (run lanes-32). They are listed below with the estimate
+at 7.5 ns, which is the 1.1 slack less 1.195 ns, and the plan for each.
+
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+| Path                           | Slack in   | Estimate  | Plan                               | Slack of the grade (ns)    |
+|                                | 1.1 (ns)   | (ns)      |                                    |                            |
++================================+============+===========+====================================+============================+
+| E0 and E1 reads into ``e0_q``, | +1.164     | -0.031    | Read-port clocks early             | +0.141 (E0 read)           |
+| ``e1_q``                       |            |           | (section 12.5)                     |                            |
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+| S0 and S1 reads into ``s0_q``, | +1.175     | -0.020    | ``s0_q`` and ``s1_q`` clocked late | +0.254 (S0 read)           |
+| ``s1_q``                       | (lanes-32) |           | (section 12.5)                     |                            |
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+| Lane product into quadrant sum | +1.181     | -0.014    | Synthesis at 7.5 ns, which maps    | +0.627                     |
+|                                |            |           | the adders for the period          |                            |
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+| Control broadcast,             | +1.229     | +0.034    | Synthesis at 7.5 ns, with the      | +0.377, into ``prod[18]``  |
+| ``ctrl_group`` into the lanes' |            |           | ``ctrl_group`` drivers sized for   | of lane 4                  |
+| ``chain``, ``coef``, ``prod``  |            |           | their loads                        |                            |
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+| Lane decision ``dec`` into the | +1.263     | +0.068    | Synthesis at 7.5 ns                | +0.509, and at least       |
+| lane product ``prod``          |            |           |                                    | +0.377 where a broadcast   |
+|                                |            |           |                                    | path is worse              |
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+| Quadrant sums, and ``e0_q``,   | +1.419     | +0.224    | Placement as in 1.1. Any delay of  | +1.022 from the quadrant   |
+| ``e1_q`` through ``old_sum``,  |            |           | ``e0_q`` or ``e1_q`` comes out of  | sums, +1.313 from ``e1_q`` |
+| into ``root_sum``              |            |           | this slack.                        |                            |
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+| Clock gate enables             | +2.192     | +0.997    | Checked on the built clock tree,   | +1.272                     |
+|                                |            |           | where each gate sees its early     |                            |
+|                                |            |           | clock                              |                            |
++--------------------------------+------------+-----------+------------------------------------+----------------------------+
+
+The sample read of 1.1 has +1.284 ns on routed clocks, so the estimate from
+the first placement, with ideal clocks, is the worse of the two. Paths from
+or to an AXI4-Lite port lose 2.39 - 1.07 = 1.32 ns, because the ``aclk``
+period falls by 2.39 ns and their budget by 1.07 ns. The worst of them,
+``axi_araddr`` into the read data register, has +2.322 ns in 1.1.
+
+The slack of the grade in the table is setup at the slow corner on the routed
+layout of run g133-2 with sign-off's parasitics, as the grade's run record
+*Post-Route Paths by Group* gives it for each group. The lane decision path
+has no group of its own, so its figure is taken from sign-off's worst path to
+each endpoint in run record-1.2, on the same layout. Where a ``dec`` register
+starts the worst path into a ``prod`` register, the least slack is +0.509 ns
+(``dec[1]`` into ``prod[18]`` of lane 26). At the other ``prod`` registers a
+broadcast path is worse, and the decision path has at least their slack,
++0.377 ns or more.
+
+Every path of the table met. On balanced clocks (run g133-1) the E0 read took
+6.89 ns with the derate and missed by 0.022 ns, and the skew of section 12.5
+brings it to +0.141 ns. The lane products and the control broadcast came out
+0.64 and 0.34 ns above their estimates, because synthesis at 7.5 ns maps their
+adders and drivers for the period. The path from ``axi_araddr`` into the read
+data register has +3.638 ns in run record-1.2, also well above its estimate.
+The estimate started from the 1.1 layout, whose read multiplexer was changed
+by the ECO, and the grade synthesizes the 1.1 RTL anew.
+
+12.5 Planned skew
+-----------------
+
+The clock trees are built balanced as in section 9. The skew below is then
+applied to the built ``clk`` tree, before setup and hold are repaired in both
+modes, so that the repair sees it. The amounts are those of run g133-2.
+
++-------------------------+-----------+----------------------------------------------+----------------------------+
+| Clock pins              | Direction | Reason                                       | Amount, slow corner        |
++=========================+===========+==============================================+============================+
+| A_CLK (read port) of E0 | Early     | The read port's address and enable come from | 0.149 ns (E0) and 0.159 ns |
+| and E1                  |           | registers with several ns to spare (+5.979   | (E1)                       |
+|                         |           | ns in 1.1).                                  |                            |
++-------------------------+-----------+----------------------------------------------+----------------------------+
+| ``s0_q`` and ``s1_q``   | Late      | Their next stage is the two-way multiplexer  | 0.128 ns (``s0_q``) and    |
+| of capture              |           | into ``smp_word`` (+6.929 ns in 1.1).        | 0.129 ns (``s1_q``)        |
++-------------------------+-----------+----------------------------------------------+----------------------------+
+
+The read-port clocks are planned 0.15 to 0.25 ns early, and the amount for
+``s0_q`` and ``s1_q`` is set by the sample read on the built tree. The skew
+script of the clock tree stage aims at +0.25 ns of setup on each read at the
+slow corner. It feeds each read port's leaf buffer from the net one tree level
+higher, which adds no cell. Two levels would have moved the read ports by
+about 0.29 ns, beyond the plan, so the E reads stay short of the target.
+``s0_q`` and ``s1_q`` are delayed by one ``sg13g2_buf_4`` on each of their
+leaf nets, 8 cells in all. The write
+port (B_CLK) of E0 and E1 keeps its place in the tree, and so do
+the clocks of S0 and S1, because those pins also time the writes. ``e0_q``
+and ``e1_q`` are not delayed, because they feed ``old_sum`` and the
+five-operand root adder into ``root_sum``, whose slack would pay for any
+delay (*CIR Tracker Design Review*, R30). A delay of either is limited to the
+measured slack from it to ``root_sum``.
+
+The early read-port clock adds its amount to the hold margin at the read-port
+inputs and takes it from their setup. It also takes it from the hold margin
+at ``e0_q`` and ``e1_q``, against a macro clock-to-output of at least 2.35 ns
+at the fast corner. The late clock of ``s0_q`` and ``s1_q`` takes its amount
+from the hold margin at their data and scan inputs. At the scan input of
+``s0_q`` that margin is +0.168 ns at the fast corner in 1.1, and the hold
+repair of both modes covers it. In run g133-2 the worst hold into ``s0_q`` and
+``s1_q`` is +0.127 ns at the fast corner after the clock tree stage's repair,
+against +0.183 ns before the skew. Sign-off's hold check passed in both modes
+in runs g133-signoff and record-1.2.
+
+The skew as built is listed below as the change of clock latency at each pin,
+from the skew script's report of run g133-2.
+
+====================  ===========  ===========
+Clock pin             Slow (ns)    Fast (ns)
+====================  ===========  ===========
+A_CLK of E0           -0.149       -0.061
+A_CLK of E1           -0.159       -0.065
+``s0_q``              +0.128       +0.054
+``s1_q``              +0.129       +0.054
+====================  ===========  ===========
+
+On the final layout of run g133-2 the read ports of E0 and E1 lie 0.25 ns
+ahead of the flip-flops' mean arrival at the slow corner and 0.11 ns at the
+fast corner, by the clock report of the final stage. The late sample
+registers widen the spread of flip-flop arrivals at the slow corner from
+0.109 to 0.224 ns.
+
+12.6 Cycle budgets
+------------------
+
+The RTL and its cycle counts are those of 1.1, so the budgets of section 7
+hold in cycles unchanged. A sweep takes at most 837 cycles against 872, O is
+8,436 cycles at LANES = 32, W is 256, and the largest latency is 2 O - 8,370 =
+8,502 cycles against 8,800 when segments arrive at 10.69 cycles a symbol.
+
+What changes is the symbol rate in cycles. The ATSC rate of 10.762 MHz is
+133.33 / 10.762 = 12.389 cycles a symbol at 7.5 ns, so at the grade's nominal
+rate
+
+::
+
+    segment               832 x 12.389 = 10,308 cycles
+    lag step of 48         48 x 12.389 =    595 cycles
+    completions           784 x 12.389 =  9,713 cycles apart at least
+
+A segment that starts at D1 + 4 sends its last beat at D1 + 8,440, and the
+tracker can start the next one 3 cycles later, well before that segment
+completes at D1 + 9,713 or later. No segment waits, and every latency is
+O + 4 = 8,440 cycles (63.3 us). The buffer margins of section 7.4 grow in the
+same way. The next segment to write a completed segment's sample bank starts
+at least 9,713 cycles after D, against a last prediction sweep that ends by
+D + 4,451. Capture reaches a running segment's oldest decision words
+3,104 x 12.389 = 38,456 cycles after D, so a stall from the first beat on must
+last about 33,400 cycles to abort the segment.
+
+12.7 Workloads
+--------------
+
+The locked sustained workload feeds one sample a cycle at 10.69 cycles a
+symbol, the ATSC rate at 115 MHz. At 7.5 ns that stream runs 16% faster than
+the ATSC rate, so segments complete closer together and the tracker idles
+less than it will in the chip. The latency and the power that the grade's
+sign-off takes from this run are therefore upper bounds. A second run with
+the same segments and lag steps at 12.39 cycles a symbol gives the figures
+that the equalizer sees. Its sweeps are those of the locked run, and its
+latency is O + 4 because no segment waits. The sign-off judges only the
+locked run (*CIR Tracker Design Review*, R34). The figures are listed below.
+The measured figures of the locked run are those of sign-off's bench and
+power checks in run record-1.2. Those of the own-rate run come from run
+sustained-133-1, which simulated both runs on the RTL and, for power, on the
+grade's final netlist (run record *Sustained Runs of the 133 MHz Grade*,
+section 2).
+
+=====================  ======  ==========  ==========  ==========  ==========
+Figure                 Limit   Locked,     Locked,     Own rate,   Own rate,
+                               expected    measured    expected    measured
+=====================  ======  ==========  ==========  ==========  ==========
+sweep_cycles           872     837         837         837         837
+update_latency         8,800   8,502       8,502       8,440       8,440
+missed_updates         0       0           0           0           0
+Power, typical corner  none    34.1 mW     34.16 mW    lower       31.22 mW
+=====================  ======  ==========  ==========  ==========  ==========
+
+Every figure came out as derived, and the run at the grade's own rate takes
+8.6% less power than the locked run.
+
+12.8 Floorplan
+--------------
+
+The outline, the macro positions and orientations, the channels, the
+pass-through corridor and its stage regions, and the power grid are those of
+section 8. The pins are copied shape for shape from the committed abstract of
+release 1.1, so the pins and the pass-through order of the *CIR Tracker
+Integration Notes*, section 3, hold for both grades, and either grade fits
+the same place in the chip.
+
+Synthesis at the tighter period was expected to add about 5% of cell area. On
+the 562,604 um2 of cells of the routed 1.1 layout that gives
+
+::
+
+    (1.05 x 562,604 + 587,844) / 2,457,264 = 48.0%
+
+of the core, inside the 4 points around 46% that the floorplan check allows.
+The grade added far less. Its routed layout has 563,970 um2 of cells at
+sign-off's count (run g133-signoff), 0.2% more than 1.1, and its utilization
+is 46.9% of the core against 46.8% in 1.1 (run g133-2).
+
+12.9 Fill
+---------
+
+The fill of releases 1.0 and 1.1 lies in the GDS alone, and the extraction of
+sign-off does not see it (section 8.6). The grade's margins are thinner, so
+the effect of its fill on timing must be known. It was measured once, by
+extracting the layout of run g133-2 with and without the fill (``make
+GRADE=133 fill-effect``). The fill shapes entered a copy of the final layout
+as wires of a ground net, which bounds the effect of floating fill from above.
+The capacitance rose from 242.327 to 277.172 pF (14.4%). Setup on a group's worst
+path fell by up to 0.196 ns (clock gate enables) and by 0.079 ns on the
+control broadcast, and hold by up to 0.020 ns. The E reads gained 0.044 ns,
+because the fill slows their capturing clock more than the macro's output
+wire.
+
+Either the fill enters the database ahead of sign-off's extraction, or the
+grade keeps a setup margin larger than that effect on every path. Every group
+keeps such a margin, and timed over every endpoint the layout with fill keeps
++0.185 ns of setup and +0.040 ns of hold, so the grade takes the second and
+keeps the fill in the GDS alone, as 1.0 and 1.1 do. The groups with and without fill are given in
+the run record *133 MHz Speed Grade*, sections 5 and 6.
+
+12.10 Power and IR drop
+-----------------------
+
+The locked workload runs the same cycles with the same toggles at a shorter
+period, so its energy stays and its power grows with the frequency. The
+workload of 1.1 takes 20,716 nJ over 80,928 cycles (run signoff-6), which
+gives
+
+::
+
+    20,716 nJ / (80,928 x 7.5 ns) = 34.1 mW
+
+at the typical corner, against 29.4 mW in 1.1. The static IR drop was
+expected to grow in proportion, from 0.076% (VDD) and 0.081% (VSS) to about
+0.09%, against the limit of 3% per rail.
+
+The grade's power is simulated at 7.5 ns. Sign-off measured 34.16 mW in run
+record-1.2, from 20,732 nJ over a run of 606.9 us, so the energy stayed within
+0.1% of that of 1.1. The worst static drop of the same run is 0.088% on VDD,
+about in proportion, and 0.058% on VSS, below that of 1.1, with its worst
+point at another repeater of the pass-through hop. The power grid is
+built by the same script on the same outline, so the feed points of section
+8.5 serve the grade as well. Sign-off's IR check fed the grade's grid at the
+same 456 VDD and 416 VSS points. The check of the feed points against the
+grade's final layout (``make GRADE=133 power-sources-check``) passed in run
+signoff-7.

@@ -193,7 +193,12 @@ and failed two: ``rebuilt``, because views/1.2 did not exist yet, and
 setup +0.141 ns (func, slow), hold +0.047 ns (func, fast), 34.16 mW, 25,820
 cells at sign-off's count and a longest sweep of 837 cycles. The views were
 then built from that layout (commit 57a0637), and run record-1.2 wrote the
-grade's rows of runs/signoff.csv.
+grade's rows of runs/signoff.csv. In run signoff-7, a clean checkout of
+commit 8cc2921, the flow rebuilt the same final DEF, the grade's
+configuration ended with SIGNOFF PASS (32 checks, the record and the frozen
+footprint among them) and its density configuration with SIGNOFF OPEN on
+TopMetal2's global density alone. Run release-4 passed the release bars on
+the same build (*Releases*, section 7).
 
 8 Not checked
 =============

@@ -15,13 +15,14 @@ Release  Commit              Runs
 1.0      b0172b9             signoff-4 and release-1 at 62903a0, signoff-5 and
                              release-2 at bb87578 (sections 1 to 5)
 1.1      b61a5a8             signoff-6 and release-3 at 0f1327c (section 6)
+1.2      "Release 1.2"       signoff-7 and release-4 at 8cc2921 (section 7)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,
 which did not reach the repository, and this table names it in its place.
 Release 1.1 is commit b61a5a8, whose message begins with "Release 1.1". The
 commit after it enters that name here and in the README, and changes nothing
-else.
+else. Release 1.2 is named in the same way.
 
 1 Runs
 ======
@@ -240,4 +241,101 @@ The density configurations were not run with ``--release``. The post-route
 path report and the sustained-run record were not renewed for release 1.1,
 whose change does not touch the tree, the broadcast or the schedule.
 
+7 Release 1.2
+=============
+
+Release 1.2 is the 133 MHz speed grade of the 1.1 RTL, built by the flow with
+``GRADE=133`` beside the 115 MHz grade (`133 MHz grade`_). It was signed off
+by two runs in a clean checkout of commit 8cc2921, placed beside the locked
+limits, with an empty build folder and an empty HOME.
+
+* Run signoff-7 is ``make -j3 THREADS=8 signoff``. It rebuilt release 1.0
+  from the RTL, release 1.1 by the ECO on that database and the grade from the
+  1.1 sources, each to its filled GDS and views, ran the six sign-off
+  configurations (the three main runs side by side, then the three density
+  runs) and the project's own checks on all three layouts. The target took
+  82 minutes.
+* Run release-4 is ``signoff run signoff/cir_tracker_133.toml --release`` on
+  the same build.
+
+The final DEFs of all three releases in signoff-7 are the same files as
+those of runs signoff-6 (1.0 and 1.1) and g133-2 (the grade), and the LEF and
+Liberty views that it built equal those committed in ``views/``. A first
+attempt of the same run at commit c4750de was stopped after its layouts: the
+make call that builds the grade inherited an empty skew plan from the parent
+make, and the grade's clock tree stage then ended at -0.018 ns, as in run
+g133-1. Commit 8cc2921, at which both runs were made, sets the plan
+outright. The commits after it change documents and generated run records
+only. The post-route path report of the grade
+(``runs/post_route_paths_133.rst``) and its sustained record
+(``runs/sustained_run_133.rst``, run sustained-133-1) were generated in the
+same checkout on the layout and parasitics of signoff-7.
+
+The verdicts of the sign-off calls are listed below.
+
+==============  ==========================  ==================================================
+Run             Configuration               Verdict
+==============  ==========================  ==================================================
+signoff-7       cir_tracker                 SIGNOFF PASS, 31 passed, frozen, levels and
+                                            faults not applicable
+signoff-7       cir_tracker_density         SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+signoff-7       cir_tracker_eco             SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+signoff-7       cir_tracker_eco_density     SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+signoff-7       cir_tracker_133             SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+signoff-7       cir_tracker_133_density     SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+release-4       cir_tracker_133, release    SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+==============  ==========================  ==================================================
+
+The grade's configuration in signoff-7 printed these lines, among others::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 168 s
+    PASS  frozen       4 of 4 items passed, 202 s
+    PASS  mutants      2 of 2 items passed, 915 s
+    PASS  drc          3 of 3 items passed, 1862 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cir_tracker_133: 32 passed; not applicable: levels, faults
+
+The main figures of the grade in signoff-7 are listed below beside release
+1.1's, and ``runs/signoff.csv`` holds them.
+
+==============================  ===================  ===================
+Figure                          Release 1.1          Release 1.2
+==============================  ===================  ===================
+Clock periods, clk and aclk     8.695, 17.39 ns      7.5, 15.0 ns
+Setup, worst (func, slow)       +1.164 ns            +0.141 ns
+Hold, worst (func, fast)        +0.054 ns            +0.047 ns
+Cells, buffers and ties aside   25,386               25,820
+Power, workload, typical        29.439 mW            34.162 mW
+IR drop, VDD and VSS            0.917, 0.969 mV      1.06, 0.70 mV
+Sweep, latency, missed          837, 8,502, 0        837, 8,502, 0
+Coverage, lines and branches    100%, 99.0%          100%, 99.0%
+Mutants, all and control        26 of 30, 19 of 20   26 of 30, 19 of 20
+==============================  ===================  ===================
+
+``make signoff`` then ran the project's own checks on each release's layout,
+and each passed: for the grade, the feed-point fragment equals the one
+regenerated from its final DEF, its pass-through pin table equals 1.1's, its
+views agree with its layout and with its sign-off run's port slacks within
+0.087 ns below and 0.045 ns above, the floorplan and scan targets hold, and
+every chain of its netlist shifts at 40 ns with no wrong or unknown bit. The
+grade's RTL is 1.1's, whose four-state runs are among release 1.1's checks.
+
+The release run left the kit's extra rules out of DRC, as for any release of
+over 10,000 cells::
+
+    PASS  drc          3 of 3 items passed, 1221 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS cir_tracker_133: 32 passed; not applicable: levels, faults
+
+The grade's second bench (the own-rate workload and two LATENCY_MAX clears)
+is not part of the release run, and the density configurations were not run
+with ``--release``.
+
 .. _Latency alarm ECO: eco_latency_alarm.rst
+.. _133 MHz grade: grade_133.rst

@@ -1,21 +1,21 @@
 # Modburyn-CIR
 
 `cir_tracker` is the data-aided channel impulse response tracker of an ATSC
-8-VSB mobile demodulator, hardened flat in IHP SG13G2 at a 115 MHz core clock.
-It buffers each 832-symbol segment of samples and tentative decisions, runs a
-block LMS over 160 taps with 32 lanes, and sends the updated estimate to the
-equalizer once a segment. The block has seven SRAM macros and about 31,000
-standard cells as placed, and a 72-bit pass-through bus crosses it from west
-to east.
+8-VSB mobile demodulator, hardened flat in IHP SG13G2. It buffers each
+832-symbol segment of samples and tentative decisions, runs a block LMS over
+160 taps with 32 lanes, and sends the updated estimate to the equalizer once a
+segment. The block has seven SRAM macros and about 31,900 standard cells as
+routed, and a 72-bit pass-through bus crosses it from west to east. It comes
+in two speed grades with one outline and one pin order: 115 MHz (releases 1.0
+and 1.1) and 133 MHz (release 1.2).
 
-![Routed layout of release 1.1](doc/images/routed_1.1.png)
+![Routed layout of the 133 MHz grade](doc/images/routed_133.png)
 
-The picture shows the routed block of release 1.1 (run signoff-6): decision,
-error and sample memories in two rows along the north and south edges, the
-tap store in the south-east corner, the lanes and tree in the centre band and
-the pass-through corridor at mid-height. It looks as release 1.0 does
-([doc/images/routed.png](doc/images/routed.png)), since the ECO added 386
-cells among 31,634.
+The picture shows the routed 133 MHz grade (run signoff-7): decision, error
+and sample memories in two rows along the north and south edges, the tap
+store in the south-east corner, the lanes and tree in the centre band and the
+pass-through corridor at mid-height. The 115 MHz layouts look the same
+([release 1.0](doc/images/routed.png), [release 1.1](doc/images/routed_1.1.png)).
 
 ## Releases
 
@@ -25,8 +25,9 @@ the release. No tag is part of the repository.
 
 | Release | Commit | Content | Sign-off runs |
 |---|---|---|---|
-| 1.0 | b0172b9 | The block as first signed off | signoff-4 and release-1 at 62903a0, signoff-5 and release-2 at bb87578 |
+| 1.0 | b0172b9 | The block as first signed off, 115 MHz | signoff-4 and release-1 at 62903a0, signoff-5 and release-2 at bb87578 |
 | 1.1 | b61a5a8 | LATENCY_LIMIT and STATUS.LATE, made by an ECO on the routed 1.0 database; hand-off views from sign-off's extraction for both releases | signoff-6 and release-3 at 0f1327c |
+| 1.2 | the commit "Release 1.2" | The 133 MHz speed grade of the 1.1 RTL, built beside the 115 MHz grade | signoff-7 and release-4 at 8cc2921 |
 
 Release 1.1 adds a programmable bound on the update latency and a sticky flag
 that the equalizer's firmware reads in place of polling LATENCY
@@ -37,35 +38,62 @@ testbench and cases are locked as released. The change is held as patches in
 the rebuilt 1.0 database by the ECO stages, with no released cell moved
 ([runs/eco_latency_alarm.rst](runs/eco_latency_alarm.rst)).
 
+Release 1.2 implements the 1.1 RTL again at a 7.5 ns core clock
+([doc/specification.rst](doc/specification.rst), section 12). The update
+latency of 8,502 cycles is then 63.8 us in place of 73.9 us. The grade is a
+setting of the same flow (`make GRADE=133`, built in `build/g133`): one set
+of constraints selects its periods and port budgets, its floorplan and grid
+come from the released scripts, and its pins are copied from the 1.1 view, so
+either grade fits the same place in the chip. The E0 and E1 read ports are
+clocked 0.15 ns early and the sample read registers 0.13 ns late
+([runs/grade_133.rst](runs/grade_133.rst)). The 115 MHz grade stays as
+released, and `make signoff` rebuilds and judges all three releases.
+
 ## Targets and results
 
-Each figure names the run that made it. Run signoff-6 is `make -j2 signoff`
-in a clean checkout of commit 0f1327c: both releases rebuilt to their
-merged, filled GDS and hand-off views, all four sign-off configurations in
-both modes at every corner, and the project's own checks on both layouts. Run
-release-3 is `signoff run signoff/cir_tracker_eco.toml --release` on the
-same build. Release 1.0's figures are those of run signoff-4.
+Each figure names the run that made it. Run signoff-7 is `make -j3 signoff`
+in a clean checkout of commit 8cc2921: all three releases rebuilt to their
+merged, filled GDS and hand-off views, all six sign-off configurations in both
+modes at every corner, and the project's own checks on all three layouts. Run
+release-4 is `signoff run signoff/cir_tracker_133.toml --release` on the same
+build. Release 1.1's figures are those of run signoff-6 at 0f1327c, and
+release 1.0's those of signoff-4 at 62903a0; signoff-7 repeated both on the
+same final DEFs. The grade's limits are those of 1.1 but for its clocks
+(7.5 ns and 15 ns) and port budgets (3.02, 3.76, 4.06 and 6.73 ns).
 
-| Target | Limit | Release 1.1 | Release 1.0 |
-|---|---|---|---|
-| Setup, both modes, every corner, routed | 0 | +1.164 ns (func, slow) | +1.164 ns (func, slow) |
-| Hold, both modes, every corner, routed | 0 | +0.054 ns (func, fast) | +0.049 ns (func, fast) |
-| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 31,882 routed without fill | 29,875 at placement, 31,634 routed without fill |
-| Die area | 2,526,455 um2 (goal set at RTL freeze) | 2,526,454 um2 | 2,526,454 um2 |
-| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | 837 |
-| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 | 8,502 |
-| Missed updates in the sustained run | 0 | 0 | 0 (8 segments, 8 updates) |
-| RTL coverage | 90% of lines and of branches | 100%, 99.0% | 100%, 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) |
-| Static IR drop, fed at the chip grid | 3% per rail | 0.076% VDD, 0.081% VSS | 0.077% VDD, 0.081% VSS |
-| DRC (main and extra rules), LVS | clean | clean | clean |
-| Density rules of the kit | every layer the block owns | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
-| Router violations, antenna | 0 | 0, 0 | 0, 0 |
-| Power (workload, typical corner) | none | 29.4 mW | 29.4 mW |
-| ECO: released logic cells moved | 0 (goal of 1.1) | 0 | n/a |
-| ECO: cells added | 390 (goal of 1.1, planned 386) | 386 | n/a |
-| ECO: nets rerouted | 850 (goal of 1.1, 749 planned and neighbours) | 827 | n/a |
-| View check, model port slack against sign-off's | both ways, 0.087 ns | passed | passed in signoff-6, on views rebuilt from sign-off's extraction |
+| Target | Limit | Release 1.2, 133 MHz | Release 1.1, 115 MHz | Release 1.0, 115 MHz |
+|---|---|---|---|---|
+| Setup, both modes, every corner, routed | 0 | +0.141 ns (func, slow) | +1.164 ns (func, slow) | +1.164 ns (func, slow) |
+| Hold, both modes, every corner, routed | 0 | +0.047 ns (func, fast) | +0.054 ns (func, fast) | +0.049 ns (func, fast) |
+| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 30,290 at placement, 31,906 routed without fill | 31,882 routed without fill | 29,875 at placement, 31,634 routed without fill |
+| Cells at synthesis | none | 26,682 | 26,379 | 26,306 |
+| Die area | 2,526,455 um2 (goal set at RTL freeze) | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 |
+| Utilization, final | 46% planned | 46.9% | 46.8% | 46.6% |
+| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | 837 | 837 |
+| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 (63.8 us); 8,440 (63.3 us) at the own rate | 8,502 (73.9 us) | 8,502 |
+| Missed updates in the sustained run | 0 | 0 | 0 | 0 (8 segments, 8 updates) |
+| RTL coverage | 90% of lines and of branches | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) |
+| Static IR drop, fed at the chip grid | 3% per rail | 0.088% VDD, 0.058% VSS | 0.076% VDD, 0.081% VSS | 0.077% VDD, 0.081% VSS |
+| DRC (main and extra rules), LVS | clean | clean | clean | clean |
+| Density rules of the kit | every layer the block owns | every rule passed but TopMetal2's global density (the chip's), run signoff-7 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
+| Router violations, antenna | 0 | 0, 0 | 0, 0 | 0, 0 |
+| Power (typical corner) | none | 34.16 mW locked workload (upper bound), 31.22 mW at the own rate | 29.4 mW | 29.4 mW |
+| Footprint against 1.1 (ports, pins, pin order, outline) | unchanged | unchanged | n/a | n/a |
+| ECO: released logic cells moved | 0 (goal of 1.1) | n/a | 0 | n/a |
+| ECO: cells added | 390 (goal of 1.1, planned 386) | n/a | 386 | n/a |
+| ECO: nets rerouted | 850 (goal of 1.1, 749 planned and neighbours) | n/a | 827 | n/a |
+| View check, model port slack against sign-off's | 1.0, 1.1: 0.087 ns both ways; 1.2: 0.087 ns below, 0.045 ns above | passed | passed | passed in signoff-6, on views rebuilt from sign-off's extraction |
+
+The grade's sustained figures come from run sustained-133-1
+([runs/sustained_run_133.rst](runs/sustained_run_133.rst)): the locked
+workload streams at 10.69 cycles a symbol, 16% faster than the ATSC rate at
+133 MHz, so its latency and power are upper bounds, and the own-rate run at
+12.39 cycles a symbol gives the figures that the equalizer sees. The own-rate
+run belongs to the grade's second bench, which sign-off runs in its coverage
+and mutants checks and not at a release. With the metal fill counted as
+grounded metal (its upper bound), the grade keeps +0.185 ns setup and
++0.040 ns hold ([runs/grade_133.rst](runs/grade_133.rst), section 6).
 
 Release 1.1's ECO added 386 cells (292 from the cone patch with 30 flip-flops,
 4 clock leaf, 5 scan enable, 3 reset, 9 slew and 73 hold buffers), removed 138
@@ -73,7 +101,9 @@ released gates, resized and moved none, and rerouted 827 nets. The
 `aclk` scan chain grew from 70 to 97 flip-flops and one `clk` chain from 654
 to 657. The supply nets' special wiring is identical to 1.0's.
 
-The runs are recorded in [runs/](runs/index.rst): the ECO in
+The runs are recorded in [runs/](runs/index.rst): the 133 MHz grade in
+[runs/grade_133.rst](runs/grade_133.rst) with its paths in
+[runs/post_route_paths_133.rst](runs/post_route_paths_133.rst), the ECO in
 [runs/eco_latency_alarm.rst](runs/eco_latency_alarm.rst), the releases with
 excerpts of the sign-off reports in [runs/release.rst](runs/release.rst), the
 clock gating in [runs/clock_gating.rst](runs/clock_gating.rst), the scan enable
@@ -81,29 +111,30 @@ tree in [runs/scan_enable.rst](runs/scan_enable.rst), the IR drop at the chip
 grid in [runs/ir_drop.rst](runs/ir_drop.rst), the fill in
 [runs/density_fill.rst](runs/density_fill.rst), the sustained run in
 [runs/sustained_run.rst](runs/sustained_run.rst) and the worst post-route
-paths in [runs/post_route_paths.rst](runs/post_route_paths.rst). The sign-off
-figures of all four configurations are recorded in
+paths of 1.0 in [runs/post_route_paths.rst](runs/post_route_paths.rst). The
+sign-off figures of all six configurations are recorded in
 [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-Both releases are signed off. In run signoff-6 the main configuration of each
-release ended with SIGNOFF PASS (31 checks for 1.0; 32 for 1.1, the frozen
-comparison with 1.0 among them), each density configuration with SIGNOFF OPEN
-on its one pending row, and every project check of `make signoff` passed on
-both layouts. Run release-3 passed the release bars for 1.1. Release 1.0's own
-verdict stands in runs signoff-4 and release-1 (SIGNOFF PASS at 62903a0), and
-signoff-6 repeated it on the same final DEF with the views rebuilt from
-sign-off's extraction.
+All three releases are signed off. In run signoff-7 the main configuration of
+each release ended with SIGNOFF PASS (31 checks for 1.0; 32 for 1.1, the
+frozen comparison with 1.0 among them; 32 for the grade, the frozen
+comparison with 1.1's footprint among them), each density configuration
+with SIGNOFF OPEN on its one pending row, and every project check of
+`make signoff` passed on all three layouts. Run release-4 passed the release
+bars for the grade, and runs release-3 and release-1 did for 1.1 and 1.0.
 
 Each release's density configuration (`signoff/cir_tracker_density.toml`,
-`signoff/cir_tracker_eco_density.toml`) runs the same checks with the kit's
-density rules added. Its one open item, listed in `signoff/pending`, is the
-global density of TopMetal2 (rule TM2.c, 0% against 25%), because TopMetal2
-belongs to the chip's grid and the block draws nothing on it.
+`signoff/cir_tracker_eco_density.toml`, `signoff/cir_tracker_133_density.toml`)
+runs the same checks with the kit's density rules added. Its one open item,
+listed in `signoff/pending`, is the global density of TopMetal2 (rule TM2.c,
+0% against 25%), because TopMetal2 belongs to the chip's grid and the block
+draws nothing on it.
 
 The RTL was frozen at commit 41e9f9f (declared in 6973e00). It changed once
-before release 1.0, and release 1.1 changes it by patch.
+before release 1.0, release 1.1 changes it by patch, and release 1.2 builds the
+1.1 RTL unchanged.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -113,23 +144,33 @@ before release 1.0, and release 1.1 changes it by patch.
 Not covered by the sign-off, or open:
 
 - The fill is drawn into the GDS only, so neither extraction nor the router's
-  check sees it, and the sign-off timing has no fill capacitance.
+  check sees it, and the sign-off timing has no fill capacitance. Its effect
+  on the grade was measured once with the fill as grounded metal (an upper
+  bound); the floating fill itself was not measured.
 - The IR drop feed points are ideal. The chip's TopMetal2 straps and vias are
   not modelled, and the drop is static at the typical corner only.
 - The hand-off SPEFs come from the router's extraction with sign-off's rules,
   cut resistances and RC corners. Their total resistance is within 0.4% of
   sign-off's and their capacitance about 3% higher, and the view check holds
-  the models' port slacks to sign-off's within 0.087 ns both ways
+  the models' port slacks to sign-off's within 0.087 ns both ways for 1.0 and
+  1.1, and within 0.087 ns below and 0.045 ns above for the grade
   ([doc/integration.rst](doc/integration.rst), section 2.4).
 - The `aclk` tree is matched to `clk` at the slow corner only, and hold is
-  thin at the fast corner (+0.054 ns in 1.1, +0.049 ns in 1.0).
-- The rtl check settles 2 of about 15,500 compare points (`u_tree.root_sum`
-  bits) by 20,000 random cycles, not by proof. `make equiv` and `make
-  eco-equiv` prove the final netlists.
-- Five mutants survive in both releases, with no effect at the ports that the
-  specification defines ([runs/mutants.rst](runs/mutants.rst)); the bar is
-  met with no margin at seed 1 (26 of 30). No mutant in the logic of 1.1
-  survived.
+  thin at the fast corner (+0.047 ns in 1.2, +0.054 ns in 1.1, +0.049 ns in
+  1.0).
+- The rtl check settles 2 (1.0, 1.1) and 10 (1.2) of about 15,500 compare
+  points (`u_tree.root_sum` bits) by 20,000 random cycles, not by proof.
+  `make equiv`, `make eco-equiv` and `make GRADE=133 equiv` prove the final
+  netlists.
+- Five mutants survive at seed 1 in all releases, with no effect at the ports
+  that the specification defines ([runs/mutants.rst](runs/mutants.rst)); the
+  bar is met with no margin (26 of 30). No mutant in the logic of 1.1
+  survived at seed 1. The grade's second bench catches the one that the 1.1
+  bench left alive at seed 3 (a second LATENCY_MAX clear with no write
+  between), but that bench does not count at a release.
+- The SRAM model has no timing arc between the two ports of E0 and E1, so the
+  grade's read clock ahead of its write clock is not timed against a write of
+  the same word; the RTL never reads and writes one word in one cycle.
 - A shared `aclk` and `clk` edge shows its documented outcome in the
   testbench only with both clocks driven at one time, because the RTL has no
   clock-to-output delay. Run `latency_collide` does that, and
@@ -143,10 +184,14 @@ Not covered by the sign-off, or open:
 
 ## Using the repository
 
-The test command, which CI runs, checks both releases:
+The test command, which CI runs, checks all three releases:
 
     signoff run signoff/cir_tracker.toml --only lock,design,bench,mutants,coverage
     make eco-source && signoff run signoff/cir_tracker_eco.toml --only lock,design,bench,mutants,coverage
+    make grade-bench && signoff run signoff/cir_tracker_133.toml --only lock,design,bench,coverage
+
+The flow's targets build the 115 MHz grade by default and the 133 MHz grade
+with `GRADE=133` (for example `make GRADE=133 place`), in `build/g133`.
 
 The `signoff` command is the project's sign-off and a tool the project needs;
 only SIGNOFF PASS from a whole run is signed off. Synthesis, layout,
@@ -177,25 +222,32 @@ simulation and equivalence run through the tools listed in
 | `make views-1.0`, `make views-1.1` | Copies the built LEF and Liberty views into views/ |
 | `make check-views-1.0`, `make check-views-1.1` | Holds each release's views to its layout and to sign-off's port slacks |
 | `make pin-table` | Writes the pass-through pin table of the integration notes from the LEF |
-| `make paths` | Writes the post-route report of the reduction tree, the reads and the broadcast |
-| `make sustained` | Writes the sustained-run record from sign-off's bench and power runs |
-| `make signoff` | Rebuilds both releases to GDS and views, runs the four sign-off configurations and the project's own checks on both layouts |
+| `make paths` | Writes the post-route report of the reduction tree, the reads and the broadcast (with `GRADE=133`, every group of the grade) |
+| `make GRADE=133 groups` | Worst setup and hold slack of every path group on a placed or clock-tree database (`GROUPS_DB`) |
+| `make GRADE=133 fill-effect` | Extracts and times the grade with and without its metal fill |
+| `make grade-bench` | Copies the 1.1 bench and cases and adds the grade's own runs from grade133/cases.patch |
+| `make sustained`, `make sustained-133` | Writes the sustained-run record of 1.0, and of the grade for both workloads, from sign-off's bench and power runs |
+| `make handoff-1.2 views-1.2 check-views-1.2` | The grade's hand-off views, their copy into views/1.2 and their check (with `GRADE=133`) |
+| `make signoff` | Rebuilds all three releases to GDS and views, runs the six sign-off configurations and the project's own checks on all three layouts (`GRADES=115` or `GRADES=133` selects one grade) |
 | `python3 model/gen_cases.py` | Regenerates the 1.0 test cases in tests/cases from the reference model |
-| `python3 model/cases_patch.py` | Regenerates eco/cases.patch from the model at release 1.1 |
+| `python3 model/cases_patch.py` | Regenerates eco/cases.patch from the model at release 1.1 (`--release 1.2`: grade133/cases.patch) |
 
 `build/` holds every result and is never committed. `.ci/run` runs the test
-command of both releases, the four-state runs, the flow through placement
-with its gates, the early sign-off, the gated-share report and the floorplan
-check, then the 1.0 layout to its final views and filled GDS, equivalence of
-the final netlist, the scan check, the scan shift simulation, the scan enable
-report, and the feed-point and pin-table comparisons, and for release 1.1 the
-synthesis proof, the cone patch check and its proof, the frozen table check
-and the ECO's placement. The flow's gates, the floorplan check, the scan
-check, the scan shift simulation, the feed-point generator, the cone patch
-check and the frozen table check are each also run on planted faults and must
-catch them. The whole sign-off run is not part of CI: `make -j2 signoff` took
-69 minutes on eight threads a run for both releases, and
-`make RECORD=1 signoff` also writes runs/signoff.csv.
+command of all three releases, the four-state runs, the flow through
+placement with its gates, the early sign-off, the gated-share report and the
+floorplan check, then the 1.0 layout to its final views and filled GDS,
+equivalence of the final netlist, the scan check, the scan shift simulation,
+the scan enable report, and the feed-point and pin-table comparisons, for
+release 1.1 the synthesis proof, the cone patch check and its proof, the
+frozen table check and the ECO's placement, and for the 133 MHz grade its
+synthesis, placement with the flow's gates, floorplan check, early sign-off
+and the proof of its placed netlist. The flow's gates, the floorplan check,
+the scan check, the scan shift simulation, the feed-point generator, the cone
+patch check and the frozen table check are each also run on planted faults
+and must catch them. The whole sign-off run is not part of CI: `make -j3
+signoff` took 82 minutes on eight threads a run for all three
+releases (run signoff-7), and `make RECORD=1 signoff` also writes
+runs/signoff.csv.
 
 ## Documents
 
