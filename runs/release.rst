@@ -15,7 +15,7 @@ Release  Commit              Runs
 1.0      b0172b9             signoff-4 and release-1 at 62903a0, signoff-5 and
                              release-2 at bb87578 (sections 1 to 5)
 1.1      b61a5a8             signoff-6 and release-3 at 0f1327c (section 6)
-1.2      "Release 1.2"       signoff-7 and release-4 at 8cc2921 (section 7)
+1.2      9e1b514             signoff-7 and release-4 at 8cc2921 (section 7)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,
