@@ -146,3 +146,71 @@ eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST)
 	$(call equiv_prepare,$(ECO_EQUIV_FOLDER),tools/eqcheck_place.yaml,--remove-port scan_out,$(ECO_RTL_FILES),$(ECO_SYNTH_DIR))
 	tclsh tools/drop_outputs.tcl $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_FOLDER)/in/netlist.v $(TOP) scan_out
 	$(call equiv_run,$(ECO_EQUIV_FOLDER))
+
+# ------------------------------------------------------------------------------
+# Power estimate before routing
+# ------------------------------------------------------------------------------
+
+POWER_DIR = $(BUILD)/power
+
+# The workload run of the 1.1 bench at RTL, as sign-off runs it, dumps the
+# ports alone. REVISION=lp runs the patched 1.3 sources into a dump of its own,
+# which must equal the 1.1 dump at the ports.
+WORKLOAD_DESIGN ?= $(if $(filter lp,$(REVISION)),lp/design.json,eco/design.json)
+WORKLOAD_SOURCE  = $(if $(filter lp,$(REVISION)),$(BUILD)/lp/source,$(ECO_BUILD)/source)
+WORKLOAD_VCD    ?= $(POWER_DIR)/workload_ports$(if $(filter lp,$(REVISION)),_lp).vcd
+WORKLOAD_PERIOD ?= 8.695
+
+workload_key = $(patsubst build/%,$(BUILD)/%,$(shell python3 -c \
+    'import json; design = json.load(open("$(WORKLOAD_DESIGN)")); print(" ".join($(1)))'))
+
+WORKLOAD_RTL   ?= $(call workload_key,design["files"])
+WORKLOAD_BENCH ?= $(call workload_key,design["bench"]["files"])
+WORKLOAD_CASES ?= $(call workload_key,design["bench"]["data"])
+SRAM_MODELS     = $(KIT)/sg13g2_sram/verilog
+WORKLOAD_FILES  = $(WORKLOAD_RTL) $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+                  $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+                  $(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v) \
+                  $(wildcard $(WORKLOAD_SOURCE)/tb/cells/*.v) $(WORKLOAD_BENCH) tools/workload_ports.sv
+
+$(WORKLOAD_VCD:.vcd=.md5): FORCE $(WORKLOAD_SOURCE)/.patched
+	$(if $(filter 115,$(GRADE)),,$(error workload-vcd runs the 115 MHz bench only))
+	$(call content_stamp,$(WORKLOAD_FILES) $(sort $(shell find $(WORKLOAD_CASES) -type f)) tools/workload_vcd.sh,$(WORKLOAD_PERIOD))
+
+$(WORKLOAD_VCD): $(WORKLOAD_VCD:.vcd=.md5)
+	SIM="$(SIM)" PERIOD_NS=$(WORKLOAD_PERIOD) tools/workload_vcd.sh $@ $(WORKLOAD_FILES)
+
+# Both dumps must hold the same port values after their date and version
+# lines. WORKLOAD_MATCH names the two dumps.
+WORKLOAD_MATCH ?= $(POWER_DIR)/workload_ports.vcd $(POWER_DIR)/workload_ports_lp.vcd
+
+workload-vcd-match:
+	@for dump in $(WORKLOAD_MATCH); do test -s $$dump || { echo "workload-vcd-match: no $$dump"; exit 1; }; done
+	@set -- $(WORKLOAD_MATCH); \
+	    if [ "$$(sed 1,2d $$1 | md5sum)" = "$$(sed 1,2d $$2 | md5sum)" ]; then \
+	        echo "workload-vcd-match: $$1 and $$2 hold the same port values"; \
+	    else \
+	        echo "workload-vcd-match: $$1 and $$2 differ at the ports"; exit 1; \
+	    fi
+
+# The estimate reads a stage's database as it stands and never rebuilds it,
+# at the typical corner of sign-off's power check.
+ESTIMATE_DB         ?= $(CTS_DIR)/$(TOP).odb
+ESTIMATE_NAME       ?= $(subst /,_,$(patsubst $(BUILD)/%/$(TOP).odb,%,$(ESTIMATE_DB)))
+ESTIMATE_DIR        ?= $(POWER_DIR)/$(ESTIMATE_NAME)
+CELL_LIB_TYPICAL     = $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIBS_TYPICAL    = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
+
+.PHONY: workload-vcd workload-vcd-match power-estimate
+
+workload-vcd: $(WORKLOAD_VCD)
+
+power-estimate: $(WORKLOAD_VCD)
+	@test -s $(ESTIMATE_DB) || { echo "power-estimate: no database $(ESTIMATE_DB)"; exit 1; }
+	@rm -rf $(ESTIMATE_DIR) && mkdir -p $(ESTIMATE_DIR)
+	DB_IN=$(ESTIMATE_DB) SDC_FILE=$(FUNC_SDC) SHIFT_SDC_FILE=$(SHIFT_SDC) \
+	    CELL_LIB_TYPICAL=$(CELL_LIB_TYPICAL) SRAM_LIBS_TYPICAL="$(SRAM_LIBS_TYPICAL)" \
+	    WORKLOAD_VCD=$(WORKLOAD_VCD) ESTIMATE_DIR=$(ESTIMATE_DIR) \
+	    $(PNR) tools/power_estimate.tcl > $(ESTIMATE_DIR)/estimate.log 2>&1 \
+	    || { tail -n 30 $(ESTIMATE_DIR)/estimate.log; exit 1; }
+	@cat $(ESTIMATE_DIR)/summary.txt
