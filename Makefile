@@ -20,13 +20,27 @@ TOP := cir_tracker
 # the grade from SPEED_GRADE.
 GRADE ?= 115
 
-ifeq ($(GRADE),115)
+# REVISION selects a revision of the 115 MHz grade. lp is release 1.3, the
+# low-power revision, built by the same scripts from the 1.1 source with
+# lp/rtl.patch applied to a copy, in a folder of its own, with the pins of the
+# 1.1 view.
+REVISION ?=
+
+ifeq ($(GRADE)$(REVISION),115)
 GRADE_BUILD   = $(BUILD)
 GRADE_DESIGN  = design.json
 GRADE_CONFIG  = signoff/$(TOP).toml
 GRADE_SUFFIX  =
 PIN_LEF       =
-else ifeq ($(GRADE),133)
+else ifeq ($(GRADE)$(REVISION),115lp)
+GRADE_BUILD   = $(BUILD)/lp
+GRADE_DESIGN  = lp/design.json
+GRADE_CONFIG  = signoff/$(TOP)_lp.toml
+GRADE_SUFFIX  = _lp
+PIN_LEF       = views/1.1/$(TOP).lef
+CTS_BUFFERS     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER = sg13g2_buf_8
+else ifeq ($(GRADE)$(REVISION),133)
 GRADE_BUILD   = $(BUILD)/g133
 GRADE_DESIGN  = grade133/design.json
 GRADE_CONFIG  = signoff/$(TOP)_133.toml
@@ -34,11 +48,11 @@ GRADE_SUFFIX  = _133
 PIN_LEF       = views/1.1/$(TOP).lef
 SKEW_PLAN     = sram_read_early sample_read_late
 else
-$(error GRADE is 115 or 133, not $(GRADE))
+$(error GRADE is 115 or 133 and REVISION is empty or lp for GRADE=115, not $(GRADE) and $(REVISION))
 endif
 SPEED_GRADE = $(GRADE)
 
-export THREADS SPEED_GRADE
+export THREADS SPEED_GRADE REVISION
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -116,9 +130,12 @@ include flow/flow.mk
 ECO_BUILD = $(BUILD)/r1.1
 
 include flow/eco_netlist.mk
-ifeq ($(GRADE),115)
+ifeq ($(GRADE)$(REVISION),115)
 include flow/eco_layout.mk
 endif
+
+# Release 1.3 is synthesized from the 1.1 source with its own patch
+include flow/lp_source.mk
 
 # The 133 MHz grade is synthesized from the patched sources of release 1.1.
 ifeq ($(GRADE),133)
@@ -185,7 +202,7 @@ PATHS_RUN       ?=
 PATHS_COMMIT    ?= $(shell git describe --always --dirty --abbrev=7)
 PATHS_DIR        = $(GRADE_BUILD)/paths
 PATHS_REPORT     = runs/post_route_paths$(GRADE_SUFFIX).rst
-PATHS_GROUPS     = $(if $(GRADE_SUFFIX),all,tree)
+PATHS_GROUPS     = $(if $(REVISION),lp,$(if $(GRADE_SUFFIX),all,tree))
 PATHS_FIRST      = $(if $(GRADE_SUFFIX),quadrant,tree)
 PATHS_FIRST_KEY  = $(if $(GRADE_SUFFIX),QUADRANT,TREE)
 
@@ -293,24 +310,28 @@ power-sources-fails:
 .PHONY: sustained sustained-fails
 
 # The bench's runs, then the power check, which simulates the workload run
-# again on the final netlist in build/final, so run make final first.
-# SUSTAINED_BEFORE may name the output folder of an earlier run to compare
-# with, and SUSTAINED_BEFORE_LABEL then says what that run was.
-SUSTAINED_OUT           = $(BUILD)/signoff/sustained
-SUSTAINED_REPORT        = runs/sustained_run.rst
-SUSTAINED_RUN          ?= sustained-1
+# again on the final netlist in build/final, so run make final first. With
+# REVISION=lp the record is release 1.3's, from its configuration and its
+# final netlist in build/lp/final. SUSTAINED_BEFORE may name the output folder
+# of an earlier run to compare with, and SUSTAINED_BEFORE_LABEL then says what
+# that run was.
+REVISION_SUFFIX         = $(REVISION:%=_%)
+SUSTAINED_CONFIG        = signoff/$(TOP)$(REVISION_SUFFIX).toml
+SUSTAINED_OUT           = $(BUILD)/signoff/sustained$(REVISION_SUFFIX)
+SUSTAINED_REPORT        = runs/sustained_run$(REVISION_SUFFIX).rst
+SUSTAINED_RUN          ?= sustained$(REVISION:%=-%)-1
 SUSTAINED_COMMIT       ?= $(shell git describe --always --dirty --abbrev=7)
 SUSTAINED_BEFORE       ?=
 SUSTAINED_BEFORE_LABEL ?=
 
 sustained:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,power --out $(SUSTAINED_OUT) -j $(THREADS)
+	signoff run $(SUSTAINED_CONFIG) --only lock,design,bench,power --out $(SUSTAINED_OUT) -j $(THREADS)
 	python3 scripts/sustained_report.py --dir $(SUSTAINED_OUT) --run $(SUSTAINED_RUN) \
 	    --commit $(SUSTAINED_COMMIT) --output $(SUSTAINED_REPORT) \
 	    $(if $(SUSTAINED_BEFORE),--before $(SUSTAINED_BEFORE) --before-label "$(SUSTAINED_BEFORE_LABEL)")
 
 SUSTAINED_FILES     = report.json bench/run.test=workload.log activity/run.log activity/activity.tcl
-SUSTAINED_FAILS_DIR = $(BUILD)/sustained/fails
+SUSTAINED_FAILS_DIR = $(BUILD)/sustained$(REVISION_SUFFIX)/fails
 
 # $(call sustained_fault,NAME,MESSAGE) passes when the generator rejects the
 # copy NAME of the run with MESSAGE.
@@ -368,12 +389,22 @@ include flow/handoff.mk
 # ------------------------------------------------------------------------------
 
 # The sign-off configurations read the layouts from build/, so these targets
-# run with the default BUILD and GRADE. GRADES selects the grades that make
-# signoff rebuilds and judges: 115 (releases 1.0 and 1.1) and 133 (release
-# 1.2). RECORD=1 also writes runs/signoff.csv.
-GRADES       ?= 115 133
+# run with the default BUILD, GRADE and REVISION. RELEASES selects the
+# releases that make signoff rebuilds and judges, all four by default (for
+# example RELEASES=1.3 while release 1.3 alone is worked on). RECORD=1 also
+# writes runs/signoff.csv.
+RELEASES     ?= 1.0 1.1 1.2 1.3
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
+
+ifneq ($(filter-out $(HANDOFF_RELEASES),$(RELEASES)),)
+$(error RELEASES holds $(HANDOFF_RELEASES) at most, not $(RELEASES))
+endif
+ifneq ($(filter signoff,$(MAKECMDGOALS)),)
+ifneq ($(GRADE)$(REVISION),115)
+$(error make signoff runs with the default GRADE and REVISION)
+endif
+endif
 
 # The kit's density rules run in a second configuration of each release with
 # the same limits and settings. TopMetal2 belongs to the chip grid, so those
@@ -391,8 +422,9 @@ ECO_DENSITY_CONFIG  = signoff/$(TOP)_eco_density.toml
 ECO_DENSITY_OUT     = $(BUILD)/signoff/$(TOP)_eco_density
 ECO_DENSITY_LOG     = $(BUILD)/signoff_eco_density.log
 
-# Release 1.2 is the 133 MHz grade, judged by its own configurations, which
-# compare its footprint with the 1.1 final DEF.
+# Release 1.2 is the 133 MHz grade, and release 1.3 the low-power revision of
+# the 115 MHz grade. Each is judged by its own configurations, which compare
+# its footprint with the 1.1 final DEF.
 G133_SIGNOFF_CONFIG = signoff/$(TOP)_133.toml
 G133_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)_133
 G133_SIGNOFF_LOG    = $(BUILD)/signoff_133.log
@@ -400,20 +432,37 @@ G133_DENSITY_CONFIG = signoff/$(TOP)_133_density.toml
 G133_DENSITY_OUT    = $(BUILD)/signoff/$(TOP)_133_density
 G133_DENSITY_LOG    = $(BUILD)/signoff_133_density.log
 
+LP_SIGNOFF_CONFIG   = signoff/$(TOP)_lp.toml
+LP_SIGNOFF_OUT      = $(BUILD)/signoff/$(TOP)_lp
+LP_SIGNOFF_LOG      = $(BUILD)/signoff_lp.log
+LP_DENSITY_CONFIG   = signoff/$(TOP)_lp_density.toml
+LP_DENSITY_OUT      = $(BUILD)/signoff/$(TOP)_lp_density
+LP_DENSITY_LOG      = $(BUILD)/signoff_lp_density.log
+
 RELEASE_1.0_INPUTS = $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_DIR_1.0)/MANIFEST.csv
 RELEASE_1.1_INPUTS = $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) \
                      $(ECO_SOURCE_DONE) $(FINAL_DEF) $(HANDOFF_DIR_1.1)/MANIFEST.csv
 
-# The grade's files are built by a make call of their own with GRADE=133. Its
-# footprint is compared with the 1.1 final layout.
-.PHONY: release-1.2-inputs grade-inputs
+# The files of releases 1.2 and 1.3 are built by make calls of their own, with
+# GRADE=133 and REVISION=lp, which start at once beside the 1.0 layout. The
+# 1.1 sources and the grade's bench are made here first, and those calls take
+# their stamps as they stand, so that two calls at once never rewrite them.
+# The sign-off runs compare both footprints with the 1.1 final layout, and
+# release 1.3 also runs the grade's bench.
+.PHONY: release-1.2-inputs release-1.3-inputs grade-inputs
 
-release-1.2-inputs: $(ECO_FINAL_DEF)
-	$(MAKE) --no-print-directory GRADE=133 grade-inputs
+SHARED_STAMPS = $(ECO_BUILD)/source.md5 $(BUILD)/g133/bench.md5
 
-GRADE_INPUTS = $(GRADE_BENCH_DONE) $(HANDOFF_DIR_1.2)/MANIFEST.csv
+release-1.2-inputs: $(ECO_SOURCE_DONE) $(GRADE_BENCH_DONE)
+	$(MAKE) --no-print-directory GRADE=133 $(addprefix -o ,$(SHARED_STAMPS)) grade-inputs
 
-grade-inputs: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PLACE_DEF) $(GRADE_INPUTS)
+release-1.3-inputs: $(ECO_SOURCE_DONE) $(GRADE_BENCH_DONE)
+	$(MAKE) --no-print-directory REVISION=lp $(addprefix -o ,$(SHARED_STAMPS)) grade-inputs
+
+GRADE_INPUTS_133   = $(GRADE_BENCH_DONE) $(HANDOFF_DIR_1.2)/MANIFEST.csv
+GRADE_INPUTS_115lp = $(LP_SOURCE_DONE) $(HANDOFF_DIR_1.3)/MANIFEST.csv
+
+grade-inputs: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PLACE_DEF) $(GRADE_INPUTS_$(GRADE)$(REVISION))
 
 # $(call signoff_run,CONFIG,OUT,LOG) runs one configuration and leaves its log
 # and exit status, which the signoff target judges.
@@ -423,34 +472,67 @@ define signoff_run
 endef
 
 .PHONY: signoff-main signoff-density signoff-eco signoff-eco-density signoff-133 signoff-133-density
+.PHONY: signoff-lp signoff-lp-density
 
-# Under make -j3 the three main runs go side by side, and each density run
-# follows its release's main run. With RECORD=1 the runs follow one another,
-# so that no two write runs/signoff.csv at once.
-RECORD_AFTER = $(if $(filter 1,$(RECORD)),$(1))
-
+# Under make -j4 the four main runs go side by side, and each density run
+# follows its release's main run.
 signoff-main: $(RELEASE_1.0_INPUTS)
 	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/signoff.log)
 
-signoff-eco: $(RELEASE_1.1_INPUTS) $(call RECORD_AFTER,signoff-main)
+signoff-eco: $(RELEASE_1.1_INPUTS)
 	$(call signoff_run,$(ECO_SIGNOFF_CONFIG),$(ECO_SIGNOFF_OUT),$(ECO_SIGNOFF_LOG))
 
-signoff-density: $(RELEASE_1.0_INPUTS) $(if $(filter 1,$(RECORD)),signoff-eco,signoff-main)
+signoff-density: $(RELEASE_1.0_INPUTS) signoff-main
 	$(call signoff_run,$(DENSITY_CONFIG),$(DENSITY_OUT),$(DENSITY_LOG))
 
-signoff-eco-density: $(RELEASE_1.1_INPUTS) $(if $(filter 1,$(RECORD)),signoff-density,signoff-eco)
+signoff-eco-density: $(RELEASE_1.1_INPUTS) signoff-eco
 	$(call signoff_run,$(ECO_DENSITY_CONFIG),$(ECO_DENSITY_OUT),$(ECO_DENSITY_LOG))
 
-signoff-133: release-1.2-inputs $(call RECORD_AFTER,$(if $(filter 115,$(GRADES)),signoff-eco-density))
+signoff-133: release-1.2-inputs $(ECO_FINAL_DEF)
 	$(call signoff_run,$(G133_SIGNOFF_CONFIG),$(G133_SIGNOFF_OUT),$(G133_SIGNOFF_LOG))
 
-signoff-133-density: release-1.2-inputs signoff-133
+signoff-133-density: release-1.2-inputs $(ECO_FINAL_DEF) signoff-133
 	$(call signoff_run,$(G133_DENSITY_CONFIG),$(G133_DENSITY_OUT),$(G133_DENSITY_LOG))
 
+signoff-lp: release-1.3-inputs $(ECO_FINAL_DEF)
+	$(call signoff_run,$(LP_SIGNOFF_CONFIG),$(LP_SIGNOFF_OUT),$(LP_SIGNOFF_LOG))
+
+signoff-lp-density: release-1.3-inputs $(ECO_FINAL_DEF) signoff-lp
+	$(call signoff_run,$(LP_DENSITY_CONFIG),$(LP_DENSITY_OUT),$(LP_DENSITY_LOG))
+
+# Each release's runs, and its make call for the project's own checks
+SIGNOFF_RUNS_1.0 = signoff-main signoff-density
+SIGNOFF_RUNS_1.1 = signoff-eco signoff-eco-density
+SIGNOFF_RUNS_1.2 = signoff-133 signoff-133-density
+SIGNOFF_RUNS_1.3 = signoff-lp signoff-lp-density
+
+SIGNOFF_LOG_1.0  = $(BUILD)/signoff.log
+SIGNOFF_LOG_1.1  = $(ECO_SIGNOFF_LOG)
+SIGNOFF_LOG_1.2  = $(G133_SIGNOFF_LOG)
+SIGNOFF_LOG_1.3  = $(LP_SIGNOFF_LOG)
+DENSITY_LOG_1.0  = $(DENSITY_LOG)
+DENSITY_LOG_1.1  = $(ECO_DENSITY_LOG)
+DENSITY_LOG_1.2  = $(G133_DENSITY_LOG)
+DENSITY_LOG_1.3  = $(LP_DENSITY_LOG)
+
+CHECKS_MAKE_1.2  = GRADE=133
+CHECKS_MAKE_1.3  = REVISION=lp
+
+# With RECORD=1 the selected runs follow one another in this order, so that
+# no two write runs/signoff.csv at once.
+RECORD_ORDER = signoff-main signoff-eco signoff-density signoff-eco-density \
+               signoff-133 signoff-133-density signoff-lp signoff-lp-density
+RECORD_RUNS  = $(filter $(foreach release,$(RELEASES),$(SIGNOFF_RUNS_$(release))),$(RECORD_ORDER))
+
+ifeq ($(RECORD),1)
+$(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(RECORD_RUNS)),$(RECORD_RUNS)),$(addprefix :,$(RECORD_RUNS)))),\
+    $(eval $(pair)))
+endif
+
 # The project's own checks of each release's final layout and views. Those of
-# the grade run in make calls with GRADE=133, where the layout targets name
-# the grade's files. The grade's RTL is 1.1's, whose four-state runs are
-# release 1.1's checks.
+# releases 1.2 and 1.3 run in make calls of their own, where the layout
+# targets name that release's files. The grade's RTL is 1.1's, whose
+# four-state runs are release 1.1's checks.
 RELEASE_1.0_CHECKS = power-sources-check pin-table-check check-views-1.0 check-floorplan \
                      "check-scan SCAN_DEF=$(FINAL_DEF)" "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" fourstate
 RELEASE_1.1_CHECKS = "power-sources-check POWER_DEF=$(ECO_FINAL_DEF)" \
@@ -459,6 +541,9 @@ RELEASE_1.1_CHECKS = "power-sources-check POWER_DEF=$(ECO_FINAL_DEF)" \
                      "scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)" eco-fourstate eco-frozen-check
 RELEASE_1.2_CHECKS = power-sources-check "pin-table-check HANDOFF_LEF=$(HANDOFF_DIR_1.2)/$(TOP).lef" \
                      check-views-1.2 check-floorplan check-scan scan-shift
+RELEASE_1.3_CHECKS = "power-sources-check POWER_DEF=$(LAYOUT_DIR_1.3)/$(TOP).def" \
+                     "pin-table-check HANDOFF_LEF=$(HANDOFF_DIR_1.3)/$(TOP).lef" \
+                     check-views-1.3 check-floorplan check-scan scan-shift lp-fourstate
 
 # $(call signoff_verdict,LOG,NAME) fails NAME unless the run ended with SIGNOFF
 # PASS, and $(call density_verdict,LOG,NAME) unless it ended OPEN on TM2.c alone.
@@ -475,32 +560,18 @@ release_checks = for check in $(3); do \
         $(MAKE) --no-print-directory $(2) $$check || failed="$$failed $(1):$${check%% *}"; \
     done
 
-SIGNOFF_RUNS_115 = signoff-main signoff-density signoff-eco signoff-eco-density
-SIGNOFF_RUNS_133 = signoff-133 signoff-133-density
-SIGNOFF_LOGS_115 = $(BUILD)/signoff.log $(DENSITY_LOG) $(ECO_SIGNOFF_LOG) $(ECO_DENSITY_LOG)
-SIGNOFF_LOGS_133 = $(G133_SIGNOFF_LOG) $(G133_DENSITY_LOG)
-
-# Each grade is rebuilt to GDS and its hand-off views: 1.0 from its frozen
-# scripts, 1.1 by the ECO on that database, and the 133 MHz grade by the same
-# flow from the 1.1 source. All sign-off runs of the selected grades follow,
-# then the project's own checks on each final layout and its views. Every step
-# runs, and the target fails if any of them failed.
-signoff: $(foreach grade,$(GRADES),$(SIGNOFF_RUNS_$(grade)))
-	$(if $(filter-out 115 133,$(GRADES)),$(error GRADES holds 115 and 133 at most))
-	$(if $(filter 115,$(GRADE)),,$(error make signoff runs with GRADE=115, the default))
+# Each release is rebuilt to GDS and its hand-off views: 1.0 from its frozen
+# scripts, 1.1 by the ECO on that database, and releases 1.2 and 1.3 by the
+# same flow from the 1.1 source. All sign-off runs of the selected releases
+# follow, then the project's own checks on each final layout and its views.
+# Every step runs, and the target fails if any of them failed.
+signoff: $(foreach release,$(RELEASES),$(SIGNOFF_RUNS_$(release)))
 	@failed=""; \
-	$(if $(filter 115,$(GRADES)), \
-	    $(call signoff_verdict,$(BUILD)/signoff.log,signoff-1.0); \
-	    $(call density_verdict,$(DENSITY_LOG),density-1.0); \
-	    $(call signoff_verdict,$(ECO_SIGNOFF_LOG),signoff-1.1); \
-	    $(call density_verdict,$(ECO_DENSITY_LOG),density-1.1); \
-	    $(call release_checks,1.0,,$(RELEASE_1.0_CHECKS)); \
-	    $(call release_checks,1.1,,$(RELEASE_1.1_CHECKS));) \
-	$(if $(filter 133,$(GRADES)), \
-	    $(call signoff_verdict,$(G133_SIGNOFF_LOG),signoff-1.2); \
-	    $(call density_verdict,$(G133_DENSITY_LOG),density-1.2); \
-	    $(call release_checks,1.2,GRADE=133,$(RELEASE_1.2_CHECKS));) \
-	for log in $(foreach grade,$(GRADES),$(SIGNOFF_LOGS_$(grade))); do \
+	$(foreach release,$(RELEASES), \
+	    $(call signoff_verdict,$(SIGNOFF_LOG_$(release)),signoff-$(release)); \
+	    $(call density_verdict,$(DENSITY_LOG_$(release)),density-$(release)); \
+	    $(call release_checks,$(release),$(CHECKS_MAKE_$(release)),$(RELEASE_$(release)_CHECKS));) \
+	for log in $(foreach release,$(RELEASES),$(SIGNOFF_LOG_$(release)) $(DENSITY_LOG_$(release))); do \
 	    echo "$$log: $$(grep -E '^SIGNOFF ' $$log || echo 'no verdict')"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -1457,3 +1457,163 @@ built by the same script on the same outline, so the feed points of section
 same 456 VDD and 416 VSS points. The check of the feed points against the
 grade's final layout (``make GRADE=133 power-sources-check``) passed in run
 signoff-7.
+
+13 Release 1.3: low-power revision
+==================================
+
+13.1 Purpose
+------------
+
+The tracker serves a mobile demodulator, whose power budget it must meet.
+Release 1.3 is a low-power revision of the 115 MHz block. It has the function,
+registers, memories, ports, outline, pins, pin order, port budgets and cycles
+at the ports of release 1.1, so it replaces 1.1 in the chip with no change
+around it. Its total power on the locked workload (``+test=workload``) at the
+typical corner must be at most 26.5 mW, 10% below the 29.44 mW of release 1.1
+(run signoff-6). Sweep cycles, update latency and missed updates stay at
+837, 8,502 and 0.
+
+Release 1.3 is built from the 1.1 RTL with a patch of its own, by the same
+flow, as a new layout. It is signed off by the configurations
+``cir_tracker_lp`` and ``cir_tracker_lp_density``, which hold the limits of
+the 115 MHz block and compare the ports, pins, pin order and outline with the
+final layout of release 1.1. Releases 1.0, 1.1 and 1.2 stay as released.
+
+13.2 Where the power goes
+-------------------------
+
+Sign-off's power check divides the 29.44 mW of release 1.1's final layout
+into the clock network (5.99 mW), the flip-flops (15.40 mW), the logic
+(6.27 mW) and the SRAMs (1.79 mW), in run profile-1.1. The flip-flops take
+most of it, and a flip-flop that stops clocking saves only about 2.5 uW of
+its own with up to 3 uW of tree, so no single bank gives the 2.94 mW needed.
+Release 1.3 therefore stops work whose result is discarded in several places,
+as listed in section 13.3, and reworks the clock tree and the cell sizes in
+the layout. The profile by unit, class and clock branch, and the saving of
+each step, are given in the run record *Power Recovery*.
+
+13.3 Gated and held banks
+-------------------------
+
+Release 1.3 adds the gates and hold conditions in the table below. Each
+stops a bank, or the logic behind it, in cycles in which its value is not
+used. A held bank keeps its last value, and the reason why that value is not
+read is given with each. Every new gate is a ``clock_gate`` wrapper, so it
+takes ``scan_en`` as its test enable and stays open while its domain is in
+reset (section 6.3).
+
+==================  =====  ===========================  ============================================
+Bank                Gates  Opens (or passes) when        Held value unused because
+==================  =====  ===========================  ============================================
+Tree inputs         none   The group's product          A gradient product reaches only the
+(8 lane groups,            registers hold a product of  quadrant sums, and the root never adds a
+20 bits a lane)            a prediction sweep           quadrant sum of a gradient sweep
+Quadrant sums       4      The symbol that the          The root loads only for a valid symbol
+(88 flip-flops)            quadrant sums take next is   of a prediction sweep, whose quadrant sums
+                           a valid symbol of a          were loaded in the cycle before
+                           prediction sweep
+Error broadcast,    1      The E read data registers    The lanes multiply the error only under
+root (12)                  hold the data of an error    ``CTL_GRAD``, in gradient sweeps, and every
+                           read                         error read of a gradient sweep reaches the
+                                                        lanes in the same cycle as before
+Error broadcast,    4, 8   One and two cycles after     As for the root, one and two stages later
+quadrant (48) and          the root loads
+group (96)
+Read data at the    7      The cycle after a read of    The macro's output changes only on a read,
+macro pins                 its macro (S0, S1, D0, D1,   so the held value is the one that the
+(152)                      E0, E1, T)                   register would load without the gate
+==================  =====  ===========================  ============================================
+
+The tree inputs are held by a flag in each lane group that loads the group's
+``CTL_GRAD`` control bit on the group's decision clock, together with the
+product registers. While the flag is set, the group's products and their
+negative flags reach the tree as zeros, so the four quadrant trees and the
+wires from the lanes to the center do not toggle during the gradient sweeps
+(about 4,160 of 8,890 cycles). The flag marks exactly the products that were
+formed from the error operand. The lane's own accumulator still takes the
+product itself. A product loaded by a window swap, such as the first one of
+each gradient sweep, is formed from the tap and passes to the tree, where
+the root ignores it as before.
+
+The error broadcast of releases 1.0 to 1.2 also carries the low bits of each
+partial sum read, because the E read data registers serve both reads. In
+release 1.3 the root stage of the broadcast loads only the data of error
+reads, and its quadrant and group stages follow one and two cycles later, so
+the error fan-out to the 32 lanes does not toggle outside the gradient
+sweeps. The control broadcast is read in every cycle of a sweep and drives the
+enables of the lane gates, so it is not gated. The pass-through loads in every
+cycle by function, and the symbol pipeline of the tree carries a valid symbol
+in 8,320 of 8,890 cycles, so neither is gated.
+
+A read data register is clocked in the cycle after its macro's read, which
+is the cycle in which it loads the macro's new output. Between reads the
+macro holds its output, so the gated register holds the same value that the
+ungated one would load. The only difference is before the first read after a
+reset, when the gated register keeps its reset value of zero. No read data is
+used before the read that brings it.
+
+Every new enable is taken from a flip-flop, directly or through two gates
+for the quadrant sums, so that it keeps the margin of the existing enables.
+The gates and holds add 23 flip-flops: the eight hold flags, one copy of each
+macro's registered read enable (7), the error read delayed to the cycle in
+which the E read data registers hold its data (3), and that flag delayed
+once at the root of the broadcast (1) and again in each quadrant (4).
+
+Section 6.3 gives one gate to the registers that share an enable. The
+quadrant sums and the quadrant and group stages of the error broadcast break
+that rule on purpose, with one gate for each quadrant or lane group. Their
+banks lie in different quadrants of the array, and a gate beside each bank
+keeps the clock wire behind it short, since that wire toggles whenever the
+gate is open. Where
+section 13 and sections 6.3 and 9 differ, section 13 holds for release 1.3.
+With these changes the RTL places 93 gates, 91 on ``clk`` and 2 on
+``aclk``. The flip-flops, the gated share, the scan chains and the scan
+enables of release 1.3 at its placement are given in section 13.6.
+
+13.4 Assertions
+---------------
+
+Each gate and hold condition of section 13.3 is checked by assertions in a
+file of its own that is compiled with the RTL in the sign-off bench, coverage
+and mutant runs. For each one, an assertion checks that the held value is not
+used in a cycle in which it is held, and another that its enable is low in
+its unused window. A bank is held in a cycle when it did not load at the edge
+that began that cycle. The windows follow the valid and kind bits of the
+symbol pipeline at the bank's own stage, and not the sweep counter, since the
+stages of two sweeps overlap at each turnaround.
+
+============================  =================================================
+Bank                          Unused window (enable low)
+============================  =================================================
+Tree inputs                   The group's product registers hold a product
+                              formed under ``CTL_GRAD``
+Quadrant sums                 The stage that the sums load from holds no valid
+                              symbol, or a symbol of a gradient sweep
+Error broadcast               The lane controls at the stage show a symbol of
+                              a prediction sweep (``CTL_DEC_SHIFT`` set,
+                              ``CTL_GRAD`` clear)
+Read data registers           The cycle does not follow a read of the macro
+============================  =================================================
+
+An abort can leave up to three error reads in flight, and their data still
+passes the error stages while the lane controls are zero. The lanes do not
+use it, so the window of the error broadcast is the prediction sweeps and not
+every cycle without an error read.
+
+The mutant check elaborates the RTL with its assertions left out and draws
+its mutants from the design alone, so these assertions do not act in mutant
+runs. A gate held open there changes no port, and is either replaced by the
+check's own proof that it changes no output, or counted as a survivor. The
+mutant check runs on the patched RTL at seeds 1 and 2 before layout, and its
+survivors are listed by place in the run record.
+
+13.5 Timing with fill
+---------------------
+
+Setup and hold must stay positive in every mode and corner, and also when
+the metal fill is counted as grounded metal on release 1.3's own routed
+layout. The fill's effect is measured by path group before and after the
+downsizing of section 13.6, and each downsized path keeps a setup slack above
+the effect measured on its group. The enables of the new gates and the
+isolated lane products are groups of their own in that measurement and in the
+post-route path report.

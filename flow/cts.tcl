@@ -25,8 +25,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # which the SRAMs were clocked up to 0.5 ns early to lend their read paths time.
 set tree_options [expr {[info exists ::env(PNR_CTS_OPTIONS)] ? $::env(PNR_CTS_OPTIONS) : ""}]
 clock_tree_synthesis \
-    -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -root_buf sg13g2_buf_16 \
+    -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     {*}$tree_options
 set_propagated_clock [all_clocks]
@@ -89,6 +89,15 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold
 detailed_placement
+
+# A revision that trades spare setup slack for power names the slack that
+# every path must keep in RECOVER_POWER_MARGIN. It stays above the effect of
+# the metal fill, which sign-off's extraction does not see.
+if {$::env(RECOVER_POWER_MARGIN) ne ""} {
+    repair_timing -recover_power 100 -setup_margin $::env(RECOVER_POWER_MARGIN)
+    repair_timing -hold
+    detailed_placement
+}
 check_placement -verbose
 global_connect
 

@@ -31,6 +31,10 @@ SETUP_MARGIN      ?= 0.0
 # clock tree: the hold margin applies at the SRAM inputs alone, and the delay
 # cell holds back the aclk tree
 CTS_CLUSTER_SIZE  ?= 8
+TREE_BUFFERS       = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+CTS_BUFFERS       ?= $(TREE_BUFFERS)
+CTS_ROOT_BUFFER   ?= sg13g2_buf_16
+RECOVER_POWER_MARGIN ?=
 HOLD_SLACK_MARGIN ?= 0.1
 CLOCK_DELAY_CELL  ?= sg13g2_buf_2
 
@@ -50,7 +54,7 @@ export TOP FLOW_HOME
 export TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW CELL_LIB_FAST SRAM_LIBS_SLOW SRAM_LIBS_FAST
 export CORE_WIDTH CORE_HEIGHT MACRO_PLACE_HALO MACRO_CHANNEL PASS_CORRIDOR PASS_STAGE_REACH
 export UTILIZATION_PLAN UTILIZATION_SPAN SCAN_CHAINS SCAN_ENABLE_DEPTH PLACE_DENSITY GPL_TIMING_DRIVEN SETUP_MARGIN
-export CTS_CLUSTER_SIZE HOLD_SLACK_MARGIN CLOCK_DELAY_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+export CTS_CLUSTER_SIZE CTS_BUFFERS CTS_ROOT_BUFFER RECOVER_POWER_MARGIN HOLD_SLACK_MARGIN CLOCK_DELAY_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 export SPEED_GRADE PIN_LEF SKEW_PLAN
 
 OPENROAD ?= openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -88,12 +92,17 @@ SRAM_GDS       = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 LAYER_MAP      = $(PLATFORM)/sg13g2.map
 PYTHON_EXE    ?= python3
 
-FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_PLACE_HALO) $(PASS_CORRIDOR) $(PASS_STAGE_REACH) GRADE=$(GRADE)
-PLACE_SETTINGS     = $(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SETUP_MARGIN) GRADE=$(GRADE)
+FLOORPLAN_SETTINGS = $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_PLACE_HALO) $(PASS_CORRIDOR) $(PASS_STAGE_REACH) GRADE=$(GRADE)$(REVISION)
+PLACE_SETTINGS     = $(SCAN_CHAINS) $(PLACE_DENSITY) $(GPL_TIMING_DRIVEN) $(SETUP_MARGIN) GRADE=$(GRADE)$(REVISION)
 CTS_SETTINGS       = $(CTS_CLUSTER_SIZE) $(HOLD_SLACK_MARGIN) $(CLOCK_DELAY_CELL) $(PNR_STAGE_SETUP) $(PNR_CTS_OPTIONS) \
-                     GRADE=$(GRADE) SKEW_PLAN=$(SKEW_PLAN)
+                     GRADE=$(GRADE)$(REVISION) SKEW_PLAN=$(SKEW_PLAN)$(TREE_SETTINGS)
+
+# The tree's buffers and the power recovery enter the stamp only where they
+# differ from the released settings, so that no released stage is redone.
+TREE_SETTINGS = $(if $(RECOVER_POWER_MARGIN)$(subst $(TREE_BUFFERS),,$(CTS_BUFFERS))$(subst sg13g2_buf_16,,$(CTS_ROOT_BUFFER)), \
+                CTS_BUFFERS=$(CTS_BUFFERS) CTS_ROOT_BUFFER=$(CTS_ROOT_BUFFER) RECOVER_POWER_MARGIN=$(RECOVER_POWER_MARGIN))
 ROUTE_SETTINGS     = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(HOLD_SLACK_MARGIN) $(PNR_STAGE_SETUP) \
-                     GRADE=$(GRADE)
+                     GRADE=$(GRADE)$(REVISION)
 TIMED_SCRIPTS      = flow/setup.tcl flow/modes.tcl flow/margins.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 # $(call layout_stage,SCRIPT,DATABASE IN,FOLDER) runs one stage of the router
@@ -153,7 +162,7 @@ $(ECO_DIR)/$(TOP).odb: $(ECO_DIR)/inputs.md5 $(ROUTE_DIR)/$(TOP).odb
 	@grep '^eco:' $(ECO_DIR)/stage.log
 
 $(FINAL_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/setup.tcl flow/modes.tcl flow/final.tcl flow/clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC),GRADE=$(GRADE))
+	$(call content_stamp,flow/setup.tcl flow/modes.tcl flow/final.tcl flow/clock_tree.tcl $(FUNC_SDC) $(SHIFT_SDC),GRADE=$(GRADE)$(REVISION))
 
 $(FINAL_DIR)/$(TOP).odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.md5 $(ECO_DIR)/$(TOP).odb
 	$(call layout_stage,flow/final.tcl,$(ECO_DIR)/$(TOP).odb,$(FINAL_DIR))

@@ -12,7 +12,7 @@
 # the sign-off run, with its slack check, whose port slacks the models must
 # give. SPEED_GRADE is the grade whose constraints the models are written and
 # checked with, whatever GRADE the call builds.
-RELEASES = 1.0 1.1 1.2
+HANDOFF_RELEASES = 1.0 1.1 1.2 1.3
 
 LAYOUT_DIR_1.0      = $(BUILD)/final
 LAYOUT_GDS_1.0      = $(BUILD)/gds/$(TOP).gds
@@ -38,10 +38,19 @@ VIEWS_DIR_1.2       = views/1.2
 VIEWS_SIGNOFF_1.2  ?= $(BUILD)/signoff/$(TOP)_133
 SPEED_GRADE_1.2     = 133
 
-# With two grades of the block, the manifest of release 1.2 also names the
-# release, its speed grade and the clocks of its mode func constraints. The
-# manifests of 1.0 and 1.1 keep the form in which they were released.
+LAYOUT_DIR_1.3      = $(BUILD)/lp/final
+LAYOUT_GDS_1.3      = $(BUILD)/lp/gds/$(TOP).gds
+EXTRACT_DIR_1.3     = $(BUILD)/lp/extract
+HANDOFF_DIR_1.3     = $(BUILD)/lp/handoff
+VIEWS_DIR_1.3       = views/1.3
+VIEWS_SIGNOFF_1.3  ?= $(BUILD)/signoff/$(TOP)_lp
+SPEED_GRADE_1.3     = 115
+
+# With two grades of the block, the manifests from release 1.2 on also name
+# the release, its speed grade and the clocks of its mode func constraints.
+# The manifests of 1.0 and 1.1 keep the form in which they were released.
 MANIFEST_GRADE_1.2  = 133 MHz
+MANIFEST_GRADE_1.3  = 115 MHz
 
 # ------------------------------------------------------------------------------
 # View check bounds
@@ -62,6 +71,15 @@ MANIFEST_GRADE_1.2  = 133 MHz
 # below and 0.045 ns above. 1% of 7.5 ns, 0.075 ns, would leave 0.008 ns over
 # the 1.0 layout's difference.
 VIEWS_BOUNDS_1.2    = 0.087 0.045
+
+# Release 1.3 is a new layout at 115 MHz, so its bounds are set as the
+# grade's were, over the four layouts measured so far: 1.0, 1.1, the grade's
+# final layout (0.042 ns below, 0.020 ns above) and a routed build of the 1.3
+# flow from the unchanged 1.1 RTL (0.040 ns below at axi_araddr[7], 0.031 ns
+# above at the hold of pt_out[47], both at the slow corner). With 0.020 ns
+# over the largest, rounded up to 5 ps, that gives 0.087 ns below, as for
+# 1.0 and 1.1, and 0.055 ns above.
+VIEWS_BOUNDS_1.3    = 0.087 0.055
 
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 STA            ?= sta -no_init -no_splash -threads $(THREADS) -exit
@@ -172,7 +190,7 @@ check-views-fails-$(1): $(addprefix $(HANDOFF_DIR_$(1))/$(TOP),.lef _slow.lib _f
 
 endef
 
-$(foreach release,$(RELEASES),$(eval $(call handoff_release,$(release))))
+$(foreach release,$(HANDOFF_RELEASES),$(eval $(call handoff_release,$(release))))
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -180,7 +198,7 @@ $(foreach release,$(RELEASES),$(eval $(call handoff_release,$(release))))
 
 .PHONY: handoff check-views pin-table pin-table-check
 
-handoff: $(addprefix handoff-,$(RELEASES))
+handoff: $(addprefix handoff-,$(HANDOFF_RELEASES))
 
 # make signoff judges the release 1.0 layout, and runs its view check by this
 # name.

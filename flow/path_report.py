@@ -66,6 +66,16 @@ GROUP_SETS = {
     },
 }
 
+GROUP_SETS["lp"] = {
+    **GROUP_SETS["all"],
+    "new_gates": ("Enables of release 1.3's gates", "new gate enable",
+                  "any register into the GATE pins of the gates that release 1.3 adds: quadrant "
+                  "sums, error broadcast stages and read data registers"),
+    "held_products": ("Held lane products", "held product",
+                      "the hold flags of the lane groups, through the product isolation, into "
+                      "the quadrant sum registers"),
+}
+
 ORDINALS = ["first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth", "ninth",
             "tenth", "eleventh", "twelfth"]
 NUMBERS = ["no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten",

@@ -256,6 +256,24 @@ set group_sets {
         }
     }
 }
+# Release 1.3 adds the enables of its new gates and the products that pass
+# the hold flags of the lane groups.
+dict set group_sets lp [concat [dict get $group_sets all] {
+    new_gates {
+        {to   {pin:u_tree.g_quad*u_gate_quad*/GATE pin:u_tree.u_gate_e0_q*/GATE
+               pin:u_tree.u_gate_e1_q*/GATE pin:u_broadcast.u_gate_err_root*/GATE
+               pin:u_broadcast.g_quad*u_gate_err_quad*/GATE
+               pin:u_broadcast.g_quad*u_gate_err_group*/GATE
+               pin:u_capture.u_gate_s0_q*/GATE pin:u_capture.u_gate_s1_q*/GATE
+               pin:u_capture.u_gate_d0_q*/GATE pin:u_capture.u_gate_d1_q*/GATE
+               pin:u_update.u_gate_t_q*/GATE}}
+    }
+    held_products {
+        {from {u_lanes.tree_hold*}
+         to   {u_tree.quad_sum*}}
+    }
+}]
+
 if {![dict exists $group_sets $group_set]} {
     error "path_report: no group set named '$group_set'"
 }

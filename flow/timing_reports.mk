@@ -16,7 +16,7 @@
 # the first clock-tree layout of the 133 MHz grade).
 GROUPS_DB   ?= $(CTS_DIR)/$(TOP).odb
 GROUPS_DIR  ?= $(GRADE_BUILD)/groups
-GROUPS_SET  ?= all
+GROUPS_SET  ?= $(if $(REVISION),lp,all)
 
 GROUPS_READ  = $(if $(filter %.odb,$(GROUPS_DB)),PATHS_DB=$(GROUPS_DB) $(PNR),PATHS_DEF=$(GROUPS_DB) $(OPENROAD))
 
@@ -70,7 +70,7 @@ define fill_variant
 	@for corner in slow fast; do \
 	    mkdir -p $(FILL_EFFECT_DIR)/$(1)/$$corner; \
 	    PATHS_CORNER=$$corner PATHS_DEF=$(2) PATHS_SPEF=$(FILL_EFFECT_DIR)/$(1)/$$corner.spef \
-	        PATHS_GROUPS=all PATHS_DIR=$(FILL_EFFECT_DIR)/$(1)/$$corner SDC_FILE=$(FUNC_SDC) \
+	        PATHS_GROUPS=$(GROUPS_SET) PATHS_DIR=$(FILL_EFFECT_DIR)/$(1)/$$corner SDC_FILE=$(FUNC_SDC) \
 	        $(OPENROAD) flow/path_report.tcl > $(FILL_EFFECT_DIR)/$(1)/$$corner/paths.log 2>&1 \
 	        || { tail -n 20 $(FILL_EFFECT_DIR)/$(1)/$$corner/paths.log; exit 1; }; \
 	done
