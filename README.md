@@ -76,7 +76,7 @@ same final DEFs. The grade's limits are those of 1.1 but for its clocks
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) |
 | Static IR drop, fed at the chip grid | 3% per rail | 0.088% VDD, 0.058% VSS | 0.076% VDD, 0.081% VSS | 0.077% VDD, 0.081% VSS |
 | DRC (main and extra rules), LVS | clean | clean | clean | clean |
-| Density rules of the kit | every layer the block owns | every rule passed but TopMetal2's global density (the chip's), run signoff-7 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
+| Density rules of the kit | every layer the block owns | Activ 36.3%, Metal1 to Metal5 41.7 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's), run record-1.2 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
 | Router violations, antenna | 0 | 0, 0 | 0, 0 | 0, 0 |
 | Power (typical corner) | none | 34.16 mW locked workload (upper bound), 31.22 mW at the own rate | 29.4 mW | 29.4 mW |
 | Footprint against 1.1 (ports, pins, pin order, outline) | unchanged | unchanged | n/a | n/a |
