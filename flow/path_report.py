@@ -67,6 +67,7 @@ GROUP_SETS = {
 }
 
 GROUP_SETS["lp"] = {
+    "tree": GROUP_SETS["tree"]["tree"],
     **GROUP_SETS["all"],
     "new_gates": ("Enables of release 1.3's gates", "new gate enable",
                   "any register into the GATE pins of the gates that release 1.3 adds: quadrant "
@@ -77,9 +78,9 @@ GROUP_SETS["lp"] = {
 }
 
 ORDINALS = ["first", "second", "third", "fourth", "fifth", "sixth", "seventh", "eighth", "ninth",
-            "tenth", "eleventh", "twelfth"]
+            "tenth", "eleventh", "twelfth", "thirteenth", "fourteenth", "fifteenth", "sixteenth"]
 NUMBERS = ["no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten",
-           "eleven", "twelve"]
+           "eleven", "twelve", "thirteen", "fourteen", "fifteen", "sixteen"]
 
 
 class ReportError(Exception):

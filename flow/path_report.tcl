@@ -256,9 +256,10 @@ set group_sets {
         }
     }
 }
-# Release 1.3 adds the enables of its new gates and the products that pass
-# the hold flags of the lane groups.
-dict set group_sets lp [concat [dict get $group_sets all] {
+# Release 1.3 reports the tree of release 1.1's report, every group of the
+# grade's, the enables of its new gates and the products that pass the hold
+# flags of the lane groups.
+dict set group_sets lp [concat [lrange [dict get $group_sets tree] 0 1] [dict get $group_sets all] {
     new_gates {
         {to   {pin:u_tree.g_quad*u_gate_quad*/GATE pin:u_tree.u_gate_e0_q*/GATE
                pin:u_tree.u_gate_e1_q*/GATE pin:u_broadcast.u_gate_err_root*/GATE

@@ -645,6 +645,21 @@ def comparison_section(number, before, after, label):
              lambda value: f"{value:.4f}"),
          row("Clock gate enabled share", lambda data: mean(data["activity"]["gates"]),
              lambda value: f"{100 * value:.2f}%")])
+
+    # Activity by unit, before and after
+    units = sorted(set(before["activity"]["units"]) | set(after["activity"]["units"]),
+                   key=lambda name: -len(after["activity"]["units"].get(name, [[], []])[0]))
+
+    def unit_cells(data, unit):
+        flops, gates = data["activity"]["units"].get(unit, [[], []])
+        return [f"{len(flops):,}", f"{mean(flops):.3f}" if flops else "", str(len(gates)),
+                f"{100 * mean(gates):.1f}%" if gates else ""]
+
+    lines += paragraph("The activity by unit of both runs is listed below, before and after.")
+    lines += table(["Unit", "Flip-flops", "Toggle rate", "Gates", "Enabled", "Flip-flops",
+                    "Toggle rate", "Gates", "Enabled"],
+                   [[UNIT_NAMES.get(unit, f"``{unit}``")] + unit_cells(before, unit)
+                    + unit_cells(after, unit) for unit in units])
     return lines
 
 
