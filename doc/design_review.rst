@@ -612,3 +612,81 @@ outcome.
 |                            | about in proportion, and 0.058% on VSS, which did not  |                      |
 |                            | grow.                                                  |                      |
 +----------------------------+--------------------------------------------------------+----------------------+
+
+7 Release 1.3 power recovery
+============================
+
+The plan of the low-power revision (*CIR Tracker Specification*, section 13)
+was reviewed twice in the same way as the plan. The plan of the work was
+reviewed before any step was built, with findings R36 to R40, which it
+carries. The description of the RTL change in section 13 was then reviewed
+before the RTL was written, with findings R41 to R45. The runs named in the
+last column are recorded in the run record *Power Recovery*.
+
++------+------------------------------------+----------+------------------------------------+--------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none            | Covered by         |
++======+====================================+==========+====================================+====================+
+| R36  | The first target of 25.0 mW needed | High     | The target is 26.5 mW, 10% below   | Profile-1.1 and    |
+|      | 4.44 mW from measures that give    |          | 1.1, with the tree's work in       | the table of steps |
+|      | about 1.3 mW. A flip-flop that     |          | gradient sweeps added, and the     | (sections 2 and    |
+|      | stops clocking saves at most about |          | profile of 1.1 sizes each step     | 3), sign-off's     |
+|      | 5.3 uW.                            |          | before it is built.                | power check        |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R37  | The lane already selects its       | Medium   | The lane groups hold their         | Tree power 3.30 to |
+|      | operand ahead of the multiplier,   |          | products from the tree in          | 2.30 mW (lp-2);    |
+|      | so isolating it saves nothing. The |          | gradient sweeps, and the quadrant  | assertion that the |
+|      | waste is in the quadrant trees and |          | sums are gated.                    | root sum never     |
+|      | ``quad_sum``, whose result the     |          |                                    | loads in a         |
+|      | root discards in gradient sweeps.  |          |                                    | gradient sweep     |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R38  | ``ctrl_group`` drives the lane     | Medium   | Only the error bits of the         | Gating report by   |
+|      | gates' enables in every sweep, and |          | broadcast and the read data        | unit (section 4);  |
+|      | the symbol pipeline idles in at    |          | registers are gated. The control   | enabled shares in  |
+|      | most 565 of 8,890 cycles.          |          | broadcast and the pipeline are     | run sustained-lp-1 |
+|      |                                    |          | not.                               |                    |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R39  | The only fill measurement was of   | Medium   | The fill's effect is measured on   | Fill effect on     |
+|      | 1.2's layout, and downsizing and   |          | 1.3's routed layout by group,      | lp-2 and on the    |
+|      | new gate enables could take more   |          | before and after downsizing.       | downsized lp-3     |
+|      | than it.                           |          |                                    | (section 5)        |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R40  | A power-only gate held open        | Medium   | Each new enable has an assertion   | Mutants at seeds 1 |
+|      | changes no port, and the mutant    |          | that it is low in its unused       | and 2 on the       |
+|      | bar is met with no margin.         |          | window, and the mutant check runs  | patched RTL        |
+|      |                                    |          | at two seeds before layout.        | (section 6)        |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R41  | The mutant check reads the RTL     | High     | Section 13.4 states it. The        | Mutants at seeds 1 |
+|      | without assertions and the bench   |          | assertions act in the bench and    | and 2; 23 faulted  |
+|      | may not reach inside, so a gate    |          | coverage runs, each was seen to    | copies of the RTL  |
+|      | held open survives unless the      |          | fail on a fault, and survivors are | (section 6)        |
+|      | check's own proof replaces it.     |          | listed by place.                   |                    |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R42  | Section 13 left out the target of  | Medium   | Section 13.5 states it, and the    | Fill effect with   |
+|      | positive slack with the fill and   |          | new enables and the held products  | the groups new     |
+|      | the rule for downsized paths.      |          | are groups of their own.           | gate enables and   |
+|      |                                    |          |                                    | held products      |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R43  | Windows given by sweep put correct | Low      | The windows follow the valid and   | Assertion file on  |
+|      | enables inside them: stage 7 still |          | kind bits at each bank's stage,    | the workload and   |
+|      | carries sweep 4's last symbols in  |          | and a bank is held when it did not | the stall runs     |
+|      | sweep 5, and a window swap forms a |          | load at the edge that began the    |                    |
+|      | product from the tap.              |          | cycle.                             |                    |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R44  | Sections 6.3 and 9 contradict      | Low      | Section 13 holds for 1.3, breaks   | Gating report;     |
+|      | section 13, which breaks the rule  |          | the rule on purpose with its       | scan check on the  |
+|      | of one gate per enable and gives   |          | reason, and section 13.6 gives     | final layout       |
+|      | no counts for 1.3.                 |          | 1.3's counts.                      |                    |
++------+------------------------------------+----------+------------------------------------+--------------------+
+| R45  | The power split came from 1.0's    | Low      | Section 13.2 quotes 1.1's own      | Run profile-1.1    |
+|      | record, named no run and added up  |          | profile.                           |                    |
+|      | to 29.5 mW.                        |          |                                    |                    |
++------+------------------------------------+----------+------------------------------------+--------------------+
+
+The RTL review also checked, and found no fault in, the counts of the
+changed banks, the unchanged sweep and latency figures, the tree-input flag
+at every turnaround, stall and abort that it worked through, the error
+broadcast's timing, the read data registers of all seven macros, scan and
+resets, and the timing of the new enables. The check that tied a lane
+group's flag to the root's load could not be attached, because sign-off's
+RTL readers keep the units apart (section 13.4 of the specification gives
+the two checks that stand in for it).

@@ -31,8 +31,11 @@ LATENCY_LIMIT sees LATE set only when a latency exceeds 8,800 cycles.
 
 Release 1.2 adds a speed grade of the block at 133 MHz with the function,
 registers, ports, pins, pin order, outline and supply pins of release 1.1.
-Either grade takes the same place in the chip. Sections 1 to 7 give the
-115 MHz grade, and section 8 gives what differs for the 133 MHz grade.
+Either grade takes the same place in the chip. Release 1.3 is a low-power
+layout of the 115 MHz block that replaces release 1.1 in the same place, at
+26.13 mW against 29.44 mW. Sections 1 to 7 give the 115 MHz grade, section 8
+gives what differs for the 133 MHz grade, and section 9 what differs for
+release 1.3.
 
 The figures in these notes come from run int-1 unless another run is named.
 Run int-1 is a sign-off run on the routed layout of the clock-gated design
@@ -685,8 +688,82 @@ corner and +0.047 ns of hold slack at the fast corner. The scan shift
 simulation of the grade's routed netlist passed in run signoff-7, with every
 chain shifted at 40 ns and no wrong or unknown bit.
 
-9 Open items
-============
+9 Low-power revision (release 1.3)
+==================================
+
+9.1 Place in the chip
+---------------------
+
+Release 1.3 is a low-power layout of the 115 MHz block (*CIR Tracker
+Specification*, section 13), and it replaces release 1.1 in the same place
+with no change around it. Its function, registers and cycles at the ports,
+clocks, port budgets, die, pins with their layers and positions, pin order,
+supply pins and TopMetal2 keep-out are those of release 1.1, so sections 1 to
+7 hold for it. Its pins are copied shape for shape from the 1.1 abstract, and
+its sign-off compares its ports, pins, pin order and outline with the 1.1
+final layout. ``make pin-table-check`` holds the pass-through pin table of
+section 3.2 to its built abstract. Its cells, wires, clock trees, scan chains
+and parasitics are its own, so its netlist, SPEFs and timing models belong to
+it alone.
+
+9.2 Power and IR drop
+---------------------
+
+The power on the locked workload at the typical corner is 26.13 mW, against
+29.44 mW in release 1.1 (run record-1.3). By class it is 4.88 mW in the clock
+network, 13.93 mW in flip-flops, 5.53 mW in logic and 1.79 mW in the SRAMs.
+The static drop of the same run, fed at the 456 VDD and 416 VSS points of
+section 6, is listed below.
+
+======  ================  ======================
+Net     Worst drop        Worst at (um)
+======  ================  ======================
+VDD     0.085% (1.02 mV)  1,984.3, 582.1
+VSS     0.060% (0.71 mV)  626.4, 608.8
+======  ================  ======================
+
+The worst point on VDD lies at the east core edge beside the pass-through's
+output buffers, as in the 133 MHz grade, and on VSS at a repeater of the
+pass-through hop. ``make REVISION=lp power-sources-check`` holds the feed
+points to the release's own final layout.
+
+9.3 Clocks and views
+--------------------
+
+The clock trees of release 1.3 use smaller buffers, so its insertion delay
+is longer than that of release 1.1. In the final stage of run lp-2 the mean
+arrival at the flip-flops is 1.751 ns for ``clk`` and 1.728 ns for ``aclk``
+at the slow corner (1.562 and 1.617 ns in 1.1), and 0.741 and 0.735 ns at the
+fast corner. The port registers lie within 0.064 ns of the mean of their
+clock, and at the boundary registers ``aclk`` arrives 0.111 to 0.421 ns after
+``clk`` at the slow corner and 0.129 to 0.439 ns at the fast corner, the
+window of section 4 included. The timing models carry these delays, so a
+chip that times the block from its views needs no other change.
+
+``make handoff-1.3`` builds the views of section 2.1 into
+``build/lp/handoff/``, and ``make views-1.3`` copies the abstract and timing
+models into ``views/1.3/``. The manifest names release 1.3 and the 115 MHz
+clocks. ``make check-views-1.3`` holds the views to the release's final
+layout and to the port slacks of its sign-off run, within 0.087 ns below and
+0.055 ns above. Each bound is 0.020 ns over the largest difference seen on
+the final layouts of 1.0, 1.1 and 1.2 and a first layout of the 1.1 RTL by
+the release's flow, rounded up to 5 ps. The views of run lp-2, checked
+against the sign-off of run record-1.3, read port slacks up to 0.041 ns below
+sign-off's and up to 0.035 ns above, both at ``pt_out[38]`` at the slow
+corner (setup and hold).
+
+9.4 Scan
+--------
+
+The 4,704 flip-flops of release 1.3, 23 more than in 1.1, are stitched by
+location into seven chains of 658 or 659 on ``clk`` and one of 97 on
+``aclk``. ``scan_en`` reaches 4,797 enables (4,704 flip-flops and 93 clock
+gates) through 688 repeaters, 5 deep, and every new gate takes ``scan_en`` as
+its test enable. These figures come from ``make REVISION=lp check-scan`` on
+the final layout of run lp-2, which passed all items.
+
+10 Open items
+=============
 
 The following items remain open at hand-off, each with its reason.
 
@@ -729,3 +806,9 @@ The following items remain open at hand-off, each with its reason.
   ``dec_data[1]`` to its register. The figures at its own rate come from the
   grade's second bench (run sustained-133-1), which sign-off leaves out at a
   release, so they are not sign-off figures (section 8.5).
+* The items above hold for release 1.3 as well, with its own figures
+  (section 9). Its views are held to sign-off's port slacks within 0.087 ns
+  below and 0.055 ns above. Its clock insertion delay is about 0.19 ns longer
+  than that of release 1.1 at the slow corner, which the timing models carry.
+  Its power is that of the locked workload at the ATSC rate, and the new gates
+  save power only in the cycles that section 13 of the specification names.

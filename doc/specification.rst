@@ -1568,7 +1568,7 @@ gate is open. Where
 section 13 and sections 6.3 and 9 differ, section 13 holds for release 1.3.
 With these changes the RTL places 93 gates, 91 on ``clk`` and 2 on
 ``aclk``. The flip-flops, the gated share, the scan chains and the scan
-enables of release 1.3 at its placement are given in section 13.6.
+enables of release 1.3 are given in section 13.6.
 
 13.4 Assertions
 ---------------
@@ -1595,6 +1595,15 @@ Error broadcast               The lane controls at the stage show a symbol of
 Read data registers           The cycle does not follow a read of the macro
 ============================  =================================================
 
+The tree inputs are checked in two parts. The lane array checks that each
+group's flag is set exactly for the products formed under ``CTL_GRAD``, and
+the tree checks that no gradient symbol reaches the root sum. A single check
+that names the lane array and the tree at once cannot be attached, because
+sign-off's RTL readers either keep the units apart or flatten the top. The
+alignment of the two parts, which the pipeline depths of section 4.2 fix, is
+covered by the testbench, whose estimates fail when the quadrant sums load
+one stage early or late.
+
 An abort can leave up to three error reads in flight, and their data still
 passes the error stages while the lane controls are zero. The lanes do not
 use it, so the window of the error broadcast is the prediction sweeps and not
@@ -1617,3 +1626,27 @@ downsizing of section 13.6, and each downsized path keeps a setup slack above
 the effect measured on its group. The enables of the new gates and the
 isolated lane products are groups of their own in that measurement and in the
 post-route path report.
+
+13.6 Clock tree and cell sizes
+------------------------------
+
+The clock tree of release 1.3 is built from ``sg13g2_buf_2``, ``_4`` and
+``_8``, with ``sg13g2_buf_8`` at the root of each tree. Releases 1.0 to 1.2
+also use ``sg13g2_buf_16``, which the tree builder puts at the root of every
+gated branch. A branch behind a gate holds at most 104 flip-flops, which a
+``sg13g2_buf_8`` drives through its leaf buffers with the slew limits met, so
+the larger buffer only adds internal power in each cycle in which its gate is
+open. The clock gates are placed by the placer beside their banks (the
+median distance from a gate to the centroid of its flip-flops is 13 um), so
+no script moves them.
+
+Cells on paths with setup margin are not downsized. Most logic cells are of
+the smallest size already, and a trial that traded the setup margin above
+0.5 ns for power saved nothing that the power check could measure (run
+record *Power Recovery*, section 4).
+
+In the layout of release 1.3, 3,905 of the 4,704 flip-flops (83.0%) are
+clocked through its 93 gates. The flip-flops form seven chains of 658 or 659
+on ``clk`` and one of 97 on ``aclk``, and ``scan_en`` reaches 4,797 enables
+(4,704 flip-flops and 93 gates) through 688 repeaters.
+

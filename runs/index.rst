@@ -50,6 +50,12 @@ g133-signoff  e97ad57  GDS         +0.141   0      +0.047   0.099     0     2.45
 record-1.2    57a0637  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
 signoff-7     8cc2921  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `Release 1.2`_
 release-4     8cc2921  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `Release 1.2`_
+profile-1.1   c7910da  power       n/a      n/a    n/a      n/a       n/a   2.457, 46.8%   `Power recovery`_
+lp-0          46c94cd  GDS         +1.167   0      +0.046   0.099     0     2.457, 46.8%   `Power recovery`_
+lp-1          46c94cd  final       +1.137   0      +0.070   0.099     n/a   2.457, 46.9%   `Power recovery`_
+lp-2          46c94cd  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
+lp-3          46c94cd  GDS         +0.691   0      +0.052   0.099     0     2.457, 46.9%   `Power recovery`_
+record-1.3    5a0d944  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
 ============  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
@@ -120,6 +126,17 @@ columns are those of the grade, and its 1.0 and 1.1 layouts are the final
 DEFs of signoff-6. Run release-4 is the release run of the grade's
 configuration on the same build, and release 1.2 rests on both.
 
+Run profile-1.1 is sign-off's power check alone on the final layout of
+release 1.1, whose per-instance power gives the profile of the power
+recovery (`Power recovery`_). Runs lp-0 to lp-3 are layouts of release 1.3's
+flow with ``REVISION=lp``: the 1.1 RTL through that flow (at four threads),
+the patched RTL with the released clock tree settings, with the tree without
+``sg13g2_buf_16`` (the layout of release 1.3), and that layout with cells
+downsized. Their slack and hold columns are sign-off's slack check, but for
+lp-1, whose columns come from the final stage's own extraction. Run
+record-1.3 is both configurations of release 1.3 with the record written, on
+the layout of lp-2 with its views.
+
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
 .. _Trial route: trial_route.rst
@@ -133,6 +150,7 @@ configuration on the same build, and release 1.2 rests on both.
 .. _Release 1.1: release.rst
 .. _133 MHz grade: grade_133.rst
 .. _Release 1.2: release.rst
+.. _Power recovery: power_recovery.rst
 
 2 Verification runs
 ===================
