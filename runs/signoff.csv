@@ -95,3 +95,35 @@ cir_tracker_eco_density,setup_slack_ns,1.16388
 cir_tracker_eco_density,synth_cells,26372
 cir_tracker_eco_density,timed_endpoints,28557
 cir_tracker_eco_density,wire_length_um,1.8881e+06
+cir_tracker_lp,bench_missed_updates,0
+cir_tracker_lp,bench_sweep_cycles,837
+cir_tracker_lp,bench_update_latency,8502
+cir_tracker_lp,cell_area_um2,565837
+cir_tracker_lp,core_area_um2,2.45726e+06
+cir_tracker_lp,die_area_um2,2.52645e+06
+cir_tracker_lp,excepted_endpoints,9402
+cir_tracker_lp,exceptions,16
+cir_tracker_lp,hold_slack_ns,0.054558
+cir_tracker_lp,max_delays_ns,66.085
+cir_tracker_lp,period_ns,8.695
+cir_tracker_lp,power_mw,26.1314
+cir_tracker_lp,setup_slack_ns,1.11374
+cir_tracker_lp,synth_cells,26878
+cir_tracker_lp,timed_endpoints,28743
+cir_tracker_lp,wire_length_um,1.82947e+06
+cir_tracker_lp_density,bench_missed_updates,0
+cir_tracker_lp_density,bench_sweep_cycles,837
+cir_tracker_lp_density,bench_update_latency,8502
+cir_tracker_lp_density,cell_area_um2,565837
+cir_tracker_lp_density,core_area_um2,2.45726e+06
+cir_tracker_lp_density,die_area_um2,2.52645e+06
+cir_tracker_lp_density,excepted_endpoints,9402
+cir_tracker_lp_density,exceptions,16
+cir_tracker_lp_density,hold_slack_ns,0.054558
+cir_tracker_lp_density,max_delays_ns,66.085
+cir_tracker_lp_density,period_ns,8.695
+cir_tracker_lp_density,power_mw,26.1314
+cir_tracker_lp_density,setup_slack_ns,1.11374
+cir_tracker_lp_density,synth_cells,26878
+cir_tracker_lp_density,timed_endpoints,28743
+cir_tracker_lp_density,wire_length_um,1.82947e+06

@@ -7,7 +7,7 @@
 segment. The block has seven SRAM macros and about 31,900 standard cells as
 routed, and a 72-bit pass-through bus crosses it from west to east. It comes
 in two speed grades with one outline and one pin order: 115 MHz (releases 1.0
-and 1.1) and 133 MHz (release 1.2).
+and 1.1, and the low-power release 1.3) and 133 MHz (release 1.2).
 
 ![Routed layout of the 133 MHz grade](doc/images/routed_133.png)
 
@@ -47,7 +47,20 @@ come from the released scripts, and its pins are copied from the 1.1 view, so
 either grade fits the same place in the chip. The E0 and E1 read ports are
 clocked 0.15 ns early and the sample read registers 0.13 ns late
 ([runs/grade_133.rst](runs/grade_133.rst)). The 115 MHz grade stays as
-released, and `make signoff` rebuilds and judges all three releases.
+released.
+
+Release 1.3 is a low-power revision of the 115 MHz block with the function,
+registers, cycles at the ports, pins and outline of release 1.1, so it takes
+1.1's place in the chip with no change around it
+([doc/specification.rst](doc/specification.rst), section 13). A patch over
+the 1.1 RTL in [lp/](lp/) holds the lane products from the reduction tree in
+gradient sweeps, gates the quadrant sums, loads the error broadcast only for
+error reads and gates the read data registers at the macro pins between
+reads, with 24 new clock gates; the clock trees leave out the largest buffer.
+The release is a setting of the same flow (`make REVISION=lp`, built in
+`build/lp`), and its power on the locked workload fell from 29.44 to
+26.13 mW ([runs/power_recovery.rst](runs/power_recovery.rst)). `make signoff`
+rebuilds and judges all four releases.
 
 ## Targets and results
 
@@ -59,31 +72,34 @@ release-4 is `signoff run signoff/cir_tracker_133.toml --release` on the same
 build. Release 1.1's figures are those of run signoff-6 at 0f1327c, and
 release 1.0's those of signoff-4 at 62903a0; signoff-7 repeated both on the
 same final DEFs. The grade's limits are those of 1.1 but for its clocks
-(7.5 ns and 15 ns) and port budgets (3.02, 3.76, 4.06 and 6.73 ns).
+(7.5 ns and 15 ns) and port budgets (3.02, 3.76, 4.06 and 6.73 ns). Release
+1.3's figures are those of run record-1.3, its whole sign-off on the layout of
+run lp-2 at commit 5a0d944, with its mutant runs at seeds 1 and 2 on the
+patched RTL before layout; its limits are 1.1's, with its own power goal.
 
-| Target | Limit | Release 1.2, 133 MHz | Release 1.1, 115 MHz | Release 1.0, 115 MHz |
-|---|---|---|---|---|
-| Setup, both modes, every corner, routed | 0 | +0.141 ns (func, slow) | +1.164 ns (func, slow) | +1.164 ns (func, slow) |
-| Hold, both modes, every corner, routed | 0 | +0.047 ns (func, fast) | +0.054 ns (func, fast) | +0.049 ns (func, fast) |
-| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 30,290 at placement, 31,906 routed without fill | 31,882 routed without fill | 29,875 at placement, 31,634 routed without fill |
-| Cells at synthesis | none | 26,682 | 26,379 | 26,306 |
-| Die area | 2,526,455 um2 (goal set at RTL freeze) | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 |
-| Utilization, final | 46% planned | 46.9% | 46.8% | 46.6% |
-| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | 837 | 837 |
-| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 (63.8 us); 8,440 (63.3 us) at the own rate | 8,502 (73.9 us) | 8,502 |
-| Missed updates in the sustained run | 0 | 0 | 0 | 0 (8 segments, 8 updates) |
-| RTL coverage | 90% of lines and of branches | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) |
-| Static IR drop, fed at the chip grid | 3% per rail | 0.088% VDD, 0.058% VSS | 0.076% VDD, 0.081% VSS | 0.077% VDD, 0.081% VSS |
-| DRC (main and extra rules), LVS | clean | clean | clean | clean |
-| Density rules of the kit | every layer the block owns | Activ 36.3%, Metal1 to Metal5 41.7 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's), run record-1.2 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
-| Router violations, antenna | 0 | 0, 0 | 0, 0 | 0, 0 |
-| Power (typical corner) | none | 34.16 mW locked workload (upper bound), 31.22 mW at the own rate | 29.4 mW | 29.4 mW |
-| Footprint against 1.1 (ports, pins, pin order, outline) | unchanged | unchanged | n/a | n/a |
-| ECO: released logic cells moved | 0 (goal of 1.1) | n/a | 0 | n/a |
-| ECO: cells added | 390 (goal of 1.1, planned 386) | n/a | 386 | n/a |
-| ECO: nets rerouted | 850 (goal of 1.1, 749 planned and neighbours) | n/a | 827 | n/a |
-| View check, model port slack against sign-off's | 1.0, 1.1: 0.087 ns both ways; 1.2: 0.087 ns below, 0.045 ns above | passed | passed | passed in signoff-6, on views rebuilt from sign-off's extraction |
+| Target | Limit | Release 1.2, 133 MHz | Release 1.3, 115 MHz low power | Release 1.1, 115 MHz | Release 1.0, 115 MHz |
+|---|---|---|---|---|---|
+| Setup, both modes, every corner, routed | 0 | +0.141 ns (func, slow) | +1.114 ns (func, slow) | +1.164 ns (func, slow) | +1.164 ns (func, slow) |
+| Hold, both modes, every corner, routed | 0 | +0.047 ns (func, fast) | +0.055 ns (func, fast) | +0.054 ns (func, fast) | +0.049 ns (func, fast) |
+| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 30,290 at placement, 31,906 routed without fill | 30,500 at placement, 32,261 routed without fill | 31,882 routed without fill | 29,875 at placement, 31,634 routed without fill |
+| Cells at synthesis | none | 26,682 | 26,885 | 26,379 | 26,306 |
+| Die area | 2,526,455 um2 (goal set at RTL freeze) | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 |
+| Utilization, final | 46% planned | 46.9% | 46.9% | 46.8% | 46.6% |
+| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | 837 | 837 | 837 |
+| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 (63.8 us); 8,440 (63.3 us) at the own rate | 8,502 (73.9 us) | 8,502 (73.9 us) | 8,502 |
+| Missed updates in the sustained run | 0 | 0 | 0 | 0 | 0 (8 segments, 8 updates) |
+| RTL coverage | 90% of lines and of branches | 100%, 99.0% | 100%, 99.1% | 100%, 99.0% | 100%, 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1) | 27 of 30, 19 of 20 (seed 1); 28 of 30, 18 of 20 (seed 2) | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) |
+| Static IR drop, fed at the chip grid | 3% per rail | 0.088% VDD, 0.058% VSS | 0.085% VDD, 0.060% VSS | 0.076% VDD, 0.081% VSS | 0.077% VDD, 0.081% VSS |
+| DRC (main and extra rules), LVS | clean | clean | clean | clean | clean |
+| Density rules of the kit | every layer the block owns | Activ 36.3%, Metal1 to Metal5 41.7 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's), run record-1.2 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.0%, TopMetal1 43.2%; TopMetal2 0% (the chip's), run record-1.3 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
+| Router violations, antenna | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Power (typical corner, locked workload) | 26.5 mW for 1.3 (its own goal), none for the others | 34.16 mW locked workload (upper bound), 31.22 mW at the own rate | 26.13 mW (goal of 1.3: 26.5 mW) | 29.4 mW | 29.4 mW |
+| Footprint against 1.1 (ports, pins, pin order, outline) | unchanged | unchanged | unchanged | n/a | n/a |
+| ECO: released logic cells moved | 0 (goal of 1.1) | n/a | n/a | 0 | n/a |
+| ECO: cells added | 390 (goal of 1.1, planned 386) | n/a | n/a | 386 | n/a |
+| ECO: nets rerouted | 850 (goal of 1.1, 749 planned and neighbours) | n/a | n/a | 827 | n/a |
+| View check, model port slack against sign-off's | 1.0, 1.1: 0.087 ns both ways; 1.2: 0.087 ns below, 0.045 ns above | passed | passed (0.087 ns below, 0.055 ns above) | passed | passed in signoff-6, on views rebuilt from sign-off's extraction |
 
 The grade's sustained figures come from run sustained-133-1
 ([runs/sustained_run_133.rst](runs/sustained_run_133.rst)): the locked
@@ -184,14 +200,16 @@ Not covered by the sign-off, or open:
 
 ## Using the repository
 
-The test command, which CI runs, checks all three releases:
+The test command, which CI runs, checks all four releases:
 
     signoff run signoff/cir_tracker.toml --only lock,design,bench,mutants,coverage
     make eco-source && signoff run signoff/cir_tracker_eco.toml --only lock,design,bench,mutants,coverage
     make grade-bench && signoff run signoff/cir_tracker_133.toml --only lock,design,bench,coverage
+    make lp-source grade-bench && signoff run signoff/cir_tracker_lp.toml --only lock,design,bench,mutants --out build/signoff/cir_tracker_lp_bench
 
-The flow's targets build the 115 MHz grade by default and the 133 MHz grade
-with `GRADE=133` (for example `make GRADE=133 place`), in `build/g133`.
+The flow's targets build the 115 MHz grade by default, the 133 MHz grade
+with `GRADE=133` (for example `make GRADE=133 place`) in `build/g133`, and
+release 1.3 with `REVISION=lp` in `build/lp`.
 
 The `signoff` command is the project's sign-off and a tool the project needs;
 only SIGNOFF PASS from a whole run is signed off. Synthesis, layout,
@@ -222,13 +240,19 @@ simulation and equivalence run through the tools listed in
 | `make views-1.0`, `make views-1.1` | Copies the built LEF and Liberty views into views/ |
 | `make check-views-1.0`, `make check-views-1.1` | Holds each release's views to its layout and to sign-off's port slacks |
 | `make pin-table` | Writes the pass-through pin table of the integration notes from the LEF |
-| `make paths` | Writes the post-route report of the reduction tree, the reads and the broadcast (with `GRADE=133`, every group of the grade) |
-| `make GRADE=133 groups` | Worst setup and hold slack of every path group on a placed or clock-tree database (`GROUPS_DB`) |
-| `make GRADE=133 fill-effect` | Extracts and times the grade with and without its metal fill |
+| `make paths` | Writes the post-route report of the reduction tree, the reads and the broadcast (with `GRADE=133`, every group of the grade; with `REVISION=lp`, those, the tree of 1.1 and the enables of release 1.3's gates) |
+| `make GRADE=133 groups`, `make REVISION=lp groups` | Worst setup and hold slack of every path group on a placed or clock-tree database (`GROUPS_DB`) |
+| `make GRADE=133 fill-effect`, `make REVISION=lp fill-effect` | Extracts and times the layout with and without its metal fill |
 | `make grade-bench` | Copies the 1.1 bench and cases and adds the grade's own runs from grade133/cases.patch |
 | `make sustained`, `make sustained-133` | Writes the sustained-run record of 1.0, and of the grade for both workloads, from sign-off's bench and power runs |
 | `make handoff-1.2 views-1.2 check-views-1.2` | The grade's hand-off views, their copy into views/1.2 and their check (with `GRADE=133`) |
-| `make signoff` | Rebuilds all three releases to GDS and views, runs the six sign-off configurations and the project's own checks on all three layouts (`GRADES=115` or `GRADES=133` selects one grade) |
+| `make lp-source` | Copies the 1.1 sources and applies lp/rtl.patch for release 1.3 |
+| `make REVISION=lp lp-fourstate` | Four-state runs of the 1.3 RTL |
+| `make handoff-1.3 views-1.3 check-views-1.3` | The hand-off views of release 1.3, their copy into views/1.3 and their check |
+| `make REVISION=lp sustained` | Writes the sustained-run record of 1.3 (with `SUSTAINED_BEFORE`, beside another run) |
+| `make workload-vcd`, `make power-estimate` | Dumps the ports of the workload run and estimates the power of a placed or clock-tree database (`ESTIMATE_DB`) |
+| `python3 flow/power_profile.py` | Groups sign-off's power of a final netlist by unit, class and clock branch |
+| `make signoff` | Rebuilds all four releases to GDS and views, runs the eight sign-off configurations and the project's own checks on all four layouts (`RELEASES`, for example `RELEASES=1.3`, selects releases) |
 | `python3 model/gen_cases.py` | Regenerates the 1.0 test cases in tests/cases from the reference model |
 | `python3 model/cases_patch.py` | Regenerates eco/cases.patch from the model at release 1.1 (`--release 1.2`: grade133/cases.patch) |
 
