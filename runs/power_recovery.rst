@@ -305,7 +305,9 @@ is 0.085% (1.02 mV) on VDD and 0.060% (0.71 mV) on VSS. Sign-off counts
 25,933 cells without buffers and ties against 62,000, and 32,261 placed
 cells. Utilization is 46.9%. The frozen check found the ports, pins, pin
 order and outline equal to the 1.1 final layout. The mutant check at seed 1
-caught 27 of 30 and 19 of 20.
+caught 27 of 30 and 19 of 20. Outside sign-off, ``make REVISION=lp equiv``
+proved the final netlist of lp-2 equal to the patched RTL (exit 0, with
+``scan_en`` held at 0 and the seven macros compared at their pins).
 
 8 Not checked
 =============

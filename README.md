@@ -174,10 +174,10 @@ Not covered by the sign-off, or open:
 - The `aclk` tree is matched to `clk` at the slow corner only, and hold is
   thin at the fast corner (+0.047 ns in 1.2, +0.054 ns in 1.1, +0.049 ns in
   1.0).
-- The rtl check settles 2 (1.0, 1.1) and 10 (1.2) of about 15,500 compare
-  points (`u_tree.root_sum` bits) by 20,000 random cycles, not by proof.
-  `make equiv`, `make eco-equiv` and `make GRADE=133 equiv` prove the final
-  netlists.
+- The rtl check settles 2 (1.0, 1.1), 10 (1.2) and 12 (1.3) of about 15,500
+  compare points (`u_tree.root_sum` bits) by 20,000 random cycles, not by
+  proof. `make equiv`, `make eco-equiv`, `make GRADE=133 equiv` and `make
+  REVISION=lp equiv` prove the final netlists.
 - Five mutants survive at seed 1 in all releases, with no effect at the ports
   that the specification defines ([runs/mutants.rst](runs/mutants.rst)); the
   bar is met with no margin (26 of 30). No mutant in the logic of 1.1
@@ -197,6 +197,20 @@ Not covered by the sign-off, or open:
 - Verilator warns that five capture arrays are written from blocks on
   different gated clocks. Each element has one writer, and the simulators and
   equivalence agree.
+- Release 1.3's assertions (`lp/power_assertions.sv`) act in the bench and
+  coverage runs, not in the mutant check, which reads the RTL without them;
+  a gate held open there changes no port. Each assertion was seen to fail on a
+  faulted copy of the RTL, and no mutant drawn in the new logic survived at
+  seeds 1 and 2 ([runs/power_recovery.rst](runs/power_recovery.rst)). No
+  single assertion ties a lane group's hold flag to the root's load, because
+  sign-off's RTL readers cannot attach one; two local checks and the bench's
+  estimates stand in.
+- Release 1.3's power is that of the locked workload; glitches are not
+  counted by sign-off. Downsizing on paths with margin was tried and dropped,
+  because it saved nothing measurable. Its clock insertion delay is about
+  0.19 ns longer than 1.1's at the slow corner, which its timing models carry.
+- Three of the 23 flip-flops that release 1.3 adds copy existing ones
+  (`e1_rd_done`, `d0_rd_done`, `d1_rd_done`), which synthesis keeps apart.
 
 ## Using the repository
 
@@ -256,22 +270,27 @@ simulation and equivalence run through the tools listed in
 | `python3 model/gen_cases.py` | Regenerates the 1.0 test cases in tests/cases from the reference model |
 | `python3 model/cases_patch.py` | Regenerates eco/cases.patch from the model at release 1.1 (`--release 1.2`: grade133/cases.patch) |
 
-`build/` holds every result and is never committed. `.ci/run` runs the test
-command of all three releases, the four-state runs, the flow through
-placement with its gates, the early sign-off, the gated-share report and the
-floorplan check, then the 1.0 layout to its final views and filled GDS,
-equivalence of the final netlist, the scan check, the scan shift simulation,
-the scan enable report, and the feed-point and pin-table comparisons, for
-release 1.1 the synthesis proof, the cone patch check and its proof, the
-frozen table check and the ECO's placement, and for the 133 MHz grade its
-synthesis, placement with the flow's gates, floorplan check, early sign-off
-and the proof of its placed netlist. The flow's gates, the floorplan check,
-the scan check, the scan shift simulation, the feed-point generator, the cone
-patch check and the frozen table check are each also run on planted faults
-and must catch them. The whole sign-off run is not part of CI: `make -j3
-signoff` took 82 minutes on eight threads a run for all three
-releases (run signoff-7), and `make RECORD=1 signoff` also writes
-runs/signoff.csv.
+`build/` holds every result and is never committed. `.ci/run` makes the
+patched sources once and then runs three jobs side by side. The first runs the
+test command of all four releases and the mutant check of release 1.3 at seed
+2. The second runs the four-state runs, the flow through placement with its
+gates, the early sign-off, the gated-share report and the floorplan check,
+then the 1.0 layout to its final views and filled GDS, equivalence of the
+final netlist, the scan check, the scan shift simulation, the scan enable
+report, and the feed-point and pin-table comparisons. The third runs for
+release 1.1 the four-state runs and the synthesis proof, and for the 133 MHz
+grade and release 1.3 their synthesis, placement with the flow's gates,
+floorplan check, early sign-off and the proof of the placed netlist, with the
+four-state runs of the 1.3 RTL. The 1.1 cone patch check and its proof, the
+frozen table check and the ECO's placement follow. The flow's gates, the
+floorplan check, the scan check, the scan shift simulation, the feed-point
+generator, the cone patch check and the frozen table check are each also run
+on planted faults and must catch them. CI passed 45 steps in 14 minutes at
+commit 3beebbb. It leaves to `make signoff` the routing, GDS, views and their
+check, the feed points, pin table, scan check and scan shift of releases 1.2
+and 1.3 on their final layouts, their coverage, and their whole sign-off runs
+with the power goal and the footprint comparison. The whole sign-off run is
+not part of CI, and `make RECORD=1 signoff` also writes runs/signoff.csv.
 
 ## Documents
 
