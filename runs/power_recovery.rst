@@ -60,8 +60,26 @@ Total           5.990    6.892       8.504        6.266    1.788  29.439
 The clock network splits into the trunk, which toggles in every cycle and
 feeds the 1,171 free flip-flops and the 69 gates, and the branches behind the
 gates. The trunk takes 3.466 mW (57.9%) and the branches 2.524 mW, of which
-2.453 mW lie behind the 32 lane gates. The ten largest consumers by instance
-group are listed below.
+2.453 mW lie behind the 32 lane gates. The branches of each kind of gate
+are listed below for 1.1 and for release 1.3 (run lp-2, section 3), in mW
+with the flip-flops behind them. The other 37 gates of 1.1 have 0.07 mW of
+branches together.
+
+====================================  =====  ============  ============
+Gates                                 Count  1.1           1.3
+====================================  =====  ============  ============
+Lane decision and product (``dec``)   8      1.615 (768)   1.278 (776)
+Lane tap or accumulator (``coef``)    8      0.768 (832)   0.701 (832)
+Lane drain chain (``chain``)          8      0.058 (832)   0.055 (832)
+Lane shadow chain (``shadow``)        8      0.010 (128)   0.010 (128)
+Error broadcast, group stage          8                    0.091 (96)
+Quadrant sums                         4                    0.069 (88)
+Error broadcast, quadrant stage       4                    0.046 (48)
+E0 and E1 read data                   2                    0.036 (48)
+Error broadcast, root stage           1                    0.011 (12)
+====================================  =====  ============  ============
+
+The ten largest consumers by instance group are listed below.
 
 ==========  ===================================================
 Power (mW)  Group

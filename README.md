@@ -9,13 +9,15 @@ routed, and a 72-bit pass-through bus crosses it from west to east. It comes
 in two speed grades with one outline and one pin order: 115 MHz (releases 1.0
 and 1.1, and the low-power release 1.3) and 133 MHz (release 1.2).
 
-![Routed layout of the 133 MHz grade](doc/images/routed_133.png)
+![Routed layout of release 1.3](doc/images/routed_lp.png)
 
-The picture shows the routed 133 MHz grade (run signoff-7): decision, error
-and sample memories in two rows along the north and south edges, the tap
-store in the south-east corner, the lanes and tree in the centre band and the
-pass-through corridor at mid-height. The 115 MHz layouts look the same
-([release 1.0](doc/images/routed.png), [release 1.1](doc/images/routed_1.1.png)).
+The picture shows the routed layout of release 1.3 (run record-1.3):
+decision, error and sample memories in two rows along the north and south
+edges, the tap store in the south-east corner, the lanes and tree in the
+centre band and the pass-through corridor at mid-height. The other layouts
+look the same ([release 1.0](doc/images/routed.png),
+[release 1.1](doc/images/routed_1.1.png),
+[release 1.2](doc/images/routed_133.png)).
 
 ## Releases
 
