@@ -56,6 +56,8 @@ lp-1          46c94cd  final       +1.137   0      +0.070   0.099     n/a   2.45
 lp-2          46c94cd  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
 lp-3          46c94cd  GDS         +0.691   0      +0.052   0.099     0     2.457, 46.9%   `Power recovery`_
 record-1.3    5a0d944  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
+signoff-8     ef96c0b  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Release 1.3`_
+release-5     ef96c0b  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Release 1.3`_
 ============  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
@@ -136,6 +138,12 @@ downsized. Their slack and hold columns are sign-off's slack check, but for
 lp-1, whose columns come from the final stage's own extraction. Run
 record-1.3 is both configurations of release 1.3 with the record written, on
 the layout of lp-2 with its views.
+Run signoff-8 is ``make -j4 signoff`` in a clean checkout of commit ef96c0b
+beside the locked limits. It rebuilt all four releases and ran all eight
+configurations and the project's checks on the four layouts; its slack, hold
+and DRC columns are those of release 1.3, and its 1.0, 1.1 and 1.2 layouts
+are the final DEFs of signoff-7. Run release-5 is the release run of release
+1.3's configuration on the same build, and release 1.3 rests on both.
 
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
@@ -151,6 +159,7 @@ the layout of lp-2 with its views.
 .. _133 MHz grade: grade_133.rst
 .. _Release 1.2: release.rst
 .. _Power recovery: power_recovery.rst
+.. _Release 1.3: release.rst
 
 2 Verification runs
 ===================

@@ -288,7 +288,9 @@ data gates held open, which only the assertions catch.
 ==========
 
 Run record-1.3 is ``signoff run signoff/cir_tracker_lp.toml --record`` on the
-layout of run lp-2, with its views in ``views/1.3``, at commit 5a0d944. It
+layout of run lp-2, with its views in ``views/1.3``, at commit 5a0d944. Run
+signoff-8, ``make signoff`` in a clean checkout of commit ef96c0b, rebuilt the
+same final DEF and repeated every figure below (*Releases*, section 8). It
 printed these lines, among others::
 
     PASS  rebuilt      3 of 3 items passed, 2 s

@@ -22,7 +22,7 @@ The message of b0172b9 does not name release 1.0. It was marked by a tag,
 which did not reach the repository, and this table names it in its place.
 Release 1.1 is commit b61a5a8, whose message begins with "Release 1.1". The
 commit after it enters that name here and in the README, and changes nothing
-else. Release 1.2 is named in the same way.
+else. Releases 1.2 and 1.3 are named in the same way.
 
 1 Runs
 ======
@@ -337,5 +337,104 @@ The grade's second bench (the own-rate workload and two LATENCY_MAX clears)
 is not part of the release run, and the density configurations were not run
 with ``--release``.
 
+8 Release 1.3
+=============
+
+Release 1.3 is the low-power revision of the 115 MHz block, built by the flow
+with ``REVISION=lp`` from the 1.1 sources and ``lp/rtl.patch`` (`Power
+recovery`_). It was signed off by two runs in a clean checkout of commit
+ef96c0b, placed beside the locked limits, with an empty build folder and an
+empty HOME.
+
+* Run signoff-8 is ``make -j4 THREADS=8 signoff``. It rebuilt release 1.0 from
+  the RTL, release 1.1 by the ECO on that database, and releases 1.2 and 1.3
+  from the 1.1 sources, each to its filled GDS and views, ran the eight
+  sign-off configurations (the four main runs side by side, each density run
+  after its release's main run) and the project's own checks on all four
+  layouts. The target took 101 minutes.
+* Run release-5 is ``signoff run signoff/cir_tracker_lp.toml --release`` on
+  the same build.
+
+The final DEFs of all four releases in signoff-8 are the same files as those
+of runs signoff-7 (1.0, 1.1 and 1.2) and lp-2 (1.3), and the LEF and Liberty
+views that it built equal those committed in ``views/``. The commits after
+ef96c0b change documents and generated run records only.
+
+The verdicts of the sign-off calls are listed below.
+
+==============  ==========================  ==================================================
+Run             Configuration               Verdict
+==============  ==========================  ==================================================
+signoff-8       cir_tracker                 SIGNOFF PASS, 31 passed, frozen, levels and
+                                            faults not applicable
+signoff-8       cir_tracker_density         SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+signoff-8       cir_tracker_eco             SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+signoff-8       cir_tracker_eco_density     SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+signoff-8       cir_tracker_133             SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+signoff-8       cir_tracker_133_density     SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+signoff-8       cir_tracker_lp              SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+signoff-8       cir_tracker_lp_density      SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+release-5       cir_tracker_lp, release     SIGNOFF PASS, 32 passed, levels and faults not
+                                            applicable
+==============  ==========================  ==================================================
+
+The configuration of release 1.3 in signoff-8 printed these lines, among
+others::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 154 s
+    PASS  frozen       4 of 4 items passed, 397 s
+    PASS  power        4 of 4 items passed, 866 s
+    PASS  mutants      2 of 2 items passed, 1593 s
+    PASS  drc          3 of 3 items passed, 2513 s
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cir_tracker_lp: 32 passed; not applicable: levels, faults
+
+The main figures of release 1.3 in signoff-8 are listed below beside release
+1.1's, and ``runs/signoff.csv`` holds them.
+
+==============================  ===================  ===================
+Figure                          Release 1.1          Release 1.3
+==============================  ===================  ===================
+Setup, worst (func, slow)       +1.164 ns            +1.114 ns
+Hold, worst (func, fast)        +0.054 ns            +0.055 ns
+Cells, buffers and ties aside   25,386               25,933
+Cells placed                    31,882               32,261
+Power, workload, typical        29.439 mW            26.131 mW
+Energy of the workload          20,716 nJ            18,388 nJ
+IR drop, VDD and VSS            0.917, 0.969 mV      1.02, 0.71 mV
+Sweep, latency, missed          837, 8,502, 0        837, 8,502, 0
+Coverage, lines and branches    100%, 99.0%          100%, 99.1%
+Mutants, all and control        26 of 30, 19 of 20   27 of 30, 19 of 20
+==============================  ===================  ===================
+
+``make signoff`` then ran the project's own checks on each release's layout,
+and each passed. For release 1.3, the feed-point fragment equals the one
+regenerated from its final DEF, its pass-through pin table equals the one of
+the 1.1 abstract, its views agree with its layout and with its sign-off run's
+port slacks within 0.087 ns below and 0.055 ns above, the floorplan and scan
+targets hold (4,704 of 4,704 flip-flops on a chain), every chain of its
+netlist shifts at 40 ns with no wrong or unknown bit, and the four-state runs
+of its RTL passed (515 checks and the review run).
+
+The release run left the kit's extra rules out of DRC, as for any release of
+over 10,000 cells::
+
+    PASS  drc          3 of 3 items passed, 1704 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS cir_tracker_lp: 32 passed; not applicable: levels, faults
+
+The extra bench of release 1.3 (the 133 MHz grade's ``latency_max_clears``
+run) is not part of the release run, and the density configurations were not
+run with ``--release``. The run used a swap file that was added to the
+machine while the four main configurations ran side by side, because they
+left less than 4 GB of memory free.
+
+.. _Power recovery: power_recovery.rst
 .. _Latency alarm ECO: eco_latency_alarm.rst
 .. _133 MHz grade: grade_133.rst

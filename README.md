@@ -11,7 +11,8 @@ and 1.1, and the low-power release 1.3) and 133 MHz (release 1.2).
 
 ![Routed layout of release 1.3](doc/images/routed_lp.png)
 
-The picture shows the routed layout of release 1.3 (run record-1.3):
+The picture shows the routed layout of release 1.3 (runs record-1.3 and
+signoff-8):
 decision, error and sample memories in two rows along the north and south
 edges, the tap store in the south-east corner, the lanes and tree in the
 centre band and the pass-through corridor at mid-height. The other layouts
@@ -66,18 +67,19 @@ rebuilds and judges all four releases.
 
 ## Targets and results
 
-Each figure names the run that made it. Run signoff-7 is `make -j3 signoff`
-in a clean checkout of commit 8cc2921: all three releases rebuilt to their
-merged, filled GDS and hand-off views, all six sign-off configurations in both
-modes at every corner, and the project's own checks on all three layouts. Run
-release-4 is `signoff run signoff/cir_tracker_133.toml --release` on the same
-build. Release 1.1's figures are those of run signoff-6 at 0f1327c, and
-release 1.0's those of signoff-4 at 62903a0; signoff-7 repeated both on the
-same final DEFs. The grade's limits are those of 1.1 but for its clocks
-(7.5 ns and 15 ns) and port budgets (3.02, 3.76, 4.06 and 6.73 ns). Release
-1.3's figures are those of run record-1.3, its whole sign-off on the layout of
-run lp-2 at commit 5a0d944, with its mutant runs at seeds 1 and 2 on the
-patched RTL before layout; its limits are 1.1's, with its own power goal.
+Each figure names the run that made it. Run signoff-8 is `make -j4 signoff`
+in a clean checkout of commit ef96c0b: all four releases rebuilt to their
+merged, filled GDS and hand-off views, all eight sign-off configurations in
+both modes at every corner, and the project's own checks on all four layouts.
+Run release-5 is `signoff run signoff/cir_tracker_lp.toml --release` on the
+same build. Release 1.3's figures are those of run record-1.3 at commit
+5a0d944, which signoff-8 repeated on the same final DEF; its mutant runs at
+seeds 1 and 2 ran on the patched RTL before layout, and its limits are 1.1's
+with its own power goal. Release 1.2's figures are those of run signoff-7 at
+8cc2921, release 1.1's those of signoff-6 at 0f1327c, and release 1.0's those
+of signoff-4 at 62903a0; signoff-7 and signoff-8 repeated them on the same
+final DEFs. The grade's limits are those of 1.1 but for its clocks (7.5 ns
+and 15 ns) and port budgets (3.02, 3.76, 4.06 and 6.73 ns).
 
 | Target | Limit | Release 1.2, 133 MHz | Release 1.3, 115 MHz low power | Release 1.1, 115 MHz | Release 1.0, 115 MHz |
 |---|---|---|---|---|---|
@@ -119,7 +121,11 @@ released gates, resized and moved none, and rerouted 827 nets. The
 `aclk` scan chain grew from 70 to 97 flip-flops and one `clk` chain from 654
 to 657. The supply nets' special wiring is identical to 1.0's.
 
-The runs are recorded in [runs/](runs/index.rst): the 133 MHz grade in
+The runs are recorded in [runs/](runs/index.rst): release 1.3's power
+recovery in [runs/power_recovery.rst](runs/power_recovery.rst) with its paths
+in [runs/post_route_paths_lp.rst](runs/post_route_paths_lp.rst) and its
+sustained run in [runs/sustained_run_lp.rst](runs/sustained_run_lp.rst), the
+133 MHz grade in
 [runs/grade_133.rst](runs/grade_133.rst) with its paths in
 [runs/post_route_paths_133.rst](runs/post_route_paths_133.rst), the ECO in
 [runs/eco_latency_alarm.rst](runs/eco_latency_alarm.rst), the releases with
@@ -130,34 +136,37 @@ grid in [runs/ir_drop.rst](runs/ir_drop.rst), the fill in
 [runs/density_fill.rst](runs/density_fill.rst), the sustained run in
 [runs/sustained_run.rst](runs/sustained_run.rst) and the worst post-route
 paths of 1.0 in [runs/post_route_paths.rst](runs/post_route_paths.rst). The
-sign-off figures of all six configurations are recorded in
+sign-off figures of all eight configurations are recorded in
 [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-All three releases are signed off. In run signoff-7 the main configuration of
+All four releases are signed off. In run signoff-8 the main configuration of
 each release ended with SIGNOFF PASS (31 checks for 1.0; 32 for 1.1, the
-frozen comparison with 1.0 among them; 32 for the grade, the frozen
-comparison with 1.1's footprint among them), each density configuration
-with SIGNOFF OPEN on its one pending row, and every project check of
-`make signoff` passed on all three layouts. Run release-4 passed the release
-bars for the grade, and runs release-3 and release-1 did for 1.1 and 1.0.
+frozen comparison with 1.0 among them; 32 each for the grade and for 1.3, the
+frozen comparison with 1.1's footprint among them), each density
+configuration with SIGNOFF OPEN on its one pending row, and every project
+check of `make signoff` passed on all four layouts. Run release-5 passed the
+release bars for 1.3, and runs release-4, release-3 and release-1 did for 1.2,
+1.1 and 1.0.
 
 Each release's density configuration (`signoff/cir_tracker_density.toml`,
-`signoff/cir_tracker_eco_density.toml`, `signoff/cir_tracker_133_density.toml`)
+`signoff/cir_tracker_eco_density.toml`, `signoff/cir_tracker_133_density.toml`,
+`signoff/cir_tracker_lp_density.toml`)
 runs the same checks with the kit's density rules added. Its one open item,
 listed in `signoff/pending`, is the global density of TopMetal2 (rule TM2.c,
 0% against 25%), because TopMetal2 belongs to the chip's grid and the block
 draws nothing on it.
 
 The RTL was frozen at commit 41e9f9f (declared in 6973e00). It changed once
-before release 1.0, release 1.1 changes it by patch, and release 1.2 builds the
-1.1 RTL unchanged.
+before release 1.0, release 1.1 changes it by patch, release 1.2 builds the
+1.1 RTL unchanged, and release 1.3 adds a patch of its own over 1.1's.
 
 | Commit | Change | Reason |
 |---|---|---|
 | eed86ee | Every register bank that holds under an enable loads through `clock_gate`, 69 gates in place of 34; the wrapper holds its gate open while its domain is in reset | The requirements ask for clock gating throughout ([runs/clock_gating.rst](runs/clock_gating.rst)); design review section 4 |
 | 8ff243f | `eco/rtl.patch`: LATENCY_LIMIT and STATUS.LATE with the latency carry, applied to a copy | Release 1.1 change request; design review section 5 (R19 to R29) |
+| 46c94cd | `lp/rtl.patch` over 1.1's: tree inputs held in gradient sweeps, quadrant sums, error broadcast and read data registers gated, 24 gates and 23 flip-flops | Release 1.3 power recovery; design review section 7 (R36 to R45) |
 
 Not covered by the sign-off, or open:
 
@@ -292,7 +301,9 @@ commit 3beebbb. It leaves to `make signoff` the routing, GDS, views and their
 check, the feed points, pin table, scan check and scan shift of releases 1.2
 and 1.3 on their final layouts, their coverage, and their whole sign-off runs
 with the power goal and the footprint comparison. The whole sign-off run is
-not part of CI, and `make RECORD=1 signoff` also writes runs/signoff.csv.
+not part of CI: `make -j4 signoff` took 101 minutes on eight threads a run for
+all four releases (run signoff-8), and `make RECORD=1 signoff` also writes
+runs/signoff.csv.
 
 ## Documents
 
