@@ -16,6 +16,7 @@ Release  Commit              Runs
                              release-2 at bb87578 (sections 1 to 5)
 1.1      b61a5a8             signoff-6 and release-3 at 0f1327c (section 6)
 1.2      9e1b514             signoff-7 and release-4 at 8cc2921 (section 7)
+1.3      c4e36c3             signoff-8 and release-5 at ef96c0b (section 8)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,

@@ -31,6 +31,7 @@ the release. No tag is part of the repository.
 | 1.0 | b0172b9 | The block as first signed off, 115 MHz | signoff-4 and release-1 at 62903a0, signoff-5 and release-2 at bb87578 |
 | 1.1 | b61a5a8 | LATENCY_LIMIT and STATUS.LATE, made by an ECO on the routed 1.0 database; hand-off views from sign-off's extraction for both releases | signoff-6 and release-3 at 0f1327c |
 | 1.2 | 9e1b514 | The 133 MHz speed grade of the 1.1 RTL, built beside the 115 MHz grade | signoff-7 and release-4 at 8cc2921 |
+| 1.3 | c4e36c3 | The low-power revision of the 115 MHz block, 26.13 mW, which replaces 1.1 in the same place | signoff-8 and release-5 at ef96c0b |
 
 Release 1.1 adds a programmable bound on the update latency and a sticky flag
 that the equalizer's firmware reads in place of polling LATENCY
