@@ -23,7 +23,9 @@ The message of b0172b9 does not name release 1.0. It was marked by a tag,
 which did not reach the repository, and this table names it in its place.
 Release 1.1 is commit b61a5a8, whose message begins with "Release 1.1". The
 commit after it enters that name here and in the README, and changes nothing
-else. Releases 1.2 and 1.3 are named in the same way.
+else. Releases 1.2 and 1.3 are named in the same way. The message of commit
+46c94cd, which added the sources and flow of release 1.3, also begins with
+"Release 1.3"; the release itself is c4e36c3.
 
 1 Runs
 ======
