@@ -23,7 +23,8 @@ GRADE ?= 115
 # REVISION selects a revision of the 115 MHz grade. lp is release 1.3, the
 # low-power revision, built by the same scripts from the 1.1 source with
 # lp/rtl.patch applied to a copy, in a folder of its own, with the pins of the
-# 1.1 view.
+# 1.1 view. compact is release 1.4, the 1.3 source in a smaller outline of its
+# own, with the pins of the 1.3 view in their order along each edge.
 REVISION ?=
 
 ifeq ($(GRADE)$(REVISION),115)
@@ -40,6 +41,19 @@ GRADE_SUFFIX  = _lp
 PIN_LEF       = views/1.1/$(TOP).lef
 CTS_BUFFERS     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER = sg13g2_buf_8
+else ifeq ($(GRADE)$(REVISION),115compact)
+GRADE_BUILD   = $(BUILD)/compact
+GRADE_DESIGN  = lp/design.json
+GRADE_CONFIG  = signoff/$(TOP)_compact.toml
+GRADE_SUFFIX  = _compact
+PIN_LEF       =
+PIN_ORDER_LEF = views/1.3/$(TOP).lef
+MACRO_PLAN    = compact/macro_plan.txt
+CORE_WIDTH    = 1760.16
+CORE_HEIGHT   = 1099.98
+UTILIZATION_PLAN = 58
+CTS_BUFFERS     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+CTS_ROOT_BUFFER = sg13g2_buf_8
 else ifeq ($(GRADE)$(REVISION),133)
 GRADE_BUILD   = $(BUILD)/g133
 GRADE_DESIGN  = grade133/design.json
@@ -48,7 +62,7 @@ GRADE_SUFFIX  = _133
 PIN_LEF       = views/1.1/$(TOP).lef
 SKEW_PLAN     = sram_read_early sample_read_late
 else
-$(error GRADE is 115 or 133 and REVISION is empty or lp for GRADE=115, not $(GRADE) and $(REVISION))
+$(error GRADE is 115 or 133 and REVISION is empty, lp or compact for GRADE=115, not $(GRADE) and $(REVISION))
 endif
 SPEED_GRADE = $(GRADE)
 

@@ -46,7 +46,7 @@ $(LP_SOURCE_DONE): $(LP_BUILD)/source.md5 $(ECO_SOURCE_DONE)
 
 lp-source: $(LP_SOURCE_DONE)
 
-ifeq ($(GRADE)$(REVISION),115lp)
+ifneq ($(filter 115lp 115compact,$(GRADE)$(REVISION)),)
 RTL_FILES := $(LP_RTL_FILES)
 $(SYNTH_DIR)/inputs.md5: $(LP_SOURCE_DONE)
 endif
