@@ -106,8 +106,10 @@ foreach {wrapper master row x_plan orient} $macro_plan {
     set x       [expr {ceil(($core_llx + $x_plan * $scale) / $grid - 1e-6) * $grid}]
     if {$row eq "north"} {
         set y       [expr {floor(($core_ury - $height) / $grid + 1e-6) * $grid}]
-    } else {
+    } elseif {$row eq "south"} {
         set y       $core_lly
+    } else {
+        set y       [expr {ceil(($core_lly + $row) / $grid - 1e-6) * $grid}]
     }
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
@@ -119,8 +121,9 @@ lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
 
 # The halo is narrower at the sides, so a turned macro whose pins face east or
-# west gets the pin edge's keep-out as a hard blockage. The pin edge is the one
-# that the signal pins lie along.
+# west gets the pin edge's keep-out as a hard blockage, which reaches as far
+# past its corners as the side halo does. The pin edge is the one that the
+# signal pins lie along.
 proc pin_edge {inst} {
     set box [$inst getBBox]
     set x1 [$box xMax]; set y1 [$box yMax]; set x2 [$box xMin]; set y2 [$box yMin]
@@ -146,6 +149,8 @@ foreach wrapper [lsort [array names placed]] {
     set box  [$inst getBBox]
     lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
         x1 y1 x2 y2
+    set y1 [expr {max($y1 - $halo_x, $core_lly)}]
+    set y2 [expr {min($y2 + $halo_x, $core_ury)}]
     if {$edge eq "west"} {
         create_blockage -region [list [expr {$x1 - $halo_y}] $y1 $x1 $y2]
     } elseif {$edge eq "east"} {
