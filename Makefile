@@ -390,6 +390,9 @@ include flow/grade_bench.mk
 # Worst slack by group before routing, and the metal fill's effect on timing
 include flow/timing_reports.mk
 
+# Congestion at global routing, with its map
+include flow/congestion.mk
+
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
