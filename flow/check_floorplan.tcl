@@ -74,6 +74,20 @@ proc driver_port {net} {
 # Inputs
 # ------------------------------------------------------------------------------
 
+# The released plan, or the plan file of MACRO_PLAN that the floorplan also
+# reads, with its exact x positions. A number in place of the row is the
+# macro's south edge above the core's.
+set plan {
+    u_dec0  RM_IHPSG13_1P_256x32_c2_bm_bist  north  R0
+    u_err0  RM_IHPSG13_2P_512x32_c2_bm_bist  north  R0
+    u_smp0  RM_IHPSG13_1P_512x32_c2_bm_bist  north  R0
+    u_dec1  RM_IHPSG13_1P_256x32_c2_bm_bist  south  MX
+    u_err1  RM_IHPSG13_2P_512x32_c2_bm_bist  south  MX
+    u_smp1  RM_IHPSG13_1P_512x32_c2_bm_bist  south  MX
+    u_tap   RM_IHPSG13_1P_256x16_c2_bm_bist  south  MX
+}
+set planned_x {}
+
 # A missing or unreadable input ends the check with status 2.
 set settings {
     CHECK_DEF TECH_LEF CELL_LEF SRAM_LEFS CELL_LIB_SLOW SRAM_LIBS_SLOW
@@ -97,6 +111,27 @@ if {[catch {
         read_liberty $lib
     }
     read_def $::env(CHECK_DEF)
+    if {[info exists ::env(MACRO_PLAN)] && $::env(MACRO_PLAN) ne ""} {
+        set file [open $::env(MACRO_PLAN)]
+        set lines [split [read $file] \n]
+        close $file
+        set plan {}
+        foreach line $lines {
+            if {[regexp {^\s*(#|$)} $line]} {
+                continue
+            }
+            if {[catch {lassign $line wrapper master x row orient}] || [llength $line] != 5 ||
+                ![string is double -strict $x] || ($row ni {north south} && ![string is double -strict $row]) ||
+                $orient ni {R0 R90 R180 R270 MX MY MXR90 MYR90}} {
+                error "$::env(MACRO_PLAN): unreadable line '$line'"
+            }
+            lappend plan $wrapper $master $row $orient
+            dict set planned_x $wrapper $x
+        }
+        if {![llength $plan]} {
+            error "$::env(MACRO_PLAN): no macros"
+        }
+    }
 } message]} {
     puts "ERROR inputs: $message"
     exit 2
@@ -146,20 +181,30 @@ result utilization [expr {abs($utilization - $::env(UTILIZATION_PLAN)) <= $::env
 # Macros
 # ------------------------------------------------------------------------------
 
-set plan {
-    u_dec0  RM_IHPSG13_1P_256x32_c2_bm_bist  north
-    u_err0  RM_IHPSG13_2P_512x32_c2_bm_bist  north
-    u_smp0  RM_IHPSG13_1P_512x32_c2_bm_bist  north
-    u_dec1  RM_IHPSG13_1P_256x32_c2_bm_bist  south
-    u_err1  RM_IHPSG13_2P_512x32_c2_bm_bist  south
-    u_smp1  RM_IHPSG13_1P_512x32_c2_bm_bist  south
-    u_tap   RM_IHPSG13_1P_256x16_c2_bm_bist  south
+# The usual orientation of each row, and the macros that differ from it
+set usual {}
+foreach row {north south} {
+    set counts {}
+    foreach {wrapper master side orient} $plan {
+        if {$side eq $row} {
+            dict incr counts $orient
+        }
+    }
+    if {[dict size $counts]} {
+        dict set usual $row [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+    }
+}
+set orientations [lmap {row orient} $usual { string cat "$row row " $orient }]
+foreach {wrapper master row orient} $plan {
+    if {![dict exists $usual $row] || $orient ne [dict get $usual $row]} {
+        lappend orientations "$wrapper $orient"
+    }
 }
 
 set missing  {}
 set turned   {}
 set astray   {}
-foreach {wrapper master row} $plan {
+foreach {wrapper master row orient} $plan {
     set found {}
     foreach inst $macros {
         if {[regexp "^${wrapper}\[./\]u_macro\$" [$inst getName]] && [[$inst getMaster] getName] eq $master} {
@@ -172,25 +217,37 @@ foreach {wrapper master row} $plan {
     }
     set inst    [lindex $found 0]
     set box     [$inst getBBox]
-    set orient  [$inst getOrient]
     set macro($wrapper) $inst
-    if {$row eq "north" && $orient ne "R0" || $row eq "south" && $orient ne "MX"} {
-        lappend turned "$wrapper $orient"
+    if {[$inst getOrient] ne $orient} {
+        lappend turned "$wrapper [$inst getOrient]"
     }
-    set flush [expr {$row eq "north" ? [$core yMax] - [$box yMax] : [$box yMin] - [$core yMin]}]
-    if {$flush < 0 || $flush >= $grid * 2 ||
+    set flush [expr {
+        $row eq "north" ? [$core yMax] - [$box yMax] :
+        $row eq "south" ? [$box yMin] - [$core yMin] : abs([$box yMin] - [$core yMin] - $row * $dbu)
+    }]
+    set west  [expr {[dict exists $planned_x $wrapper] ?
+                     [$box xMin] - [$core xMin] - [dict get $planned_x $wrapper] * $dbu : 0}]
+    if {$flush < 0 || $flush >= $grid * 2 || abs($west) >= $grid * 2 ||
         [$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] ||
         [$box xMin] % $grid || [$box yMin] % $grid ||
         [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
         lappend astray $wrapper
     }
 }
-set expected [expr {[llength $plan] / 3}]
+set expected [expr {[llength $plan] / 4}]
 result macros [expr {![llength $missing] && [llength $macros] == $expected}] \
     "[llength $macros] macros, [expr {$expected - [llength $missing]}] of $expected by wrapper and master" $missing
-result macro_orientation [expr {![llength $turned]}] "north row R0, south row MX" $turned
-result macro_rows [expr {![llength $astray]}] \
-    "flush with the core edges, fixed, on the manufacturing grid" $astray
+result macro_orientation [expr {![llength $turned]}] [join $orientations {, }] $turned
+set where "flush with the core edges"
+if {[dict size $planned_x]} {
+    set where "flush with the core edges at the planned x"
+}
+foreach {wrapper master row orient} $plan {
+    if {$row ni {north south}} {
+        set where "at the planned x and y, rows flush with the core edges"
+    }
+}
+result macro_rows [expr {![llength $astray]}] "$where, fixed, on the manufacturing grid" $astray
 
 # Channels between macros whose sides face each other.
 set narrowest 1e9
@@ -212,23 +269,61 @@ foreach first $macros {
 result macro_channels [expr {$narrowest >= $::env(MACRO_CHANNEL) * $dbu}] \
     [format "narrowest %.2f um, at least %s" [expr {$narrowest / $dbu}] $::env(MACRO_CHANNEL)]
 
-lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+# The pin edge of a macro is the one that most of its signal pins touch.
+proc pin_edge {inst} {
+    set box [$inst getBBox]
+    set counts {}
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        foreach {edge touches} [list \
+                west  [expr {[$pin xMin] == [$box xMin]}] east  [expr {[$pin xMax] == [$box xMax]}] \
+                south [expr {[$pin yMin] == [$box yMin]}] north [expr {[$pin yMax] == [$box yMax]}]] {
+            if {$touches} {
+                dict incr counts $edge
+            }
+        }
+    }
+    return [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+}
+
+# Cells keep the second halo value from a macro's pin edge and the first from
+# its other sides.
+lassign $::env(MACRO_PLACE_HALO) halo_side halo_pin
 set intruders 0
+set close     {}
+set unclear   {}
+set sideways  {}
 foreach inst $macros {
+    set wrapper [regsub {[./]u_macro$} [$inst getName] ""]
+    set edge    [pin_edge $inst]
+    if {$edge eq ""} {
+        lappend unclear "$wrapper without a pin edge"
+        continue
+    }
+    if {$edge in {west east}} {
+        lappend sideways "$wrapper pins $edge"
+    }
+    set reach [dict create west $halo_side east $halo_side south $halo_side north $halo_side]
+    dict set reach $edge $halo_pin
     set box  [$inst getBBox]
-    set x1   [expr {[$box xMin] - $halo_x * $dbu}]
-    set x2   [expr {[$box xMax] + $halo_x * $dbu}]
-    set y1   [expr {[$box yMin] - $halo_y * $dbu}]
-    set y2   [expr {[$box yMax] + $halo_y * $dbu}]
+    set x1   [expr {[$box xMin] - [dict get $reach west]  * $dbu}]
+    set x2   [expr {[$box xMax] + [dict get $reach east]  * $dbu}]
+    set y1   [expr {[$box yMin] - [dict get $reach south] * $dbu}]
+    set y2   [expr {[$box yMax] + [dict get $reach north] * $dbu}]
     foreach cell $cells {
         set other [$cell getBBox]
         if {[$other xMax] > $x1 && [$other xMin] < $x2 && [$other yMax] > $y1 && [$other yMin] < $y2} {
             incr intruders
+            lappend close "[$cell getName] at $wrapper"
         }
     }
 }
-result macro_keepout [expr {$intruders == 0}] \
-    "$intruders cells within $halo_x um (sides) and $halo_y um (pin edge) of a macro"
+set detail "$intruders cells within $halo_side um (sides) and $halo_pin um (pin edge) of a macro"
+result macro_keepout [expr {$intruders == 0 && ![llength $unclear]}] \
+    [join [linsert $sideways 0 $detail] {, }] [concat $unclear $close]
 
 # ------------------------------------------------------------------------------
 # Pins

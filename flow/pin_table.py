@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# pin_table.py   Pass-through pin order from the block abstract
+# pin_table.py   Pin order and positions of the block abstract
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -11,6 +11,7 @@ from decimal import Decimal, InvalidOperation
 from pathlib import Path
 
 BUSES = (("pt_in", "INPUT", "west"), ("pt_out", "OUTPUT", "east"))
+EDGES = ("west", "east", "north", "south")
 
 
 class TableError(Exception):
@@ -110,6 +111,156 @@ def bus_bits(pins, bus, direction, edge, width, size):
     return bits
 
 
+def edge_pins(size, pins):
+    """Signal pins of each edge as (centre along the edge, name, layers), in
+    order of position: south to north on the west and east edges, west to east
+    on the north and south edges."""
+    edges = {edge: [] for edge in EDGES}
+    for name, pin in pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            raise TableError(f"pin {name} has no shape")
+        x1 = min(shape[1] for shape in pin["shapes"])
+        y1 = min(shape[2] for shape in pin["shapes"])
+        x2 = max(shape[3] for shape in pin["shapes"])
+        y2 = max(shape[4] for shape in pin["shapes"])
+        touched = [edge for edge, on in zip(EDGES, (x1 <= 0, x2 >= size[0], y2 >= size[1], y1 <= 0)) if on]
+        if len(touched) != 1:
+            where = " and ".join(touched) if touched else "no"
+            raise TableError(f"pin {name} at ({x1}, {y1}) to ({x2}, {y2}) um touches {where} edge")
+        edge = touched[0]
+        centre = (y1 + y2) / 2 if edge in ("west", "east") else (x1 + x2) / 2
+        layers = sorted({shape[0] for shape in pin["shapes"]})
+        edges[edge].append((centre, name, layers))
+    for found in edges.values():
+        found.sort()
+    return edges
+
+
+def compare_order(built, reference, shown=3):
+    """Lines that describe each edge, and whether every edge has the order of
+    the reference."""
+    lines = []
+    same = True
+    for edge in EDGES:
+        names = [name for _, name, _ in built[edge]]
+        wanted = [name for _, name, _ in reference[edge]]
+        if names == wanted:
+            lines.append(f"{edge:<6} {len(names)} pins in the reference order")
+            continue
+        same = False
+        notes = []
+        missing = [name for name in wanted if name not in names]
+        extra = [name for name in names if name not in wanted]
+        if missing:
+            notes.append(f"not here: {', '.join(missing[:shown])}{', ...' if len(missing) > shown else ''}")
+        if extra:
+            notes.append(f"not in the reference: {', '.join(extra[:shown])}{', ...' if len(extra) > shown else ''}")
+        places = [index for index, (name, other) in enumerate(zip(names, wanted)) if name != other]
+        for index in places[:shown]:
+            notes.append(f"place {index + 1} holds {names[index]} where the reference has {wanted[index]}")
+        counts = f" of {len(wanted)}" if len(wanted) != len(names) else ""
+        lines.append(f"{edge:<6} {len(names)} pins{counts}, {len(places)} places differ from the reference: "
+                     f"{'; '.join(notes)}")
+    return lines, same
+
+
+def compare_bits(built, reference, bits):
+    """Problems with the pass-through bits: each bus must run from bit 0 in
+    the south to the last bit in the north at the reference's pitch, on the
+    reference's layers."""
+    problems = []
+    pitch = None
+    for bus, direction, edge in BUSES:
+        theirs = bus_bits(reference[1], bus, direction, edge, bits, reference[0])
+        wanted = {theirs[bit][1] - theirs[bit - 1][1] for bit in range(1, bits)}
+        if len(wanted) != 1 or min(wanted) <= 0:
+            raise TableError(f"{bus} of the reference is not at one pitch from south to north")
+        pitch = min(wanted)
+        try:
+            ours = bus_bits(built[1], bus, direction, edge, bits, built[0])
+        except TableError as error:
+            problems.append(str(error))
+            continue
+        steps = {ours[bit][1] - ours[bit - 1][1] for bit in range(1, bits)}
+        if steps != wanted:
+            problems.append(f"{bus} steps {', '.join(height(step) for step in sorted(steps))} um "
+                            f"where the reference steps {height(pitch)} um")
+        layers = [bit for bit in range(bits) if ours[bit][0] != theirs[bit][0]]
+        if layers:
+            bit = layers[0]
+            problems.append(f"{bus}[{bit}] on {ours[bit][0]} where the reference has {theirs[bit][0]}"
+                            f"{f' ({len(layers)} bits)' if len(layers) > 1 else ''}")
+    return problems, pitch
+
+
+def position_rows(edges):
+    """Rows of the position table, with runs of consecutive bits of one bus
+    joined in one row."""
+    rows = []
+    for edge in EDGES:
+        runs = []
+        for centre, name, layers in edges[edge]:
+            match = re.fullmatch(r"(.+)\[(\d+)\]", name)
+            bus, bit = (match.group(1), int(match.group(2))) if match else (name, None)
+            last = runs[-1] if runs else None
+            if last and last["bus"] == bus and last["bits"] and bit is not None:
+                previous = last["bits"][-1]
+                step = previous - last["bits"][-2] if len(last["bits"]) > 1 else bit - previous
+                if abs(step) == 1 and bit - previous == step:
+                    last["bits"].append(bit)
+                    last["layers"] |= set(layers)
+                    last["to"] = centre
+                    continue
+            runs.append({"bus": bus, "bits": [] if bit is None else [bit], "layers": set(layers),
+                         "from": centre, "to": centre})
+        axis = "y" if edge in ("west", "east") else "x"
+        for index, run in enumerate(runs):
+            if len(run["bits"]) > 1:
+                pins = f"{run['bus']}[{run['bits'][0]}:{run['bits'][-1]}]"
+            elif run["bits"]:
+                pins = f"{run['bus']}[{run['bits'][0]}]"
+            else:
+                pins = run["bus"]
+            where = height(run["from"]) if run["from"] == run["to"] else \
+                f"{height(run['from'])} to {height(run['to'])}"
+            rows.append([edge if index == 0 else "", f"``{pins}``", ", ".join(sorted(run["layers"])),
+                         f"{axis} {where}"])
+    return rows
+
+
+def grid(heading, rows):
+    """A plain grid table."""
+    widths = [max(len(cell) for cell in column) + 2 for column in zip(heading, *rows)]
+
+    def line(cells):
+        return "|" + "|".join(f" {cell:<{width - 1}}" for cell, width in zip(cells, widths)) + "|"
+
+    def rule(mark):
+        return "+" + "+".join(mark * width for width in widths) + "+"
+
+    lines = [rule("-"), line(heading), rule("=")]
+    for cells in rows:
+        lines += [line(cells), rule("-")]
+    return lines
+
+
+def write_table(output, command, title, lines):
+    header = [
+        f".. Generated by {command}",
+        "",
+        ".. " + "-" * 76,
+        f".. {output.name}   {title}",
+        ".. " + "-" * 76,
+        "",
+    ]
+    # The table replaces the old one only once it is complete.
+    partial = output.with_name(output.name + ".partial")
+    partial.write_text("\n".join(header + lines) + "\n")
+    os.replace(partial, output)
+
+
 def height(value):
     text = f"{value:.3f}"
     return text[:-1] if text.endswith("0") else text
@@ -148,43 +299,69 @@ def table(buses, rows):
 # Main
 # ------------------------------------------------------------------------------
 
+def readable(path):
+    if not path.is_file() or path.stat().st_size == 0:
+        raise TableError(f"{path} is missing or empty")
+    return read_abstract(path)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Write the pass-through pin order of the abstract.")
+    parser = argparse.ArgumentParser(description="Write or check the pin order of the abstract.")
     parser.add_argument("--lef", required=True, type=Path, help="abstract of the block")
-    parser.add_argument("--bits", required=True, type=int, help="width of the pass-through bus")
-    parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("--bits", type=int, help="width of the pass-through bus")
+    parser.add_argument("--output", type=Path, help="pass-through pin table to write")
+    parser.add_argument("--reference", type=Path, help="abstract whose pin order along each edge must be kept")
+    parser.add_argument("--positions", type=Path, help="table of pin positions by edge to write")
     args = parser.parse_args()
+    if not (args.output or args.reference or args.positions):
+        parser.error("give --output, --reference or --positions")
+    if (args.output or args.reference) and not args.bits:
+        parser.error("--output and --reference need --bits")
 
     try:
-        if not args.lef.is_file() or args.lef.stat().st_size == 0:
-            raise TableError(f"{args.lef} is missing or empty")
-        size, pins = read_abstract(args.lef)
-        buses = [bus_bits(pins, bus, direction, edge, args.bits, size) for bus, direction, edge in BUSES]
+        size, pins = readable(args.lef)
+        if args.reference or args.positions:
+            edges = edge_pins(size, pins)
+        if args.output:
+            buses = [bus_bits(pins, bus, direction, edge, args.bits, size) for bus, direction, edge in BUSES]
+        if args.reference:
+            reference = readable(args.reference)
+            order, same = compare_order(edges, edge_pins(*reference))
+            problems, pitch = compare_bits((size, pins), reference, args.bits)
     except TableError as error:
         print(f"pin_table: {error}", file=sys.stderr)
-        return 1
+        return 2
 
-    rows = []
-    for bit in range(args.bits):
-        (in_layer, in_y), (out_layer, out_y) = buses[0][bit], buses[1][bit]
-        rows.append([str(bit), in_layer, height(in_y), out_layer, height(out_y)])
+    if args.output:
+        rows = []
+        for bit in range(args.bits):
+            (in_layer, in_y), (out_layer, out_y) = buses[0][bit], buses[1][bit]
+            rows.append([str(bit), in_layer, height(in_y), out_layer, height(out_y)])
+        command = f"python3 flow/pin_table.py --lef {args.lef} --bits {args.bits} --output {args.output}"
+        write_table(args.output, f"make pin-table, which runs {command}", "Pass-through pin order of the abstract",
+                    table(["``pt_in``, west edge", "``pt_out``, east edge"], rows))
+        print(f"pin_table: {args.bits} bits of {', '.join(bus for bus, _, _ in BUSES)} written to {args.output}")
 
-    command = f"python3 flow/pin_table.py --lef {args.lef} --bits {args.bits} --output {args.output}"
-    lines = [
-        f".. Generated by make pin-table, which runs {command}",
-        "",
-        ".. " + "-" * 76,
-        f".. {args.output.name}   Pass-through pin order of the abstract",
-        ".. " + "-" * 76,
-        "",
-    ]
-    lines += table(["``pt_in``, west edge", "``pt_out``, east edge"], rows)
+    if args.positions:
+        command = f"python3 flow/pin_table.py --lef {args.lef} --positions {args.positions}"
+        write_table(args.positions, f"make pin-positions, which runs {command}", "Pin positions of the abstract by edge",
+                    grid(["Edge", "Pins", "Layer", "Centre (um)"], position_rows(edges)))
+        print(f"pin_table: {sum(len(found) for found in edges.values())} signal pins of {args.lef} "
+              f"written by edge to {args.positions}")
 
-    # The table replaces the old one only once it is complete.
-    partial = args.output.with_name(args.output.name + ".partial")
-    partial.write_text("\n".join(lines) + "\n")
-    os.replace(partial, args.output)
-    print(f"pin_table: {args.bits} bits of {', '.join(bus for bus, _, _ in BUSES)} written to {args.output}")
+    if args.reference:
+        for line in order:
+            print(f"pin_order: {line}")
+        buses = " and ".join(bus for bus, _, _ in BUSES)
+        if problems:
+            print(f"pin_order: pass-through {'; '.join(problems)}")
+        else:
+            print(f"pin_order: pass-through {buses}, bit 0 south to bit {args.bits - 1} north, "
+                  f"{height(pitch)} um apart on the reference's layers")
+        if not same or problems:
+            print(f"pin_order: FAIL {args.lef} does not keep the pin order of {args.reference}")
+            return 1
+        print(f"pin_order: PASS {args.lef} keeps the pin order of {args.reference}")
     return 0
 
 
