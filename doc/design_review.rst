@@ -690,3 +690,121 @@ resets, and the timing of the new enables. The check that tied a lane
 group's flag to the root's load could not be attached, because sign-off's
 RTL readers keep the units apart (section 13.4 of the specification gives
 the two checks that stand in for it).
+
+8 Release 1.4 compact outline
+=============================
+
+The plan of the compact outline (*CIR Tracker Specification*, section 14) was
+reviewed in the same way as the plan, before the layout was built, from the
+requirements, the plan, the released outline, floorplan and grid sections, the
+floorplan and grid scripts and the SRAM abstracts. The outline, the rows, the
+center band and the north pin gap were recomputed. Four faults were found, R46
+to R49, and the plan carries their fixes. No layout of release 1.4 had been
+built when the findings were written. The last column names the check that
+covers each, on the layouts of release 1.4 that ``make signoff`` builds.
+
++------+------------------------------------+----------+----------------------------------+----------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none          | Covered by           |
++======+====================================+==========+==================================+======================+
+| R46  | Turned, T's Metal4 supply stripes  | High     | Each stripe group of T that no   | Sign-off's macros    |
+|      | run east-west. A Metal5 strap that |          | core strap of its net crosses    | and grid checks of   |
+|      | crosses them runs parallel to the  |          | gets VDD TopMetal1 straps of its | cir_tracker_compact, |
+|      | TopMetal1 straps and meets none.   |          | own in the gaps between the      | and the IR drop per  |
+|      | With T at 1,638.8 to 1,757.6 um    |          | core's straps. They run the      | rail with T's straps |
+|      | from the west core edge, no core   |          | core's height and are joined to  | fed at the chip grid |
+|      | VDD strap crosses the 16 VDD!      |          | the stripes by via stacks from   |                      |
+|      | periphery stripes, and VDDARRAY!   |          | Metal4 to TopMetal1. The core's  |                      |
+|      | gets only about 1.5 um at the      |          | straps reach VSS!, and the six   |                      |
+|      | macro's edge, so the macros and    |          | other macros keep the Metal5     |                      |
+|      | grid checks would fail.            |          | grid.                            |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+| R47  | The rule of 60% at 565,000 um2 of  | Medium   | The core is set by the south row | The floorplan check, |
+|      | cells, 1.6:1, rounded up, gives    |          | at 1.6:1 and stated as 3,667     | and sign-off's goal  |
+|      | 3,653 sites by 290 rows, 1,753.44  |          | sites by 291 rows (1,760.16 x    | on die_area_um2 in   |
+|      | um wide, and the turned T ends     |          | 1,099.98 um, die 1,997,616 um2), | cir_tracker_compact  |
+|      | 4.11 um past its east edge. The    |          | with the note that one more row  |                      |
+|      | first plan's 1,760 x 1,100 um,     |          | breaks the goal.                 |                      |
+|      | rounded up by the flow, gives 292  |          |                                  |                      |
+|      | rows and a die of 2,004,342 um2,   |          |                                  |                      |
+|      | over the goal.                     |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+| R48  | The requirements give 46% starting | Medium   | The outline of release 1.4 is    | The floorplan check  |
+|      | utilization for the outline, and   |          | its own target, about 58% placed | at 58% on the        |
+|      | the plan said that every target    |          | utilization, stated with its     | compact placement,   |
+|      | was kept. At the cell area of the  |          | reason in the specification.     | and the              |
+|      | placement at RTL freeze the        |          | Releases 1.0 to 1.3 keep 46%,    | specification's      |
+|      | compact core is at (541,366 +      |          | and the compact level's          | outline section of   |
+|      | 587,844) / 1,936,141 = 58.3%,      |          | floorplan check uses 58% with    | release 1.4 (section |
+|      | which the floorplan check's 42% to |          | its span of 4 points.            | 14.2)                |
+|      | 50% rejects.                       |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+| R49  | The halo gives every macro 10 um   | Low      | T keeps 20 um at its west edge   | The floorplan check, |
+|      | at its east and west sides and 20  |          | by a hard placement blockage,    | seen to fail once on |
+|      | um at north and south. Turned, T   |          | and the floorplan check takes    | a cell placed within |
+|      | has its pins on its west edge,     |          | each macro's pin edge from the   | 20 um of T's pin     |
+|      | which gets 10 um, and a keep-out   |          | edge that most of its signal     | edge                 |
+|      | check with the same two widths     |          | pins touch.                      |                      |
+|      | would pass cells there. Repair     |          |                                  |                      |
+|      | buffers could then land next to    |          |                                  |                      |
+|      | T's pin escapes.                   |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+
+The outline at 1.600:1, the row lengths, the center band, the pass-through
+stage regions and the cell density held for the plan. The north pin budget was
+tighter than the first plan said. The 126 north pins need 120 um at two Metal2
+tracks a pin, and the released setbacks of 20 um from S0 and from the east
+core edge leave 121.4 um. Section 14.4 of the specification gives both
+figures. The first plan allowed Metal4 for north pins where that spare was not
+enough, and all of them fit on Metal2.
+
+The plan as fixed was then worked through again against the compact level's
+macro plan and its floorplan and grid scripts (commit f8de69a), and against
+its sign-off configuration. The outline, rows, band, pin gap and strap
+positions were recomputed from the kit's abstracts, and the floorplan check
+was run on the first placement built from that commit. Two further faults were
+found, listed below, and section 14 of the specification carries their fixes.
+
++------+------------------------------------+----------+----------------------------------+----------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none          | Covered by           |
++======+====================================+==========+==================================+======================+
+| R50  | The macro plan puts E0 and E1 at   | Low      | E0 and E1 start at 456.64 um and | Floorplan check in   |
+|      | 456.6 um from the west core edge,  |          | S0 and S1 at 1,182.13 um from    | CI on the compact    |
+|      | 40 um past D0's width rounded to   |          | the west core edge (466.24 and   | placement (narrowest |
+|      | 416.6 um. D0 and D1 are 416.64 um  |          | 1,191.73 um in the die). The     | channel)             |
+|      | wide, so their channels to E0 and  |          | channels are then 40.00, 40.00   |                      |
+|      | E1 are 39.96 um, and the floorplan |          | and 40.03 um, T stays at         |                      |
+|      | check of the first compact         |          | 1,638.80 um, and the north pins  |                      |
+|      | placement fails with 'narrowest    |          | keep their positions.            |                      |
+|      | 39.96 um, at least 40'. Moving E   |          |                                  |                      |
+|      | alone to 456.64 um would leave     |          |                                  |                      |
+|      | 39.97 um to S at 1,182.1 um.       |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+| R51  | T's pin-edge blockage spans only   | Low      | The blockage along a pin edge    | Floorplan check in   |
+|      | T's own height (y = 11.34 to       |          | that faces east or west reaches  | CI on the compact    |
+|      | 248.14 um), and the rows are cut   |          | the side keep-out's 10 um beyond | placement (keep-out) |
+|      | from 10 um west of T. The keep-out |          | both ends of the edge, clipped   |                      |
+|      | corner at x = 1,628.40 to 1,638.40 |          | to the core, so that it meets    |                      |
+|      | um and y = 248.14 to 258.14 um is  |          | the cut rows.                    |                      |
+|      | neither blocked nor cut. On the    |          |                                  |                      |
+|      | first compact placement a repair   |          |                                  |                      |
+|      | inverter (``rebuffer1144``) and a  |          |                                  |                      |
+|      | tie cell of T                      |          |                                  |                      |
+|      | (``u_tap.u_macro_5676``) stand     |          |                                  |                      |
+|      | there at y = 257.04 um, and the    |          |                                  |                      |
+|      | floorplan check fails with '2      |          |                                  |                      |
+|      | cells within 10 um (sides) and 20  |          |                                  |                      |
+|      | um (pin edge) of a macro'.         |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+
+The rest held on that placement. The core is 3,667 sites by 291 rows at
+1.600:1, and the center band is 620.44 um at E0 and E1. The corridor lies
+between 546.21 and 576.45 um, and the west and east pins stand 69.72 um south
+of their places in release 1.3, in 1.3's order and at 1.3's offsets from the
+corridor. The north pins run from 1,629.12 to 1,749.12 um on Metal2, inside
+the 121.42 um left between the setbacks (121.39 um once S0 moves for R50). The
+grid has the three added VDD straps at 1,673.86, 1,708.38 and 1,748.40 um,
+each with 20 via stacks to T's stripes, and the core's VSS straps at 1,653.90
+and 1,729.50 um have 20 each. The sign-off configuration holds the goals of
+section 14.1 of the specification, and the floorplan check passed on
+everything but the two faults above. Timing, congestion, the IR drop and the
+sign-off checks of release 1.4 were not run for this review.

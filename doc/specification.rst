@@ -1650,3 +1650,215 @@ clocked through its 93 gates. The flip-flops form seven chains of 658 or 659
 on ``clk`` and one of 97 on ``aclk``, and ``scan_en`` reaches 4,797 enables
 (4,704 flip-flops and 93 gates) through 688 repeaters.
 
+14 Release 1.4: compact outline
+===============================
+
+14.1 Purpose
+------------
+
+Release 1.4 fits the 115 MHz block into a chip floorplan that has less room
+for it. It is release 1.3 in a smaller outline. The RTL (the 1.1 change and
+the 1.3 patch), the memories, the clocks, the modes and the port budgets are
+those of release 1.3, and so are the edge of every pin and the order of the
+pins along each edge. The ports, registers and timing budgets do not change,
+and the *CIR Tracker Interface* holds for release 1.4 as it stands. The pin
+positions change with the outline, and the chip must place the new abstract
+in place of the old one.
+
+Release 1.4 is built by the same flow from the 1.3 source with ``make
+REVISION=compact``. It is signed off by the configurations
+``cir_tracker_compact`` and ``cir_tracker_compact_density``, which hold the
+limits of the 115 MHz block. Their own goals are a die of at most
+2,000,000 um2, the power bound of release 1.3 (26.5 mW) and the sweep
+cycles, update latency and missed updates of release 1.3 (837, 8,502 and 0).
+Releases 1.0 to 1.3 stay as released.
+
+14.2 Outline
+------------
+
+The outline of releases 1.0 to 1.3 was sized for the 46% starting utilization
+of the requirements, which was set low because the center was expected to be
+wire-bound (section 7.6). That figure stays with those releases. Release 1.3
+routes at 46.9% of its core, with about 565,000 um2 of standard cells beside
+the 587,844 um2 of macros, and its standard cells cover about a third of the
+free area of the center band. The chip needs a smaller block, and release 1.4
+is therefore sized by its macro rows, at about 58% placed utilization. The
+floorplan check of the compact level holds the placement to 58% within
+4 points.
+
+The core width is set by the south row. D1, E1 and S1 with two channels of
+40 um take 1,598.77 um, and the tap store, turned at the south-east corner
+and 40 um further east, ends 1,757.58 um from the west core edge
+(1,638.80 + 118.78 um). At 1.6:1 that width needs 1,098.49 um of height,
+which rounds up to 291 rows. The width is then 1.6 times that height,
+rounded up to whole sites.
+
+::
+
+    height = 291 x 3.78 um                      = 1,099.98 um
+    width  = 1.6 x 1,099.98 um = 1,759.97 um    -> 3,667 sites = 1,760.16 um
+    core   = 1,760.16 x 1,099.98 um             = 1,936,141 um2  (1.600:1)
+    die    = 1,779.36 x 1,122.66 um             = 1,997,616 um2
+
+The margins are those of section 8.1 (20 sites and 3 rows), and the tap store
+ends 2.58 um short of the east core edge. A 292nd row gives a die of
+2,004,342 um2, over the goal, and 290 rows give a core too narrow for the
+south row. Only 291 rows meet both. The scaling rule of the released
+outline, applied at 60% to 565,000 um2 of cells and rounded up, gives 3,653
+sites by 290 rows instead. That core is 1,753.44 um wide, and the south row
+with channels of exactly 40 um (1,757.55 um) ends 4.11 um past its east
+edge.
+
+The two outlines compare as follows.
+
+=================================  ==========================  ==========================
+Item                               Release 1.3                 Release 1.4
+=================================  ==========================  ==========================
+Core (um)                          1,981.92 x 1,239.84         1,760.16 x 1,099.98
+Sites by rows                      4,129 by 328                3,667 by 291
+Core area (um2)                    2,457,264                   1,936,141
+Die (um)                           2,001.12 x 1,262.52         1,779.36 x 1,122.66
+Die area (um2)                     2,526,454                   1,997,616
+Placed utilization, check          46%, 42% to 50%             58%, 54% to 62%
+Utilization at 565,000 um2         46.9%                       59.5%
+Center band at E0 and E1 (um)      760.30                      620.44
+=================================  ==========================  ==========================
+
+The cell area of the placement at RTL freeze (541,366 um2, section 7.6) gives
+(541,366 + 587,844) / 1,936,141 = 58.3% of the new core, and 565,000 um2
+gives 59.5%. The center band is measured between the pin-edge keep-outs of
+E0 and E1.
+
+14.3 Macros
+-----------
+
+With the tap store at the east end of the south row, as in releases 1.0 to
+1.3, that row would need 1,875.57 um with channels of 40 um. The tap store T
+therefore stands turned at the south-east corner (R270), 118.78 um wide and
+236.80 um tall, with its pins facing west into the channel from S1. The other
+six macros keep their rows, their order and their orientations (section 8.2).
+The plan gives each x position from the west core edge, and the floorplan
+places each macro flush with the north or south core edge. The lower-left
+corners in the die are listed below.
+
+========  ============  ==============  ======================  ===========
+Macro     Row           x (um, core)    Lower left (um, die)    Orientation
+========  ============  ==============  ======================  ===========
+D0        North         0               9.60, 992.54            R0
+E0        North         456.64          466.24, 891.55          R0
+S0        North         1,182.13        1,191.73, 919.98        R0
+D1        South         0               9.60, 11.34             MX
+E1        South         456.64          466.24, 11.34           MX
+S1        South         1,182.13        1,191.73, 11.34         MX
+T         South-east    1,638.80        1,648.40, 11.34         R270
+========  ============  ==============  ======================  ===========
+
+The channels between D and E and between E and S are 40.00 um, and the
+channel from S1 to T is 40.03 um. Each carries a soft placement blockage.
+
+Each macro keeps cells 10 um from its sides and 20 um from its pin edge. The
+rows are cut around every macro with 10 um to the east and west and 20 um to
+the north and south, which serves the six macros whose pins face north or
+south. T's pins face west, where the cut gives 10 um, so the floorplan adds a
+hard placement blockage 20 um wide along T's west edge (*CIR Tracker Design
+Review*, R49). The blockage reaches 10 um beyond T's north end, where it meets
+the cut rows (R51). The floorplan check takes each macro's pin edge from the
+edge that most of its signal pins touch.
+
+14.4 Pins
+---------
+
+Every edge keeps the ports and the pin order of release 1.3 (section 8.1 and
+the *CIR Tracker Integration Notes*, section 3). Their positions are listed
+below.
+
+======  =====  ===============  ==================================================
+Edge    Pins   Layers           Position
+======  =====  ===============  ==================================================
+West    91     Metal3, Metal5   Offsets of release 1.3 from the corridor
+East    140    Metal3, Metal5   Offsets of release 1.3 from the corridor
+North   126    Metal2           Centres 0.96 um apart, x = 1,629.12 to 1,749.12 um
+======  =====  ===============  ==================================================
+
+The west and east pins keep their distances from the pass-through corridor,
+which stays at the core's mid-height. ``pt_in[0]`` and ``pt_out[0]`` are
+centred at y = 546.42 um, against 616.14 um in release 1.3, and every west and
+east pin lies 69.72 um further south than there. The sample and decision pins
+lie 20 to 140 um north of the corridor, and the estimate pins 20 to 240 um
+north of it. The pass-through pins alternate between Metal3 and Metal5 one
+0.42 um track apart, as in section 8.4.
+
+The north pins stand two Metal2 tracks (0.96 um) apart in the order of release
+1.3. The 126 pins span 120 um between the first and last centres. The pin gap
+is set back 20 um from S0 (east edge at 1,608.37 um) and 20 um from the east
+core edge (1,769.76 um), which leaves 121.39 um, and the pins are centred in
+it on the Metal2 tracks. All of them fit on Metal2.
+
+14.5 Pass-through corridor
+--------------------------
+
+The corridor of section 8.4 keeps its width of 30.24 um and stays centred on
+the core's mid-height, now at y = 561.33 um. It runs from y = 546.21 to
+576.45 um and carries a placement blockage of at most 25% density between the
+stage regions (x = 159.60 to 1,619.76 um). Each stage's 72 flip-flops are held
+within 150 um of their edge, in a region 90 um tall from y = 516.33 to
+606.33 um.
+
+14.6 Power grid
+---------------
+
+The core grid is that of section 8.5. Metal1 rails run under the rows, and
+TopMetal1 straps of 3.2 um run north-south, VDD and VSS 37.8 um apart, so
+that each net has a strap every 75.6 um. The first VDD strap is centred
+18.9 um from the west core edge, and the supply pins are the TopMetal1
+straps. The six macros that are not turned keep their Metal5 straps of 2 um
+every 10 um over their Metal4 supply pins, joined to the TopMetal1 straps
+above.
+
+Turned, T's Metal4 supply stripes run east-west. A Metal5 strap that crosses
+them runs parallel to the TopMetal1 straps and meets none of them. T's stripes
+lie in three groups. The 20 VSS! stripes and 4 of the VDD! stripes run across
+the whole macro. The other 16 VDD! stripes cover only the periphery at the pin
+edge, from x = 1,648.40 to 1,687.23 um, and the 16 VDDARRAY! stripes cover the
+array beyond it, from x = 1,693.87 to 1,767.18 um. The core's VSS straps cross
+all VSS! stripes. Of its VDD straps, the one at x = 1,691.70 um crosses only
+the 4 full-length VDD! stripes, none crosses the periphery stripes, and the
+one at x = 1,767.30 um overlaps the array stripes by only 1.5 um. The
+floorplan therefore adds three VDD TopMetal1 straps over these two groups,
+each in a gap between the core's straps, centred in it and at least 5 um from
+them. They run the core's full height, so the rails join them to the grid, and
+via stacks from Metal4 to TopMetal1 join them to T's stripes where they cross.
+This realizes the fix of finding R46 (*CIR Tracker Design Review*), but
+differs from its wording in two ways. The added straps are not confined to T,
+and VSS! gets no strap of its own, because the core's VSS straps already reach
+all of its stripes. The straps over T are listed below.
+
+=============  =====  ======  ================================================
+x (um, die)    Net    Strap   T's stripes crossed
+=============  =====  ======  ================================================
+1,653.90       VSS    Core    20 VSS!
+1,673.86       VDD    Added   16 VDD! (periphery), 4 VDD! (full length)
+1,691.70       VDD    Core    4 VDD! (full length)
+1,708.38       VDD    Added   16 VDDARRAY!, 4 VDD! (full length)
+1,729.50       VSS    Core    20 VSS!
+1,748.40       VDD    Added   16 VDDARRAY!, 4 VDD! (full length)
+1,767.30       VDD    Core    None (1.5 um over VDDARRAY!, no via)
+=============  =====  ======  ================================================
+
+Each added strap thus meets 20 stripes. The sign-off macros and grid checks
+must find every supply pin of T connected.
+
+14.7 Feed points
+----------------
+
+The chip grid is that of releases 1.0 to 1.3 (section 8.5). Its TopMetal2
+straps are 10 um wide and run east-west with VDD at y = 26.46 + 75.6 k um and
+VSS at y = 64.26 + 75.6 k um from the south die edge. The die of release 1.4
+lies under 15 VDD straps (k = 0 to 14) and 14 VSS straps (k = 0 to 13). The
+next VSS strap would be centred on the north die edge and is not counted.
+The static IR drop is analyzed with each supply fed only where a chip strap
+crosses a TopMetal1 strap of the same net, T's added straps among them, and
+the limit is 3% per rail. The feed points are generated from the final
+layout of release 1.4 by the project's feed point generator, as in section
+8.5, into the fragment ``signoff/cir_tracker_compact.power.toml`` that the
+sign-off configurations of release 1.4 read.
