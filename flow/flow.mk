@@ -210,6 +210,18 @@ check-floorplan-fails: $(PLACE_DEF)
 check-flow-fails: $(PLACE_DEF)
 	PNR="$(PNR)" flow/flow_gates_fails.sh $(GRADE_BUILD) $(GRADE_BUILD)/check_flow_fails
 
+# Paths, wires and crowding at the tap store's pins on the placed layout, by
+# which the tap store's place in the compact outline is judged
+REACH_DEF   ?= $(PLACE_DEF)
+REACH_MACRO ?= u_tap.u_macro
+
+.PHONY: macro-reach
+
+macro-reach: $(REACH_DEF)
+	REACH_DEF=$(REACH_DEF) REACH_MACRO=$(REACH_MACRO) SDC_FILE=$(FUNC_SDC) $(OPENROAD) flow/macro_reach.tcl \
+	    > $(PLACE_DIR)/macro_reach.log 2>&1 || { tail -n 20 $(PLACE_DIR)/macro_reach.log; exit 1; }
+	@grep '^macro_reach:' $(PLACE_DIR)/macro_reach.log
+
 picture: $(PICTURE)
 
 $(PICTURE): $(PLACE_DEF) flow/picture.tcl
