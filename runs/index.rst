@@ -15,50 +15,56 @@ Slack is in ns at the slow corner (setup) and the fast corner (hold) in mode
 before the clock tree. Overflow is the placer's final density overflow. Area is
 the core area in mm2, and utilization counts cells and macros over the core.
 
-============  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
-Run           Commit   Stage       WNS      TNS    Hold     Overflow  DRC   Area, util.    Record
-============  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
-lanes-24      c0384a8  placement   +1.188   0      +0.061   0.095     n/a   2.368, 44.4%   `LANES selection`_
-lanes-28      c0384a8  placement   +1.177   0      -0.031   0.098     n/a   2.368, 46.2%   `LANES selection`_
-lanes-32      c0384a8  placement   +1.128   0      +0.085   0.098     n/a   2.368, 48.0%   `First placement`_
-lanes-36      c0384a8  placement   +1.165   0      +0.040   0.099     n/a   2.368, 49.9%   `LANES selection`_
-lanes-40      c0384a8  placement   +1.185   0      +0.090   0.100     n/a   2.368, 51.8%   `LANES selection`_
-trial-rt      c875a2b  routed      +1.464   0      -0.462   0.098     0     2.368, 48.8%   `Trial route`_
-place-ci      e2f9f44  placement   +1.182   0      +0.043   0.099     n/a   2.368, 48.0%   `First placement`_
-route-2       673f4f5  GDS         +1.122   0      +0.042   0.099     0     2.457, 46.9%   `Clock trees`_
-signoff-1     673f4f5  GDS         +1.122   0      +0.042   0.099     0     2.457, 46.9%   `First pass`_
-signoff-2     c26ae4a  GDS         +1.122   0      +0.042   0.099     0     2.457, 46.9%   `First pass`_
-gating-base   fd41f92  placement   +1.137   0      n/a      0.099     n/a   2.457, 46.0%   `Clock gating`_
-gating-place  eed86ee  placement   +1.189   0      n/a      0.098     n/a   2.457, 45.6%   `Clock gating`_
-scanen-base   fd41f92  routed      +1.122   0      +0.042   0.099     0     2.457, 46.9%   `Scan enable tree`_
-scanen-route  9ddf640  routed      +1.130   0      +0.049   n/a       0     2.457, n/a     `Scan enable tree`_
-int-1         4f7f580  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Clock gating`_
-signoff-3     4f7f580  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Clock gating`_
-signoff-4     62903a0  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
-release-1     62903a0  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
-signoff-5     bb87578  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
-release-2     bb87578  GDS         +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
-handoff-1     8ff243f  views       n/a      n/a    n/a      n/a       n/a   n/a            `Release 1.0`_
-eco-1         8555682  GDS         +1.163   0      +0.053   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
-eco-trial-1   0e3b911  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
-record-1.1    0463296  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
-signoff-6     0f1327c  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
-release-3     0f1327c  GDS         +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
-g133-1        ed905c4  GDS         -0.022   -0.11  +0.042   0.099     0     2.457, 46.9%   `133 MHz grade`_
-g133-2        e97ad57  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
-g133-signoff  e97ad57  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
-record-1.2    57a0637  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
-signoff-7     8cc2921  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `Release 1.2`_
-release-4     8cc2921  GDS         +0.141   0      +0.047   0.099     0     2.457, 46.9%   `Release 1.2`_
-profile-1.1   c7910da  power       n/a      n/a    n/a      n/a       n/a   2.457, 46.8%   `Power recovery`_
-lp-0          46c94cd  GDS         +1.167   0      +0.046   0.099     0     2.457, 46.8%   `Power recovery`_
-lp-1          46c94cd  final       +1.137   0      +0.070   0.099     n/a   2.457, 46.9%   `Power recovery`_
-lp-2          46c94cd  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
-lp-3          46c94cd  GDS         +0.691   0      +0.052   0.099     0     2.457, 46.9%   `Power recovery`_
-record-1.3    5a0d944  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
-signoff-8     ef96c0b  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Release 1.3`_
-release-5     ef96c0b  GDS         +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Release 1.3`_
-============  =======  ==========  =======  =====  =======  ========  ====  =============  =====================
+==============  =======  ============  =======  =====  =======  ========  ====  =============  ===============================
+Run             Commit   Stage         WNS      TNS    Hold     Overflow  DRC   Area, util.    Record
+==============  =======  ============  =======  =====  =======  ========  ====  =============  ===============================
+lanes-24        c0384a8  placement     +1.188   0      +0.061   0.095     n/a   2.368, 44.4%   `LANES selection`_
+lanes-28        c0384a8  placement     +1.177   0      -0.031   0.098     n/a   2.368, 46.2%   `LANES selection`_
+lanes-32        c0384a8  placement     +1.128   0      +0.085   0.098     n/a   2.368, 48.0%   `First placement`_
+lanes-36        c0384a8  placement     +1.165   0      +0.040   0.099     n/a   2.368, 49.9%   `LANES selection`_
+lanes-40        c0384a8  placement     +1.185   0      +0.090   0.100     n/a   2.368, 51.8%   `LANES selection`_
+trial-rt        c875a2b  routed        +1.464   0      -0.462   0.098     0     2.368, 48.8%   `Trial route`_
+place-ci        e2f9f44  placement     +1.182   0      +0.043   0.099     n/a   2.368, 48.0%   `First placement`_
+route-2         673f4f5  GDS           +1.122   0      +0.042   0.099     0     2.457, 46.9%   `Clock trees`_
+signoff-1       673f4f5  GDS           +1.122   0      +0.042   0.099     0     2.457, 46.9%   `First pass`_
+signoff-2       c26ae4a  GDS           +1.122   0      +0.042   0.099     0     2.457, 46.9%   `First pass`_
+gating-base     fd41f92  placement     +1.137   0      n/a      0.099     n/a   2.457, 46.0%   `Clock gating`_
+gating-place    eed86ee  placement     +1.189   0      n/a      0.098     n/a   2.457, 45.6%   `Clock gating`_
+scanen-base     fd41f92  routed        +1.122   0      +0.042   0.099     0     2.457, 46.9%   `Scan enable tree`_
+scanen-route    9ddf640  routed        +1.130   0      +0.049   n/a       0     2.457, n/a     `Scan enable tree`_
+int-1           4f7f580  GDS           +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Clock gating`_
+signoff-3       4f7f580  GDS           +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Clock gating`_
+signoff-4       62903a0  GDS           +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
+release-1       62903a0  GDS           +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
+signoff-5       bb87578  GDS           +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
+release-2       bb87578  GDS           +1.164   0      +0.049   0.098     0     2.457, 46.6%   `Release 1.0`_
+handoff-1       8ff243f  views         n/a      n/a    n/a      n/a       n/a   n/a            `Release 1.0`_
+eco-1           8555682  GDS           +1.163   0      +0.053   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
+eco-trial-1     0e3b911  GDS           +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
+record-1.1      0463296  GDS           +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Latency alarm ECO`_
+signoff-6       0f1327c  GDS           +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
+release-3       0f1327c  GDS           +1.164   0      +0.054   n/a       0     2.457, 46.8%   `Release 1.1`_
+g133-1          ed905c4  GDS           -0.022   -0.11  +0.042   0.099     0     2.457, 46.9%   `133 MHz grade`_
+g133-2          e97ad57  GDS           +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
+g133-signoff    e97ad57  GDS           +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
+record-1.2      57a0637  GDS           +0.141   0      +0.047   0.099     0     2.457, 46.9%   `133 MHz grade`_
+signoff-7       8cc2921  GDS           +0.141   0      +0.047   0.099     0     2.457, 46.9%   `Release 1.2`_
+release-4       8cc2921  GDS           +0.141   0      +0.047   0.099     0     2.457, 46.9%   `Release 1.2`_
+profile-1.1     c7910da  power         n/a      n/a    n/a      n/a       n/a   2.457, 46.8%   `Power recovery`_
+lp-0            46c94cd  GDS           +1.167   0      +0.046   0.099     0     2.457, 46.8%   `Power recovery`_
+lp-1            46c94cd  final         +1.137   0      +0.070   0.099     n/a   2.457, 46.9%   `Power recovery`_
+lp-2            46c94cd  GDS           +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
+lp-3            46c94cd  GDS           +0.691   0      +0.052   0.099     0     2.457, 46.9%   `Power recovery`_
+record-1.3      5a0d944  GDS           +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Power recovery`_
+signoff-8       ef96c0b  GDS           +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Release 1.3`_
+release-5       ef96c0b  GDS           +1.114   0      +0.055   0.099     0     2.457, 46.9%   `Release 1.3`_
+congestion-1.3  f8de69a  global route  +1.182   0      +0.035   0.099     n/a   2.457, 46.0%   `Congestion at global routing`_
+compact-1       f8de69a  GDS           +1.165   0      +0.045   n/a       0     1.936, n/a     `Compact outline`_
+island-1        5c55f36  global route  +1.193   0      +0.018   0.099     n/a   1.936, 58.3%   `Compact outline`_
+compact-2       5c55f36  GDS           +1.240   0      +0.061   0.099     0     1.936, 59.6%   `Compact outline`_
+congestion-1.4  5c55f36  global route  +1.238   0      +0.020   0.099     n/a   1.936, 58.3%   `Congestion at global routing`_
+record-1.4      9fa3719  GDS           +1.233   0      +0.073   0.099     0     1.936, 59.6%   `Compact outline`_
+==============  =======  ============  =======  =====  =======  ========  ====  =============  ===============================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
 each value of LANES in the same outline, so only the LANES = 32 run speaks for
@@ -145,6 +151,33 @@ and DRC columns are those of release 1.3, and its 1.0, 1.1 and 1.2 layouts
 are the final DEFs of signoff-7. Run release-5 is the release run of release
 1.3's configuration on the same build, and release 1.3 rests on both.
 
+Runs congestion-1.3 and congestion-1.4 route the clock-tree layouts of
+release 1.3 and of run compact-2 globally, with the route stage's layers,
+derating and options, and repair and detail-route nothing
+(`Congestion at global routing`_). Their slack and hold columns are timed on
+parasitics estimated from the global routes, and neither left overflow in
+the global routes. Their overflow and utilization columns are those of the
+placement that they read. Both were made before the congestion scripts were
+committed, and congestion-1.4 ran the scripts that commit 2fafdf5 holds.
+
+Runs compact-1 to record-1.4 belong to release 1.4, the compact outline, built
+with ``REVISION=compact`` (`Compact outline`_). Run compact-1 is the first
+compact layout, whose placement failed the floorplan check on the channels of
+the macro rows and on the tap store's keep-out. The next build overwrote it,
+so its placer overflow and final utilization were not kept. Run compact-2 is
+the layout of release 1.4 with those two faults fixed. The slack, hold and DRC
+columns of both come from the final stage's own extraction and the router's
+check. Run island-1 is compact-2's commit with the tap store as an island at
+the east edge, taken through the clock tree and global routing outside the
+project's folder to decide the tap store's position, with slack and hold from
+its global routes. Run record-1.4 is release 1.4's main configuration with the
+record written, on the layout of compact-2 with its views in views/1.4, and
+its slack, hold and DRC columns are sign-off's. It ended with SIGNOFF PASS.
+Release 1.4's rows give the utilization at placement (58.3%, by the floorplan
+check for compact-2 and by the placement's own report for island-1) for runs
+that stop before detailed routing, and the final utilization (59.6%,
+sign-off's figure on the layout of compact-2) for the routed ones.
+
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
 .. _Trial route: trial_route.rst
@@ -160,6 +193,8 @@ are the final DEFs of signoff-7. Run release-5 is the release run of release
 .. _Release 1.2: release.rst
 .. _Power recovery: power_recovery.rst
 .. _Release 1.3: release.rst
+.. _Congestion at global routing: congestion.rst
+.. _Compact outline: compact_outline.rst
 
 2 Verification runs
 ===================
@@ -199,6 +234,17 @@ lp-2 and lp-3), its mutant runs at seeds 1 and 2 on the patched RTL, and the
 23 faulted copies of that RTL that each assertion was seen to fail on are
 recorded in `Power recovery`_.
 
+Release 1.4's sustained run (sustained-compact-1, beside sustained-lp-1) is in
+`Sustained run of release 1.4`_, generated by ``make REVISION=compact
+sustained``, and the worst paths of its fifteen groups on the layout of
+record-1.4 are in `Post-route paths of release 1.4`_, generated by ``make
+REVISION=compact paths``. Its fill measurement (fill-1.4, ``make
+REVISION=compact fill-effect`` on the final layout of compact-2) and the
+reach of the tap store's pins on the placements of compact-2 and island-1
+(``make REVISION=compact macro-reach``) are recorded in `Compact outline`_.
+
+.. _Sustained run of release 1.4: sustained_run_compact.rst
+.. _Post-route paths of release 1.4: post_route_paths_compact.rst
 .. _Sustained run of release 1.3: sustained_run_lp.rst
 .. _Post-route paths of release 1.3: post_route_paths_lp.rst
 .. _Sustained runs of the grade: sustained_run_133.rst

@@ -111,17 +111,17 @@ The table below gives each step with the estimate after the clock tree, the
 sign-off figure after routing, and the timing at the clock-tree stage (setup
 at the slow corner, hold at the fast corner).
 
-======  ==================================  ========  ========  =======  ======  ==========
-Run     Layout                              Estimate  Sign-off  Setup    Hold    Decision
-======  ==================================  ========  ========  =======  ======  ==========
-lp-0    1.1 RTL by the flow                 25.015    28.981    +1.166   +0.028  baseline
-lp-1    Steps 2 and 3 (RTL)                 22.602    26.410    +1.129   +0.025  kept
-ds-1    lp-1, cells downsized               22.562              +0.748   +0.022  see below
-tr-1    lp-1, no ``buf_16``, root ``buf_8``  22.292    26.131    +1.186   +0.027  kept (lp-2)
-tr-2    tr-1 with root ``buf_4``             22.510              +1.187   +0.030  dropped
-tr-3    tr-1 without ``buf_8`` in the tree   22.266              +1.107   +0.029  dropped
-lp-3    lp-2, cells downsized               22.290    26.152    +0.682   +0.027  dropped
-======  ==================================  ========  ========  =======  ======  ==========
+======  ======================================  ========  ========  =======  ======  ==========
+Run     Layout                                  Estimate  Sign-off  Setup    Hold    Decision
+======  ======================================  ========  ========  =======  ======  ==========
+lp-0    1.1 RTL by the flow                     25.015    28.981    +1.166   +0.028  baseline
+lp-1    Steps 2 and 3 (RTL)                     22.602    26.410    +1.129   +0.025  kept
+ds-1    lp-1, cells downsized                   22.562              +0.748   +0.022  see below
+tr-1    lp-1, no ``buf_16``, root ``buf_8``     22.292    26.131    +1.186   +0.027  kept (lp-2)
+tr-2    tr-1 with root ``buf_4``                22.510              +1.187   +0.030  dropped
+tr-3    tr-1 without ``buf_8`` in the tree      22.266              +1.107   +0.029  dropped
+lp-3    lp-2, cells downsized                   22.290    26.152    +0.682   +0.027  dropped
+======  ======================================  ========  ========  =======  ======  ==========
 
 The fresh layout of the 1.1 RTL (lp-0) already draws 0.46 mW less than the
 1.1 ECO layout. Its clock network takes 5.71 mW and its logic 6.04 mW,
