@@ -13,6 +13,8 @@ parser.add_argument("--gds", required=True, help="merged layout without fill")
 parser.add_argument("--top", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--tile", type=float, default=250.0, help="tile edge in um")
+parser.add_argument("--dense", nargs="*", default=[], metavar="LAYER",
+                    help="metal layers filled at the kit's least fill spacing")
 args = parser.parse_args()
 
 # ------------------------------------------------------------------------------
@@ -40,6 +42,18 @@ RULES = [
     ("Metal5",   67,  [(4.8, 4.8), (2.4, 2.4), (1.2, 1.2)], 0.6,       0.6,     1.0,  None),
     ("TopMetal1", 126, [(8.0, 8.0), (5.0, 5.0)],             3.2,       3.2,     3.2,  None),
 ]
+
+# A smaller block leaves less room between its wires, and the fill at 0.6 um
+# then misses the global density minimum on Metal2 and Metal3. Layers named by
+# --dense keep 0.42 um to shapes and fill, the kit's least fill spacings.
+DENSE_SPACE = 0.42
+DENSE_LAYERS = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5"}
+unknown = set(args.dense) - DENSE_LAYERS
+if unknown:
+    sys.exit(f"fill: --dense takes {' '.join(sorted(DENSE_LAYERS))}, not {' '.join(sorted(unknown))}")
+RULES = [(name, number, shapes, DENSE_SPACE, DENSE_SPACE, edge, keep_out) if name in args.dense
+         else (name, number, shapes, space_shapes, space_fill, edge, keep_out)
+         for name, number, shapes, space_shapes, space_fill, edge, keep_out in RULES]
 
 # ------------------------------------------------------------------------------
 # Read

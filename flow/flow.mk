@@ -168,8 +168,11 @@ $(FINAL_DIR)/$(TOP).odb $(FINAL_DEF) $(FINAL_NETLIST) &: $(FINAL_DIR)/inputs.md5
 	$(call layout_stage,flow/final.tcl,$(ECO_DIR)/$(TOP).odb,$(FINAL_DIR))
 	@grep '^final:' $(FINAL_DIR)/stage.log
 
+# FILL_ARGS, where given, are further options of the fill.
+FILL_ARGS ?=
+
 $(GDS_DIR)/inputs.md5: FORCE
-	$(call content_stamp,flow/gds_merge.py flow/fill.py,$(CELL_GDS) $(SRAM_GDS))
+	$(call content_stamp,flow/gds_merge.py flow/fill.py,$(CELL_GDS) $(SRAM_GDS)$(if $(FILL_ARGS), FILL_ARGS=$(FILL_ARGS)))
 
 # The merge stops on a master without a layout, so no GDS is left then. Fill
 # is drawn into the merged layout, and only the filled GDS takes the block's
@@ -180,7 +183,7 @@ $(GDS): $(GDS_DIR)/inputs.md5 $(FINAL_DEF)
 	    --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --gds $(CELL_GDS) $(SRAM_GDS) \
 	    --out $(MERGED_GDS) > $(GDS_DIR)/merge.log 2>&1 || { tail -n 20 $(GDS_DIR)/merge.log; exit 1; }
 	@grep '^gds_merge' $(GDS_DIR)/merge.log
-	$(PYTHON_EXE) flow/fill.py --gds $(MERGED_GDS) --top $(TOP) --out $@ \
+	$(PYTHON_EXE) flow/fill.py --gds $(MERGED_GDS) --top $(TOP) --out $@ $(FILL_ARGS) \
 	    > $(GDS_DIR)/fill.log 2>&1 || { tail -n 20 $(GDS_DIR)/fill.log; exit 1; }
 	@grep '^fill' $(GDS_DIR)/fill.log
 
