@@ -52,6 +52,7 @@ MACRO_PLAN    = compact/macro_plan.txt
 CORE_WIDTH    = 1760.16
 CORE_HEIGHT   = 1099.98
 UTILIZATION_PLAN = 58
+FILL_ARGS     = --dense Metal2 Metal3
 CTS_BUFFERS     = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 CTS_ROOT_BUFFER = sg13g2_buf_8
 else ifeq ($(GRADE)$(REVISION),133)
@@ -272,8 +273,13 @@ paths-fails: $(PATHS_DEF)
 
 # The fragment is committed and read by the sign-off configuration. Both
 # targets read the final DEF as it stands and never rebuild it, so run them
-# after make final.
-POWER_SOURCES    = signoff/$(TOP).power.toml
+# after make final. Release 1.4 has an outline of its own, and so a fragment of
+# its own.
+ifeq ($(GRADE)$(REVISION),115compact)
+POWER_SOURCES   ?= signoff/$(TOP)_compact.power.toml
+else
+POWER_SOURCES   ?= signoff/$(TOP).power.toml
+endif
 POWER_DEF       ?= $(FINAL_DEF)
 POWER_FAILS_DIR ?= $(BUILD)/power_sources_fails
 
@@ -281,12 +287,15 @@ power-sources:
 	python3 flow/power_sources.py --def $(FINAL_DEF) --output $(POWER_SOURCES)
 
 # The committed fragment must equal the one that a final DEF gives now,
-# apart from the paths in its header. POWER_DEF names the layout, 1.0's final
-# DEF unless another is given, since both releases share the supply grid.
+# apart from the paths in its header. POWER_DEF names the layout, the build's
+# final DEF unless another is given. Releases 1.0 to 1.3 share the supply grid
+# and so one fragment.
+POWER_BUILT = $(BUILD)/power_sources/$(notdir $(POWER_SOURCES))
+
 power-sources-check: $(POWER_DEF)
 	@mkdir -p $(BUILD)/power_sources
-	python3 flow/power_sources.py --def $(POWER_DEF) --output $(BUILD)/power_sources/$(TOP).power.toml
-	@diff -q -I '^#   --output ' -I '^#   python3 flow/power_sources.py --def ' $(BUILD)/power_sources/$(TOP).power.toml $(POWER_SOURCES) > /dev/null \
+	python3 flow/power_sources.py --def $(POWER_DEF) --output $(POWER_BUILT)
+	@diff -q -I '^#   --output ' -I '^#   python3 flow/power_sources.py --def ' $(POWER_BUILT) $(POWER_SOURCES) > /dev/null \
 	    || { echo "power-sources-check: $(POWER_SOURCES) differs from the straps of $(POWER_DEF)"; exit 1; }
 	@echo "power-sources-check: $(POWER_SOURCES) matches $(POWER_DEF)"
 
@@ -407,10 +416,10 @@ include flow/handoff.mk
 
 # The sign-off configurations read the layouts from build/, so these targets
 # run with the default BUILD, GRADE and REVISION. RELEASES selects the
-# releases that make signoff rebuilds and judges, all four by default (for
-# example RELEASES=1.3 while release 1.3 alone is worked on). RECORD=1 also
+# releases that make signoff rebuilds and judges, all five by default (for
+# example RELEASES=1.4 while release 1.4 alone is worked on). RECORD=1 also
 # writes runs/signoff.csv.
-RELEASES     ?= 1.0 1.1 1.2 1.3
+RELEASES     ?= 1.0 1.1 1.2 1.3 1.4
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
 
@@ -456,43 +465,99 @@ LP_DENSITY_CONFIG   = signoff/$(TOP)_lp_density.toml
 LP_DENSITY_OUT      = $(BUILD)/signoff/$(TOP)_lp_density
 LP_DENSITY_LOG      = $(BUILD)/signoff_lp_density.log
 
+# Release 1.4 has an outline and pins of its own, so its configurations
+# compare it with no earlier layout.
+COMPACT_SIGNOFF_CONFIG = signoff/$(TOP)_compact.toml
+COMPACT_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)_compact
+COMPACT_SIGNOFF_LOG    = $(BUILD)/signoff_compact.log
+COMPACT_DENSITY_CONFIG = signoff/$(TOP)_compact_density.toml
+COMPACT_DENSITY_OUT    = $(BUILD)/signoff/$(TOP)_compact_density
+COMPACT_DENSITY_LOG    = $(BUILD)/signoff_compact_density.log
+
 RELEASE_1.0_INPUTS = $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_DIR_1.0)/MANIFEST.csv
 RELEASE_1.1_INPUTS = $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) \
                      $(ECO_SOURCE_DONE) $(FINAL_DEF) $(HANDOFF_DIR_1.1)/MANIFEST.csv
 
-# The files of releases 1.2 and 1.3 are built by make calls of their own, with
-# GRADE=133 and REVISION=lp, which start at once beside the 1.0 layout. The
-# 1.1 sources and the grade's bench are made here first, and those calls take
-# their stamps as they stand, so that two calls at once never rewrite them.
-# The sign-off runs compare both footprints with the 1.1 final layout, and
-# release 1.3 also runs the grade's bench.
-.PHONY: release-1.2-inputs release-1.3-inputs grade-inputs
+# The files of releases 1.2, 1.3 and 1.4 are built by make calls of their own,
+# with GRADE=133, REVISION=lp and REVISION=compact, which start at once beside
+# the 1.0 layout. The 1.1 sources, the 1.3 sources and the grade's bench are
+# made here first, and those calls take their stamps as they stand, so that
+# two calls at once never rewrite them. The sign-off runs of 1.2 and 1.3
+# compare their footprints with the 1.1 final layout, and releases 1.3 and
+# 1.4 also run the grade's bench.
+.PHONY: release-1.2-inputs release-1.3-inputs release-1.4-inputs grade-inputs
 
 SHARED_STAMPS = $(ECO_BUILD)/source.md5 $(BUILD)/g133/bench.md5
+LP_STAMPS     = $(LP_BUILD)/source.md5 $(LP_SOURCE_DONE)
 
 release-1.2-inputs: $(ECO_SOURCE_DONE) $(GRADE_BENCH_DONE)
 	$(MAKE) --no-print-directory GRADE=133 $(addprefix -o ,$(SHARED_STAMPS)) grade-inputs
 
-release-1.3-inputs: $(ECO_SOURCE_DONE) $(GRADE_BENCH_DONE)
+# Release 1.3's call checks the stamps of its own sources, which release
+# 1.4's call takes as they stand.
+release-1.3-inputs: $(ECO_SOURCE_DONE) $(GRADE_BENCH_DONE) $(LP_SOURCE_DONE)
 	$(MAKE) --no-print-directory REVISION=lp $(addprefix -o ,$(SHARED_STAMPS)) grade-inputs
 
-GRADE_INPUTS_133   = $(GRADE_BENCH_DONE) $(HANDOFF_DIR_1.2)/MANIFEST.csv
-GRADE_INPUTS_115lp = $(LP_SOURCE_DONE) $(HANDOFF_DIR_1.3)/MANIFEST.csv
+release-1.4-inputs: $(ECO_SOURCE_DONE) $(GRADE_BENCH_DONE) $(LP_SOURCE_DONE)
+	$(MAKE) --no-print-directory REVISION=compact $(addprefix -o ,$(SHARED_STAMPS) $(LP_STAMPS)) grade-inputs
+
+GRADE_INPUTS_133        = $(GRADE_BENCH_DONE) $(HANDOFF_DIR_1.2)/MANIFEST.csv
+GRADE_INPUTS_115lp      = $(LP_SOURCE_DONE) $(HANDOFF_DIR_1.3)/MANIFEST.csv
+GRADE_INPUTS_115compact = $(LP_SOURCE_DONE) $(HANDOFF_DIR_1.4)/MANIFEST.csv
 
 grade-inputs: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PLACE_DEF) $(GRADE_INPUTS_$(GRADE)$(REVISION))
 
+# ------------------------------------------------------------------------------
+# Memory of the sign-off runs
+# ------------------------------------------------------------------------------
+
+# Run memory-1 sampled the proportional set size and swap of each sign-off
+# run's processes every 3 s (scripts/peak_memory.py), on release 1.3's layout
+# at -j 4 with no other step beside it. The main run peaked at 10.65 GiB and
+# the density run at 10.19 GiB, both in the DRC, when the run's own process
+# held 4.9 GiB and each of the four DRC pieces (one a thread) up to 1.9 GiB. A
+# run is therefore counted at 5 GiB and 1.5 GiB a thread. The router's stages
+# peak at 1.5 GB (routing, in the stage logs) and the GDS merge and fill at
+# 0.4 GiB, so the reserve holds 2 GiB for the system and 6 GiB for four
+# layout steps beside the runs.
+SIGNOFF_BASE_GIB    = 5
+SIGNOFF_THREAD_GIB  = 1.5
+SIGNOFF_RESERVE_GIB = 8
+SIGNOFF_SLOT_DIR    = $(BUILD)/signoff/slots
+
+# At most SIGNOFF_SLOTS sign-off runs go side by side, whatever -j is given:
+# the memory less the reserve, divided by a run's memory at THREADS, and at
+# least one. On a 48 GB machine that gives 3 at THREADS=4 and 2 at 8.
+ifndef SIGNOFF_SLOTS
+SIGNOFF_SLOTS := $(shell awk -v threads=$(THREADS) '/^MemTotal:/ { \
+    run = $(SIGNOFF_BASE_GIB) + threads * $(SIGNOFF_THREAD_GIB); \
+    slots = int(($$2 / 1048576 - $(SIGNOFF_RESERVE_GIB)) / run); print (slots < 1 ? 1 : slots) }' /proc/meminfo)
+endif
+ifneq ($(shell [ "$(SIGNOFF_SLOTS)" -ge 1 ] 2>/dev/null && echo whole),whole)
+$(error SIGNOFF_SLOTS is a whole number of at least 1, not "$(SIGNOFF_SLOTS)")
+endif
+
 # $(call signoff_run,CONFIG,OUT,LOG) runs one configuration and leaves its log
-# and exit status, which the signoff target judges.
+# and exit status, which the signoff target judges. The run first waits for a
+# free slot, a file in SIGNOFF_SLOT_DIR that flock holds until the run ends.
 define signoff_run
-	@rm -f $(3).status
-	signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(3) 2>&1; echo $$? > $(3).status
+	@rm -f $(3).status && mkdir -p $(SIGNOFF_SLOT_DIR)
+	@echo "signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(3) 2>&1"
+	@ran=no; while [ $$ran = no ]; do \
+	    for slot in $$(seq $(SIGNOFF_SLOTS)); do \
+	        flock -n -E 75 $(SIGNOFF_SLOT_DIR)/$$slot sh -c \
+	            'signoff run $(1) --out $(2) -j $(THREADS) $(SIGNOFF_FLAGS) > $(3) 2>&1; echo $$? > $(3).status'; \
+	        if [ $$? != 75 ]; then ran=yes; break; fi; \
+	    done; \
+	    [ $$ran = yes ] || sleep 20; \
+	done
 endef
 
 .PHONY: signoff-main signoff-density signoff-eco signoff-eco-density signoff-133 signoff-133-density
-.PHONY: signoff-lp signoff-lp-density
+.PHONY: signoff-lp signoff-lp-density signoff-compact signoff-compact-density
 
-# Under make -j4 the four main runs go side by side, and each density run
-# follows its release's main run.
+# Under make -j the main runs go side by side as far as the slots allow, and
+# each density run follows its release's main run.
 signoff-main: $(RELEASE_1.0_INPUTS)
 	$(call signoff_run,$(SIGNOFF_CONFIG),$(SIGNOFF_OUT),$(BUILD)/signoff.log)
 
@@ -517,28 +582,39 @@ signoff-lp: release-1.3-inputs $(ECO_FINAL_DEF)
 signoff-lp-density: release-1.3-inputs $(ECO_FINAL_DEF) signoff-lp
 	$(call signoff_run,$(LP_DENSITY_CONFIG),$(LP_DENSITY_OUT),$(LP_DENSITY_LOG))
 
+signoff-compact: release-1.4-inputs
+	$(call signoff_run,$(COMPACT_SIGNOFF_CONFIG),$(COMPACT_SIGNOFF_OUT),$(COMPACT_SIGNOFF_LOG))
+
+signoff-compact-density: release-1.4-inputs signoff-compact
+	$(call signoff_run,$(COMPACT_DENSITY_CONFIG),$(COMPACT_DENSITY_OUT),$(COMPACT_DENSITY_LOG))
+
 # Each release's runs, and its make call for the project's own checks
 SIGNOFF_RUNS_1.0 = signoff-main signoff-density
 SIGNOFF_RUNS_1.1 = signoff-eco signoff-eco-density
 SIGNOFF_RUNS_1.2 = signoff-133 signoff-133-density
 SIGNOFF_RUNS_1.3 = signoff-lp signoff-lp-density
+SIGNOFF_RUNS_1.4 = signoff-compact signoff-compact-density
 
 SIGNOFF_LOG_1.0  = $(BUILD)/signoff.log
 SIGNOFF_LOG_1.1  = $(ECO_SIGNOFF_LOG)
 SIGNOFF_LOG_1.2  = $(G133_SIGNOFF_LOG)
 SIGNOFF_LOG_1.3  = $(LP_SIGNOFF_LOG)
+SIGNOFF_LOG_1.4  = $(COMPACT_SIGNOFF_LOG)
 DENSITY_LOG_1.0  = $(DENSITY_LOG)
 DENSITY_LOG_1.1  = $(ECO_DENSITY_LOG)
 DENSITY_LOG_1.2  = $(G133_DENSITY_LOG)
 DENSITY_LOG_1.3  = $(LP_DENSITY_LOG)
+DENSITY_LOG_1.4  = $(COMPACT_DENSITY_LOG)
 
 CHECKS_MAKE_1.2  = GRADE=133
 CHECKS_MAKE_1.3  = REVISION=lp
+CHECKS_MAKE_1.4  = REVISION=compact
 
 # With RECORD=1 the selected runs follow one another in this order, so that
 # no two write runs/signoff.csv at once.
 RECORD_ORDER = signoff-main signoff-eco signoff-density signoff-eco-density \
-               signoff-133 signoff-133-density signoff-lp signoff-lp-density
+               signoff-133 signoff-133-density signoff-lp signoff-lp-density \
+               signoff-compact signoff-compact-density
 RECORD_RUNS  = $(filter $(foreach release,$(RELEASES),$(SIGNOFF_RUNS_$(release))),$(RECORD_ORDER))
 
 ifeq ($(RECORD),1)
@@ -547,9 +623,11 @@ $(foreach pair,$(filter-out :%,$(join $(wordlist 2,$(words $(RECORD_RUNS)),$(REC
 endif
 
 # The project's own checks of each release's final layout and views. Those of
-# releases 1.2 and 1.3 run in make calls of their own, where the layout
+# releases 1.2, 1.3 and 1.4 run in make calls of their own, where the layout
 # targets name that release's files. The grade's RTL is 1.1's, whose
-# four-state runs are release 1.1's checks.
+# four-state runs are release 1.1's checks, and 1.4's RTL is 1.3's. Release
+# 1.4's pins keep 1.3's order along each edge but not its positions, so its
+# abstract is held to 1.3's pin order in place of the pin table.
 RELEASE_1.0_CHECKS = power-sources-check pin-table-check check-views-1.0 check-floorplan \
                      "check-scan SCAN_DEF=$(FINAL_DEF)" "scan-shift SCAN_NETLIST=$(FINAL_NETLIST)" fourstate
 RELEASE_1.1_CHECKS = "power-sources-check POWER_DEF=$(ECO_FINAL_DEF)" \
@@ -561,6 +639,8 @@ RELEASE_1.2_CHECKS = power-sources-check "pin-table-check HANDOFF_LEF=$(HANDOFF_
 RELEASE_1.3_CHECKS = "power-sources-check POWER_DEF=$(LAYOUT_DIR_1.3)/$(TOP).def" \
                      "pin-table-check HANDOFF_LEF=$(HANDOFF_DIR_1.3)/$(TOP).lef" \
                      check-views-1.3 check-floorplan check-scan scan-shift lp-fourstate
+RELEASE_1.4_CHECKS = "power-sources-check POWER_SOURCES=signoff/$(TOP)_compact.power.toml POWER_DEF=$(LAYOUT_DIR_1.4)/$(TOP).def" \
+                     pin-order-check check-views-1.4 check-floorplan check-scan scan-shift lp-fourstate
 
 # $(call signoff_verdict,LOG,NAME) fails NAME unless the run ended with SIGNOFF
 # PASS, and $(call density_verdict,LOG,NAME) unless it ended OPEN on TM2.c alone.
@@ -578,10 +658,11 @@ release_checks = for check in $(3); do \
     done
 
 # Each release is rebuilt to GDS and its hand-off views: 1.0 from its frozen
-# scripts, 1.1 by the ECO on that database, and releases 1.2 and 1.3 by the
-# same flow from the 1.1 source. All sign-off runs of the selected releases
-# follow, then the project's own checks on each final layout and its views.
-# Every step runs, and the target fails if any of them failed.
+# scripts, 1.1 by the ECO on that database, releases 1.2 and 1.3 by the same
+# flow from the 1.1 source, and 1.4 from the 1.3 source. All sign-off runs of
+# the selected releases follow, then the project's own checks on each final
+# layout and its views. Every step runs, and the target fails if any of them
+# failed.
 signoff: $(foreach release,$(RELEASES),$(SIGNOFF_RUNS_$(release)))
 	@failed=""; \
 	$(foreach release,$(RELEASES), \

@@ -8,16 +8,21 @@ set -u
 build=$1
 folder=$2
 PNR=${PNR:?the layout command is passed in by make}
+grade=${SPEED_GRADE:?the grade is passed in by make}
+revision=${REVISION-}
 mkdir -p "$folder"
 
 passed=0
 failed=0
 
-# expect NAME LINE MAKE-ARGUMENTS: the make call must fail and print LINE
+# expect NAME LINE MAKE-ARGUMENTS: the make call must fail and print LINE. Each
+# call builds the grade and revision of the layout under test, in a folder of
+# its own that GRADE_BUILD names in place of the one that they select.
 expect() {
     local name=$1 line=$2
     shift 2
-    make -s "$@" place > "$folder/$name.log" 2>&1
+    make -s GRADE="$grade" REVISION="$revision" GRADE_BUILD="$folder/$name" "$@" place \
+        > "$folder/$name.log" 2>&1
     local got=$?
     if [ "$got" -ne 0 ] && grep -q "$line" "$folder/$name.log"; then
         echo "as expected  $name: $(grep -m1 "$line" "$folder/$name.log")"
@@ -44,13 +49,13 @@ from_grid() {
 sdc=$folder/names_nothing.sdc
 cp constraints/func.sdc "$sdc"
 echo 'set_false_path -to [get_ports no_such_port]' >> "$sdc"
-expect names_nothing 'reads with warnings' BUILD="$folder/names_nothing" FUNC_SDC="$sdc"
+expect names_nothing 'reads with warnings' FUNC_SDC="$sdc"
 
 # A constraint the reader stops on, which ends the stage
 sdc=$folder/stops.sdc
 cp constraints/func.sdc "$sdc"
 echo 'set_input_delay -no_such_option 1.0 [get_ports est_ready]' >> "$sdc"
-expect stops 'Error: stops.sdc' BUILD="$folder/stops" FUNC_SDC="$sdc"
+expect stops 'Error: stops.sdc' FUNC_SDC="$sdc"
 
 # The estimate outputs without their output delays
 sdc=$folder/unconstrained.sdc
@@ -59,7 +64,7 @@ if cmp -s constraints/func.sdc "$sdc"; then
     echo "UNEXPECTED   unconstrained: the fault could not be planted"
     failed=$((failed + 1))
 fi
-expect unconstrained 'endpoints are unconstrained' BUILD="$folder/unconstrained" FUNC_SDC="$sdc"
+expect unconstrained 'endpoints are unconstrained' FUNC_SDC="$sdc"
 
 # ------------------------------------------------------------------------------
 # Layout
@@ -71,8 +76,8 @@ for fault in overlap supply; do
         $PNR flow/plant_fault.tcl > "$folder/$fault.plant.log" 2>&1 \
         || { echo "UNEXPECTED   $fault: the fault could not be planted"; failed=$((failed + 1)); }
 done
-expect overlap 'overlaps' BUILD="$folder/overlap"
-expect supply  'supply pins are not connected' BUILD="$folder/supply"
+expect overlap 'overlaps'
+expect supply  'supply pins are not connected'
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

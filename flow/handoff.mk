@@ -12,7 +12,7 @@
 # the sign-off run, with its slack check, whose port slacks the models must
 # give. SPEED_GRADE is the grade whose constraints the models are written and
 # checked with, whatever GRADE the call builds.
-HANDOFF_RELEASES = 1.0 1.1 1.2 1.3
+HANDOFF_RELEASES = 1.0 1.1 1.2 1.3 1.4
 
 LAYOUT_DIR_1.0      = $(BUILD)/final
 LAYOUT_GDS_1.0      = $(BUILD)/gds/$(TOP).gds
@@ -46,11 +46,20 @@ VIEWS_DIR_1.3       = views/1.3
 VIEWS_SIGNOFF_1.3  ?= $(BUILD)/signoff/$(TOP)_lp
 SPEED_GRADE_1.3     = 115
 
+LAYOUT_DIR_1.4      = $(BUILD)/compact/final
+LAYOUT_GDS_1.4      = $(BUILD)/compact/gds/$(TOP).gds
+EXTRACT_DIR_1.4     = $(BUILD)/compact/extract
+HANDOFF_DIR_1.4     = $(BUILD)/compact/handoff
+VIEWS_DIR_1.4       = views/1.4
+VIEWS_SIGNOFF_1.4  ?= $(BUILD)/signoff/$(TOP)_compact
+SPEED_GRADE_1.4     = 115
+
 # With two grades of the block, the manifests from release 1.2 on also name
 # the release, its speed grade and the clocks of its mode func constraints.
 # The manifests of 1.0 and 1.1 keep the form in which they were released.
 MANIFEST_GRADE_1.2  = 133 MHz
 MANIFEST_GRADE_1.3  = 115 MHz
+MANIFEST_GRADE_1.4  = 115 MHz
 
 # ------------------------------------------------------------------------------
 # View check bounds
@@ -80,6 +89,11 @@ VIEWS_BOUNDS_1.2    = 0.087 0.045
 # over the largest, rounded up to 5 ps, that gives 0.087 ns below, as for
 # 1.0 and 1.1, and 0.055 ns above.
 VIEWS_BOUNDS_1.3    = 0.087 0.055
+
+# Release 1.4 keeps 1.3's bounds. Its own views read up to 0.041 ns below
+# sign-off's port slacks and 0.023 ns above on the layout of run compact-2
+# against run record-1.4, inside both.
+VIEWS_BOUNDS_1.4    = 0.087 0.055
 
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 STA            ?= sta -no_init -no_splash -threads $(THREADS) -exit
@@ -225,3 +239,55 @@ pin-table-check: $(HANDOFF_LEF)
 	@cmp -s $(BUILD)/pin_table/built.body $(BUILD)/pin_table/committed.body \
 	    || { echo "pin-table-check: $(PIN_TABLE) differs from the built abstract's pins"; exit 1; }
 	@echo "pin-table-check: $(PIN_TABLE) matches the built abstract"
+
+# ------------------------------------------------------------------------------
+# Pin order and positions
+# ------------------------------------------------------------------------------
+
+# Release 1.4 keeps the pin order of 1.3 along each edge at positions of its
+# own. Both targets read the built abstract as it stands and never rebuild it,
+# so run them after the hand-off views. PIN_ORDER_BUILT names the abstract,
+# this build's own unless another is given, and PIN_ORDER_REFERENCE the view
+# whose order it must keep.
+PIN_ORDER_BUILT     ?= $(GRADE_BUILD)/handoff/$(TOP).lef
+PIN_ORDER_REFERENCE ?= $(if $(PIN_ORDER_LEF),$(PIN_ORDER_LEF),$(VIEWS_DIR_1.3)/$(TOP).lef)
+PIN_ORDER_FAILS_DIR  = $(GRADE_BUILD)/pin_order_fails
+PIN_POSITIONS       ?= doc/pin_positions$(GRADE_SUFFIX).rst
+
+.PHONY: pin-order-check pin-order-check-fails pin-positions
+
+pin-order-check:
+	python3 flow/pin_table.py --lef $(PIN_ORDER_BUILT) --reference $(PIN_ORDER_REFERENCE) --bits 72
+
+pin-positions:
+	python3 flow/pin_table.py --lef $(PIN_ORDER_BUILT) --positions $(PIN_POSITIONS)
+
+# $(call pin_order_fault,NAME,STATUS,MESSAGE) passes when the check of the copy
+# NAME ends with STATUS and prints MESSAGE.
+define pin_order_fault
+	@python3 flow/pin_table.py --lef $(PIN_ORDER_FAILS_DIR)/$(1).lef --reference $(PIN_ORDER_REFERENCE) \
+	    --bits 72 > $(PIN_ORDER_FAILS_DIR)/$(1).log 2>&1; status=$$?; \
+	if [ $$status -ne $(2) ] || ! grep -q "$(3)" $(PIN_ORDER_FAILS_DIR)/$(1).log; then \
+	    echo "UNEXPECTED   $(1): exit $$status"; cat $(PIN_ORDER_FAILS_DIR)/$(1).log; exit 1; \
+	fi
+	@echo "as expected  $(1): exit $(2), $$(grep -m1 "$(3)" $(PIN_ORDER_FAILS_DIR)/$(1).log)"
+endef
+
+# Copies of the reference: intact, which must pass; with the shapes of two
+# north pins (aclk and rst_n) swapped; and cut off inside a pin.
+pin-order-check-fails:
+	@rm -rf $(PIN_ORDER_FAILS_DIR) && mkdir -p $(PIN_ORDER_FAILS_DIR)
+	cp $(PIN_ORDER_REFERENCE) $(PIN_ORDER_FAILS_DIR)/intact.lef
+	awk -v first=aclk -v second=rst_n ' \
+	    $$1 == "PIN" { pin = $$2 } \
+	    $$1 == "END" { pin = "" } \
+	    NR == FNR { if ($$1 == "RECT" && (pin == first || pin == second)) shape[pin] = $$0; next } \
+	    $$1 == "RECT" && pin == first { $$0 = shape[second] } \
+	    $$1 == "RECT" && pin == second { $$0 = shape[first] } \
+	    { print }' $(PIN_ORDER_REFERENCE) $(PIN_ORDER_REFERENCE) > $(PIN_ORDER_FAILS_DIR)/swapped_north.lef
+	head -n 200 $(PIN_ORDER_REFERENCE) > $(PIN_ORDER_FAILS_DIR)/cut.lef
+	@! cmp -s $(PIN_ORDER_REFERENCE) $(PIN_ORDER_FAILS_DIR)/swapped_north.lef \
+	    || { echo "pin-order-check-fails: the swap could not be planted"; exit 1; }
+	$(call pin_order_fault,intact,0,^pin_order: PASS)
+	$(call pin_order_fault,swapped_north,1,^pin_order: north .* holds)
+	$(call pin_order_fault,cut,2,^pin_table: .* has no end)

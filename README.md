@@ -64,7 +64,7 @@ reads, with 24 new clock gates; the clock trees leave out the largest buffer.
 The release is a setting of the same flow (`make REVISION=lp`, built in
 `build/lp`), and its power on the locked workload fell from 29.44 to
 26.13 mW ([runs/power_recovery.rst](runs/power_recovery.rst)). `make signoff`
-rebuilds and judges all four releases.
+rebuilds and judges every release.
 
 ## Targets and results
 
@@ -248,7 +248,7 @@ simulation and equivalence run through the tools listed in
 | `make place` | Floorplan, scan swap, power grid, placement, scan stitching and the scan_en tree |
 | `make early` | Early sign-off of the constraints on the placed layout |
 | `make check-floorplan` | Holds the placed layout to the floorplan and scan targets |
-| `make check-flow-fails` | Runs the flow on planted faults, which it must stop on |
+| `make check-flow-fails` | Runs the flow of the build that `GRADE` and `REVISION` select on planted faults, which it must stop on |
 | `make gating-report` | Flip-flops behind clock gates, by unit, on the placed layout |
 | `make fourstate`, `make eco-fourstate` | Four-state runs of each release: no control output unknown after reset, and the review run with unwritten memory words unknown |
 | `make cts route eco final` | Clock trees, routing with antenna repair, routed repair and the final views of 1.0 |
@@ -261,7 +261,7 @@ simulation and equivalence run through the tools listed in
 | `make eco-equiv` | Proves the 1.1 final scan netlist equal to the patched RTL |
 | `make eco-frozen`, `make eco-frozen-check` | Writes and checks the frozen table of the ECO's sign-off |
 | `make check-scan`, `make scan-shift` | Traces the scan chains and the scan_en tree, and shifts a pattern through every chain (`SCAN_DEF`, `SCAN_NETLIST` name the layout) |
-| `make power-sources` | Writes the IR drop feed points at the chip grid from the final DEF |
+| `make power-sources` | Writes the IR drop feed points at the chip grid from the final DEF (with `REVISION=compact`, release 1.4's own fragment) |
 | `make handoff` | Extracts each release with sign-off's rules and builds its hand-off views with a manifest (`handoff-1.0`, `handoff-1.1`) |
 | `make views-1.0`, `make views-1.1` | Copies the built LEF and Liberty views into views/ |
 | `make check-views-1.0`, `make check-views-1.1` | Holds each release's views to its layout and to sign-off's port slacks |
@@ -275,35 +275,69 @@ simulation and equivalence run through the tools listed in
 | `make lp-source` | Copies the 1.1 sources and applies lp/rtl.patch for release 1.3 |
 | `make REVISION=lp lp-fourstate` | Four-state runs of the 1.3 RTL |
 | `make handoff-1.3 views-1.3 check-views-1.3` | The hand-off views of release 1.3, their copy into views/1.3 and their check |
+| `make handoff-1.4 views-1.4 check-views-1.4` | The same for release 1.4, in views/1.4 |
 | `make REVISION=lp sustained` | Writes the sustained-run record of 1.3 (with `SUSTAINED_BEFORE`, beside another run) |
 | `make workload-vcd`, `make power-estimate` | Dumps the ports of the workload run and estimates the power of a placed or clock-tree database (`ESTIMATE_DB`) |
 | `python3 flow/power_profile.py` | Groups sign-off's power of a final netlist by unit, class and clock branch |
-| `make signoff` | Rebuilds all four releases to GDS and views, runs the eight sign-off configurations and the project's own checks on all four layouts (`RELEASES`, for example `RELEASES=1.3`, selects releases) |
+| `make signoff` | Rebuilds releases 1.0 to 1.4 to GDS and views, runs their ten sign-off configurations and the project's own checks on each layout (`RELEASES`, for example `RELEASES=1.4`, selects releases, and `SIGNOFF_SLOTS` bounds the runs at once) |
 | `python3 model/gen_cases.py` | Regenerates the 1.0 test cases in tests/cases from the reference model |
 | `python3 model/cases_patch.py` | Regenerates eco/cases.patch from the model at release 1.1 (`--release 1.2`: grade133/cases.patch) |
 
 `build/` holds every result and is never committed. `.ci/run` makes the
 patched sources once and then runs three jobs side by side. The first runs the
-test command of all four releases and the mutant check of release 1.3 at seed
-2. The second runs the four-state runs, the flow through placement with its
-gates, the early sign-off, the gated-share report and the floorplan check,
-then the 1.0 layout to its final views and filled GDS, equivalence of the
-final netlist, the scan check, the scan shift simulation, the scan enable
-report, and the feed-point and pin-table comparisons. The third runs for
-release 1.1 the four-state runs and the synthesis proof, and for the 133 MHz
-grade and release 1.3 their synthesis, placement with the flow's gates,
-floorplan check, early sign-off and the proof of the placed netlist, with the
-four-state runs of the 1.3 RTL. The 1.1 cone patch check and its proof, the
+test command of all four releases. The second runs the four-state runs, the
+flow through placement with its gates, the early sign-off, the gated-share
+report and the floorplan check, then the 1.0 layout to its final views and
+filled GDS, equivalence of the final netlist, the scan check, the scan shift
+simulation, the scan enable report, and the feed-point and pin-table
+comparisons. The third runs for release 1.1 the four-state runs and the
+synthesis proof, and for the 133 MHz grade and releases 1.3 and 1.4 their
+synthesis, placement with the flow's gates, floorplan check, early sign-off
+and the proof of the placed netlist, with the four-state runs of the 1.3 RTL
+and its mutant check at seed 2. The 1.1 cone patch check and its proof, the
 frozen table check and the ECO's placement follow. The flow's gates, the
 floorplan check, the scan check, the scan shift simulation, the feed-point
 generator, the cone patch check and the frozen table check are each also run
-on planted faults and must catch them. CI passed 45 steps in 14 minutes at
-commit 3beebbb. It leaves to `make signoff` the routing, GDS, views and their
-check, the feed points, pin table, scan check and scan shift of releases 1.2
-and 1.3 on their final layouts, their coverage, and their whole sign-off runs
-with the power goal and the footprint comparison. The whole sign-off run is
-not part of CI: `make -j4 signoff` took 101 minutes on eight threads a run for
-all four releases (run signoff-8), and `make RECORD=1 signoff` also writes
+on planted faults and must catch them. The flow's gates and the floorplan
+check meet theirs on the layouts of both 1.0 and 1.4. CI passed 45 steps in
+14 minutes at commit 3beebbb, with 10 minutes in the third job. The seven
+steps of release 1.4 add about 4 minutes to that job (an estimate from the
+same steps of releases 1.0 and 1.3), so CI should end in about 15 minutes.
+It leaves to `make signoff` the routing, GDS, views and their check, the feed
+points, the pin table or pin order, the scan check and the scan shift of
+releases 1.2 to 1.4 on their final layouts, their coverage, and their whole
+sign-off runs with their goals and footprint comparisons.
+
+## Memory and time of make signoff
+
+The whole sign-off run is not part of CI. A sign-off run needs the most memory
+in its DRC, which checks one piece of the layout a thread beside the run's own
+process. Run memory-1 ran release 1.3's two configurations one after the other
+at `-j 4` with no other step of the flow beside them, then the GDS merge and
+fill of the same layout, and sampled the proportional set size and swap of
+each step's processes every 3 s (`scripts/peak_memory.py`). Its figures are
+the following.
+
+| Step | Peak memory | Time |
+|---|---|---|
+| Main sign-off run, `-j 4` | 10.65 GiB | 40.8 min |
+| Density sign-off run, `-j 4` | 10.19 GiB | 39.2 min |
+| GDS merge and fill | 0.37 GiB | 2.8 min |
+| Routing stage (the router's own figure in its log) | 1.5 GB | |
+
+`make signoff` counts a run at 5 GiB and 1.5 GiB a thread (`THREADS`), and
+keeps 8 GiB for the system and four layout steps beside the runs. At most
+`SIGNOFF_SLOTS` runs go side by side whatever `-j` is given, each holding a
+slot file in build/signoff/slots while it runs. On a 48 GB machine without
+swap that allows three runs at `THREADS=4` and two at the default eight
+threads.
+
+Run signoff-8 (`make -j4 signoff` for four releases, four runs of eight
+threads at once) took 101 minutes and needed a swap file. For five releases
+the ten runs of about 40 minutes go through three slots in four rounds, so
+`make -j4 THREADS=4 signoff` should take about three hours with the layouts
+before them and the project's checks after them. That figure is an estimate
+until a clean run measures it. `make RECORD=1 signoff` also writes
 runs/signoff.csv.
 
 ## Documents
