@@ -33,9 +33,11 @@ Release 1.2 adds a speed grade of the block at 133 MHz with the function,
 registers, ports, pins, pin order, outline and supply pins of release 1.1.
 Either grade takes the same place in the chip. Release 1.3 is a low-power
 layout of the 115 MHz block that replaces release 1.1 in the same place, at
-26.13 mW against 29.44 mW. Sections 1 to 7 give the 115 MHz grade, section 8
-gives what differs for the 133 MHz grade, and section 9 what differs for
-release 1.3.
+26.13 mW against 29.44 mW. Release 1.4 is release 1.3 in a smaller outline
+with new pin positions, for a chip that has less room for the block. Sections
+1 to 7 give the 115 MHz grade, section 8 gives what differs for the 133 MHz
+grade, section 9 what differs for release 1.3 and section 10 what differs for
+release 1.4.
 
 The figures in these notes come from run int-1 unless another run is named.
 Run int-1 is a sign-off run on the routed layout of the clock-gated design
@@ -762,7 +764,201 @@ gates) through 688 repeaters, 5 deep, and every new gate takes ``scan_en`` as
 its test enable. These figures come from ``make REVISION=lp check-scan`` on
 the final layout of run lp-2, which passed all items.
 
-10 Open items
+10 Compact outline (release 1.4)
+================================
+
+10.1 Place in the chip
+----------------------
+
+Release 1.4 is release 1.3 in a smaller outline, for a chip floorplan that has
+less room for the block (*CIR Tracker Specification*, section 14). It replaces
+release 1.3, or release 1.1, in the chip. Its function, registers and cycles
+at the ports, clocks, modes, port budgets and TopMetal2 keep-out are those of
+release 1.3, and its supply pins are TopMetal1 straps as in section 6. Every
+pin keeps its edge, its layer and its place in the order along that edge, and
+the pass-through keeps its bit order. The outline, the pin positions and the
+abstract are new. The die is 1,779.36 x 1,122.66 um (1,997,616 um2) around a
+core of 1,760.16 x 1,099.98 um (1.600:1), against 2,001.12 x 1,262.52 um in
+releases 1.0 to 1.3. The abstract has the form of section 2.2 at the new size,
+with 359 pins and the same obstructions. The rest of sections 1 to 7 holds for
+it, with the figures of its own layout where this section gives them. Its
+cells, wires, clock trees, scan chains and parasitics are its own, so all of
+its views belong to it alone.
+
+The layout of run compact-2 was signed off in run record-1.4 with SIGNOFF
+PASS, at +1.233 ns of setup slack at the slow corner and +0.073 ns of hold
+slack at the fast corner. In the same run the sustained workload gives 837
+cycles a sweep, 8,502 cycles of update latency and no missed update, as in
+release 1.3.
+
+To use release 1.4 in place of release 1.3, the chip changes the following.
+Nothing changes in the function or in the timing budgets at the ports.
+
+* The block's place and outline in the chip floorplan. The origin of the
+  abstract is at the south-west corner of the die, as before.
+* The routes to the pins, whose positions are given in section 10.2.
+* The chip's TopMetal2 grid over the block. Its straps keep the width, the
+  pitch of 75.6 um and the heights of section 6 from the south die edge, so
+  15 VDD straps (k = 0 to 14) and 14 VSS straps (k = 0 to 13) cross the
+  smaller die. The next VSS strap would lie on the north die edge and is not
+  counted.
+* The feed points. The block's TopMetal1 straps keep the x positions of
+  section 6 from the west die edge up to x = 1,767.30 um, and three VDD straps
+  are added over the turned tap store at x = 1,673.86, 1,708.38 and
+  1,748.40 um. The abstract holds 84 shapes of VDD and 72 of VSS. The 412 VDD
+  and 331 VSS feed points, where a chip strap crosses a TopMetal1 strap of the
+  same net, are listed in ``signoff/cir_tracker_compact.power.toml``.
+* The views. The abstract and timing models are taken from ``views/1.4/``,
+  and the GDS, netlist, SPEFs and constraints from ``make handoff-1.4``
+  (section 10.4).
+
+10.2 Pin positions
+------------------
+
+The pins keep the layers and shapes of section 2.2, at the positions listed
+below by edge from the abstract of release 1.4, beside those of release 1.3.
+Positions are pin centres in um from the south-west corner of the die, y on
+the west and east edges and x on the north edge.
+
+======  ========================  =====  ==============  ======================  ======================
+Edge    Ports                     Pins   Layer           Release 1.3             Release 1.4
+======  ========================  =====  ==============  ======================  ======================
+West    ``smp_*``, ``dec_*``      19     Metal3          y 764.82 to 785.82      y 695.10 to 716.10
+West    ``pt_in``                 72     Metal3, Metal5  y 616.14 to 645.96      y 546.42 to 576.24
+East    ``est_*``                 68     Metal3          y 666.54 to 802.62      y 596.82 to 732.90
+East    ``pt_out``                72     Metal3, Metal5  y 616.14 to 645.96      y 546.42 to 576.24
+North   AXI, clocks, resets,      126    Metal2          x 1,652.64 to 1,971.36  x 1,629.12 to 1,749.12
+        test and scan
+South   None                      0
+======  ========================  =====  ==============  ======================  ======================
+
+The pass-through corridor stays at the core's mid-height, now from y = 546.21
+to 576.45 um, and every west and east pin lies 69.72 um south of its position
+in release 1.3, at the same offset from the corridor. The pass-through keeps
+the rule of section 3.2 at the new heights. ``pt_in[0]`` and ``pt_out[0]``
+are at y = 546.42 um and bit 71 at y = 576.24 um, one 0.42 um track apart, so
+bit b lies at y = 546.42 + 0.42 b um on both edges, with even bits on Metal3
+and odd bits on Metal5. The pass-through pin table of section 3.2 gives the
+order of the bits, and its positions are those of releases 1.0 to 1.3. The
+126 north pins stand 0.96 um apart (two Metal2 tracks), all on Metal2, in the
+gap east of S0.
+
+``make REVISION=compact pin-order-check`` holds the built abstract to the
+committed abstract of release 1.3, edge by edge and bit by bit. On the
+abstract of run compact-2, which equals the committed one, it passed as
+below.
+
+::
+
+    pin_order: west   91 pins in the reference order
+    pin_order: east   140 pins in the reference order
+    pin_order: north  126 pins in the reference order
+    pin_order: south  0 pins in the reference order
+    pin_order: pass-through pt_in and pt_out, bit 0 south to bit 71 north, 0.42 um apart on the reference's layers
+    pin_order: PASS build/compact/handoff/cir_tracker.lef keeps the pin order of views/1.3/cir_tracker.lef
+
+Every pin is listed below by edge, as ``make REVISION=compact pin-positions``
+reads it from the built abstract. Neighbouring pins that carry consecutive
+bits of one port share a row, which names the bits in the order of their
+positions, south to north on the west and east edges and west to east on the
+north edge.
+
+.. include:: pin_positions_compact.rst
+
+10.3 Power and IR drop
+----------------------
+
+The power on the locked workload at the typical corner is 26.13 mW in run
+record-1.4, within the bound of 26.5 mW, against 26.13 mW in release 1.3 (run
+record-1.3). It is listed by class below.
+
+===============  ==============  ==============
+Class            Release 1.3     Release 1.4
+===============  ==============  ==============
+Clock network    4.880 mW        4.751 mW
+Flip-flops       13.931 mW       14.100 mW
+Logic            5.532 mW        5.489 mW
+SRAMs            1.788 mW        1.788 mW
+Total            26.131 mW       26.128 mW
+===============  ==============  ==============
+
+The clock network draws 0.13 mW less than in release 1.3 and the flip-flops
+0.17 mW more, which was not analyzed further. The static drop of run
+record-1.4, fed at the 412 VDD and 331 VSS points of section 10.1, is listed
+below beside the worst drop of release 1.3.
+
+======  ==================  ======================  ================
+Net     Worst drop          Worst at (um)           Release 1.3
+======  ==================  ======================  ================
+VDD     0.0515% (0.618 mV)  664.3, 431.4            0.085% (1.02 mV)
+VSS     0.0518% (0.621 mV)  1,768.8, 608.8          0.060% (0.71 mV)
+======  ==================  ======================  ================
+
+The worst point on VDD lies at a buffer of the ``clk`` tree
+(``clkbuf_1_0__f_clk``), and on VSS at the output buffer of ``est_last`` at
+the east core edge. ``make REVISION=compact power-sources-check`` holds the
+feed points to the release's own final layout.
+
+10.4 Clocks and views
+---------------------
+
+The clock trees of release 1.4 are built by the rules of release 1.3. At
+sign-off in run record-1.4 the mean arrival over all flip-flops is 1.770 ns
+for ``clk`` and 1.958 ns for ``aclk`` at the slow corner, and 0.711 ns and
+0.995 ns at the fast corner, where the ``aclk`` figures include the 0.295 ns
+midpoint of its source latency. The port registers lie within 0.096 ns of the
+mean of their clock, against a limit of 0.5 ns, and the worst clock-pin slew
+is 64 ps at the typical corner. In the final stage of run compact-2, ``aclk``
+arrives at the boundary registers 0.090 to 0.400 ns after ``clk`` at the slow
+corner and 0.099 to 0.409 ns at the fast corner, the window of section 4
+included (0.111 to 0.421 ns and 0.129 to 0.439 ns in release 1.3). The timing
+models carry these delays, so a chip that times the block from its views
+needs no other change.
+
+``make handoff-1.4`` builds the views of section 2.1 into
+``build/compact/handoff/``, and ``make views-1.4`` copies the abstract and
+timing models into ``views/1.4/``. The manifest names release 1.4 and the
+115 MHz clocks. In run record-1.4 the committed abstract and models equal
+those built from the layout of run compact-2. ``make check-views-1.4`` holds
+the views to the release's final layout and to the port slacks of its
+sign-off run, with the bounds of release 1.3, 0.087 ns below and 0.055 ns
+above. The views of run compact-2, checked against the sign-off of run
+record-1.4, passed all items. They read port slacks up to 0.041 ns below
+sign-off's (setup of ``axi_arready`` at the slow corner) and up to 0.023 ns
+above (hold of ``axi_awvalid`` at the slow corner). ``make
+check-views-fails-1.4`` rejected every planted fault on the same views, among
+them setup slacks read 0.092 ns low (``smp_valid``) and 0.060 ns high
+(``dec_valid``) at the slow corner, and passed the unchanged views and a fault
+inside both bounds.
+
+10.5 Scan
+---------
+
+The 4,704 flip-flops of release 1.4 are stitched by location into 8 chains,
+7 on ``clk`` and one on ``aclk``, of the same lengths as in release 1.3. The
+chains of both final layouts are listed below.
+
+=====  =========  ============  ============
+Chain  Clock      Release 1.3   Release 1.4
+=====  =========  ============  ============
+0      ``clk``    658           658
+1      ``clk``    658           658
+2      ``clk``    658           658
+3      ``clk``    658           658
+4      ``clk``    658           658
+5      ``clk``    658           658
+6      ``clk``    659           659
+7      ``aclk``   97            97
+=====  =========  ============  ============
+
+``scan_en`` reaches 4,797 enables (4,704 flip-flops and 93 clock gates)
+through 688 repeaters, 5 deep, and no repeater drives more than 8 pins. These
+figures come from ``make REVISION=compact check-scan`` on the final layout of
+run compact-2, and from the same check on that of run lp-2, both of which
+passed all items. In run record-1.4 mode shift has +18.293 ns of setup slack
+at the slow corner and +0.073 ns of hold slack at the fast corner.
+
+11 Open items
 =============
 
 The following items remain open at hand-off, each with its reason.
@@ -812,3 +1008,14 @@ The following items remain open at hand-off, each with its reason.
   than that of release 1.1 at the slow corner, which the timing models carry.
   Its power is that of the locked workload at the ATSC rate, and the new gates
   save power only in the cycles that section 13 of the specification names.
+* The items above hold for release 1.4 as well, with its own figures
+  (section 10). Its worst hold slack in run record-1.4 is +0.073 ns at the
+  fast corner, from ``pt_in[34]`` to its register. Its feed points are its
+  own, taken from its final layout under the chip grid of section 6, and its
+  pin positions differ from those of the table of section 3.2, so ``make
+  REVISION=compact pin-order-check`` holds its abstract to the pin order of
+  release 1.3 in place of ``make pin-table-check``. With the fill counted as
+  grounded metal on its own routed layout (run fill-1.4), the wire capacitance
+  at the typical corner rises from 244.8 to 275.6 pF, and the worst slack
+  falls to +1.222 ns for setup and +0.059 ns for hold. Neither the sign-off
+  timing nor the views carry the fill.
