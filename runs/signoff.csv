@@ -47,6 +47,38 @@ cir_tracker_133_density,setup_slack_ns,0.140707
 cir_tracker_133_density,synth_cells,26675
 cir_tracker_133_density,timed_endpoints,28557
 cir_tracker_133_density,wire_length_um,1.81903e+06
+cir_tracker_compact,bench_missed_updates,0
+cir_tracker_compact,bench_sweep_cycles,837
+cir_tracker_compact,bench_update_latency,8502
+cir_tracker_compact,cell_area_um2,565151
+cir_tracker_compact,core_area_um2,1.93614e+06
+cir_tracker_compact,die_area_um2,1.99762e+06
+cir_tracker_compact,excepted_endpoints,9402
+cir_tracker_compact,exceptions,16
+cir_tracker_compact,hold_slack_ns,0.072991
+cir_tracker_compact,max_delays_ns,66.085
+cir_tracker_compact,period_ns,8.695
+cir_tracker_compact,power_mw,26.128
+cir_tracker_compact,setup_slack_ns,1.23309
+cir_tracker_compact,synth_cells,26878
+cir_tracker_compact,timed_endpoints,28743
+cir_tracker_compact,wire_length_um,1.80045e+06
+cir_tracker_compact_density,bench_missed_updates,0
+cir_tracker_compact_density,bench_sweep_cycles,837
+cir_tracker_compact_density,bench_update_latency,8502
+cir_tracker_compact_density,cell_area_um2,565151
+cir_tracker_compact_density,core_area_um2,1.93614e+06
+cir_tracker_compact_density,die_area_um2,1.99762e+06
+cir_tracker_compact_density,excepted_endpoints,9402
+cir_tracker_compact_density,exceptions,16
+cir_tracker_compact_density,hold_slack_ns,0.072991
+cir_tracker_compact_density,max_delays_ns,66.085
+cir_tracker_compact_density,period_ns,8.695
+cir_tracker_compact_density,power_mw,26.128
+cir_tracker_compact_density,setup_slack_ns,1.23309
+cir_tracker_compact_density,synth_cells,26878
+cir_tracker_compact_density,timed_endpoints,28743
+cir_tracker_compact_density,wire_length_um,1.80045e+06
 cir_tracker_density,bench_missed_updates,0
 cir_tracker_density,bench_sweep_cycles,837
 cir_tracker_density,bench_update_latency,8502
