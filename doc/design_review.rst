@@ -808,3 +808,27 @@ and 1,729.50 um have 20 each. The sign-off configuration holds the goals of
 section 14.1 of the specification, and the floorplan check passed on
 everything but the two faults above. Timing, congestion, the IR drop and the
 sign-off checks of release 1.4 were not run for this review.
+
+Run record-1.4's density configuration then found a fault that neither review
+of the plan had found, and section 14.8 of the specification carries its fix.
+
++------+------------------------------------+----------+----------------------------------+----------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none          | Covered by           |
++======+====================================+==========+==================================+======================+
+| R52  | The fill keeps 0.6 um to other     | Medium   | Release 1.4 alone fills Metal2   | The density          |
+|      | shapes and between fill shapes.    |          | and Metal3 at the kit's least    | configuration of     |
+|      | The compact die holds about the    |          | fill spacings, 0.42 um to other  | cir_tracker_compact  |
+|      | same wire in 21% less area, so the |          | shapes and to other fill         | in ``make signoff``, |
+|      | fill covers only 18.58% of the die |          | (``FILL_ARGS = --dense Metal2    | release 1.4          |
+|      | on Metal2 and 15.58% on Metal3     |          | Metal3``, commit 2cee542). The   |                      |
+|      | (28.29% and 26.08% in release      |          | GDS then has 38.39% and 38.57%.  |                      |
+|      | 1.3). The GDS of compact-2 then    |          | Releases 1.0 to 1.3 keep their   |                      |
+|      | has 34.70% on Metal2 and 34.66% on |          | fill.                            |                      |
+|      | Metal3 against the kit's 35%, and  |          |                                  |                      |
+|      | the density configuration fails    |          |                                  |                      |
+|      | M2.j and M3.j.                     |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+
+The denser fill raises the fill's effect on the capacitance from 12.55% to
+13.85%, and with it counted as grounded metal the layout keeps +1.222 ns of
+setup and +0.059 ns of hold (run fill-1.4).

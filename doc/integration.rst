@@ -785,11 +785,12 @@ it, with the figures of its own layout where this section gives them. Its
 cells, wires, clock trees, scan chains and parasitics are its own, so all of
 its views belong to it alone.
 
-The layout of run compact-2 was signed off in run record-1.4 with SIGNOFF
-PASS, at +1.233 ns of setup slack at the slow corner and +0.073 ns of hold
-slack at the fast corner. In the same run the sustained workload gives 837
-cycles a sweep, 8,502 cycles of update latency and no missed update, as in
-release 1.3.
+The layout of run compact-2 passed sign-off's main configuration in run
+record-1.4 with SIGNOFF PASS, at +1.233 ns of setup slack at the slow corner
+and +0.073 ns of hold slack at the fast corner. Its fill and the density
+configuration are given in section 10.6. In the same run the sustained
+workload gives 837 cycles a sweep, 8,502 cycles of update latency and no
+missed update, as in release 1.3.
 
 To use release 1.4 in place of release 1.3, the chip changes the following.
 Nothing changes in the function or in the timing budgets at the ports.
@@ -958,6 +959,42 @@ run compact-2, and from the same check on that of run lp-2, both of which
 passed all items. In run record-1.4 mode shift has +18.293 ns of setup slack
 at the slow corner and +0.073 ns of hold slack at the fast corner.
 
+10.6 Fill and density
+---------------------
+
+Release 1.4 is filled as in section 7, except that Metal2 and Metal3 keep
+the kit's least fill spacings, 0.42 um to other shapes and between fill
+shapes, in place of 0.6 um (*CIR Tracker Specification*, section 14.8). With
+0.6 um the smaller die reached only 34.7% on both layers, below the kit's
+minimum of 35%. The fill's share of the die and the global density of each
+metal layer, drawn shapes and fill together, are listed below as measured
+with KLayout on the GDS of release 1.4.
+
+==========  ==============================  ================  ===========
+Layer       Filled                          Fill of the die   Density
+==========  ==============================  ================  ===========
+Metal1      Outside the SRAMs               19.02%            45.95%
+Metal2      Outside the SRAMs, 0.42 um      22.27%            38.39%
+Metal3      Outside the SRAMs, 0.42 um      19.49%            38.57%
+Metal4      Outside the SRAMs               23.64%            41.90%
+Metal5      Everywhere                      29.13%            44.42%
+TopMetal1   Everywhere                      33.60%            43.21%
+==========  ==============================  ================  ===========
+
+The Activ fill covers 5.70% of the die, and TopMetal2 is not filled. In run
+record-1.4 the density configuration, on the GDS with the 0.6 um fill, failed
+the global minimum of Metal2 and Metal3 (M2.j, M3.j) beside the pending TM2.c.
+Run again on the GDS with the dense fill, it ended with its DRC check open on
+TM2.c alone, with Metal2 at 38.39% and Metal3 at 38.57% of the die (run
+density-1.4, which ran that check alone).
+
+With the fill counted as grounded metal on the routed layout of run compact-2
+(run fill-1.4), the wire capacitance at the typical corner rises from 244.8 to
+278.7 pF (13.85%, against 12.55% with the 0.6 um fill). The worst slack falls
+to +1.222 ns for setup (reads of E0 and E1) and +0.059 ns for hold
+(pass-through and ports). The largest loss at one endpoint is 0.466 ns, at
+the enable of a capture clock gate, whose group keeps +1.620 ns.
+
 11 Open items
 =============
 
@@ -1014,8 +1051,8 @@ The following items remain open at hand-off, each with its reason.
   own, taken from its final layout under the chip grid of section 6, and its
   pin positions differ from those of the table of section 3.2, so ``make
   REVISION=compact pin-order-check`` holds its abstract to the pin order of
-  release 1.3 in place of ``make pin-table-check``. With the fill counted as
-  grounded metal on its own routed layout (run fill-1.4), the wire capacitance
-  at the typical corner rises from 244.8 to 275.6 pF, and the worst slack
-  falls to +1.222 ns for setup and +0.059 ns for hold. Neither the sign-off
-  timing nor the views carry the fill.
+  release 1.3 in place of ``make pin-table-check``. Its fill keeps 0.42 um
+  from the wires of Metal2 and Metal3 and 0.6 um from those of Metal4 and
+  Metal5. Neither the sign-off timing nor the views carry the fill, which
+  adds 13.85% to the wire capacitance and leaves +1.222 ns of setup and
+  +0.059 ns of hold when counted as grounded metal (section 10.6).

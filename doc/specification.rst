@@ -1862,3 +1862,26 @@ the limit is 3% per rail. The feed points are generated from the final
 layout of release 1.4 by the project's feed point generator, as in section
 8.5, into the fragment ``signoff/cir_tracker_compact.power.toml`` that the
 sign-off configurations of release 1.4 read.
+
+14.8 Fill
+---------
+
+Release 1.4 is filled as in section 8.6, except on Metal2 and Metal3. The
+smaller die leaves less room between the wires on those layers, and with the
+spacings of section 8.6 (0.6 um) their global density comes to 34.7%, below
+the kit's minimum of 35%. Release 1.4 therefore fills Metal2 and Metal3 at the
+kit's least fill spacings, 0.42 um to other shapes (M2Fil.c, M3Fil.c) and
+0.42 um between fill shapes (M2Fil.b, M3Fil.b), which raises their density to
+38.4% and 38.6% (run record *Compact Outline*, section 8). The rectangles are
+those of section 8.6, and the largest, 4.8 um square, stays under the kit's
+maximum fill width of 5 um. TopMetal2 stays unfilled, and its global density
+(TM2.c) stays the pending rule. The compact revision sets this with
+``FILL_ARGS = --dense Metal2 Metal3``, and releases 1.0 to 1.3 keep their
+fill (*CIR Tracker Design Review*, R52).
+
+The fill lies in the GDS alone (section 8.6). As in release 1.3 (section
+13.5), its effect on timing is measured on release 1.4's own routed layout
+with this fill, counted as grounded metal, and setup and hold must stay
+positive with it in every path group. In run fill-1.4 the wire capacitance
+rises by 13.85%, and the worst slacks with the fill are +1.222 ns of setup
+and +0.059 ns of hold.

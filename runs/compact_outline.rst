@@ -48,15 +48,16 @@ compact-1            f8de69a         First compact layout, synthesis to the GDS
 compact-2            5c55f36         Layout with R50 and R51 fixed, the layout of 1.4
 island-1             5c55f36         T as an island at the east edge, to global routing
 congestion-1.4       5c55f36-dirty   Global routing of compact-2's clock-tree layout
-fill-1.4                             Fill effect on compact-2's final layout
+fill-1.4                             Fill effect on compact-2's final layout, dense fill
 sustained-compact-1  551bed6-dirty   Workload run and power on compact-2's final netlist
 record-1.4           9fa3719         Sign-off of compact-2 with its views, record written
 ===================  ==============  ======================================================
 
-The commit of run fill-1.4 was not recorded. Its inputs are the final DEF and
-GDS of compact-2 and the fill-effect scripts of release 1.3. Run record-1.4
-ran with uncommitted changes to the Makefile, the CI script and the hand-off
-rules in the working tree, none of which is an input of the layout.
+The commit of run fill-1.4 was not recorded. Its inputs are the final DEF of
+compact-2, the GDS with the dense fill of commit 2cee542 (section 8) and the
+fill-effect scripts of release 1.3. Run record-1.4 ran with uncommitted
+changes to the Makefile, the CI script and the hand-off rules in the working
+tree, none of which is an input of the layout.
 
 3 First Layout
 ==============
@@ -247,9 +248,18 @@ printed these lines, among others::
     PASS  goals        12 of 12 items passed, 0 s
     SIGNOFF PASS cir_tracker_compact: 30 passed; not applicable: frozen, levels, faults, record
 
-The density configuration (``cir_tracker_compact_density``) was still running
-on the same layout when this record was written. Its result is added here
-when it ends.
+The density configuration (``cir_tracker_compact_density``) of the same run
+passed every other check and failed DRC on three global density rules::
+
+    FAIL  drc          3 of 6 items passed, 1632 s
+            fail rule/M2.j: 1 of '5.17. M2.j: Min. global Metal2 density [%]: 35.00.' at (889.68, 561.33) in cir_tracker
+            fail rule/M3.j: 1 of '5.17. M3.j: Min. global Metal3 density [%]: 35.00.' at (889.68, 561.33) in cir_tracker
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (889.68, 561.33) in cir_tracker [open: TopMetal2 belongs to the chip grid, which brings its density; the block draws nothing on it]
+    SIGNOFF FAIL cir_tracker_compact_density (not signed off): 29 passed; failed: drc; not applicable: frozen, levels, faults, record
+
+TM2.c is the pending row of every density configuration, because TopMetal2
+belongs to the chip grid. M2.j and M3.j are new failures, and section 8
+gives their cause and the fix.
 
 The worst slack by mode and corner is listed below (ns). Hold is the same in
 both modes.
@@ -310,47 +320,100 @@ coverage is 100% of lines and 99.1% of branches, and the mutant check caught
 had at seed 1. The rtl equivalence check settles 7 of 15,595 compare points
 by random cycles, against 12 in release 1.3.
 
-8 Fill
-======
+8 Metal2 and Metal3 Density
+===========================
 
-Run fill-1.4 is ``make REVISION=compact fill-effect`` on the final DEF and
-GDS of compact-2. The fill of the GDS enters a copy of the final DEF as wires
-of a ground net, the upper bound of floating fill, and both DEFs are
-extracted and timed by group as in release 1.3 (*Power Recovery*, section 5).
-The capacitance rose from 244.831 to 275.556 pF (12.55%), against 14.5% in
-release 1.3.
+The fill of releases 1.0 to 1.3 keeps 0.6 um to other shapes and between fill
+shapes on Metal2 to Metal5 (*CIR Tracker Specification*, section 8.6). The
+compact die carries about the same wire as release 1.3 (1.6% less) in 21% less
+area, so less room is left between the wires. On compact-2 the fill covered
+only 18.58% of the die on Metal2 and 15.58% on Metal3, against 28.29% and
+26.08% in release 1.3. Drawn shapes and fill together (datatypes 0 and 22),
+measured over the die with a KLayout script on the GDS, came to 34.70% on
+Metal2 and 34.66% on Metal3, below the kit's minimum of 35%. Release 1.3's GDS
+(the layout of lp-2) gives 41.21% and 41.16% by the same script.
+
+Commit 2cee542 added the option ``--dense`` to the fill (``flow/fill.py``).
+The layers that it names are filled at the kit's least fill spacings, 0.42 um
+to other shapes (M2Fil.c, M3Fil.c) and 0.42 um between fill shapes (M2Fil.b,
+M3Fil.b). The rectangles do not change, and the largest, 4.8 um square, stays
+under the kit's maximum fill width of 5 um. The compact revision's settings
+in the Makefile pass ``FILL_ARGS = --dense Metal2 Metal3`` to the GDS stage.
+Without ``FILL_ARGS``, as in releases 1.0 to 1.3, the fill is drawn exactly as
+before. The fill step then printed these lines for the two layers::
+
+    fill: Metal2      104619 shapes, 22.27% of the die,  64.4 s
+    fill: Metal3       84507 shapes, 19.49% of the die,  36.7 s
+
+The fill's share of the die and the global density of each metal layer, by the
+same KLayout script, are listed below for both fills of compact-2.
+
+==========  ==============  =================  ==============  =================
+Layer       Fill, 0.6 um    Density, 0.6 um    Fill, dense     Density, dense
+==========  ==============  =================  ==============  =================
+Metal1      19.02%          45.95%             19.02%          45.95%
+Metal2      18.58%          34.70%             22.27%          38.39%
+Metal3      15.58%          34.66%             19.49%          38.57%
+Metal4      23.64%          41.90%             23.64%          41.90%
+Metal5      29.13%          44.42%             29.13%          44.42%
+TopMetal1   33.60%          43.21%             33.60%          43.21%
+==========  ==============  =================  ==============  =================
+
+Metal2 and Metal3 now stand 3.4 and 3.6 points above the minimum, and the
+other layers are unchanged. The density configuration, run again on the GDS
+with the dense fill, ended with its DRC check open on TM2.c alone, with Metal2
+at 38.39% and Metal3 at 38.57% of the die (run density-1.4, which ran that
+check alone; run signoff-9 runs the whole configuration).
+
+9 Fill Effect
+=============
+
+Run fill-1.4 is ``make REVISION=compact fill-effect`` on the final DEF of
+compact-2 and its GDS with the dense fill. The fill of the GDS enters a copy
+of the final DEF as wires of a ground net, the upper bound of floating fill,
+and both DEFs are extracted and timed by group as in release 1.3 (*Power
+Recovery*, section 5). It printed::
+
+    capacitance          244.831 pF without fill, 278.745 pF with it (+33.914 pF, +13.85%), nominal
+
+The capacitance rose by 13.85%, against 14.5% in release 1.3. The same
+measurement on the GDS with the 0.6 um fill, before the fix of section 8, gave
+275.556 pF (+12.55%), so the dense fill on Metal2 and Metal3 adds 3.189 pF.
 
 The worst slack of each group is listed below, setup at the slow corner and
 hold at the fast corner (ns). The first column is the setup of release 1.3's
-layout (lp-2) in the same measurement.
+layout (lp-2) in the same measurement, and the change is that of the dense
+fill.
 
-==============================  ==========  ======  ===========  ======  ======  ==========
-Group                           Setup, 1.3  Setup   Setup, fill  Change  Hold    Hold, fill
-==============================  ==========  ======  ===========  ======  ======  ==========
-Reduction tree                  +1.250      +1.320  +1.239       -0.081  +0.332  +0.337
-Lane products to quadrant sums  +1.250      +1.320  +1.239       -0.081  +0.363  +0.374
-Quadrant sums to root           +1.723      +1.655  +1.509       -0.146  +0.463  +0.477
-E0 and E1 reads to root         +1.783      +2.210  +2.079       -0.131  +0.412  +0.435
-Error stage                     +1.836      +1.750  +1.649       -0.101  +0.332  +0.337
-E0 and E1 reads                 +1.178      +1.233  +1.222       -0.011  +2.193  +2.190
-E0 and E1 read-port inputs      +5.730      +6.138  +6.052       -0.086  +0.158  +0.162
-Sample reads                    +1.198      +1.328  +1.298       -0.030  +2.169  +2.171
-Data broadcast                  +1.806      +1.756  +1.664       -0.092  +0.159  +0.159
-Control broadcast               +1.114      +1.368  +1.234       -0.134  +0.134  +0.133
-Clock gate enables              +1.792      +1.975  +1.636       -0.339  +0.302  +0.312
-Pass-through                    +2.846      +2.798  +2.793       -0.005  +0.073  +0.059
-Ports                           +1.665      +1.857  +1.857       +0.000  +0.073  +0.059
-Enables of release 1.3's gates  +3.020      +3.247  +2.866       -0.381  +0.304  +0.314
-Held lane products              +1.258      +1.326  +1.274       -0.052  +0.376  +0.380
-==============================  ==========  ======  ===========  ======  ======  ==========
+==============================  ==========  ======  ===========  ===========  ======  ======  ===========
+Group                           Setup, 1.3  Setup   0.6 um fill  Dense fill   Change  Hold    Hold, dense
+==============================  ==========  ======  ===========  ===========  ======  ======  ===========
+Reduction tree                  +1.250      +1.320  +1.239       +1.227       -0.093  +0.332  +0.337
+Lane products to quadrant sums  +1.250      +1.320  +1.239       +1.227       -0.093  +0.363  +0.375
+Quadrant sums to root           +1.723      +1.655  +1.509       +1.503       -0.152  +0.463  +0.478
+E0 and E1 reads to root         +1.783      +2.210  +2.079       +2.070       -0.140  +0.412  +0.436
+Error stage                     +1.836      +1.750  +1.649       +1.645       -0.105  +0.332  +0.337
+E0 and E1 reads                 +1.178      +1.233  +1.222       +1.222       -0.011  +2.193  +2.190
+E0 and E1 read-port inputs      +5.730      +6.138  +6.052       +6.041       -0.097  +0.158  +0.163
+Sample reads                    +1.198      +1.328  +1.298       +1.296       -0.032  +2.169  +2.172
+Data broadcast                  +1.806      +1.756  +1.664       +1.652       -0.104  +0.159  +0.160
+Control broadcast               +1.114      +1.368  +1.234       +1.225       -0.143  +0.134  +0.132
+Clock gate enables              +1.792      +1.975  +1.636       +1.620       -0.355  +0.302  +0.313
+Pass-through                    +2.846      +2.798  +2.793       +2.793       -0.005  +0.073  +0.059
+Ports                           +1.665      +1.857  +1.857       +1.854       -0.003  +0.073  +0.059
+Enables of release 1.3's gates  +3.020      +3.247  +2.866       +2.854       -0.393  +0.304  +0.315
+Held lane products              +1.258      +1.326  +1.274       +1.264       -0.062  +0.376  +0.380
+==============================  ==========  ======  ===========  ===========  ======  ======  ===========
 
-With the fill the layout keeps +1.222 ns of setup (E0 and E1 reads) and
-+0.059 ns of hold (pass-through and ports). The largest loss at one endpoint
-is 0.452 ns, on the enable of a capture gate
+With the dense fill the layout keeps +1.222 ns of setup (E0 and E1 reads) and
++0.059 ns of hold (pass-through and ports), as with the 0.6 um fill. The
+largest loss at one endpoint is 0.466 ns (0.452 ns with the 0.6 um fill), on
+the enable of a capture gate
 (``u_capture.g_stream[1].g_entry[2].u_gate_entry.u_cell/GATE``), and the
-control broadcast loses up to 0.204 ns. The setup margin of +1.233 ns stays
-above every group's fill effect, so release 1.4 keeps the fill in the GDS
-only, as release 1.3 does.
+control broadcast loses up to 0.235 ns (0.204 ns). No group's worst path loses
+more than 0.016 ns to the denser fill. The setup margin of +1.233 ns stays above
+every group's fill effect, so release 1.4 keeps the fill in the GDS only, as
+release 1.3 does.
 
 Against release 1.3, the control broadcast gained 0.254 ns and no longer sets
 the design. The lane products gained 0.070 ns, the sample reads 0.130 ns, the
@@ -358,8 +421,8 @@ clock gate enables 0.183 ns and the ports 0.192 ns. Four groups lost a
 little: the quadrant sums to the root 0.068 ns, the error stage 0.086 ns, the
 data broadcast 0.050 ns and the pass-through 0.048 ns.
 
-9 Sustained Run and Paths
-=========================
+10 Sustained Run and Paths
+==========================
 
 Run sustained-compact-1 is ``make REVISION=compact sustained`` at commit
 551bed6 with uncommitted changes, and its record is `Sustained run of release
@@ -376,7 +439,7 @@ REVISION=compact paths``. The worst lane product path
 +1.320 ns over 34 stages and 233 um, and the longest wire of the tree is
 ``u_tree.quad_sum[69]``, routed over 866 um with 0.031 ns of wire delay.
 
-10 Before and After
+11 Before and After
 ===================
 
 Release 1.4 is compared with release 1.3 below. The figures of release 1.3
@@ -395,6 +458,7 @@ Setup, func, slow                     +1.114 ns                 +1.233 ns       
 Hold, func, fast                      +0.055 ns                 +0.073 ns                 record-1.4
 Wire of detailed routes               1,829,472 um (lp-2)       1,800,450 um              record-1.4
 Wire capacitance, typical             240.288 pF (lp-2)         244.831 pF                fill-1.4
+Capacitance with fill                 275.065 pF (lp-2)         278.745 pF                fill-1.4
 Usage at global routing               17.08%                    22.67%                    congestion-1.4
 Hottest window at global routing      61.1%                     62.8%                     congestion-1.4
 Power, locked workload                26.131 mW                 26.128 mW                 record-1.4
@@ -404,14 +468,17 @@ Hold with fill (grounded)             +0.035 ns (lp-2)          +0.059 ns       
 Longest sweep, largest latency        837, 8,502 cycles         837, 8,502 cycles         sustained-compact-1
 Missed updates                        0                         0                         sustained-compact-1
 Mutants caught, all and control       27 of 30, 19 of 20        27 of 30, 19 of 20        record-1.4
-DRC, LVS                              clean                     clean                     record-1.4
+DRC without density rules, LVS        clean                     clean                     record-1.4
 ====================================  ========================  ========================  ===================
 
-The die is 21% smaller, and every target that record-1.4 checks holds, with
-more setup and hold margin than in release 1.3. The routed wire is 1.6%
-shorter, but the wire capacitance is 1.9% higher, and the power is the same.
+The die is 21% smaller, and every target that record-1.4's main
+configuration checks holds, with more setup and hold margin than in release
+1.3. The routed wire is 1.6% shorter, but the wire capacitance is 1.9%
+higher, and the power is the same. The density configuration failed on
+Metal2 and Metal3 with the fill of releases 1.0 to 1.3, which release 1.4
+therefore draws denser on those two layers (section 8).
 
-11 Not Checked
+12 Not Checked
 ==============
 
 - The island variant was judged at placement and global routing only. It was
@@ -426,6 +493,13 @@ shorter, but the wire capacitance is 1.9% higher, and the power is the same.
   crossings of the chip grid.
 - The fill was measured as grounded metal, its upper bound. The floating fill,
   the Activ fill and crosstalk were not measured.
+- The densities of section 8 come from a KLayout script outside the flow. The
+  density configuration is the check that binds.
+- Record-1.4's main configuration checked the GDS with the 0.6 um fill. Of
+  the GDS with the dense fill, which ``make handoff-1.4`` now delivers, this
+  record holds only the density configuration's second run (section 8),
+  which runs every check of the main configuration and adds the density
+  rules.
 - The hot column in the channel between S1 and T was seen on the map only and
   not quantified beyond it.
 - Compact-1's final DEF was overwritten by the rebuild, so its partial
@@ -437,8 +511,6 @@ shorter, but the wire capacitance is 1.9% higher, and the power is the same.
 - Sign-off's frozen check does not apply, because the pin positions change
   with the outline. The pin order against release 1.3's view is not covered
   by this record.
-- The density configuration's result is not yet part of this record (see
-  section 7).
 
 .. _Congestion at Global Routing: congestion.rst
 .. _Sustained run of release 1.4: sustained_run_compact.rst
