@@ -64,6 +64,9 @@ island-1        5c55f36  global route  +1.193   0      +0.018   0.099     n/a   
 compact-2       5c55f36  GDS           +1.240   0      +0.061   0.099     0     1.936, 59.6%   `Compact outline`_
 congestion-1.4  5c55f36  global route  +1.238   0      +0.020   0.099     n/a   1.936, 58.3%   `Congestion at global routing`_
 record-1.4      9fa3719  GDS           +1.233   0      +0.073   0.099     0     1.936, 59.6%   `Compact outline`_
+density-1.4     b315e8f  GDS           n/a      n/a    n/a      0.099     0     1.936, 59.6%   `Compact outline`_
+signoff-9       b315e8f  GDS           +1.233   0      +0.073   0.099     0     1.936, 59.6%   `Release 1.4`_
+release-6       b315e8f  GDS           +1.233   0      +0.073   0.099     0     1.936, 59.6%   `Release 1.4`_
 ==============  =======  ============  =======  =====  =======  ========  ====  =============  ===============================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
@@ -172,8 +175,17 @@ the east edge, taken through the clock tree and global routing outside the
 project's folder to decide the tap store's position, with slack and hold from
 its global routes. Run record-1.4 is release 1.4's main configuration with the
 record written, on the layout of compact-2 with its views in views/1.4, and
-its slack, hold and DRC columns are sign-off's. It ended with SIGNOFF PASS.
-Release 1.4's rows give the utilization at placement (58.3%, by the floorplan
+its slack, hold and DRC columns are sign-off's. It ended with SIGNOFF PASS,
+and its density configuration failed on the global density of Metal2 and
+Metal3 as well as on the pending TM2.c, which the dense fill of commit 2cee542
+mended. Run density-1.4 is the density configuration's DRC check alone on the
+GDS with that fill, which ended open on TM2.c alone. Run signoff-9 is ``make
+-j4 THREADS=8 signoff`` in a clean checkout of commit b315e8f beside the
+locked limits, which rebuilt all five releases and ran all ten configurations
+and the project's checks on the five layouts; its slack, hold and DRC columns
+are those of release 1.4. Run release-6 is the release run of release 1.4's
+configuration on the same build, and release 1.4 rests on both (`Release
+1.4`_). Release 1.4's rows give the utilization at placement (58.3%, by the floorplan
 check for compact-2 and by the placement's own report for island-1) for runs
 that stop before detailed routing, and the final utilization (59.6%,
 sign-off's figure on the layout of compact-2) for the routed ones.
@@ -193,6 +205,7 @@ sign-off's figure on the layout of compact-2) for the routed ones.
 .. _Release 1.2: release.rst
 .. _Power recovery: power_recovery.rst
 .. _Release 1.3: release.rst
+.. _Release 1.4: release.rst
 .. _Congestion at global routing: congestion.rst
 .. _Compact outline: compact_outline.rst
 

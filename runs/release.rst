@@ -17,6 +17,7 @@ Release  Commit              Runs
 1.1      b61a5a8             signoff-6 and release-3 at 0f1327c (section 6)
 1.2      9e1b514             signoff-7 and release-4 at 8cc2921 (section 7)
 1.3      c4e36c3             signoff-8 and release-5 at ef96c0b (section 8)
+1.4      the release commit  signoff-9 and release-6 at b315e8f (section 9)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,
@@ -25,7 +26,8 @@ Release 1.1 is commit b61a5a8, whose message begins with "Release 1.1". The
 commit after it enters that name here and in the README, and changes nothing
 else. Releases 1.2 and 1.3 are named in the same way. The message of commit
 46c94cd, which added the sources and flow of release 1.3, also begins with
-"Release 1.3"; the release itself is c4e36c3.
+"Release 1.3"; the release itself is c4e36c3. Release 1.4 is the commit
+whose message begins with "Release 1.4".
 
 1 Runs
 ======
@@ -438,6 +440,115 @@ run with ``--release``. The run used a swap file that was added to the
 machine while the four main configurations ran side by side, because they
 left less than 4 GB of memory free.
 
+9 Release 1.4
+=============
+
+Release 1.4 is release 1.3 in a compact outline, built by the flow with
+``REVISION=compact`` from the 1.3 sources (`Compact outline`_). It was signed
+off by two runs in a clean checkout of commit b315e8f, placed beside the
+locked limits, with an empty build folder and an empty HOME, on this 48 GB
+machine with no swap.
+
+* Run signoff-9 is ``make -j4 THREADS=8 signoff``. It rebuilt release 1.0
+  from the RTL, release 1.1 by the ECO on that database, releases 1.2 and 1.3
+  from the 1.1 sources and release 1.4 from the 1.3 sources, each to its
+  filled GDS and views, ran the ten sign-off configurations, at most two at a
+  time (``SIGNOFF_SLOTS`` at eight threads), and the project's own checks on
+  all five layouts. The target took 165 minutes, and
+  the processes under it peaked at 22.9 GiB (``scripts/peak_memory.py``
+  around ``make``, sampled every 5 s).
+* Run release-6 is ``signoff run signoff/cir_tracker_compact.toml --release``
+  on the same build, which took a slot of signoff-9's while it ran.
+
+The final DEFs of all five releases in signoff-9 are the same files as those
+of runs signoff-8 (1.0, 1.1, 1.2 and 1.3) and compact-2 (1.4), and the LEF
+and Liberty views that it built equal those committed in ``views/``. Release
+1.4's GDS carries the dense fill of Metal2 and Metal3 (commit 2cee542). The
+commits after b315e8f change documents and run records only.
+
+The verdicts of the sign-off calls are listed below.
+
+==============  ==============================  ==================================================
+Run             Configuration                   Verdict
+==============  ==============================  ==================================================
+signoff-9       cir_tracker                     SIGNOFF PASS, 31 passed, frozen, levels, faults
+                                                not applicable
+signoff-9       cir_tracker_density             SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+signoff-9       cir_tracker_eco                 SIGNOFF PASS, 32 passed, levels and faults not
+                                                applicable
+signoff-9       cir_tracker_eco_density         SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+signoff-9       cir_tracker_133                 SIGNOFF PASS, 32 passed, levels and faults not
+                                                applicable
+signoff-9       cir_tracker_133_density         SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+signoff-9       cir_tracker_lp                  SIGNOFF PASS, 32 passed, levels and faults not
+                                                applicable
+signoff-9       cir_tracker_lp_density          SIGNOFF OPEN, 31 passed, drc open on TM2.c alone
+signoff-9       cir_tracker_compact             SIGNOFF PASS, 31 passed, frozen, levels, faults
+                                                not applicable
+signoff-9       cir_tracker_compact_density     SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+release-6       cir_tracker_compact, release    SIGNOFF PASS, 31 passed, frozen, levels, faults
+                                                not applicable
+==============  ==============================  ==================================================
+
+The configuration of release 1.4 in signoff-9 printed these lines, among
+others::
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 161 s
+    PASS  power        4 of 4 items passed, 418 s
+    PASS  ir           2 of 2 items passed, 633 s
+    PASS  mutants      2 of 2 items passed, 950 s
+    PASS  drc          3 of 3 items passed, 1594 s
+    PASS  goals        12 of 12 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS cir_tracker_compact: 31 passed; not applicable: frozen, levels, faults
+
+The main figures of release 1.4 in signoff-9 are listed below beside release
+1.3's, and ``runs/signoff.csv`` holds them.
+
+==============================  ===================  ===================
+Figure                          Release 1.3          Release 1.4
+==============================  ===================  ===================
+Die                             2,526,454 um2        1,997,616 um2
+Utilization, final              46.9%                59.6%
+Setup, worst (func, slow)       +1.114 ns            +1.233 ns
+Hold, worst (func, fast)        +0.055 ns            +0.073 ns
+Cells, buffers and ties aside   25,933               25,933
+Cells placed                    32,261               32,167
+Wire length                     1,829,472 um         1,800,450 um
+Power, workload, typical        26.131 mW            26.128 mW
+Energy of the workload          18,388 nJ            18,385 nJ
+IR drop, VDD and VSS            1.02, 0.71 mV        0.62, 0.62 mV
+Sweep, latency, missed          837, 8,502, 0        837, 8,502, 0
+Coverage, lines and branches    100%, 99.1%          100%, 99.1%
+Mutants, all and control        27 of 30, 19 of 20   27 of 30, 19 of 20
+==============================  ===================  ===================
+
+``make signoff`` then ran the project's own checks on each release's layout,
+and each passed. For release 1.4, the feed-point fragment equals the one
+regenerated from its final DEF (412 VDD and 331 VSS points), every edge of
+its abstract keeps 1.3's pin order and the pass-through keeps its bit order,
+its views agree with its layout and with its sign-off run's port slacks
+within 0.087 ns below and 0.055 ns above, the floorplan check passed at 58.3%
+of the core (plan 58% within 4) with channels of 40.00 um and no cell within
+the tap store's 20 um pin-edge keep-out, 4,704 of 4,704 flip-flops are on a
+chain, every chain of its netlist shifts with no wrong or unknown bit (seven
+of 658 or 659 on ``clk`` and one of 97 on ``aclk``), and the four-state runs
+of its RTL passed (515 checks and the review run).
+
+The release run left the kit's extra rules out of DRC, as for any release of
+over 10,000 cells::
+
+    PASS  drc          3 of 3 items passed, 539 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS cir_tracker_compact: 31 passed; not applicable: frozen, levels, faults
+
+The extra bench of release 1.4 (the 133 MHz grade's ``latency_max_clears``
+run) is not part of the release run, and the density configurations were not
+run with ``--release``.
+
 .. _Power recovery: power_recovery.rst
+.. _Compact outline: compact_outline.rst
 .. _Latency alarm ECO: eco_latency_alarm.rst
 .. _133 MHz grade: grade_133.rst

@@ -6,19 +6,24 @@
 160 taps with 32 lanes, and sends the updated estimate to the equalizer once a
 segment. The block has seven SRAM macros and about 31,900 standard cells as
 routed, and a 72-bit pass-through bus crosses it from west to east. It comes
-in two speed grades with one outline and one pin order: 115 MHz (releases 1.0
-and 1.1, and the low-power release 1.3) and 133 MHz (release 1.2).
+in two speed grades: 115 MHz (releases 1.0 and 1.1, the low-power release 1.3
+and its compact outline, release 1.4) and 133 MHz (release 1.2). Releases 1.0
+to 1.3 share one outline and one pin order, and release 1.4 keeps that pin
+order along every edge in a die of 2.0 mm2 in place of 2.5 mm2.
 
-![Routed layout of release 1.3](doc/images/routed_lp.png)
+![Routed layout of release 1.4](doc/images/routed_compact.png)
 
-The picture shows the routed layout of release 1.3 (runs record-1.3 and
-signoff-8):
+The picture shows the routed layout of release 1.4 (runs record-1.4 and
+signoff-9):
 decision, error and sample memories in two rows along the north and south
-edges, the tap store in the south-east corner, the lanes and tree in the
-centre band and the pass-through corridor at mid-height. The other layouts
-look the same ([release 1.0](doc/images/routed.png),
+edges, the tap store turned at the south-east corner with its pins facing
+west, the lanes and tree in the centre band and the pass-through corridor at
+mid-height. The layouts of releases 1.0 to 1.3 have a larger die with the
+tap store at the east end of the south row
+([release 1.0](doc/images/routed.png),
 [release 1.1](doc/images/routed_1.1.png),
-[release 1.2](doc/images/routed_133.png)).
+[release 1.2](doc/images/routed_133.png),
+[release 1.3](doc/images/routed_lp.png)).
 
 ## Releases
 
@@ -32,6 +37,7 @@ the release. No tag is part of the repository.
 | 1.1 | b61a5a8 | LATENCY_LIMIT and STATUS.LATE, made by an ECO on the routed 1.0 database; hand-off views from sign-off's extraction for both releases | signoff-6 and release-3 at 0f1327c |
 | 1.2 | 9e1b514 | The 133 MHz speed grade of the 1.1 RTL, built beside the 115 MHz grade | signoff-7 and release-4 at 8cc2921 |
 | 1.3 | c4e36c3 | The low-power revision of the 115 MHz block, 26.13 mW, which replaces 1.1 in the same place | signoff-8 and release-5 at ef96c0b |
+| 1.4 | the commit of this row | Release 1.3 in a compact outline, die 1,997,616 um2, same pin order along every edge | signoff-9 and release-6 at b315e8f |
 
 Release 1.1 adds a programmable bound on the update latency and a sticky flag
 that the equalizer's firmware reads in place of polling LATENCY
@@ -63,17 +69,41 @@ error reads and gates the read data registers at the macro pins between
 reads, with 24 new clock gates; the clock trees leave out the largest buffer.
 The release is a setting of the same flow (`make REVISION=lp`, built in
 `build/lp`), and its power on the locked workload fell from 29.44 to
-26.13 mW ([runs/power_recovery.rst](runs/power_recovery.rst)). `make signoff`
-rebuilds and judges every release.
+26.13 mW ([runs/power_recovery.rst](runs/power_recovery.rst)).
+
+Release 1.4 builds the 1.3 RTL unchanged in an outline of its own, for a chip
+that has less room for the block
+([doc/specification.rst](doc/specification.rst), section 14). The core of
+3,667 sites by 291 rows (1,760.16 x 1,099.98 um) is set by the south row of
+macros at 1.6:1, so the die is 1,779.36 x 1,122.66 um, 1,997,616 um2 against
+the goal of 2,000,000 um2, and the cells and macros fill 58.3% of the core at
+placement in place of 46%. The tap store stands turned at the south-east
+corner with its pins facing west, keeps 20 um clear at its pin edge and gets
+three TopMetal1 VDD straps of its own over the supply stripes that the core's
+straps miss. Every pin keeps its edge and its place in 1.3's order along that
+edge, at positions of its own, so the chip places the new abstract. Global
+routing of 1.3's layout was the baseline: the compact layout routes with no
+overflow, using 22.7% of the tracks against 17.1%, and needed no change for
+congestion; its power is 26.13 mW, as 1.3's. The release is a setting of the
+same flow (`make REVISION=compact`, built in `build/compact`)
+([runs/compact_outline.rst](runs/compact_outline.rst),
+[runs/congestion.rst](runs/congestion.rst)). `make signoff` rebuilds and
+judges all five releases.
 
 ## Targets and results
 
-Each figure names the run that made it. Run signoff-8 is `make -j4 signoff`
-in a clean checkout of commit ef96c0b: all four releases rebuilt to their
-merged, filled GDS and hand-off views, all eight sign-off configurations in
-both modes at every corner, and the project's own checks on all four layouts.
-Run release-5 is `signoff run signoff/cir_tracker_lp.toml --release` on the
-same build. Release 1.3's figures are those of run record-1.3 at commit
+Each figure names the run that made it. Run signoff-9 is `make -j4 THREADS=8
+signoff` in a clean checkout of commit b315e8f: all five releases rebuilt to
+their merged, filled GDS and hand-off views, all ten sign-off configurations
+in both modes at every corner, and the project's own checks on all five
+layouts. Run release-6 is `signoff run signoff/cir_tracker_compact.toml
+--release` on the same build. Release 1.4's figures are those of run
+record-1.4 at commit 9fa3719, which signoff-9 repeated; its density figures
+come from signoff-9, on the GDS with the dense fill of Metal2 and Metal3, and
+its limits are 1.1's with the goals of its outline and 1.3's power bound. Run
+signoff-8 is `make -j4 signoff` in a clean checkout of commit ef96c0b, for
+releases 1.0 to 1.3, and run release-5 passed 1.3's release bars on that
+build. Release 1.3's figures are those of run record-1.3 at commit
 5a0d944, which signoff-8 repeated on the same final DEF; its mutant runs at
 seeds 1 and 2 ran on the patched RTL before layout, and its limits are 1.1's
 with its own power goal. Release 1.2's figures are those of run signoff-7 at
@@ -82,29 +112,29 @@ of signoff-4 at 62903a0; signoff-7 and signoff-8 repeated them on the same
 final DEFs. The grade's limits are those of 1.1 but for its clocks (7.5 ns
 and 15 ns) and port budgets (3.02, 3.76, 4.06 and 6.73 ns).
 
-| Target | Limit | Release 1.2, 133 MHz | Release 1.3, 115 MHz low power | Release 1.1, 115 MHz | Release 1.0, 115 MHz |
-|---|---|---|---|---|---|
-| Setup, both modes, every corner, routed | 0 | +0.141 ns (func, slow) | +1.114 ns (func, slow) | +1.164 ns (func, slow) | +1.164 ns (func, slow) |
-| Hold, both modes, every corner, routed | 0 | +0.047 ns (func, fast) | +0.055 ns (func, fast) | +0.054 ns (func, fast) | +0.049 ns (func, fast) |
-| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 30,290 at placement, 31,906 routed without fill | 30,500 at placement, 32,261 routed without fill | 31,882 routed without fill | 29,875 at placement, 31,634 routed without fill |
-| Cells at synthesis | none | 26,682 | 26,885 | 26,379 | 26,306 |
-| Die area | 2,526,455 um2 (goal set at RTL freeze) | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 |
-| Utilization, final | 46% planned | 46.9% | 46.9% | 46.8% | 46.6% |
-| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | 837 | 837 | 837 |
-| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 (63.8 us); 8,440 (63.3 us) at the own rate | 8,502 (73.9 us) | 8,502 (73.9 us) | 8,502 |
-| Missed updates in the sustained run | 0 | 0 | 0 | 0 | 0 (8 segments, 8 updates) |
-| RTL coverage | 90% of lines and of branches | 100%, 99.0% | 100%, 99.1% | 100%, 99.0% | 100%, 99.0% |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 (seed 1) | 27 of 30, 19 of 20 (seed 1); 28 of 30, 18 of 20 (seed 2) | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) |
-| Static IR drop, fed at the chip grid | 3% per rail | 0.088% VDD, 0.058% VSS | 0.085% VDD, 0.060% VSS | 0.076% VDD, 0.081% VSS | 0.077% VDD, 0.081% VSS |
-| DRC (main and extra rules), LVS | clean | clean | clean | clean | clean |
-| Density rules of the kit | every layer the block owns | Activ 36.3%, Metal1 to Metal5 41.7 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's), run record-1.2 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.0%, TopMetal1 43.2%; TopMetal2 0% (the chip's), run record-1.3 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
-| Router violations, antenna | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| Power (typical corner, locked workload) | 26.5 mW for 1.3 (its own goal), none for the others | 34.16 mW locked workload (upper bound), 31.22 mW at the own rate | 26.13 mW (goal of 1.3: 26.5 mW) | 29.4 mW | 29.4 mW |
-| Footprint against 1.1 (ports, pins, pin order, outline) | unchanged | unchanged | unchanged | n/a | n/a |
-| ECO: released logic cells moved | 0 (goal of 1.1) | n/a | n/a | 0 | n/a |
-| ECO: cells added | 390 (goal of 1.1, planned 386) | n/a | n/a | 386 | n/a |
-| ECO: nets rerouted | 850 (goal of 1.1, 749 planned and neighbours) | n/a | n/a | 827 | n/a |
-| View check, model port slack against sign-off's | 1.0, 1.1: 0.087 ns both ways; 1.2: 0.087 ns below, 0.045 ns above | passed | passed (0.087 ns below, 0.055 ns above) | passed | passed in signoff-6, on views rebuilt from sign-off's extraction |
+| Target | Limit | Release 1.4, 115 MHz compact | Release 1.3, 115 MHz low power | Release 1.2, 133 MHz | Release 1.1, 115 MHz | Release 1.0, 115 MHz |
+| --- | --- | --- | --- | --- | --- | --- |
+| Setup, both modes, every corner, routed | 0 | +1.233 ns (func, slow) | +1.114 ns (func, slow) | +0.141 ns (func, slow) | +1.164 ns (func, slow) | +1.164 ns (func, slow) |
+| Hold, both modes, every corner, routed | 0 | +0.073 ns (func, fast) | +0.055 ns (func, fast) | +0.047 ns (func, fast) | +0.054 ns (func, fast) | +0.049 ns (func, fast) |
+| Cells as placed, LANES = 32 | nearest 31,000 (ceiling 62,000) | 30,484 at placement, 32,167 routed without fill | 30,500 at placement, 32,261 routed without fill | 30,290 at placement, 31,906 routed without fill | 31,882 routed without fill | 29,875 at placement, 31,634 routed without fill |
+| Cells at synthesis | none | 26,885 (1.3's netlist) | 26,885 | 26,682 | 26,379 | 26,306 |
+| Die area | 2,526,455 um2 (goal set at RTL freeze); 2,000,000 um2 for 1.4 | 1,997,616 um2 (goal of 1.4: 2,000,000 um2) | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 | 2,526,454 um2 |
+| Utilization, final | 46% planned (1.4: 58% placed) | 59.6% (58.3% placed, 58% planned) | 46.9% | 46.9% | 46.8% | 46.6% |
+| Longest sweep (`FIGURE sweep_cycles`) | 872 cycles (design ceiling 843) | 837 | 837 | 837 | 837 | 837 |
+| Update latency (`FIGURE update_latency`) | 8,800 cycles | 8,502 (73.9 us) | 8,502 (73.9 us) | 8,502 (63.8 us); 8,440 (63.3 us) at the own rate | 8,502 (73.9 us) | 8,502 |
+| Missed updates in the sustained run | 0 | 0 | 0 | 0 | 0 | 0 (8 segments, 8 updates) |
+| RTL coverage | 90% of lines and of branches | 100%, 99.1% | 100%, 99.1% | 100%, 99.0% | 100%, 99.0% | 100%, 99.0% |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (seed 1) | 27 of 30, 19 of 20 (seed 1); 28 of 30, 18 of 20 (seed 2) | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) | 26 of 30, 19 of 20 (seed 1) |
+| Static IR drop, fed at the chip grid | 3% per rail | 0.052% VDD, 0.052% VSS (1.4's own feed points) | 0.085% VDD, 0.060% VSS | 0.088% VDD, 0.058% VSS | 0.076% VDD, 0.081% VSS | 0.077% VDD, 0.081% VSS |
+| DRC (main and extra rules), LVS | clean | clean | clean | clean | clean | clean |
+| Density rules of the kit | every layer the block owns | Activ 38.0%, Metal1 to Metal5 38.4 to 46.0%, TopMetal1 43.2%; TopMetal2 0% (the chip's), run density-1.4, with dense fill on Metal2 and Metal3 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.0%, TopMetal1 43.2%; TopMetal2 0% (the chip's), run record-1.3 | Activ 36.3%, Metal1 to Metal5 41.7 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's), run record-1.2 | Activ 36.3%, Metal1 to Metal5 41.2 to 49.4%, TopMetal1 43.5%; TopMetal2 0% (the chip's) | Activ 36.2%, Metal1 to Metal5 41.2 to 49.8%, TopMetal1 43.5%; TopMetal2 0% (the chip's) |
+| Router violations, antenna | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
+| Power (typical corner, locked workload) | 26.5 mW for 1.3 and 1.4 (their own goal), none for the others | 26.13 mW (goal of 1.4: 26.5 mW) | 26.13 mW (goal of 1.3: 26.5 mW) | 34.16 mW locked workload (upper bound), 31.22 mW at the own rate | 29.4 mW | 29.4 mW |
+| Footprint against 1.1 (ports, pins, pin order, outline) | unchanged; for 1.4 the pin order of 1.3 | pin order along every edge and pass-through order of 1.3; outline and pin positions its own | unchanged | unchanged | n/a | n/a |
+| ECO: released logic cells moved | 0 (goal of 1.1) | n/a | n/a | n/a | 0 | n/a |
+| ECO: cells added | 390 (goal of 1.1, planned 386) | n/a | n/a | n/a | 386 | n/a |
+| ECO: nets rerouted | 850 (goal of 1.1, 749 planned and neighbours) | n/a | n/a | n/a | 827 | n/a |
+| View check, model port slack against sign-off's | 1.0, 1.1: 0.087 ns both ways; 1.2: 0.087 ns below, 0.045 ns above | passed (0.087 ns below, 0.055 ns above) | passed (0.087 ns below, 0.055 ns above) | passed | passed | passed in signoff-6, on views rebuilt from sign-off's extraction |
 
 The grade's sustained figures come from run sustained-133-1
 ([runs/sustained_run_133.rst](runs/sustained_run_133.rst)): the locked
@@ -122,7 +152,12 @@ released gates, resized and moved none, and rerouted 827 nets. The
 `aclk` scan chain grew from 70 to 97 flip-flops and one `clk` chain from 654
 to 657. The supply nets' special wiring is identical to 1.0's.
 
-The runs are recorded in [runs/](runs/index.rst): release 1.3's power
+The runs are recorded in [runs/](runs/index.rst): release 1.4's compact
+outline in [runs/compact_outline.rst](runs/compact_outline.rst) with its
+congestion against 1.3 in [runs/congestion.rst](runs/congestion.rst), its
+paths in [runs/post_route_paths_compact.rst](runs/post_route_paths_compact.rst)
+and its sustained run in
+[runs/sustained_run_compact.rst](runs/sustained_run_compact.rst), release 1.3's power
 recovery in [runs/power_recovery.rst](runs/power_recovery.rst) with its paths
 in [runs/post_route_paths_lp.rst](runs/post_route_paths_lp.rst) and its
 sustained run in [runs/sustained_run_lp.rst](runs/sustained_run_lp.rst), the
@@ -137,23 +172,24 @@ grid in [runs/ir_drop.rst](runs/ir_drop.rst), the fill in
 [runs/density_fill.rst](runs/density_fill.rst), the sustained run in
 [runs/sustained_run.rst](runs/sustained_run.rst) and the worst post-route
 paths of 1.0 in [runs/post_route_paths.rst](runs/post_route_paths.rst). The
-sign-off figures of all eight configurations are recorded in
+sign-off figures of all ten configurations are recorded in
 [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-All four releases are signed off. In run signoff-8 the main configuration of
-each release ended with SIGNOFF PASS (31 checks for 1.0; 32 for 1.1, the
-frozen comparison with 1.0 among them; 32 each for the grade and for 1.3, the
-frozen comparison with 1.1's footprint among them), each density
+All five releases are signed off. In run signoff-9 the main configuration of
+each release ended with SIGNOFF PASS (31 checks for 1.0 and for 1.4; 32 for
+1.1, the frozen comparison with 1.0 among them; 32 each for the grade and for
+1.3, the frozen comparison with 1.1's footprint among them), each density
 configuration with SIGNOFF OPEN on its one pending row, and every project
-check of `make signoff` passed on all four layouts. Run release-5 passed the
-release bars for 1.3, and runs release-4, release-3 and release-1 did for 1.2,
-1.1 and 1.0.
+check of `make signoff` passed on all five layouts. Run release-6 passed the
+release bars for 1.4, and runs release-5, release-4, release-3 and release-1
+did for 1.3, 1.2, 1.1 and 1.0. Release 1.4 meets its die area goal at the
+first outline tried, so no pending row stands for it.
 
 Each release's density configuration (`signoff/cir_tracker_density.toml`,
 `signoff/cir_tracker_eco_density.toml`, `signoff/cir_tracker_133_density.toml`,
-`signoff/cir_tracker_lp_density.toml`)
+`signoff/cir_tracker_lp_density.toml`, `signoff/cir_tracker_compact_density.toml`)
 runs the same checks with the kit's density rules added. Its one open item,
 listed in `signoff/pending`, is the global density of TopMetal2 (rule TM2.c,
 0% against 25%), because TopMetal2 belongs to the chip's grid and the block
@@ -161,7 +197,8 @@ draws nothing on it.
 
 The RTL was frozen at commit 41e9f9f (declared in 6973e00). It changed once
 before release 1.0, release 1.1 changes it by patch, release 1.2 builds the
-1.1 RTL unchanged, and release 1.3 adds a patch of its own over 1.1's.
+1.1 RTL unchanged, release 1.3 adds a patch of its own over 1.1's, and
+release 1.4 builds the 1.3 RTL unchanged.
 
 | Commit | Change | Reason |
 |---|---|---|
@@ -223,10 +260,25 @@ Not covered by the sign-off, or open:
   0.19 ns longer than 1.1's at the slow corner, which its timing models carry.
 - Three of the 23 flip-flops that release 1.3 adds copy existing ones
   (`e1_rd_done`, `d0_rd_done`, `d1_rd_done`), which synthesis keeps apart.
+- Release 1.4's fill is drawn at the kit's least spacing (0.42 um) on Metal2
+  and Metal3, because the fill at 0.6 um left both at 34.7% against the kit's
+  global minimum of 35% in the smaller die. With the fill counted as grounded
+  metal, 1.4 keeps +1.222 ns setup and +0.059 ns hold
+  ([runs/compact_outline.rst](runs/compact_outline.rst)).
+- The island at the east edge, the other place planned for 1.4's tap store,
+  was judged at placement and global routing only, and was not routed. The
+  first compact layout was routed before its global route was judged against
+  1.3's; the judgement changed nothing.
+- Release 1.4's flip-flops draw 0.17 mW more than 1.3's and its clock network
+  0.13 mW less, for the same total; the rise was not analyzed.
+- Release 1.4's view check keeps 1.3's bounds (0.087 ns below and 0.055 ns
+  above), which its views meet with 0.041 ns below and 0.023 ns above.
 
 ## Using the repository
 
-The test command, which CI runs, checks all four releases:
+The test command, which CI runs, checks all five releases. Release 1.4's
+RTL, testbench and design description are 1.3's, so the last line serves
+both:
 
     signoff run signoff/cir_tracker.toml --only lock,design,bench,mutants,coverage
     make eco-source && signoff run signoff/cir_tracker_eco.toml --only lock,design,bench,mutants,coverage
@@ -234,8 +286,9 @@ The test command, which CI runs, checks all four releases:
     make lp-source grade-bench && signoff run signoff/cir_tracker_lp.toml --only lock,design,bench,mutants --out build/signoff/cir_tracker_lp_bench
 
 The flow's targets build the 115 MHz grade by default, the 133 MHz grade
-with `GRADE=133` (for example `make GRADE=133 place`) in `build/g133`, and
-release 1.3 with `REVISION=lp` in `build/lp`.
+with `GRADE=133` (for example `make GRADE=133 place`) in `build/g133`,
+release 1.3 with `REVISION=lp` in `build/lp`, and release 1.4 with
+`REVISION=compact` in `build/compact`.
 
 The `signoff` command is the project's sign-off and a tool the project needs;
 only SIGNOFF PASS from a whole run is signed off. Synthesis, layout,
@@ -276,6 +329,10 @@ simulation and equivalence run through the tools listed in
 | `make REVISION=lp lp-fourstate` | Four-state runs of the 1.3 RTL |
 | `make handoff-1.3 views-1.3 check-views-1.3` | The hand-off views of release 1.3, their copy into views/1.3 and their check |
 | `make handoff-1.4 views-1.4 check-views-1.4` | The same for release 1.4, in views/1.4 |
+| `make REVISION=compact pin-order-check`, `pin-positions` | Holds 1.4's built abstract to 1.3's pin order along every edge, and writes its pin positions by edge (doc/pin_positions_compact.rst) |
+| `make congestion`, `make congestion-picture` | Global routing of the clock-tree layout with usage by layer, overflow, wire length, slack, hot spots and the map (`REVISION=lp` gives 1.3's baseline) |
+| `make REVISION=compact macro-reach` | Paths, wires and crowding at the tap store's pins on the placed layout |
+| `make REVISION=compact sustained`, `paths`, `fill-effect` | Release 1.4's sustained-run record, post-route paths and fill effect |
 | `make REVISION=lp sustained` | Writes the sustained-run record of 1.3 (with `SUSTAINED_BEFORE`, beside another run) |
 | `make workload-vcd`, `make power-estimate` | Dumps the ports of the workload run and estimates the power of a placed or clock-tree database (`ESTIMATE_DB`) |
 | `python3 flow/power_profile.py` | Groups sign-off's power of a final netlist by unit, class and clock branch |
@@ -299,10 +356,11 @@ frozen table check and the ECO's placement follow. The flow's gates, the
 floorplan check, the scan check, the scan shift simulation, the feed-point
 generator, the cone patch check and the frozen table check are each also run
 on planted faults and must catch them. The flow's gates and the floorplan
-check meet theirs on the layouts of both 1.0 and 1.4. CI passed 45 steps in
-14 minutes at commit 3beebbb, with 10 minutes in the third job. The seven
-steps of release 1.4 add about 4 minutes to that job (an estimate from the
-same steps of releases 1.0 and 1.3), so CI should end in about 15 minutes.
+check meet theirs on the layouts of both 1.0 and 1.4. `.ci/run` passed 52
+steps in 13 minutes 23 seconds in a fresh clone of commit b315e8f with an
+empty HOME on this machine, while other layout and sign-off runs shared its
+processors, and CI passed 45 steps in 14 minutes at commit 3beebbb before
+release 1.4's seven steps were added.
 It leaves to `make signoff` the routing, GDS, views and their check, the feed
 points, the pin table or pin order, the scan check and the scan shift of
 releases 1.2 to 1.4 on their final layouts, their coverage, and their whole
@@ -332,13 +390,14 @@ slot file in build/signoff/slots while it runs. On a 48 GB machine without
 swap that allows three runs at `THREADS=4` and two at the default eight
 threads.
 
-Run signoff-8 (`make -j4 signoff` for four releases, four runs of eight
-threads at once) took 101 minutes and needed a swap file. For five releases
-the ten runs of about 40 minutes go through three slots in four rounds, so
-`make -j4 THREADS=4 signoff` should take about three hours with the layouts
-before them and the project's checks after them. That figure is an estimate
-until a clean run measures it. `make RECORD=1 signoff` also writes
-runs/signoff.csv.
+Run signoff-9, `make -j4 THREADS=8 signoff` for all five releases in a clean
+checkout on this 48 GB machine with no swap, took 165 minutes: the five
+layouts, then the ten runs two at a time, then the project's checks. The
+processes under `make` peaked at 22.9 GiB, and the machine's used memory rose
+by 23.1 GiB at most, with the release run of 1.4 holding one of the two slots
+for about half an hour. Run signoff-8 (four releases, four runs of eight
+threads at once, no bound) had needed a swap file. `make RECORD=1 signoff`
+also writes runs/signoff.csv.
 
 ## Documents
 
