@@ -17,7 +17,7 @@ Release  Commit              Runs
 1.1      b61a5a8             signoff-6 and release-3 at 0f1327c (section 6)
 1.2      9e1b514             signoff-7 and release-4 at 8cc2921 (section 7)
 1.3      c4e36c3             signoff-8 and release-5 at ef96c0b (section 8)
-1.4      the release commit  signoff-9 and release-6 at b315e8f (section 9)
+1.4      22f7822             signoff-9 and release-6 at b315e8f (section 9)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,
@@ -26,8 +26,9 @@ Release 1.1 is commit b61a5a8, whose message begins with "Release 1.1". The
 commit after it enters that name here and in the README, and changes nothing
 else. Releases 1.2 and 1.3 are named in the same way. The message of commit
 46c94cd, which added the sources and flow of release 1.3, also begins with
-"Release 1.3"; the release itself is c4e36c3. Release 1.4 is the commit
-whose message begins with "Release 1.4".
+"Release 1.3"; the release itself is c4e36c3. Release 1.4 is commit
+22f7822, whose message begins with "Release 1.4"; the commit after it enters that
+name here and in the README.
 
 1 Runs
 ======
