@@ -115,10 +115,11 @@ listed below.
 
 In both grades the minimum delay is 0 ns on all budgeted ports, with a hold
 uncertainty of 0.05 ns. Every input is driven by ``sg13g2_buf_4`` and every
-port, clocks included, carries a load of 20 fF. The sample, decision, estimate and
-pass-through ports go straight into or come straight out of registers. The
-AXI4-Lite budgets are against ``aclk``, whose relation to ``clk`` is given in
-the *CIR Tracker Specification*, section 6.1.
+port, clocks included, carries a load of 20 fF. The sample, decision, estimate
+and pass-through ports go straight into or come straight out of registers,
+except ``est_ready``, which reaches the estimate beat's clock gate and valid
+logic through a few gates. The AXI4-Lite budgets are against ``aclk``, whose
+relation to ``clk`` is given in the *CIR Tracker Specification*, section 6.1.
 
 The ports without a budget in a mode are constrained as listed below.
 ``test_mode`` and ``scan_en`` are held by case analysis, at 0 in mode func and
@@ -187,9 +188,9 @@ before that cycle. In the rules below, the sample segment is the last segment
 armed and the decision segment is the last segment paired, each until an error
 discards it. A segment waits from its ``smp_seg`` until its ``dec_seg``.
 
-Each beat is judged as listed below, and the first condition that holds for
-it applies. A ``dec_seg`` finds a segment armed when an ``smp_seg`` comes in
-the same cycle or the sample segment waits.
+Each beat that rule 4 below does not drop is judged as listed below, and the
+first condition that holds for it applies. A ``dec_seg`` finds a segment
+armed when an ``smp_seg`` comes in the same cycle or the sample segment waits.
 
 +------------------------+------------------------------------------+-------------------------+
 | Beat                   | Condition before the cycle               | Outcome                 |
@@ -238,7 +239,9 @@ The cycle as a whole then follows the rules below, in this order.
    that segment in the same cycle.
 2. Completion. The stores of the cycle count. A segment whose 832nd sample or
    832nd decision is stored in the cycle completes, and its last word is
-   written, even if the same cycle discards the pair after it.
+   written, even if the same cycle discards the pair after it. No other beat
+   of a pair that the cycle discards is stored, so no word of that pair is
+   written in that cycle.
 3. Errors. Any error discards every pair that is not complete and invalidates
    the decision history. Each condition sets its own flag, and one cycle can
    set more than one. A completed segment is never discarded, so an 833rd
@@ -246,7 +249,8 @@ The cycle as a whole then follows the rules below, in this order.
 4. Arming. The ``smp_seg`` of the cycle arms a new segment only if the cycle
    has no error besides the one that this ``smp_seg`` causes itself (a short
    segment or a second ``smp_seg``). Otherwise nothing is armed, and the
-   beats of both streams are dropped until the next ``smp_seg``.
+   beats of both streams are dropped without a flag until the next
+   ``smp_seg``, also while a completed segment stands.
 5. History. When an ``smp_seg`` arms a segment in the cycle of its own
    error, a ``dec_seg`` in that cycle pairs with the new segment at lag 0.
    That segment keeps the decision history as it stood before the
@@ -314,10 +318,10 @@ data on ``aclk``. Address bits 1:0 and the prot signals are ignored.
 
 * ``axi_awready``, ``axi_wready`` and ``axi_arready`` are high only while
   the AXI domain is out of reset, the core is out of reset as sampled by one
-  ``aclk`` flip-flop, and the handshake state allows. ``axi_awready`` is low
-  while an accepted address waits for its data or a write response is
-  pending, ``axi_wready`` likewise for data, and ``axi_arready`` while a read
-  response is pending.
+  ``aclk`` flip-flop and the handshake state allows, and they are high
+  whenever these conditions hold. ``axi_awready`` is low while an accepted
+  address waits for its data or a write response is pending, ``axi_wready``
+  likewise for data, and ``axi_arready`` while a read response is pending.
 * AW and W are accepted independently, in either order or together, and the
   slave holds whichever came first until it has the other. The write lands at
   the ``aclk`` edge after the later of the two handshakes. The register update,
@@ -514,6 +518,10 @@ SWEEP_MAX records the longest sweep.
 |        |                |         |        | cut by an abort is not counted.               |
 +--------+----------------+---------+--------+-----------------------------------------------+
 
+SWEEP_MAX is loaded at the ``clk`` edge that ends the first cycle of the next
+sweep, or of the flush after the last sweep (*CIR Tracker Specification*,
+section 4.4).
+
 7.8 LATENCY (0x1C)
 ------------------
 
@@ -551,6 +559,7 @@ LATENCY_MAX records the longest update latency.
 +--------+----------------+---------+--------+-----------------------------------------------+
 
 LATENCY_MAX compares and keeps the latency modulo 2^16, as LATENCY shows it.
+LATENCY_MAX is loaded at the edge that loads LATENCY.
 
 7.10 CONFIG (0x24)
 ------------------
@@ -620,6 +629,8 @@ registers see the values that the ``clk`` edge has just loaded.
 
 The outcome wherever two requests meet on one register or one resource is
 listed below. Where the core acts, a cycle in the table is a ``clk`` cycle.
+D is the cycle in which a segment completes at the ports (section 7.8), and S
+is the cycle in which it starts (*CIR Tracker Specification*, section 10.2).
 
 +------------------------------------+--------------------------------------------+
 | Case                               | Outcome                                    |
@@ -672,16 +683,23 @@ listed below. Where the core acts, a cycle in the table is a ``clk`` cycle.
 |                                    | Further CLEARs before that start have no   |
 |                                    | further effect.                            |
 +------------------------------------+--------------------------------------------+
-| CLEAR, or the completion of a      | The starting segment takes the request as  |
-| field-sync segment, in the cycle   | it stood before that cycle, and the new    |
-| in which a segment starts          | request stays pending for the next start.  |
+| CLEAR, or the completion of a      | The starting segment takes STEP and the    |
+| field-sync segment, in the cycle   | clear request as they stand in cycle       |
+| in which a segment starts          | S - 1, so a STEP write that lands, or a    |
+|                                    | CLEAR that the core acts on, at the edge   |
+|                                    | that begins cycle S is for the next start. |
+|                                    | The new request stays pending for the next |
+|                                    | start.                                     |
 +------------------------------------+--------------------------------------------+
 | STEP written while a segment runs  | The running segment keeps the m that it    |
 |                                    | sampled at its start. The new value is     |
 |                                    | used from the next start.                  |
 +------------------------------------+--------------------------------------------+
-| STEP written in the cycle in which | The starting segment takes the value       |
-| a segment starts                   | before the write.                          |
+| STEP written in the cycle in which | The starting segment takes STEP and the    |
+| a segment starts                   | clear request as they stand in cycle       |
+|                                    | S - 1, so a STEP write that lands, or a    |
+|                                    | CLEAR that the core acts on, at the edge   |
+|                                    | that begins cycle S is for the next start. |
 +------------------------------------+--------------------------------------------+
 | ENABLE cleared while a segment     | The segment finishes, sends its packet and |
 | runs                               | is counted. Segments that complete while   |
@@ -692,9 +710,11 @@ listed below. Where the core acts, a cycle in the table is a ``clk`` cycle.
 |                                    | idle, or it is skipped if it cannot start  |
 |                                    | within 256 cycles of its completion.       |
 +------------------------------------+--------------------------------------------+
-| ENABLE changed in the cycle in     | The completion takes the value before the  |
-| which the core sees a segment      | change. ENABLE is sampled only then.       |
-| complete                           |                                            |
+| ENABLE changed in the cycle in     | The completion takes ENABLE as it stands   |
+| which the core sees a segment      | in cycle D + 2. A write that lands at the  |
+| complete                           | edge that begins that cycle counts, and    |
+|                                    | one that lands at the edge that ends it    |
+|                                    | does not. ENABLE is sampled only then.     |
 +------------------------------------+--------------------------------------------+
 | A field-sync segment completes     | The segment is ignored, and it sets the    |
 | while ENABLE is 0                  | clear request.                             |
@@ -825,11 +845,12 @@ The first transfers after a reset are accepted as follows.
 * The first stream beat that can be captured after a core reset is the one
   sampled at the second rising edge of ``clk`` after the first one at which
   ``rst_n`` is sampled high. If it carries ``smp_seg``, it arms a segment.
-* The AXI ready signals rise in the ``aclk`` cycle after the first ``aclk``
-  edge at which the AXI domain has left reset and the core is seen out of
-  reset. The flip-flop that samples the core reset on ``aclk`` has no reset, so
-  it sees the true core state also in the first cycle after an AXI reset. An
-  access presented in that cycle is accepted at its end.
+* The AXI ready signals rise just after the later of two ``aclk`` edges:
+  the one at which the AXI domain leaves reset, and the first one at which
+  the core is seen out of reset. The flip-flop that samples the core reset
+  on ``aclk`` has no reset, so it sees the true core state also in the first
+  cycle after an AXI reset. An access presented in that cycle is accepted at
+  its end.
 * A read accepted in that first cycle returns the registers as the resets
   left them. After ``aresetn`` alone, LATENCY_LIMIT reads 0x00002260 and
   STATUS reads as before the reset, LATE included. After ``rst_n`` alone,

@@ -583,7 +583,8 @@ Error                  Subtract, round and saturate in a stage of its own
 Gradient               Product of the broadcast error, then a 26-bit accumulate
 Pass-through           Input register at the west edge, a full cycle across,
                        output register at the east edge
-Estimate, streams      Outputs from registers, inputs into registers
+Estimate, streams      Outputs from registers, inputs into registers except
+                       ``est_ready`` (*CIR Tracker Interface*, section 2)
 =====================  ==============================================================
 
 At the placement of run lanes-32 (commit c0384a8) the worst setup slack in
@@ -984,8 +985,10 @@ it still needs. There are two causes.
 
 * Capture writes the decision word just below the segment's oldest window
   word, base - ceil(5 x LANES / 8) - 1 (mod 512), where base is the word of
-  the segment's decision 0. This is watched only while the segment still has
-  decisions to fetch, until about 30 cycles before its last sweep ends.
+  the segment's decision 0. This is watched until the segment has fetched
+  its last decision word. A write that reaches the macro up to 33 cycles
+  before its last sweep ends aborts it, and a later one does not, also while
+  a stall holds the end of that sweep.
 * Capture writes into the running segment's sample bank before the segment's
   last prediction sweep has read it. The write goes ahead, and the segment is
   aborted. Only input faster than the nominal rate can cause this.
@@ -1021,8 +1024,8 @@ a cause of discard. The training symbols that a cleared run correlates against
 also lie in the field-sync segment itself, and clearing its successor would
 correlate over data symbols instead.
 
-A core reset alone drops the stream beats until capture pairs a new segment,
-ends any estimate packet in progress, sets a clear request and restarts the
+A core reset alone drops the stream beats until the next ``smp_seg``, ends
+any estimate packet in progress, sets a clear request and restarts the
 core-domain counters and flags at zero. The register file keeps its values and
 the pass-through runs on. An AXI reset alone returns the registers to their
 defaults with ENABLE clear. The running segment and an accepted waiting one
