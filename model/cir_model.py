@@ -47,10 +47,14 @@ LATENCY_MAX = 0x20
 CONFIG      = 0x24
 LIMIT       = 0x28
 
-# Releases. 1.1 maps LATENCY_LIMIT at 0x28 and adds STATUS.LATE.
-RELEASES     = ("1.0", "1.1")
+# Releases. 1.1 maps LATENCY_LIMIT at 0x28 and adds STATUS.LATE. 1.2.1 and
+# 1.4.1 hold the sweep timer at 0xFFFF, so SWEEP_MAX saturates there.
+RELEASES     = ("1.0", "1.1", "1.2.1", "1.4.1")
 LIMIT_RESET  = 0x2260
 LATENCY_WRAP = 1 << 16
+
+SWEEP_SATURATING = ("1.2.1", "1.4.1")
+SWEEP_CEILING    = 0xFFFF
 
 # STATUS bits
 BUSY          = 0
@@ -138,6 +142,13 @@ def segment_update(taps, samples, window, step, cleared, lanes):
 
 def sticky_mask(release):
     return STICKY_MASK | 1 << LATE if release != "1.0" else STICKY_MASK
+
+
+def sweep_register(cycles, release):
+    """SWEEP_MAX after a sweep of the given cycles; releases before 1.2.1 wrap it at 2^16."""
+    if release in SWEEP_SATURATING:
+        return min(cycles, SWEEP_CEILING)
+    return cycles % (SWEEP_CEILING + 1)
 
 
 def limit_write(limit, data, strobe):
@@ -554,6 +565,26 @@ class Outcome:
     step: int = STEP_RESET
 
 
+@dataclass
+class Stalls:
+    """Ready lows that meet a running segment, and the sweeps that they hold.
+
+    A held sweep is (low start, low end, latest start of the sweep), and it
+    ends after the low does.
+    """
+    lows: list
+    held: list
+    end: int
+    outcome: Outcome
+
+    def meet(self, cleared):
+        """Whether a SWEEP_MAX clear at cleared can fall among sweeps that the lows delay."""
+        return any(low_start - (SWEEP_HIGH + 60) <= cleared < self.end for low_start, _ in self.lows)
+
+    def held_after(self, cleared):
+        return self.outcome.kind == "processed" and any(low_end > cleared for _, low_end, _ in self.held)
+
+
 # ------------------------------------------------------------------------------
 # Latency probes
 # ------------------------------------------------------------------------------
@@ -866,6 +897,30 @@ class Schedule:
         cutoff = self.last_hold(start)
         return any(low_start < cutoff < low_end for low_start, low_end in self.ready_lows())
 
+    def held_sweeps(self, start, end):
+        """Sweeps of the segment running from start that ready lows hold.
+
+        The beats of tap groups 0 to 3 are formed in gradient sweeps 1 to 4.
+        A low that begins before the last sweep therefore holds the sweep in
+        which the update unit first waits on a formed beat, until the low
+        ends. That sweep begins at most one sweep after the later of the
+        low's start and the first beat, and no later than the last sweep. A
+        hold armed at a beat count is left out, because its start is not known.
+        """
+        last_sweep = start + self.corner["occupancy"] - (2 * self.lanes + 12) - SWEEP_LOW
+        first_beat = start + self.corner["first_beat"]
+        held = []
+        for action in self.stimulus.actions:
+            if action.kind != "ready_low":
+                continue
+            low_start, low_end = action.cycle, action.cycle + action.data
+            if low_end <= start or low_start >= min(end, last_sweep):
+                continue
+            latest = min(max(low_start, first_beat) + SWEEP_HIGH, last_sweep)
+            if low_end > latest:
+                held.append((low_start, low_end, latest))
+        return held
+
     def start(self, time, segment):
         outcome = Outcome(segment.ordinal, "processed", self.clear, self.step)
         self.outcomes.append(outcome)
@@ -876,6 +931,9 @@ class Schedule:
             self.abort_at = abort_time
         self.running = (segment, time, end, outcome)
         self.spans.append([time, end])
+        lows = [(low, high) for low, high in self.ready_lows() if low < end and high > time]
+        if lows:
+            self.record(time, "stalls", Stalls(lows, self.held_sweeps(time, end), end, outcome))
         self.record(time, "busy", 1)
         self.sweeping = (time, time + SWEEPS * 2 * SWEEP_LOW)
         self.record(time, "sweeping", self.sweeping)
@@ -960,8 +1018,17 @@ class Schedule:
         status = busy | (self.value(time, "clear") << CLEAR_PENDING) | flags
         cleared = self.value(time, "sweep_cleared", 0)
         seen = unsure = False
+        stalls = {when: value for when, what, value in self.changes if what == "stalls"}
         for when, what, value in self.changes:
             if what == "sweeping":
+                # After a clear among delayed sweeps only a held sweep is known to end
+                stall = stalls.get(value[0])
+                if stall is not None and stall.meet(cleared):
+                    if time >= stall.end and stall.held_after(cleared):
+                        seen = True
+                    else:
+                        unsure = True
+                    continue
                 low = max(cleared, value[0] + SWEEP_LOW)
                 high = min(time, value[1])
                 seen |= high - low >= SWEEP_HIGH + 60 or (low == value[0] + SWEEP_LOW and high >= low + 80)
@@ -985,7 +1052,24 @@ class Schedule:
             return self.value(time, "enable")
         if address == STEP:
             return self.value(time, "step", STEP_RESET)
+        if address == SWEEP_MAX:
+            return self.sweep_max(time)
         raise ValueError(f"no read model for offset {address:#x}")
+
+    def sweep_max(self, time):
+        """SWEEP_MAX at time where a held sweep of 0xFFFF cycles or more ends after the clear, else None."""
+        cleared = self.value(time, "sweep_cleared", 0)
+        longest = 0
+        for when, what, value in self.changes:
+            if what == "stalls" and value.outcome.kind == "processed" and value.end <= time:
+                longest = max([longest] + [low_end - latest for _, low_end, latest in value.held if low_end > cleared])
+        if longest < SWEEP_CEILING:
+            return None
+        if self.release not in SWEEP_SATURATING:
+            self.problems.append(f"SWEEP_MAX wraps in release {self.release}, so its read at {time} "
+                                 f"after a sweep of 0xFFFF cycles or more has no known value")
+            return None
+        return sweep_register(longest, self.release)
 
 
 # ------------------------------------------------------------------------------
@@ -1047,14 +1131,14 @@ class RunModel:
             if reference is None:
                 reference = schedule
             self.check_windows(schedule)
-            for problem in schedule.problems:
-                if problem not in self.problems:
-                    self.problems.append(problem)
             for time in snapshots:
                 for moment in (time, time + self.SNAPSHOT_SPAN):
                     snapshot_values[time].add(schedule.snapshot(moment))
             for query in queries:
                 query_values[query].add(schedule.read(*query))
+            for problem in schedule.problems:
+                if problem not in self.problems:
+                    self.problems.append(problem)
             for action in self.stimulus.actions:
                 if action.kind == "late_probe":
                     probe_values[action.cycle].add(schedule.probe_results.get(action.cycle))
@@ -1071,6 +1155,10 @@ class RunModel:
                 self.snapshots.append((time, values.pop()))
         self.queries = {}
         for query, values in query_values.items():
+            if None in values:
+                self.problems.append(f"read of {query[1]:#04x} at {query[0]} not decided in every corner")
+                self.queries[query] = None
+                continue
             if len(values) > 1:
                 self.problems.append(f"read of {query[1]:#04x} at {query[0]} not decided: {sorted(values)}")
             self.queries[query] = min(values)

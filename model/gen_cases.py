@@ -927,7 +927,7 @@ ALARM_RUNS = {
 # The 133 MHz grade of release 1.2 is built from the 1.1 RTL, so the model
 # takes its runs as those of 1.1.
 GRADE_RELEASE = "1.2"
-RELEASES = model.RELEASES + (GRADE_RELEASE,)
+RELEASES = tuple(sorted(model.RELEASES + (GRADE_RELEASE,), key=lambda name: tuple(map(int, name.split(".")))))
 
 
 def model_release(release):
@@ -1005,13 +1005,71 @@ GRADE_RUNS = {
     "latency_max_clears": run_latency_max_clears,
 }
 
+# ------------------------------------------------------------------------------
+# Runs of releases 1.2.1 and 1.4.1
+# ------------------------------------------------------------------------------
+
+# Releases 1.2.1 and 1.4.1 hold the sweep timer at 0xFFFF, the first in the
+# RTL of the 133 MHz grade and the second in that of release 1.3. Both add the
+# same runs, so one set of cases serves both benches.
+MEND_RELEASES = ("1.2.1", "1.4.1")
+
+# Stalls that hold a sweep past 2^16 cycles. Each begins at a cycle counted
+# from the held segment's completion D and is long enough that the model's
+# latest start of the held sweep leaves at least 0xFFFF cycles in every
+# corner. The stall of the last sweep begins after the drain during sweep 8
+# in every corner, so that no abort can cut it, and before the last sweep.
+HOLD_FROM        = 5051
+HOLD_CYCLES      = 67500
+HOLD_LAST_FROM   = 7200
+HOLD_LAST_CYCLES = 66600
+
+
+def run_sweep_hold(lanes, release):
+    """Gradient sweep 1 held for over 2^16 cycles, with SWEEP_MAX cleared in the stall."""
+    # One segment at one beat a cycle, which keeps the run short
+    build = RateBuilder(13, lanes, 1, 1)
+    build.start()
+    build.segment(lag=0)
+    completed = build.completion(lag=0)
+    resume = completed + HOLD_FROM + HOLD_CYCLES
+    build.action(completed + HOLD_FROM, "ready_low", data=HOLD_CYCLES)
+    build.action(completed + 6100, "write", SWEEP_MAX, 0)
+    build.query(resume + 5000, SWEEP_MAX)
+    return build, Timing(), None, 300
+
+
+def run_sweep_hold_last(lanes, release):
+    """The last sweep held for over 2^16 cycles, while segments arrive and are skipped."""
+    build = Builder(14, lanes)
+    build.start()
+    build.segment(lag=24)
+    completed = build.completion(lag=24)
+    resume = completed + HOLD_LAST_FROM + HOLD_LAST_CYCLES
+    build.action(completed + HOLD_LAST_FROM, "ready_low", data=HOLD_LAST_CYCLES)
+    build.action(completed + 8400, "write", SWEEP_MAX, 0)
+
+    # Input at the nominal rate stops well ahead of the stall's end, so the
+    # last skip and the held segment's end stay apart in every corner
+    while build.cycle(build.tick + model.SEGMENT + 24) + model.WAIT_LIMIT < resume - 3000:
+        build.segment(lag=24)
+    build.query(resume + 5000, SWEEP_MAX)
+    return build, Timing(), None, 300
+
+
+SWEEP_RUNS = {
+    "sweep_hold":      run_sweep_hold,
+    "sweep_hold_last": run_sweep_hold_last,
+}
+
 # Runs that print the sustained run's figures
 WORKLOAD_RUNS = ("workload", "own_rate")
 
 
 def runs_of(release):
     runs = list(RUNS) + (list(ALARM_RUNS) if release != "1.0" else [])
-    return runs + (list(GRADE_RUNS) if release == GRADE_RELEASE else [])
+    runs += list(GRADE_RUNS) if release in (GRADE_RELEASE, "1.2.1") else []
+    return runs + (list(SWEEP_RUNS) if release in MEND_RELEASES else [])
 
 # ------------------------------------------------------------------------------
 # Snapshots and end of run
@@ -1105,7 +1163,7 @@ def action_words(actions):
 
 
 def generate(name, lanes, folder, release):
-    build, timing, note, aclk_delay_ps = {**RUNS, **ALARM_RUNS, **GRADE_RUNS}[name](lanes, release)
+    build, timing, note, aclk_delay_ps = {**RUNS, **ALARM_RUNS, **GRADE_RUNS, **SWEEP_RUNS}[name](lanes, release)
     stimulus = build.stimulus
     end = end_of_run(build)
     snapshots = place_snapshots(build, end)

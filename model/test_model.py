@@ -484,6 +484,48 @@ def test_aborted_segments_never_set_late():
 
 
 # ------------------------------------------------------------------------------
+# Saturating SWEEP_MAX of releases 1.2.1 and 1.4.1
+# ------------------------------------------------------------------------------
+
+
+MENDED_RELEASES = ("1.2.1", "1.4.1")
+
+
+def test_sweep_max_holds_at_0xffff():
+    for release in MENDED_RELEASES:
+        assert model.sweep_register(837, release) == 837
+        assert model.sweep_register(65535, release) == 0xFFFF
+        assert model.sweep_register(67105, release) == 0xFFFF, release
+    assert model.sweep_register(67105, "1.1") == 1569
+
+
+def test_held_sweeps_read_0xffff_in_every_corner():
+    for name, run in gen_cases.SWEEP_RUNS.items():
+        for release in MENDED_RELEASES:
+            build, timing, _, _ = run(32, release)
+            query = build.queries[-1][1]
+            result = model.RunModel(build.stimulus, 32, timing, queries=[query], release=release)
+            assert not result.problems, (name, release, result.problems)
+            assert result.queries[query] == 0xFFFF, (name, release, result.queries[query])
+
+
+def test_wrapped_sweep_max_has_no_expected_value():
+    build, timing, _, _ = gen_cases.run_sweep_hold(32, "1.1")
+    query = build.queries[-1][1]
+    result = model.RunModel(build.stimulus, 32, timing, queries=[query], release="1.1")
+    assert any("wraps in release 1.1" in problem for problem in result.problems), result.problems
+
+
+def test_short_hold_leaves_sweep_max_open():
+    build, timing, _, _ = gen_cases.run_sweep_hold(32, "1.4.1")
+    low = next(action for action in build.stimulus.actions if action.kind == "ready_low")
+    low.data -= 1000
+    query = build.queries[-1][1]
+    result = model.RunModel(build.stimulus, 32, timing, queries=[query], release="1.4.1")
+    assert result.queries[query] is None, result.queries[query]
+
+
+# ------------------------------------------------------------------------------
 # Plain runner
 # ------------------------------------------------------------------------------
 
