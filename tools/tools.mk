@@ -147,6 +147,21 @@ eco-equiv: $(ECO_EQUIV_NETLIST) $(ECO_SYNTH_NETLIST)
 	tclsh tools/drop_outputs.tcl $(ECO_EQUIV_NETLIST) $(ECO_EQUIV_FOLDER)/in/netlist.v $(TOP) scan_out
 	$(call equiv_run,$(ECO_EQUIV_FOLDER))
 
+# Both proofs for the ECOs of flow/mend.mk, each against its own RTL and
+# synthesis: $(call synth_equiv,FOLDER,NETLIST,RTL FILES,SYNTHESIS FOLDER) and
+# $(call layout_equiv,FOLDER,NETLIST,RTL FILES,SYNTHESIS FOLDER).
+define synth_equiv
+	$(call equiv_prepare,$(1),tools/eqcheck_synth.yaml,,$(3),$(4))
+	cp $(2) $(1)/in/netlist.v
+	$(call equiv_run,$(1))
+endef
+
+define layout_equiv
+	$(call equiv_prepare,$(1),tools/eqcheck_place.yaml,--remove-port scan_out,$(3),$(4))
+	tclsh tools/drop_outputs.tcl $(2) $(1)/in/netlist.v $(TOP) scan_out
+	$(call equiv_run,$(1))
+endef
+
 # ------------------------------------------------------------------------------
 # Power estimate before routing
 # ------------------------------------------------------------------------------
