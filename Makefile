@@ -410,16 +410,22 @@ include flow/congestion.mk
 # pass-through pin table
 include flow/handoff.mk
 
+# Releases 1.2.1 and 1.4.1, the saturating sweep timer as an ECO on the final
+# layouts of 1.2 and 1.4
+ifneq ($(filter 133 115compact,$(GRADE)$(REVISION)),)
+include flow/mend.mk
+endif
+
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
 # The sign-off configurations read the layouts from build/, so these targets
 # run with the default BUILD, GRADE and REVISION. RELEASES selects the
-# releases that make signoff rebuilds and judges, all five by default (for
+# releases that make signoff rebuilds and judges, all seven by default (for
 # example RELEASES=1.4 while release 1.4 alone is worked on). RECORD=1 also
 # writes runs/signoff.csv.
-RELEASES     ?= 1.0 1.1 1.2 1.3 1.4
+RELEASES     ?= 1.0 1.1 1.2 1.3 1.4 1.2.1 1.4.1
 SIGNOFF_OUT   = $(BUILD)/signoff/$(TOP)
 SIGNOFF_FLAGS = $(if $(filter 1,$(RECORD)),--record)
 
@@ -474,6 +480,22 @@ COMPACT_DENSITY_CONFIG = signoff/$(TOP)_compact_density.toml
 COMPACT_DENSITY_OUT    = $(BUILD)/signoff/$(TOP)_compact_density
 COMPACT_DENSITY_LOG    = $(BUILD)/signoff_compact_density.log
 
+# Releases 1.2.1 and 1.4.1 are ECOs on the final layouts of 1.2 and 1.4, and
+# their configurations compare them with those layouts.
+G133_MEND_SIGNOFF_CONFIG    = signoff/$(TOP)_133_mend.toml
+G133_MEND_SIGNOFF_OUT       = $(BUILD)/signoff/$(TOP)_133_mend
+G133_MEND_SIGNOFF_LOG       = $(BUILD)/signoff_133_mend.log
+G133_MEND_DENSITY_CONFIG    = signoff/$(TOP)_133_mend_density.toml
+G133_MEND_DENSITY_OUT       = $(BUILD)/signoff/$(TOP)_133_mend_density
+G133_MEND_DENSITY_LOG       = $(BUILD)/signoff_133_mend_density.log
+
+COMPACT_MEND_SIGNOFF_CONFIG = signoff/$(TOP)_compact_mend.toml
+COMPACT_MEND_SIGNOFF_OUT    = $(BUILD)/signoff/$(TOP)_compact_mend
+COMPACT_MEND_SIGNOFF_LOG    = $(BUILD)/signoff_compact_mend.log
+COMPACT_MEND_DENSITY_CONFIG = signoff/$(TOP)_compact_mend_density.toml
+COMPACT_MEND_DENSITY_OUT    = $(BUILD)/signoff/$(TOP)_compact_mend_density
+COMPACT_MEND_DENSITY_LOG    = $(BUILD)/signoff_compact_mend_density.log
+
 RELEASE_1.0_INPUTS = $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(PLACE_DEF) $(HANDOFF_DIR_1.0)/MANIFEST.csv
 RELEASE_1.1_INPUTS = $(ECO_GDS) $(ECO_FINAL_DEF) $(ECO_FINAL_NETLIST) $(ECO_SYNTH_NETLIST) \
                      $(ECO_SOURCE_DONE) $(FINAL_DEF) $(HANDOFF_DIR_1.1)/MANIFEST.csv
@@ -506,6 +528,17 @@ GRADE_INPUTS_115lp      = $(LP_SOURCE_DONE) $(HANDOFF_DIR_1.3)/MANIFEST.csv
 GRADE_INPUTS_115compact = $(LP_SOURCE_DONE) $(HANDOFF_DIR_1.4)/MANIFEST.csv
 
 grade-inputs: $(GDS) $(FINAL_DEF) $(FINAL_NETLIST) $(SYNTH_NETLIST) $(PLACE_DEF) $(GRADE_INPUTS_$(GRADE)$(REVISION))
+
+# The ECOs of releases 1.2.1 and 1.4.1 start once their base's call is done,
+# so that no two calls build the base's stages at once, and take the shared
+# stamps as they stand.
+.PHONY: release-1.2.1-inputs release-1.4.1-inputs
+
+release-1.2.1-inputs: release-1.2-inputs
+	$(MAKE) --no-print-directory GRADE=133 $(addprefix -o ,$(SHARED_STAMPS)) mend-inputs
+
+release-1.4.1-inputs: release-1.4-inputs
+	$(MAKE) --no-print-directory REVISION=compact $(addprefix -o ,$(SHARED_STAMPS) $(LP_STAMPS)) mend-inputs
 
 # ------------------------------------------------------------------------------
 # Memory of the sign-off runs
@@ -555,6 +588,7 @@ endef
 
 .PHONY: signoff-main signoff-density signoff-eco signoff-eco-density signoff-133 signoff-133-density
 .PHONY: signoff-lp signoff-lp-density signoff-compact signoff-compact-density
+.PHONY: signoff-133-mend signoff-133-mend-density signoff-compact-mend signoff-compact-mend-density
 
 # Under make -j the main runs go side by side as far as the slots allow, and
 # each density run follows its release's main run.
@@ -588,33 +622,54 @@ signoff-compact: release-1.4-inputs
 signoff-compact-density: release-1.4-inputs signoff-compact
 	$(call signoff_run,$(COMPACT_DENSITY_CONFIG),$(COMPACT_DENSITY_OUT),$(COMPACT_DENSITY_LOG))
 
+signoff-133-mend: release-1.2.1-inputs
+	$(call signoff_run,$(G133_MEND_SIGNOFF_CONFIG),$(G133_MEND_SIGNOFF_OUT),$(G133_MEND_SIGNOFF_LOG))
+
+signoff-133-mend-density: release-1.2.1-inputs signoff-133-mend
+	$(call signoff_run,$(G133_MEND_DENSITY_CONFIG),$(G133_MEND_DENSITY_OUT),$(G133_MEND_DENSITY_LOG))
+
+signoff-compact-mend: release-1.4.1-inputs
+	$(call signoff_run,$(COMPACT_MEND_SIGNOFF_CONFIG),$(COMPACT_MEND_SIGNOFF_OUT),$(COMPACT_MEND_SIGNOFF_LOG))
+
+signoff-compact-mend-density: release-1.4.1-inputs signoff-compact-mend
+	$(call signoff_run,$(COMPACT_MEND_DENSITY_CONFIG),$(COMPACT_MEND_DENSITY_OUT),$(COMPACT_MEND_DENSITY_LOG))
+
 # Each release's runs, and its make call for the project's own checks
 SIGNOFF_RUNS_1.0 = signoff-main signoff-density
 SIGNOFF_RUNS_1.1 = signoff-eco signoff-eco-density
 SIGNOFF_RUNS_1.2 = signoff-133 signoff-133-density
 SIGNOFF_RUNS_1.3 = signoff-lp signoff-lp-density
 SIGNOFF_RUNS_1.4 = signoff-compact signoff-compact-density
+SIGNOFF_RUNS_1.2.1 = signoff-133-mend signoff-133-mend-density
+SIGNOFF_RUNS_1.4.1 = signoff-compact-mend signoff-compact-mend-density
 
 SIGNOFF_LOG_1.0  = $(BUILD)/signoff.log
 SIGNOFF_LOG_1.1  = $(ECO_SIGNOFF_LOG)
 SIGNOFF_LOG_1.2  = $(G133_SIGNOFF_LOG)
 SIGNOFF_LOG_1.3  = $(LP_SIGNOFF_LOG)
 SIGNOFF_LOG_1.4  = $(COMPACT_SIGNOFF_LOG)
+SIGNOFF_LOG_1.2.1 = $(G133_MEND_SIGNOFF_LOG)
+SIGNOFF_LOG_1.4.1 = $(COMPACT_MEND_SIGNOFF_LOG)
 DENSITY_LOG_1.0  = $(DENSITY_LOG)
 DENSITY_LOG_1.1  = $(ECO_DENSITY_LOG)
 DENSITY_LOG_1.2  = $(G133_DENSITY_LOG)
 DENSITY_LOG_1.3  = $(LP_DENSITY_LOG)
 DENSITY_LOG_1.4  = $(COMPACT_DENSITY_LOG)
+DENSITY_LOG_1.2.1 = $(G133_MEND_DENSITY_LOG)
+DENSITY_LOG_1.4.1 = $(COMPACT_MEND_DENSITY_LOG)
 
 CHECKS_MAKE_1.2  = GRADE=133
 CHECKS_MAKE_1.3  = REVISION=lp
 CHECKS_MAKE_1.4  = REVISION=compact
+CHECKS_MAKE_1.2.1 = GRADE=133
+CHECKS_MAKE_1.4.1 = REVISION=compact
 
 # With RECORD=1 the selected runs follow one another in this order, so that
 # no two write runs/signoff.csv at once.
 RECORD_ORDER = signoff-main signoff-eco signoff-density signoff-eco-density \
                signoff-133 signoff-133-density signoff-lp signoff-lp-density \
-               signoff-compact signoff-compact-density
+               signoff-compact signoff-compact-density \
+               signoff-133-mend signoff-133-mend-density signoff-compact-mend signoff-compact-mend-density
 RECORD_RUNS  = $(filter $(foreach release,$(RELEASES),$(SIGNOFF_RUNS_$(release))),$(RECORD_ORDER))
 
 ifeq ($(RECORD),1)
@@ -642,6 +697,19 @@ RELEASE_1.3_CHECKS = "power-sources-check POWER_DEF=$(LAYOUT_DIR_1.3)/$(TOP).def
 RELEASE_1.4_CHECKS = "power-sources-check POWER_SOURCES=signoff/$(TOP)_compact.power.toml POWER_DEF=$(LAYOUT_DIR_1.4)/$(TOP).def" \
                      pin-order-check check-views-1.4 check-floorplan check-scan scan-shift lp-fourstate
 
+# Releases 1.2.1 and 1.4.1 keep the supply grid, pins and feed points of their
+# bases, so they are held to the same fragments, pin table and pin order. The
+# floorplan, scan and four-state checks run on the ECO's own layout and
+# patched sources.
+RELEASE_1.2.1_CHECKS = "power-sources-check POWER_DEF=$(LAYOUT_DIR_1.2.1)/$(TOP).def" \
+                       "pin-table-check HANDOFF_LEF=$(HANDOFF_DIR_1.2.1)/$(TOP).lef" check-views-1.2.1 \
+                       mend-check-floorplan "check-scan SCAN_DEF=$(LAYOUT_DIR_1.2.1)/$(TOP).def" \
+                       "scan-shift SCAN_NETLIST=$(LAYOUT_DIR_1.2.1)/$(TOP).v" mend-frozen-check mend-fourstate
+RELEASE_1.4.1_CHECKS = "power-sources-check POWER_SOURCES=signoff/$(TOP)_compact.power.toml POWER_DEF=$(LAYOUT_DIR_1.4.1)/$(TOP).def" \
+                       "pin-order-check PIN_ORDER_BUILT=$(HANDOFF_DIR_1.4.1)/$(TOP).lef" check-views-1.4.1 \
+                       mend-check-floorplan "check-scan SCAN_DEF=$(LAYOUT_DIR_1.4.1)/$(TOP).def" \
+                       "scan-shift SCAN_NETLIST=$(LAYOUT_DIR_1.4.1)/$(TOP).v" mend-frozen-check mend-fourstate
+
 # $(call signoff_verdict,LOG,NAME) fails NAME unless the run ended with SIGNOFF
 # PASS, and $(call density_verdict,LOG,NAME) unless it ended OPEN on TM2.c alone.
 signoff_verdict = grep -E '^(FAIL|ERROR) |^ +fail ' $(1); \
@@ -659,10 +727,10 @@ release_checks = for check in $(3); do \
 
 # Each release is rebuilt to GDS and its hand-off views: 1.0 from its frozen
 # scripts, 1.1 by the ECO on that database, releases 1.2 and 1.3 by the same
-# flow from the 1.1 source, and 1.4 from the 1.3 source. All sign-off runs of
-# the selected releases follow, then the project's own checks on each final
-# layout and its views. Every step runs, and the target fails if any of them
-# failed.
+# flow from the 1.1 source, 1.4 from the 1.3 source, and 1.2.1 and 1.4.1 by
+# the ECOs on the databases of 1.2 and 1.4. All sign-off runs of the selected
+# releases follow, then the project's own checks on each final layout and its
+# views. Every step runs, and the target fails if any of them failed.
 signoff: $(foreach release,$(RELEASES),$(SIGNOFF_RUNS_$(release)))
 	@failed=""; \
 	$(foreach release,$(RELEASES), \

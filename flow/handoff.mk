@@ -12,7 +12,7 @@
 # the sign-off run, with its slack check, whose port slacks the models must
 # give. SPEED_GRADE is the grade whose constraints the models are written and
 # checked with, whatever GRADE the call builds.
-HANDOFF_RELEASES = 1.0 1.1 1.2 1.3 1.4
+HANDOFF_RELEASES = 1.0 1.1 1.2 1.3 1.4 1.2.1 1.4.1
 
 LAYOUT_DIR_1.0      = $(BUILD)/final
 LAYOUT_GDS_1.0      = $(BUILD)/gds/$(TOP).gds
@@ -54,12 +54,32 @@ VIEWS_DIR_1.4       = views/1.4
 VIEWS_SIGNOFF_1.4  ?= $(BUILD)/signoff/$(TOP)_compact
 SPEED_GRADE_1.4     = 115
 
+# Releases 1.2.1 and 1.4.1 are ECOs on the final layouts of 1.2 and 1.4, in a
+# folder of their own under each base.
+LAYOUT_DIR_1.2.1      = $(BUILD)/g133/mend/final
+LAYOUT_GDS_1.2.1      = $(BUILD)/g133/mend/gds/$(TOP).gds
+EXTRACT_DIR_1.2.1     = $(BUILD)/g133/mend/extract
+HANDOFF_DIR_1.2.1     = $(BUILD)/g133/mend/handoff
+VIEWS_DIR_1.2.1       = views/1.2.1
+VIEWS_SIGNOFF_1.2.1  ?= $(BUILD)/signoff/$(TOP)_133_mend
+SPEED_GRADE_1.2.1     = 133
+
+LAYOUT_DIR_1.4.1      = $(BUILD)/compact/mend/final
+LAYOUT_GDS_1.4.1      = $(BUILD)/compact/mend/gds/$(TOP).gds
+EXTRACT_DIR_1.4.1     = $(BUILD)/compact/mend/extract
+HANDOFF_DIR_1.4.1     = $(BUILD)/compact/mend/handoff
+VIEWS_DIR_1.4.1       = views/1.4.1
+VIEWS_SIGNOFF_1.4.1  ?= $(BUILD)/signoff/$(TOP)_compact_mend
+SPEED_GRADE_1.4.1     = 115
+
 # With two grades of the block, the manifests from release 1.2 on also name
 # the release, its speed grade and the clocks of its mode func constraints.
 # The manifests of 1.0 and 1.1 keep the form in which they were released.
 MANIFEST_GRADE_1.2  = 133 MHz
 MANIFEST_GRADE_1.3  = 115 MHz
 MANIFEST_GRADE_1.4  = 115 MHz
+MANIFEST_GRADE_1.2.1 = 133 MHz
+MANIFEST_GRADE_1.4.1 = 115 MHz
 
 # ------------------------------------------------------------------------------
 # View check bounds
@@ -94,6 +114,11 @@ VIEWS_BOUNDS_1.3    = 0.087 0.055
 # sign-off's port slacks and 0.023 ns above on the layout of run compact-2
 # against run record-1.4, inside both.
 VIEWS_BOUNDS_1.4    = 0.087 0.055
+
+# The ECOs keep the port paths of their bases, so releases 1.2.1 and 1.4.1
+# keep the bounds of 1.2 and 1.4.
+VIEWS_BOUNDS_1.2.1  = $(VIEWS_BOUNDS_1.2)
+VIEWS_BOUNDS_1.4.1  = $(VIEWS_BOUNDS_1.4)
 
 HANDOFF_COMMIT ?= $(shell git describe --always --dirty)
 STA            ?= sta -no_init -no_splash -threads $(THREADS) -exit
