@@ -357,10 +357,11 @@ mend-sustained: $(MEND_SOURCE_DONE) $(MEND_FINAL_DEF)
 	signoff run $(MEND_CONFIG) -D variant=own_rate --only $(SUSTAINED_133_CHECKS) \
 	    --out $(MEND_SUSTAINED_OUT)/own_rate -j $(THREADS)
 	python3 scripts/sustained_report.py --dir $(MEND_SUSTAINED_OUT)/workload --own-rate $(MEND_SUSTAINED_OUT)/own_rate \
-	    --run $(MEND_SUSTAINED_RUN) --commit $(MEND_SUSTAINED_COMMIT) --output $(MEND_SUSTAINED_REPORT)
+	    --run $(MEND_SUSTAINED_RUN) --commit $(MEND_SUSTAINED_COMMIT) --output $(MEND_SUSTAINED_REPORT) \
+	    --target "make GRADE=133 mend-sustained"
 else
 mend-sustained: $(MEND_SOURCE_DONE) $(MEND_FINAL_DEF)
 	signoff run $(MEND_CONFIG) --only lock,design,bench,power --out $(MEND_SUSTAINED_OUT) -j $(THREADS)
 	python3 scripts/sustained_report.py --dir $(MEND_SUSTAINED_OUT) --run $(MEND_SUSTAINED_RUN) \
-	    --commit $(MEND_SUSTAINED_COMMIT) --output $(MEND_SUSTAINED_REPORT)
+	    --commit $(MEND_SUSTAINED_COMMIT) --output $(MEND_SUSTAINED_REPORT) --target "make REVISION=compact mend-sustained"
 endif
