@@ -832,3 +832,40 @@ of the plan had found, and section 14.8 of the specification carries its fix.
 The denser fill raises the fill's effect on the capacitance from 12.55% to
 13.85%, and with it counted as grounded metal the layout keeps +1.222 ns of
 setup and +0.059 ns of hold (run fill-1.4).
+
+9 Releases 1.2.1 and 1.4.1
+==========================
+
+The saturating sweep timer of releases 1.2.1 and 1.4.1 (*CIR Tracker
+Specification*, section 15) adds no unit, memory, clock, port or register, so
+the plan was not reviewed again. The fault that the releases mend, and two
+faults that their ECOs met, are listed below.
+
++------+------------------------------------+----------+----------------------------------+----------------------+
+| ID   | Failing case                       | Severity | Fix, or reason for none          | Covered by           |
++======+====================================+==========+==================================+======================+
+| R53  | Run ``sweep_hold`` holds gradient  | Medium   | The timer holds at 0xFFFF in     | Runs ``sweep_hold``  |
+|      | sweep 1 for 67,565 cycles. The     |          | releases 1.2.1 and 1.4.1, and    | and                  |
+|      | 16-bit sweep timer wraps at        |          | the interface gives the rule.    | ``sweep_hold_last``, |
+|      | 65,536, and SWEEP_MAX, cleared     |          | Releases 1.0 to 1.4 keep the     | which fail on the    |
+|      | during the stall, reads 2,029 on   |          | wrapping timer.                  | 1.1 and 1.3 RTL      |
+|      | the 1.1 RTL instead of the longest |          |                                  |                      |
+|      | sweep.                             |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+| R54  | In the 133 MHz grade the ECO's     | Medium   | A stage after routing sizes and  | Sign-off of          |
+|      | gates of drive 1 drive long wires, |          | buffers the ECO's own gates,     | cir_tracker_133_mend |
+|      | and the new timer path reads       |          | every other cell fixed, against  | (slack), run         |
+|      | -0.068 ns after routing (run       |          | the hand-off extraction, which   | signoff-10           |
+|      | mend-1.2.1). Repaired against the  |          | reads that path about 0.3 ns     |                      |
+|      | router's own extraction, it reads  |          | worse than sign-off, to a margin |                      |
+|      | +0.025 ns at sign-off (run         |          | above the base's fill effect     |                      |
+|      | mend-trial-1.2.1), inside the      |          | (0.2 ns, 0.5 ns for 1.4.1).      |                      |
+|      | grade's fill effect of 0.196 ns.   |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+
+| R55  | The design's bench already holds   | Low      | The two runs take the places of  | Sign-off's design    |
+|      | twelve runs, the most that         |          | the two LATENCY_LIMIT collision  | and bench checks of  |
+|      | sign-off allows. As a second bench |          | runs, which move to the second   | both ECO             |
+|      | the two sweep hold runs would not  |          | bench and still count for        | configurations       |
+|      | run on the netlists or at a        |          | coverage and mutants.            |                      |
+|      | release.                           |          |                                  |                      |
++------+------------------------------------+----------+----------------------------------+----------------------+

@@ -36,8 +36,9 @@ layout of the 115 MHz block that replaces release 1.1 in the same place, at
 26.13 mW against 29.44 mW. Release 1.4 is release 1.3 in a smaller outline
 with new pin positions, for a chip that has less room for the block. Sections
 1 to 7 give the 115 MHz grade, section 8 gives what differs for the 133 MHz
-grade, section 9 what differs for release 1.3 and section 10 what differs for
-release 1.4.
+grade, section 9 what differs for release 1.3, section 10 what differs for
+release 1.4 and section 11 what differs for releases 1.2.1 and 1.4.1, which
+hold the sweep timer at its maximum.
 
 The figures in these notes come from run int-1 unless another run is named.
 Run int-1 is a sign-off run on the routed layout of the clock-gated design
@@ -995,7 +996,40 @@ to +1.222 ns for setup (reads of E0 and E1) and +0.059 ns for hold
 (pass-through and ports). The largest loss at one endpoint is 0.466 ns, at
 the enable of a capture clock gate, whose group keeps +1.620 ns.
 
-11 Open items
+11 Saturating sweep timer (releases 1.2.1 and 1.4.1)
+====================================================
+
+11.1 Place in the chip
+----------------------
+
+Release 1.2.1 is release 1.2, and release 1.4.1 release 1.4, with a sweep
+timer that holds at 0xFFFF (*CIR Tracker Specification*, section 15). A sweep
+that an estimate stall holds for 65,535 cycles or more then reads 0xFFFF in
+SWEEP_MAX (*CIR Tracker Interface*, section 7.7). Nothing else changes at the
+ports or in the registers. Each takes its base's place in the chip with no
+change around it: the outline, pins, pin order, supply pins, obstructions and
+feed points are the base's, and the abstract equals the base's but for its
+first line. Sections 8 and 10 hold for them with the figures given here.
+
+Each layout is its base's routed layout with the sweep timer's logic replaced
+by an ECO, 51 cells added in release 1.2.1 and 55 in release 1.4.1, and 45
+released gates removed in both. No released cell moved or changed size, the
+scan chains and clock trees are the base's, and the supply wiring equals the
+base's.
+
+11.2 Views
+----------
+
+``make handoff-1.2.1`` and ``make handoff-1.4.1`` build the views of section
+2.1 from the ECO layouts into ``build/g133/mend/handoff/`` and
+``build/compact/mend/handoff/``, and the abstracts and timing models are
+committed in ``views/1.2.1/`` and ``views/1.4.1/``. The manifests name the
+release and its clocks. The timing models are rebuilt from the ECO layout's
+own extraction, and ``make check-views-1.2.1`` and ``make check-views-1.4.1``
+hold them to the layout and to the port slacks of the release's sign-off run
+with the bounds of its base.
+
+12 Open items
 =============
 
 The following items remain open at hand-off, each with its reason.

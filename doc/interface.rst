@@ -520,7 +520,9 @@ SWEEP_MAX records the longest sweep.
 
 SWEEP_MAX is loaded at the ``clk`` edge that ends the first cycle of the next
 sweep, or of the flush after the last sweep (*CIR Tracker Specification*,
-section 4.4).
+section 4.4). A sweep of 65,535 cycles or more reads 0xFFFF. This holds in
+releases 1.2.1 and 1.4.1. In releases 1.0 to 1.4 a sweep of 2^16 cycles or
+more is recorded modulo 2^16.
 
 7.8 LATENCY (0x1C)
 ------------------

@@ -26,8 +26,9 @@ The block is hardened flat in IHP SG13G2 with a 115 MHz core clock and seven
 SRAM macros. A 72-bit bus from the mobile frame decoder to the memory
 controller crosses the block from west to east through two register stages
 that belong to it. Release 1.2 adds a speed grade at 133 MHz with the same
-function, memories, outline and pins (section 12). Figures in sections 1 to
-11 are those of the 115 MHz grade.
+function, memories, outline and pins (section 12). Releases 1.2.1 and 1.4.1
+hold the sweep timer at its maximum (section 15). Figures in sections 1 to 11
+are those of the 115 MHz grade.
 
 1.1 Normal operation
 --------------------
@@ -1888,3 +1889,45 @@ with this fill, counted as grounded metal, and setup and hold must stay
 positive with it in every path group. In run fill-1.4 the wire capacitance
 rises by 13.85%, and the worst slacks with the fill are +1.222 ns of setup
 and +0.059 ns of hold.
+
+15 Releases 1.2.1 and 1.4.1: saturating sweep timer
+===================================================
+
+15.1 Change
+-----------
+
+Releases 1.2.1 and 1.4.1 are releases 1.2 and 1.4 with one change in the
+sequencer. The 16-bit sweep timer holds at 0xFFFF instead of counting on
+through zero, so a sweep that an estimate stall holds for 65,535 cycles or
+more reads 0xFFFF in SWEEP_MAX (*CIR Tracker Interface*, section 7.7). The
+timer still restarts at 1 in the first cycle of each sweep, so every sweep
+shorter than 65,535 cycles reads as before. Nothing else changes at the ports,
+in the register map or in the cycles of the schedule. Release 1.2.1 is the
+133 MHz grade and release 1.4.1 the compact 115 MHz block, and each takes its
+base's place in the chip with the same abstract.
+
+15.2 Change by ECO
+------------------
+
+Releases 1.2 and 1.4 are kept as released and are still rebuilt by their own
+scripts. The change is held as patches over copies of the 1.1 and 1.3
+sources, and each new layout is made from its base's routed database by the
+steps of section 11.2. The patched RTL adds no flip-flop, so only the
+next-state cones of the 16 timer registers are replaced. One step follows the
+incremental route. The ECO's own gates are sized and buffered, with every
+other cell fixed, until their paths meet setup with a margin above the fill
+effect measured on the base (0.2 ns for release 1.2.1, section 12.9, and
+0.5 ns for release 1.4.1, section 14.8). These paths are timed with the
+extraction of the hand-off views, because the router's own extraction read
+the new timer path of the 133 MHz grade about 0.2 ns better than sign-off.
+
+Each release is signed off by a configuration of its own with its base's
+limits and goals, a comparison with the base's final layout that keeps its
+ports, pins, pin order, outline and placement except the removed gates, and
+goals of its own on the cells added and moved and the nets rerouted. The
+design's testbench gains two runs that hold a sweep for more than 65,536
+cycles, clear SWEEP_MAX during the stall and expect 0xFFFF (``sweep_hold`` in
+gradient sweep 1 and ``sweep_hold_last`` in the last sweep). They take the
+place of the two LATENCY_LIMIT collision runs of release 1.1, which move to a
+second testbench, because sign-off allows twelve runs in the first. The figures are given in the run record *Sweep Timer
+ECO*.
