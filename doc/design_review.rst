@@ -859,7 +859,7 @@ faults that their ECOs met, are listed below.
 |      | mend-1.2.1). Repaired against the  |          | reads that path about 0.3 ns     |                      |
 |      | router's own extraction, it reads  |          | worse than sign-off, to a margin |                      |
 |      | +0.025 ns at sign-off (run         |          | above the base's fill effect     |                      |
-|      | mend-trial-1.2.1), inside the      |          | (0.2 ns, 0.5 ns for 1.4.1).      |                      |
+|      | mend-trial-1), inside the          |          | (0.2 ns, 0.5 ns for 1.4.1).      |                      |
 |      | grade's fill effect of 0.196 ns.   |          |                                  |                      |
 +------+------------------------------------+----------+----------------------------------+----------------------+
 | R55  | The design's bench already holds   | Low      | The two runs take the places of  | Sign-off's design    |

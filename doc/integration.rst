@@ -1003,10 +1003,10 @@ the enable of a capture clock gate, whose group keeps +1.620 ns.
 ----------------------
 
 Release 1.2.1 is release 1.2, and release 1.4.1 release 1.4, with a sweep
-timer that holds at 0xFFFF (*CIR Tracker Specification*, section 15). A sweep
-that an estimate stall holds for 65,535 cycles or more then reads 0xFFFF in
-SWEEP_MAX (*CIR Tracker Interface*, section 7.7). Nothing else changes at the
-ports or in the registers. Each takes its base's place in the chip with no
+timer that holds at its maximum (*CIR Tracker Specification*, section 15), so
+that SWEEP_MAX keeps a long stalled sweep as the *CIR Tracker Interface*,
+section 7.7, gives it. Nothing else changes at the ports or in the
+registers. Each takes its base's place in the chip with no
 change around it: the outline, pins, pin order, supply pins, obstructions and
 feed points are the base's, and the abstract equals the base's but for its
 first line. Sections 8 and 10 hold for them with the figures given here.

@@ -1898,10 +1898,10 @@ and +0.059 ns of hold.
 
 Releases 1.2.1 and 1.4.1 are releases 1.2 and 1.4 with one change in the
 sequencer. The 16-bit sweep timer holds at 0xFFFF instead of counting on
-through zero, so a sweep that an estimate stall holds for 65,535 cycles or
-more reads 0xFFFF in SWEEP_MAX (*CIR Tracker Interface*, section 7.7). The
-timer still restarts at 1 in the first cycle of each sweep, so every sweep
-shorter than 65,535 cycles reads as before. Nothing else changes at the ports,
+through zero, so SWEEP_MAX keeps a sweep that an estimate stall holds for
+2^16 cycles or more as the *CIR Tracker Interface*, section 7.7, gives it.
+The timer still restarts at 1 in the first cycle of each sweep, so shorter
+sweeps read as before. Nothing else changes at the ports,
 in the register map or in the cycles of the schedule. Release 1.2.1 is the
 133 MHz grade and release 1.4.1 the compact 115 MHz block, and each takes its
 base's place in the chip with the same abstract.

@@ -67,6 +67,12 @@ record-1.4      9fa3719  GDS           +1.233   0      +0.073   0.099     0     
 density-1.4     b315e8f  GDS           n/a      n/a    n/a      0.099     0     1.936, 59.6%   `Compact outline`_
 signoff-9       b315e8f  GDS           +1.233   0      +0.073   0.099     0     1.936, 59.6%   `Release 1.4`_
 release-6       b315e8f  GDS           +1.233   0      +0.073   0.099     0     1.936, 59.6%   `Release 1.4`_
+mend-trial-1    none     routed        +0.025   0      n/a      n/a       n/a   2.457, 46.9%   `Sweep timer ECO`_
+mend-1.2.1      20e9250  GDS           +0.141   0      +0.047   n/a       0     2.457, 46.9%   `Sweep timer ECO`_
+mend-1.4.1      20e9250  GDS           +1.233   0      +0.073   n/a       0     1.936, 59.6%   `Sweep timer ECO`_
+signoff-10      5931a76  GDS           +1.233   0      +0.073   n/a       0     1.936, 59.6%   `Releases 1.2.1 and 1.4.1`_
+release-7       e50319f  GDS           +0.141   0      +0.047   n/a       0     2.457, 46.9%   `Releases 1.2.1 and 1.4.1`_
+release-8       6fe1d93  GDS           +1.233   0      +0.073   n/a       0     1.936, 59.6%   `Releases 1.2.1 and 1.4.1`_
 ==============  =======  ============  =======  =====  =======  ========  ====  =============  ===============================
 
 Runs lanes-24 to lanes-40 come from ``scripts/lanes_sweep.sh``, which places
@@ -190,6 +196,26 @@ check for compact-2 and by the placement's own report for island-1) for runs
 that stop before detailed routing, and the final utilization (59.6%,
 sign-off's figure on the layout of compact-2) for the routed ones.
 
+Runs mend-trial-1 to release-8 belong to releases 1.2.1 and 1.4.1, the ECOs
+of the saturating sweep timer on the routed layouts of releases 1.2 and 1.4
+(`Sweep timer ECO`_). Runs mend-1.2.1 and mend-1.4.1 are the ECO layouts,
+built by ``make GRADE=133`` and ``make REVISION=compact`` with the targets
+``mend-final mend-gds`` from the files of commit 20e9250 on bases rebuilt by
+their own scripts. Their slack, hold and DRC columns are sign-off's on the
+same layouts in run signoff-10. Run mend-trial-1 is an earlier ECO layout of
+release 1.2.1 whose repair timed the new gates with the router's own
+extraction, made from files that were never committed; its slack is that of
+a sign-off run with the slack check alone, and its hold was not kept. Run
+signoff-10 is the sign-off of both releases on that build, with inputs equal
+from commit 5931a76 to the release, and its slack, hold and DRC columns are
+those of release 1.4.1. Runs release-7 and release-8 are the release runs of
+1.2.1 and 1.4.1 on the same build (`Releases 1.2.1 and 1.4.1`_). Runs
+sustained-1.2.1-1 and sustained-1.4.1-1, the workload runs of both releases
+(and the grade's own-rate run) on the RTL and on the ECO netlists, are in
+`Sustained runs of release 1.2.1`_ and `Sustained run of release 1.4.1`_.
+No ECO run has a placer overflow, since the ECO places its cells without
+global placement.
+
 .. _LANES selection: lanes_selection.rst
 .. _First placement: first_placement.rst
 .. _Trial route: trial_route.rst
@@ -206,6 +232,7 @@ sign-off's figure on the layout of compact-2) for the routed ones.
 .. _Power recovery: power_recovery.rst
 .. _Release 1.3: release.rst
 .. _Release 1.4: release.rst
+.. _Releases 1.2.1 and 1.4.1: release.rst
 .. _Congestion at global routing: congestion.rst
 .. _Compact outline: compact_outline.rst
 
@@ -256,6 +283,9 @@ REVISION=compact fill-effect`` on the final layout of compact-2) and the
 reach of the tap store's pins on the placements of compact-2 and island-1
 (``make REVISION=compact macro-reach``) are recorded in `Compact outline`_.
 
+.. _Sweep timer ECO: eco_sweep_max.rst
+.. _Sustained runs of release 1.2.1: sustained_run_1.2.1.rst
+.. _Sustained run of release 1.4.1: sustained_run_1.4.1.rst
 .. _Sustained run of release 1.4: sustained_run_compact.rst
 .. _Post-route paths of release 1.4: post_route_paths_compact.rst
 .. _Sustained run of release 1.3: sustained_run_lp.rst
