@@ -47,6 +47,38 @@ cir_tracker_133_density,setup_slack_ns,0.140707
 cir_tracker_133_density,synth_cells,26675
 cir_tracker_133_density,timed_endpoints,28557
 cir_tracker_133_density,wire_length_um,1.81903e+06
+cir_tracker_133_mend,bench_missed_updates,0
+cir_tracker_133_mend,bench_sweep_cycles,837
+cir_tracker_133_mend,bench_update_latency,8502
+cir_tracker_133_mend,cell_area_um2,564075
+cir_tracker_133_mend,core_area_um2,2.45726e+06
+cir_tracker_133_mend,die_area_um2,2.52645e+06
+cir_tracker_133_mend,excepted_endpoints,9308
+cir_tracker_133_mend,exceptions,16
+cir_tracker_133_mend,hold_slack_ns,0.047343
+cir_tracker_133_mend,max_delays_ns,62.5
+cir_tracker_133_mend,period_ns,7.5
+cir_tracker_133_mend,power_mw,34.1821
+cir_tracker_133_mend,setup_slack_ns,0.140707
+cir_tracker_133_mend,synth_cells,26737
+cir_tracker_133_mend,timed_endpoints,28557
+cir_tracker_133_mend,wire_length_um,1.83122e+06
+cir_tracker_133_mend_density,bench_missed_updates,0
+cir_tracker_133_mend_density,bench_sweep_cycles,837
+cir_tracker_133_mend_density,bench_update_latency,8502
+cir_tracker_133_mend_density,cell_area_um2,564075
+cir_tracker_133_mend_density,core_area_um2,2.45726e+06
+cir_tracker_133_mend_density,die_area_um2,2.52645e+06
+cir_tracker_133_mend_density,excepted_endpoints,9308
+cir_tracker_133_mend_density,exceptions,16
+cir_tracker_133_mend_density,hold_slack_ns,0.047343
+cir_tracker_133_mend_density,max_delays_ns,62.5
+cir_tracker_133_mend_density,period_ns,7.5
+cir_tracker_133_mend_density,power_mw,34.1821
+cir_tracker_133_mend_density,setup_slack_ns,0.140707
+cir_tracker_133_mend_density,synth_cells,26737
+cir_tracker_133_mend_density,timed_endpoints,28557
+cir_tracker_133_mend_density,wire_length_um,1.83122e+06
 cir_tracker_compact,bench_missed_updates,0
 cir_tracker_compact,bench_sweep_cycles,837
 cir_tracker_compact,bench_update_latency,8502
@@ -79,6 +111,38 @@ cir_tracker_compact_density,setup_slack_ns,1.23309
 cir_tracker_compact_density,synth_cells,26878
 cir_tracker_compact_density,timed_endpoints,28743
 cir_tracker_compact_density,wire_length_um,1.80045e+06
+cir_tracker_compact_mend,bench_missed_updates,0
+cir_tracker_compact_mend,bench_sweep_cycles,837
+cir_tracker_compact_mend,bench_update_latency,8502
+cir_tracker_compact_mend,cell_area_um2,565265
+cir_tracker_compact_mend,core_area_um2,1.93614e+06
+cir_tracker_compact_mend,die_area_um2,1.99762e+06
+cir_tracker_compact_mend,excepted_endpoints,9402
+cir_tracker_compact_mend,exceptions,16
+cir_tracker_compact_mend,hold_slack_ns,0.073148
+cir_tracker_compact_mend,max_delays_ns,66.085
+cir_tracker_compact_mend,period_ns,8.695
+cir_tracker_compact_mend,power_mw,26.1327
+cir_tracker_compact_mend,setup_slack_ns,1.23309
+cir_tracker_compact_mend,synth_cells,27008
+cir_tracker_compact_mend,timed_endpoints,28743
+cir_tracker_compact_mend,wire_length_um,1.80535e+06
+cir_tracker_compact_mend_density,bench_missed_updates,0
+cir_tracker_compact_mend_density,bench_sweep_cycles,837
+cir_tracker_compact_mend_density,bench_update_latency,8502
+cir_tracker_compact_mend_density,cell_area_um2,565265
+cir_tracker_compact_mend_density,core_area_um2,1.93614e+06
+cir_tracker_compact_mend_density,die_area_um2,1.99762e+06
+cir_tracker_compact_mend_density,excepted_endpoints,9402
+cir_tracker_compact_mend_density,exceptions,16
+cir_tracker_compact_mend_density,hold_slack_ns,0.073148
+cir_tracker_compact_mend_density,max_delays_ns,66.085
+cir_tracker_compact_mend_density,period_ns,8.695
+cir_tracker_compact_mend_density,power_mw,26.1327
+cir_tracker_compact_mend_density,setup_slack_ns,1.23309
+cir_tracker_compact_mend_density,synth_cells,27008
+cir_tracker_compact_mend_density,timed_endpoints,28743
+cir_tracker_compact_mend_density,wire_length_um,1.80535e+06
 cir_tracker_density,bench_missed_updates,0
 cir_tracker_density,bench_sweep_cycles,837
 cir_tracker_density,bench_update_latency,8502
