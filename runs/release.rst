@@ -18,6 +18,8 @@ Release  Commit              Runs
 1.2      9e1b514             signoff-7 and release-4 at 8cc2921 (section 7)
 1.3      c4e36c3             signoff-8 and release-5 at ef96c0b (section 8)
 1.4      22f7822             signoff-9 and release-6 at b315e8f (section 9)
+1.2.1    the release commit  signoff-10 and release-7 (section 10)
+1.4.1    the release commit  signoff-10 and release-8 (section 10)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,
@@ -28,7 +30,8 @@ else. Releases 1.2 and 1.3 are named in the same way. The message of commit
 46c94cd, which added the sources and flow of release 1.3, also begins with
 "Release 1.3"; the release itself is c4e36c3. Release 1.4 is commit
 22f7822, whose message begins with "Release 1.4"; the commit after it enters that
-name here and in the README.
+name here and in the README. Releases 1.2.1 and 1.4.1 share one commit, whose
+message begins with "Release 1.2.1 and 1.4.1", and are named in the same way.
 
 1 Runs
 ======
@@ -549,6 +552,133 @@ The extra bench of release 1.4 (the 133 MHz grade's ``latency_max_clears``
 run) is not part of the release run, and the density configurations were not
 run with ``--release``.
 
+10 Releases 1.2.1 and 1.4.1
+===========================
+
+Releases 1.2.1 and 1.4.1 are the ECOs of the saturating sweep timer on the
+routed databases of releases 1.2 and 1.4 (`Sweep timer ECO`_). The machine
+had been replaced, so the build folder started empty. Releases 1.2 and 1.4
+were rebuilt by their own scripts at eight threads, from the sources of
+commit 7495934, and the ECOs then ran on them (runs mend-1.2.1 and
+mend-1.4.1). The sign-off runs read that build. Their inputs are those of
+commit 5931a76, and the commits after it up to the release change
+documents, run records, CI and the sustained-run generator's header only.
+
+* Run signoff-10 is the sign-off of both releases. ``make RELEASES="1.2.1
+  1.4.1" RECORD=1 THREADS=8 -j4 signoff`` built both releases' inputs and
+  ran the main configuration of release 1.2.1. It was then stopped, so that
+  the remaining runs could go side by side at four threads: the density
+  configuration of 1.2.1 by ``signoff run ... --record``, and ``make
+  RELEASES=1.4.1 RECORD=1 THREADS=4 -j2 signoff`` for release 1.4.1's two
+  configurations and its project checks. The project checks of release
+  1.2.1 ran in make calls of their own, as ``make signoff`` runs them.
+* Runs release-7 and release-8 are ``signoff run --release`` of the main
+  configurations of 1.2.1 and 1.4.1 on the same build, at four threads.
+
+The verdicts of the sign-off calls are listed below.
+
+==============  ===================================  ==============================================
+Run             Configuration                        Verdict
+==============  ===================================  ==============================================
+signoff-10      cir_tracker_133_mend                 SIGNOFF PASS, 31 passed, levels, faults and
+                                                     record not applicable
+signoff-10      cir_tracker_133_mend_density         SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+signoff-10      cir_tracker_compact_mend             SIGNOFF PASS, 31 passed, levels, faults and
+                                                     record not applicable
+signoff-10      cir_tracker_compact_mend_density     SIGNOFF OPEN, 30 passed, drc open on TM2.c alone
+release-7       cir_tracker_133_mend, release        SIGNOFF PASS, 32 passed, levels and faults not
+                                                     applicable
+release-8       cir_tracker_compact_mend, release    SIGNOFF PASS, 32 passed, levels and faults not
+                                                     applicable
+==============  ===================================  ==============================================
+
+The record check is not applicable in a run that writes the record for the
+first time, and it compared all 18 items in the release runs. The
+configuration of release 1.2.1 in signoff-10 printed these lines, among
+others::
+
+    PASS  rebuilt      3 of 3 items passed, 5 s
+    PASS  bench        16 of 16 items passed, 104 s
+            note: the runs took 42 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        39 of 39 items passed, 192 s
+    PASS  frozen       6 of 6 items passed
+    PASS  mutants      2 of 2 items passed, 1124 s
+    PASS  goals        7 of 7 items passed, 0 s
+    SIGNOFF PASS cir_tracker_133_mend: 31 passed; not applicable: levels, faults, record
+
+Its goals read cells_moved 0 (at most 0), cells_added 51 (at most 55) and
+nets_rerouted 136 (at most 250), and its frozen check found no change of
+ports, pins, pin order, outline or placement beyond the 45 listed gates.
+The configuration of release 1.4.1 printed these lines, among others::
+
+    PASS  rebuilt      3 of 3 items passed, 6 s
+    PASS  frozen       6 of 6 items passed, 372 s
+    PASS  bench        16 of 16 items passed, 586 s
+            note: the runs took 46 s in all; over 40 s makes gatesim and mutants slow
+    PASS  slack        39 of 39 items passed, 719 s
+    PASS  drc          3 of 3 items passed, 3298 s
+    PASS  mutants      2 of 2 items passed, 3571 s
+    PASS  goals        15 of 15 items passed, 0 s
+    SIGNOFF PASS cir_tracker_compact_mend: 31 passed; not applicable: levels, faults, record
+
+Its goals read cells_moved 0, cells_added 55 (at most 59) and nets_rerouted
+148 (at most 245), and the goals of the compact outline held: die 1,997,616
+um2 (at most 2,000,000), power 26.133 mW (at most 26.5) and the sustained
+figures 837, 8,502 and 0.
+
+The main figures in signoff-10 are listed below beside those of the bases
+in signoff-9, and ``runs/signoff.csv`` holds them.
+
+==============================  ===================  ===================  ===================  ===================
+Figure                          Release 1.2          Release 1.2.1        Release 1.4          Release 1.4.1
+==============================  ===================  ===================  ===================  ===================
+Setup, worst (func, slow)       +0.141 ns            +0.141 ns            +1.233 ns            +1.233 ns
+Hold, worst (func, fast)        +0.047 ns            +0.047 ns            +0.073 ns            +0.073 ns
+Cells placed                    31,906               31,912               32,167               32,177
+Cells at synthesis              26,675               26,737               26,878               27,008
+Wire length                     1,819,030 um         1,831,220 um         1,800,450 um         1,805,353 um
+Power, workload, typical        34.162 mW            34.182 mW            26.128 mW            26.133 mW
+IR drop, VDD and VSS            0.088%, 0.058%       0.088%, 0.058%       0.052%, 0.052%       0.052%, 0.052%
+Sweep, latency, missed          837, 8,502, 0        837, 8,502, 0        837, 8,502, 0        837, 8,502, 0
+Coverage, lines and branches    100%, 99.0%          100%, 99.0%          100%, 99.1%          100%, 99.1%
+Mutants, all and control        26 of 30, 19 of 20   26 of 30, 19 of 20   27 of 30, 19 of 20   27 of 30, 19 of 20
+==============================  ===================  ===================  ===================  ===================
+
+``make signoff``'s project checks passed on both layouts. For release 1.2.1
+the feed-point fragment of release 1.2 equals the one regenerated from the
+ECO's final DEF (456 VDD and 416 VSS points), the pass-through pin table
+matches its built abstract, its views agree with its layout and with its
+sign-off run's port slacks within 1.2's bounds (0.087 ns below and 0.045 ns
+above), the floorplan check passed on its final DEF, 4,681 of 4,681
+flip-flops are on a chain and every chain shifts, the frozen table equals
+the one the cone patch gives, and the four-state runs of its RTL passed
+(515 checks and the review run). For release 1.4.1 the feed-point fragment
+of release 1.4 equals the one regenerated from the ECO's final DEF (412 VDD
+and 331 VSS points), every edge of its built abstract keeps 1.3's pin order
+and the pass-through keeps its bit order, its views agree with its layout and
+with its sign-off run's port slacks within 1.4's bounds (0.087 ns below and
+0.055 ns above), the floorplan check passed on its final DEF (59.6% of the
+core, channels of 40.00 um, no cell in the keep-outs), 4,704 of 4,704
+flip-flops are on a chain and every chain shifts, the frozen table equals
+the one the cone patch gives, and the four-state runs of its RTL passed.
+``make RELEASES=1.4.1 RECORD=1 THREADS=4 -j2 signoff`` ended with "make
+signoff: every step ran and passed its own bar".
+
+The release runs left the kit's extra rules out of DRC, as for any release
+of over 10,000 cells, and they passed in signoff-10::
+
+    PASS  drc          3 of 3 items passed, 1719 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS cir_tracker_133_mend: 32 passed; not applicable: levels, faults
+    PASS  drc          3 of 3 items passed, 1341 s
+    SIGNOFF PASS cir_tracker_compact_mend: 32 passed; not applicable: levels, faults
+
+The second benches of both releases (the LATENCY_LIMIT collision runs, with
+the 133 MHz grade's own runs for 1.2.1 and its LATENCY_MAX clears for 1.4.1)
+are not part of the release runs, and the density configurations were not
+run with ``--release``.
+
+.. _Sweep timer ECO: eco_sweep_max.rst
 .. _Power recovery: power_recovery.rst
 .. _Compact outline: compact_outline.rst
 .. _Latency alarm ECO: eco_latency_alarm.rst

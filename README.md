@@ -9,7 +9,9 @@ routed, and a 72-bit pass-through bus crosses it from west to east. It comes
 in two speed grades: 115 MHz (releases 1.0 and 1.1, the low-power release 1.3
 and its compact outline, release 1.4) and 133 MHz (release 1.2). Releases 1.0
 to 1.3 share one outline and one pin order, and release 1.4 keeps that pin
-order along every edge in a die of 2.0 mm2 in place of 2.5 mm2.
+order along every edge in a die of 2.0 mm2 in place of 2.5 mm2. Releases
+1.2.1 and 1.4.1 are releases 1.2 and 1.4 with a sweep timer that holds at
+its maximum, so that a long stalled sweep no longer wraps in SWEEP_MAX.
 
 ![Routed layout of release 1.4](doc/images/routed_compact.png)
 
@@ -38,6 +40,8 @@ the release. No tag is part of the repository.
 | 1.2 | 9e1b514 | The 133 MHz speed grade of the 1.1 RTL, built beside the 115 MHz grade | signoff-7 and release-4 at 8cc2921 |
 | 1.3 | c4e36c3 | The low-power revision of the 115 MHz block, 26.13 mW, which replaces 1.1 in the same place | signoff-8 and release-5 at ef96c0b |
 | 1.4 | 22f7822 | Release 1.3 in a compact outline, die 1,997,616 um2, same pin order along every edge | signoff-9 and release-6 at b315e8f |
+| 1.2.1 | the commit of this row | Release 1.2 with the saturating sweep timer, made by an ECO on the routed 1.2 database | signoff-10 and release-7, on the inputs of 5931a76 |
+| 1.4.1 | the commit of this row | Release 1.4 with the saturating sweep timer, made by an ECO on the routed 1.4 database | signoff-10 and release-8, on the inputs of 5931a76 |
 
 Release 1.1 adds a programmable bound on the update latency and a sticky flag
 that the equalizer's firmware reads in place of polling LATENCY
@@ -87,8 +91,24 @@ overflow, using 22.7% of the tracks against 17.1%, and needed no change for
 congestion; its power is 26.13 mW, as 1.3's. The release is a setting of the
 same flow (`make REVISION=compact`, built in `build/compact`)
 ([runs/compact_outline.rst](runs/compact_outline.rst),
-[runs/congestion.rst](runs/congestion.rst)). `make signoff` rebuilds and
-judges all five releases.
+[runs/congestion.rst](runs/congestion.rst)).
+
+Releases 1.2.1 and 1.4.1 mend the sweep timer of releases 1.2 and 1.4. In
+every earlier release the 16-bit timer wraps, so a sweep that an estimate
+stall holds for 65,536 cycles or more is recorded in SWEEP_MAX modulo 2^16.
+In 1.2.1 and 1.4.1 it holds at 0xFFFF, and such a sweep reads 0xFFFF
+([doc/interface.rst](doc/interface.rst), section 7.7). Releases 1.0 to 1.4
+do not carry the mend and stay as released. The change is one line of the
+sequencer, held as a patch in [eco/sweep_max/](eco/sweep_max/) with the two
+testbench runs that fail without it (`sweep_hold` and `sweep_hold_last`), and
+each layout is made from its base's routed database by an ECO that adds 51
+(1.2.1) or 55 (1.4.1) gates, removes 45 and moves no released cell
+([doc/specification.rst](doc/specification.rst), section 15,
+[runs/eco_sweep_max.rst](runs/eco_sweep_max.rst)). Each takes its base's
+place in the chip with the same abstract. The targets are `make GRADE=133
+mend-final` and `make REVISION=compact mend-final`, built in `build/g133/mend`
+and `build/compact/mend`. `make signoff` rebuilds and judges all seven
+releases.
 
 ## Targets and results
 
@@ -136,6 +156,30 @@ and 15 ns) and port budgets (3.02, 3.76, 4.06 and 6.73 ns).
 | ECO: nets rerouted | 850 (goal of 1.1, 749 planned and neighbours) | n/a | n/a | n/a | 827 | n/a |
 | View check, model port slack against sign-off's | 1.0, 1.1: 0.087 ns both ways; 1.2: 0.087 ns below, 0.045 ns above | passed (0.087 ns below, 0.055 ns above) | passed (0.087 ns below, 0.055 ns above) | passed | passed | passed in signoff-6, on views rebuilt from sign-off's extraction |
 
+Releases 1.2.1 and 1.4.1 are held to the limits of their bases, and to
+goals of their own on the ECO. Their figures come from run signoff-10 and
+from their sustained runs (sustained-1.2.1-1, sustained-1.4.1-1), beside
+those of their bases.
+
+| Target | Limit | Release 1.4.1 (1.4) | Release 1.2.1 (1.2) |
+| --- | --- | --- | --- |
+| Setup, both modes, every corner, routed | 0 | +1.233 ns (func, slow) (+1.233) | +0.141 ns (func, slow) (+0.141) |
+| Hold, both modes, every corner, routed | 0 | +0.073 ns (func, fast) (+0.073) | +0.047 ns (func, fast) (+0.047) |
+| Cells as placed, routed without fill | nearest 31,000 (ceiling 62,000) | 32,177 (32,167) | 31,912 (31,906) |
+| Cells at synthesis of the patched RTL, sign-off's count | none | 27,008 (26,878) | 26,737 (26,675) |
+| Longest sweep, update latency, missed updates | 872, 8,800, 0 | 837, 8,502, 0 (the same) | 837, 8,502 (63.8 us), 0 (the same) |
+| RTL coverage, lines and branches | 90% | 100%, 99.1% (100%, 99.1%) | 100%, 99.0% (the same) |
+| Mutants caught, seed 1 | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 (27 of 30, 19 of 20) | 26 of 30, 19 of 20 (the same) |
+| Static IR drop, fed at the chip grid | 3% per rail | 0.052% VDD, 0.052% VSS (the same) | 0.088% VDD, 0.058% VSS (the same) |
+| Power, typical corner, locked workload | 26.5 mW for 1.4.1, none for 1.2.1 | 26.13 mW (26.13) | 34.18 mW (34.16), 31.24 mW at the own rate (31.22) |
+| DRC (main and extra rules), LVS, router violations, antenna | clean, 0 | clean, 0 | clean, 0 |
+| Density rules of the kit | every layer the block owns | Activ 38.0%, Metal1 to Metal5 38.4 to 46.0%, TopMetal1 43.2%; TopMetal2 0% (the chip's), with the dense fill of Metal2 and Metal3 | Activ 36.3%, Metal1 to Metal5 41.6 to 49.6%, TopMetal1 43.3%; TopMetal2 0% (the chip's) |
+| Released cells moved or resized | 0 | 0 | 0 |
+| Cells added, released gates removed | 59 added for 1.4.1, 55 for 1.2.1 | 55, 45 | 51, 45 |
+| Nets rerouted | 245 for 1.4.1, 250 for 1.2.1 | 148 | 136 |
+| Footprint against the base (ports, pins, pin order, outline, placement but for the removed gates) | unchanged | unchanged | unchanged |
+| View check, model port slack against sign-off's | the base's bounds | passed | passed |
+
 The grade's sustained figures come from run sustained-133-1
 ([runs/sustained_run_133.rst](runs/sustained_run_133.rst)): the locked
 workload streams at 10.69 cycles a symbol, 16% faster than the ATSC rate at
@@ -152,7 +196,10 @@ released gates, resized and moved none, and rerouted 827 nets. The
 `aclk` scan chain grew from 70 to 97 flip-flops and one `clk` chain from 654
 to 657. The supply nets' special wiring is identical to 1.0's.
 
-The runs are recorded in [runs/](runs/index.rst): release 1.4's compact
+The runs are recorded in [runs/](runs/index.rst): the ECO of releases 1.2.1
+and 1.4.1 in [runs/eco_sweep_max.rst](runs/eco_sweep_max.rst) with their
+sustained runs in [runs/sustained_run_1.2.1.rst](runs/sustained_run_1.2.1.rst)
+and [runs/sustained_run_1.4.1.rst](runs/sustained_run_1.4.1.rst), release 1.4's compact
 outline in [runs/compact_outline.rst](runs/compact_outline.rst) with its
 congestion against 1.3 in [runs/congestion.rst](runs/congestion.rst), its
 paths in [runs/post_route_paths_compact.rst](runs/post_route_paths_compact.rst)
@@ -172,24 +219,37 @@ grid in [runs/ir_drop.rst](runs/ir_drop.rst), the fill in
 [runs/density_fill.rst](runs/density_fill.rst), the sustained run in
 [runs/sustained_run.rst](runs/sustained_run.rst) and the worst post-route
 paths of 1.0 in [runs/post_route_paths.rst](runs/post_route_paths.rst). The
-sign-off figures of all ten configurations are recorded in
+sign-off figures of all fourteen configurations are recorded in
 [runs/signoff.csv](runs/signoff.csv).
 
 ## Status
 
-All five releases are signed off. In run signoff-9 the main configuration of
-each release ended with SIGNOFF PASS (31 checks for 1.0 and for 1.4; 32 for
-1.1, the frozen comparison with 1.0 among them; 32 each for the grade and for
-1.3, the frozen comparison with 1.1's footprint among them), each density
-configuration with SIGNOFF OPEN on its one pending row, and every project
-check of `make signoff` passed on all five layouts. Run release-6 passed the
-release bars for 1.4, and runs release-5, release-4, release-3 and release-1
-did for 1.3, 1.2, 1.1 and 1.0. Release 1.4 meets its die area goal at the
-first outline tried, so no pending row stands for it.
+All seven releases are signed off. In run signoff-10 the main configurations
+of releases 1.2.1 and 1.4.1 ended with SIGNOFF PASS (31 checks each, the
+frozen comparison with the base's layout and the ECO's goals among them),
+their density configurations with SIGNOFF OPEN on their one pending row, and
+every project check of both releases passed on their layouts. Runs release-7
+and release-8 passed the release bars for 1.2.1 and 1.4.1. Run signoff-10
+read a build that started empty, with the bases rebuilt by their own scripts,
+but it was not one `make signoff` call in a clean checkout
+([runs/release.rst](runs/release.rst), section 10). Releases 1.0 to 1.4 were
+not signed off again for it, since their files did not change.
+
+In run signoff-9 the main configuration of each release ended with SIGNOFF
+PASS (31 checks for 1.0 and for 1.4; 32 for 1.1, the frozen comparison with
+1.0 among them; 32 each for the grade and for 1.3, the frozen comparison with
+1.1's footprint among them), each density configuration with SIGNOFF OPEN on
+its one pending row, and every project check of `make signoff` passed on all
+five layouts. Run release-6 passed the release bars for 1.4, and runs
+release-5, release-4, release-3 and release-1 did for 1.3, 1.2, 1.1 and 1.0.
+Release 1.4 meets its die area goal at the first outline tried, so no pending
+row stands for it.
 
 Each release's density configuration (`signoff/cir_tracker_density.toml`,
 `signoff/cir_tracker_eco_density.toml`, `signoff/cir_tracker_133_density.toml`,
-`signoff/cir_tracker_lp_density.toml`, `signoff/cir_tracker_compact_density.toml`)
+`signoff/cir_tracker_lp_density.toml`, `signoff/cir_tracker_compact_density.toml`,
+`signoff/cir_tracker_133_mend_density.toml`,
+`signoff/cir_tracker_compact_mend_density.toml`)
 runs the same checks with the kit's density rules added. Its one open item,
 listed in `signoff/pending`, is the global density of TopMetal2 (rule TM2.c,
 0% against 25%), because TopMetal2 belongs to the chip's grid and the block
@@ -197,14 +257,16 @@ draws nothing on it.
 
 The RTL was frozen at commit 41e9f9f (declared in 6973e00). It changed once
 before release 1.0, release 1.1 changes it by patch, release 1.2 builds the
-1.1 RTL unchanged, release 1.3 adds a patch of its own over 1.1's, and
-release 1.4 builds the 1.3 RTL unchanged.
+1.1 RTL unchanged, release 1.3 adds a patch of its own over 1.1's, release
+1.4 builds the 1.3 RTL unchanged, and releases 1.2.1 and 1.4.1 add one patch
+over the 1.1 and 1.3 RTL.
 
 | Commit | Change | Reason |
 |---|---|---|
 | eed86ee | Every register bank that holds under an enable loads through `clock_gate`, 69 gates in place of 34; the wrapper holds its gate open while its domain is in reset | The requirements ask for clock gating throughout ([runs/clock_gating.rst](runs/clock_gating.rst)); design review section 4 |
 | 8ff243f | `eco/rtl.patch`: LATENCY_LIMIT and STATUS.LATE with the latency carry, applied to a copy | Release 1.1 change request; design review section 5 (R19 to R29) |
 | 46c94cd | `lp/rtl.patch` over 1.1's: tree inputs held in gradient sweeps, quadrant sums, error broadcast and read data registers gated, 24 gates and 23 flip-flops | Release 1.3 power recovery; design review section 7 (R36 to R45) |
+| fda8049 | `eco/sweep_max/rtl.patch` over the 1.1 and 1.3 RTL: the sweep timer holds at 0xFFFF | Releases 1.2.1 and 1.4.1; design review section 9 (R53) |
 
 Not covered by the sign-off, or open:
 
@@ -273,22 +335,41 @@ Not covered by the sign-off, or open:
   0.13 mW less, for the same total; the rise was not analyzed.
 - Release 1.4's view check keeps 1.3's bounds (0.087 ns below and 0.055 ns
   above), which its views meet with 0.041 ns below and 0.023 ns above.
+- In releases 1.2.1 and 1.4.1 the design's bench holds the two sweep hold
+  runs in place of the LATENCY_LIMIT collision runs, because sign-off allows
+  twelve runs there. The collision runs move to a second bench, which counts
+  for coverage and mutants but runs neither on the netlists nor at a release.
+  The design's twelve runs take 42 s (1.2.1) and 46 s (1.4.1) in sign-off's
+  simulator, over the 40 s that sign-off advises.
+- The ECO's repair of 1.2.1 times the new gates with the hand-off
+  extraction, which read the new timer path about 0.3 ns worse than sign-off
+  there, and the router's own extraction about 0.18 ns better. The fill
+  effect was not measured again on the ECO layouts; the repair kept the ECO's
+  paths above each base's measured effect.
+- A stall that begins at the first beat of the last tap group holds no
+  sweep, because those beats leave during the flush, so `sweep_hold_last`
+  begins its stall after the beats of tap group 2
+  ([runs/eco_sweep_max.rst](runs/eco_sweep_max.rst), section 1).
 
 ## Using the repository
 
-The test command, which CI runs, checks all five releases. Release 1.4's
-RTL, testbench and design description are 1.3's, so the last line serves
-both:
+The test command, which CI runs, checks all seven releases. Release 1.4's
+RTL, testbench and design description are 1.3's, so the fourth line serves
+both, and the last two lines check releases 1.2.1 and 1.4.1:
 
     signoff run signoff/cir_tracker.toml --only lock,design,bench,mutants,coverage
     make eco-source && signoff run signoff/cir_tracker_eco.toml --only lock,design,bench,mutants,coverage
     make grade-bench && signoff run signoff/cir_tracker_133.toml --only lock,design,bench,coverage
     make lp-source grade-bench && signoff run signoff/cir_tracker_lp.toml --only lock,design,bench,mutants --out build/signoff/cir_tracker_lp_bench
+    make GRADE=133 mend-source && signoff run signoff/cir_tracker_133_mend.toml --only lock,design,bench
+    make REVISION=compact mend-source && signoff run signoff/cir_tracker_compact_mend.toml --only lock,design,bench,mutants,coverage
 
 The flow's targets build the 115 MHz grade by default, the 133 MHz grade
 with `GRADE=133` (for example `make GRADE=133 place`) in `build/g133`,
 release 1.3 with `REVISION=lp` in `build/lp`, and release 1.4 with
-`REVISION=compact` in `build/compact`.
+`REVISION=compact` in `build/compact`. The `mend-` targets build release
+1.2.1 with `GRADE=133` and release 1.4.1 with `REVISION=compact`, in the
+folder `mend` of the base's build folder.
 
 The `signoff` command is the project's sign-off and a tool the project needs;
 only SIGNOFF PASS from a whole run is signed off. Synthesis, layout,
@@ -336,35 +417,44 @@ simulation and equivalence run through the tools listed in
 | `make REVISION=lp sustained` | Writes the sustained-run record of 1.3 (with `SUSTAINED_BEFORE`, beside another run) |
 | `make workload-vcd`, `make power-estimate` | Dumps the ports of the workload run and estimates the power of a placed or clock-tree database (`ESTIMATE_DB`) |
 | `python3 flow/power_profile.py` | Groups sign-off's power of a final netlist by unit, class and clock branch |
-| `make signoff` | Rebuilds releases 1.0 to 1.4 to GDS and views, runs their ten sign-off configurations and the project's own checks on each layout (`RELEASES`, for example `RELEASES=1.4`, selects releases, and `SIGNOFF_SLOTS` bounds the runs at once) |
+| `make mend-source`, `mend-synth`, `mend-equiv-synth` | Copies the base's sources with the patches in eco/sweep_max, synthesizes them and proves the netlist (with `GRADE=133` for 1.2.1, `REVISION=compact` for 1.4.1) |
+| `make mend-patch`, `mend-patch-check`, `mend-patch-check-fails`, `mend-patch-equiv` | Writes the cone patch for the base's final database, checks it there with and without planted faults, and proves the patched database |
+| `make mend-place mend-route mend-repair mend-final mend-gds` | The ECO's placement, incremental routing, repair of its own gates, final views and filled GDS |
+| `make mend-equiv`, `mend-frozen-check`, `mend-fourstate`, `mend-sustained` | Proves the final netlist, checks the frozen table, runs the four-state runs of the patched RTL and writes the sustained-run record |
+| `make handoff-1.2.1 views-1.2.1 check-views-1.2.1` | The views of release 1.2.1, their copy into views/1.2.1 and their check (`1.4.1` likewise) |
+| `make signoff` | Rebuilds releases 1.0 to 1.4, 1.2.1 and 1.4.1 to GDS and views, runs their fourteen sign-off configurations and the project's own checks on each layout (`RELEASES`, for example `RELEASES=1.4`, selects releases, and `SIGNOFF_SLOTS` bounds the runs at once) |
 | `python3 model/gen_cases.py` | Regenerates the 1.0 test cases in tests/cases from the reference model |
-| `python3 model/cases_patch.py` | Regenerates eco/cases.patch from the model at release 1.1 (`--release 1.2`: grade133/cases.patch) |
+| `python3 model/cases_patch.py` | Regenerates eco/cases.patch from the model at release 1.1 (`--release 1.2`: grade133/cases.patch, `--release 1.4.1`: eco/sweep_max/cases.patch) |
 
 `build/` holds every result and is never committed. `.ci/run` makes the
 patched sources once and then runs three jobs side by side. The first runs the
-test command of all four releases. The second runs the four-state runs, the
+test command of all seven releases. The second runs the four-state runs, the
 flow through placement with its gates, the early sign-off, the gated-share
 report and the floorplan check, then the 1.0 layout to its final views and
 filled GDS, equivalence of the final netlist, the scan check, the scan shift
 simulation, the scan enable report, and the feed-point and pin-table
 comparisons. The third runs for release 1.1 the four-state runs and the
-synthesis proof, and for the 133 MHz grade and releases 1.3 and 1.4 their
+synthesis proof, for the 133 MHz grade and releases 1.3 and 1.4 their
 synthesis, placement with the flow's gates, floorplan check, early sign-off
 and the proof of the placed netlist, with the four-state runs of the 1.3 RTL
-and its mutant check at seed 2. The 1.1 cone patch check and its proof, the
-frozen table check and the ECO's placement follow. The flow's gates, the
-floorplan check, the scan check, the scan shift simulation, the feed-point
-generator, the cone patch check and the frozen table check are each also run
-on planted faults and must catch them. The flow's gates and the floorplan
-check meet theirs on the layouts of both 1.0 and 1.4. `.ci/run` passed 52
-steps in 13 minutes 23 seconds in a fresh clone of commit b315e8f with an
-empty HOME on this machine, while other layout and sign-off runs shared its
-processors, and CI passed 45 steps in 14 minutes at commit 3beebbb before
-release 1.4's seven steps were added.
+and its mutant check at seed 2, and for releases 1.2.1 and 1.4.1 the
+synthesis of the patched RTL and its proof. The 1.1 cone patch check and its
+proof, the frozen table check and the ECO's placement follow. The flow's
+gates, the floorplan check, the scan check, the scan shift simulation, the
+feed-point generator, the cone patch check and the frozen table check are
+each also run on planted faults and must catch them. The flow's gates and the
+floorplan check meet theirs on the layouts of both 1.0 and 1.4. `.ci/run`
+passed 58 steps in 27 minutes 49 seconds in a fresh clone of commit e50319f
+with an empty HOME and `THREADS=4` on this machine, while a sign-off run of
+eight threads shared its processors; it had passed 52 steps in 13 minutes 23 seconds at
+commit b315e8f beside other runs, before the six steps of releases 1.2.1
+and 1.4.1 were added.
 It leaves to `make signoff` the routing, GDS, views and their check, the feed
 points, the pin table or pin order, the scan check and the scan shift of
-releases 1.2 to 1.4 on their final layouts, their coverage, and their whole
-sign-off runs with their goals and footprint comparisons.
+releases 1.2 to 1.4 on their final layouts, the ECO layouts of 1.2.1 and
+1.4.1 with their cone patches, frozen tables and proofs, their coverage where
+CI does not run it, and their whole sign-off runs with their goals and
+footprint comparisons.
 
 ## Memory and time of make signoff
 
