@@ -18,8 +18,8 @@ Release  Commit              Runs
 1.2      9e1b514             signoff-7 and release-4 at 8cc2921 (section 7)
 1.3      c4e36c3             signoff-8 and release-5 at ef96c0b (section 8)
 1.4      22f7822             signoff-9 and release-6 at b315e8f (section 9)
-1.2.1    the release commit  signoff-10 and release-7 (section 10)
-1.4.1    the release commit  signoff-10 and release-8 (section 10)
+1.2.1    f85ae49             signoff-10 and release-7 (section 10)
+1.4.1    f85ae49             signoff-10 and release-8 (section 10)
 =======  ==================  ====================================================
 
 The message of b0172b9 does not name release 1.0. It was marked by a tag,
@@ -30,8 +30,9 @@ else. Releases 1.2 and 1.3 are named in the same way. The message of commit
 46c94cd, which added the sources and flow of release 1.3, also begins with
 "Release 1.3"; the release itself is c4e36c3. Release 1.4 is commit
 22f7822, whose message begins with "Release 1.4"; the commit after it enters that
-name here and in the README. Releases 1.2.1 and 1.4.1 share one commit, whose
-message begins with "Release 1.2.1 and 1.4.1", and are named in the same way.
+name here and in the README. Releases 1.2.1 and 1.4.1 share commit f85ae49,
+whose message begins with "Release 1.2.1 and 1.4.1", and are named in the
+same way.
 
 1 Runs
 ======

@@ -40,8 +40,8 @@ the release. No tag is part of the repository.
 | 1.2 | 9e1b514 | The 133 MHz speed grade of the 1.1 RTL, built beside the 115 MHz grade | signoff-7 and release-4 at 8cc2921 |
 | 1.3 | c4e36c3 | The low-power revision of the 115 MHz block, 26.13 mW, which replaces 1.1 in the same place | signoff-8 and release-5 at ef96c0b |
 | 1.4 | 22f7822 | Release 1.3 in a compact outline, die 1,997,616 um2, same pin order along every edge | signoff-9 and release-6 at b315e8f |
-| 1.2.1 | the commit of this row | Release 1.2 with the saturating sweep timer, made by an ECO on the routed 1.2 database | signoff-10 and release-7, on the inputs of 5931a76 |
-| 1.4.1 | the commit of this row | Release 1.4 with the saturating sweep timer, made by an ECO on the routed 1.4 database | signoff-10 and release-8, on the inputs of 5931a76 |
+| 1.2.1 | f85ae49 | Release 1.2 with the saturating sweep timer, made by an ECO on the routed 1.2 database | signoff-10 and release-7, on the inputs of 5931a76 |
+| 1.4.1 | f85ae49 | Release 1.4 with the saturating sweep timer, made by an ECO on the routed 1.4 database | signoff-10 and release-8, on the inputs of 5931a76 |
 
 Release 1.1 adds a programmable bound on the update latency and a sticky flag
 that the equalizer's firmware reads in place of polling LATENCY
